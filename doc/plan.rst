@@ -1,0 +1,449 @@
+Vashkari-UBM specification
+==========================
+
+Vashkari-UBM is the four-channel DOCSIS 3.0 upstream burst modulator of the
+cable modem chip, built on IHP SG13G2. One 32-bit valid/ready stream from the
+MAC carries burst payload and configuration. Four identical channel
+partitions (``ubm_chan``) map, equalize, shape, resample, ramp, scale and
+upconvert their bursts, and the top (``ubm_top``) sums them into one 14-bit
+DAC word per clock. The block runs at 138.24 MHz in mode A (5-65 MHz plants)
+and 122.88 MHz in mode B (5-42 MHz plants). Each channel sends 5.12 Msym/s,
+one symbol every N clocks, with N = 27 in mode A and N = 24 in mode B.
+
+This page is the specification that the RTL, the reference model
+(``model/ubm_model.py``) and the testbench are written from. Port and
+register details are in the interface description (``doc/interface.rst``).
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+   * - Channel partition
+     - ``ubm_chan``
+     - ``u_ch0`` to ``u_ch3``, west to east
+     - 18,500 placed instances
+   * - Top
+     - ``ubm_top``
+     -
+     - 11,000 instances of its own
+
+The partition is hardened once and placed four times. Its RTL has no
+parameter that the top overrides.
+
+Data flow
+---------
+
+The MAC interface in the top (``clk_mac``) parses packets. Payload segments
+go straight to the addressed partition's queue write port (``q_*``).
+Descriptors and configuration words cross to the core domain in one command
+FIFO, so that they keep the order in which the MAC sent them. On the core
+side, configuration words are written into the partitions (``cfg_*``) or
+into the top's own registers, and descriptors wait in the grant scheduler
+until their channel is idle.
+
+In each partition, burst control takes a descriptor, reads the burst
+profile and copies the selected coefficient set into a register ring, then
+waits for ``ctl_start``. On the start it sends the profile's preamble from
+``u_cfgram`` and then the payload from the named queue, one symbol every N
+clocks, through the mapper, the pre-equalizer and the RRC interpolator. The
+resampler, ramp, scale and NCO mixer then produce one real sample per clock
+on ``tx_data``. The top registers the four ``tx_data`` words, adds them,
+applies the digital gain, rounds, clips and drives ``afe_dac``.
+
+Packet formats
+--------------
+
+Every packet starts with a header word and ends with ``mac_last`` on its
+final word. Bits [31:28] of the header give the type.
+
+.. list-table:: Header words
+   :header-rows: 1
+
+   * - Type
+     - [31:28]
+     - Fields
+     - Words that follow
+   * - Descriptor
+     - 1
+     - [27:26] channel, [25] queue, [24] coefficient set, [23:21] profile,
+       [15:0] payload symbol count K\ :sub:`p` (1 to 65535)
+     - one: grant start G in timestamp ticks
+   * - Payload segment
+     - 2
+     - [27:26] channel, [25] queue, [6:0] word count n (1 to 64)
+     - n payload words
+   * - Configuration
+     - 3
+     - [27:26] channel, [24] top register, [22:16] word count n (1 to 64),
+       [8:0] start address
+     - n data words, written to consecutive addresses
+
+A header of any other type, or a count of 0, is ignored together with the
+rest of its packet up to ``mac_last``. The MAC sends a packet only as a
+whole, and starts a new packet with the first word after ``mac_ready``
+rises from a reset.
+
+Payload bits are taken from each word LSB first, and a symbol of b bits
+takes the next b bits, crossing into the next word where needed. The last
+word of a burst may have unused upper bits. A burst of K\ :sub:`p` symbols
+at b bits per symbol uses ceil(K\ :sub:`p` b / 32) words of its queue.
+
+Configuration address map
+-------------------------
+
+Each channel has a 9-bit address space. Addresses 0x000 to 0x0FF are the
+words of ``u_cfgram``.
+
+.. list-table:: ``u_cfgram`` map
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - 0x00 to 0x17
+     - coefficient set 0, tap k at 0x00 + k: [31:16] real, [15:0] imaginary,
+       signed Q1.14
+   * - 0x18 to 0x2F
+     - coefficient set 1, tap k at 0x18 + k
+   * - 0x30 to 0x37
+     - profiles 0 to 7
+   * - 0x38 to 0x3F
+     - unused
+   * - 0x40 to 0xFF
+     - preamble store, 3072 QPSK symbols: symbol j in word 0x40 + j/16, bits
+       [2(j mod 16) + 1 : 2(j mod 16)]
+
+.. list-table:: Profile word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [2:0]
+     - modulation: 0 QPSK, 1 8-QAM, 2 16-QAM, 3 32-QAM, 4 64-QAM (5 to 7 are
+       taken as 64-QAM)
+   * - [3]
+     - differential encoding of the payload
+   * - [13:4]
+     - preamble length P in symbols (0 to 768; larger values are taken as 768)
+   * - [25:14]
+     - preamble offset in symbols within the store (0 to 3071; the preamble
+       wraps from symbol 3071 to symbol 0)
+
+The registers of a channel are 0x100 carrier word for mode A, 0x101 carrier
+word for mode B, 0x102 channel gain ([11:0], 2048 = 1.0) and 0x103 timing
+advance ([21:0], in 1/256 of a tick). The first three live in the partition
+and the timing advance lives in the top's scheduler. Writes to other
+addresses are ignored. The top's own register at top address 0 is the
+transmit gain: [9:0] digital gain (256 = 1.0) and [21:16] the line-driver
+gain code for ``afe_gain``.
+
+All registers reset to 0. ``u_cfgram`` is not reset and keeps its contents
+through both resets. Its contents are undefined at power-up, so the MAC
+writes every profile, coefficient set and preamble that it uses.
+
+Symbol stream
+-------------
+
+A burst of profile p has K = P + K\ :sub:`p` symbols: the P preamble symbols,
+then the payload. Preamble symbols are QPSK, never differentially encoded,
+and taken from the store starting at the profile's offset.
+
+Each symbol value v of b bits (b = 2, 3, 4, 5, 6 for QPSK to 64-QAM) is
+split into a quadrant q = v[1:0] and a point index r = v[b-1:2]. With
+differential encoding the transmitted quadrant is (q\ :sub:`prev` + q) mod 4,
+where q\ :sub:`prev` is the transmitted quadrant of the previous payload
+symbol and starts at 0 for the first payload symbol. The point (a, c) in the
+first quadrant comes from r, and the quadrant rotates it by quarter turns,
+so the constellation is invariant under a quarter turn and differential
+decoding needs no phase reference.
+
+.. list-table:: First-quadrant points and scale
+   :header-rows: 1
+
+   * - Modulation
+     - (a, c) from r
+     - Scale s
+   * - QPSK
+     - (1, 1)
+     - 512
+   * - 8-QAM
+     - r = 0: (1, 1); r = 1: (3, 1)
+     - 296
+   * - 16-QAM
+     - (1 + 2 r[0], 1 + 2 r[1])
+     - 229
+   * - 32-QAM
+     - r = 0 to 7: (1,1), (3,1), (1,3), (3,3), (5,1), (5,3), (1,5), (3,5)
+     - 162
+   * - 64-QAM
+     - (1 + 2 r[1:0], 1 + 2 r[3:2])
+     - 112
+
+Quadrant 0 gives (a, c), 1 gives (-c, a), 2 gives (-a, -c) and 3 gives
+(c, -a). The mapper's output is I = s times the first coordinate and Q = s
+times the second, in signed 11 bits. The scales hold the mean symbol power
+near 2 x 512\ :sup:`2` for every modulation. Symbols outside the burst
+(index below 0 or at K and above) are zero.
+
+Arithmetic
+----------
+
+All signals are two's complement. ``>>>`` is an arithmetic shift right,
+which rounds towards minus infinity. ``sat_w(x)`` limits x to the signed
+range of w bits. Every stage below is exact and the reference model follows
+it bit for bit.
+
+Pre-equalizer. A 24-tap T-spaced complex FIR with its main tap at tap 7
+(the eighth). For burst symbol n (0 to K-1),
+
+  y[n] = sat_12( ( sum over k = 0..23 of c[k] x[n + 7 - k] ) >>> 14 )
+
+for the real and imaginary parts, with complex products (c\ :sub:`re`
+x\ :sub:`re` - c\ :sub:`im` x\ :sub:`im`, c\ :sub:`re` x\ :sub:`im` +
+c\ :sub:`im` x\ :sub:`re`). The sum is exact before the shift. c is the
+coefficient set named by the descriptor, as it was in ``u_cfgram`` at the
+burst's load. A unit main tap (0x40000000 at tap 7, zeros elsewhere) passes
+the symbols unchanged. The hardware makes one complex multiply-accumulate
+per clock, 24 per symbol, so mode B has no idle clock.
+
+RRC interpolator. A polyphase interpolator by N with span S symbols
+(``RRC_SPAN``, S = 8, even, 6 to 12) and rolloff 0.25. Its output in window
+sample c (c = 0, 1, ...), with m = c div N and phase p = c mod N, is
+
+  r(c) = sat_13( ( sum over k = 0..S-1 of h_N[p + kN] y[m - k] ) >>> 11 )
+
+for each of the real and imaginary parts. The table h_N has SN entries,
+h_N[i] = round(2047 g(t\ :sub:`i`) / g(0)) with t\ :sub:`i` = (i - SN/2) / N
+symbols and g the root-raised-cosine impulse response for rolloff 0.25.
+The tables for both modes are generated by ``model/rrc_tables.py`` into
+``rtl/chan/ubm_rrc_rom.sv``. The first symbol's peak lies at c = (S/2) N.
+
+Resampler. With the burst's delay mu (0 to 63, in 1/64 of a clock),
+
+  z(c) = r(c) + ( ( r(c-1) - r(c) ) mu ) >>> 6,   r(-1) = 0
+
+which delays the burst by mu/64 of a clock by linear interpolation.
+
+Ramp. The window of a burst has W = (K + S - 1) N samples, c = 0 to W-1.
+The ramp weight is w(c) = min(256, 4c, 4(W - 1 - c)), and the ramp output
+is e(c) = (z(c) w(c)) >>> 8 in signed 13 bits. The ramp output register
+is the reference point for latency.
+
+Scale. f(c) = sat_13( (e(c) G) >>> 11 ) with the channel gain G (12 bits,
+2048 = 1.0), read when the sample passes.
+
+NCO and mixer. The phase is phi(c) = c F mod 2\ :sup:`32`, restarting at 0
+with every window, where F is the channel's carrier word for the burst's
+mode (0x100 in mode A, 0x101 in mode B), read at the burst's load. The
+carrier frequency is F f\ :sub:`clk` / 2\ :sup:`32`. With u = phi[31:22],
+the quarter-wave table T[i] = round(2047 sin(2 pi (i + 0.5) / 1024)) for
+i = 0 to 255 gives sin and cos of u (sin(u) = T[u] for u < 256, T[511 - u]
+below 512, and the negatives for the second half; cos(u) = sin(u + 256)).
+The channel sample is
+
+  d(c) = sat_14( ( f\ :sub:`re`\ (c) cos(c) - f\ :sub:`im`\ (c) sin(c) ) >>> 11 )
+
+and ``tx_data`` is d(c) sign-extended to 16 bits, and 0 outside a window.
+
+Summer, gain and clip (top). With the four channel samples of one clock and
+the digital gain D (10 bits, 256 = 1.0),
+
+  afe_dac = sat_14( ( (d\ :sub:`0` + d\ :sub:`1` + d\ :sub:`2` + d\ :sub:`3`) D + 128 ) >>> 8 )
+
+Quantization budget
+-------------------
+
+The reference model measures the MER that the fixed-point chain leaves
+against a floating-point chain for 64-QAM, with a unit pre-equalizer and
+with a typical equalizer, at S = 8, in both modes. The figures are printed by
+``model/ubm_model.py --budget`` and recorded in the section *Measured
+quantization budget* below. DOCSIS 3.0 asks for a transmit MER of at least
+about 40 dB at the modulator, and the widths above were chosen to stay
+above that with margin.
+
+Measured quantization budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To be filled in from ``model/ubm_model.py --budget``.
+
+Timing of a burst
+-----------------
+
+Timestamp. ``afe_ts`` is sampled at every core-clock edge. The tick boundary
+of value G is the first edge at which the sampled timestamp equals G. The
+timestamp unit keeps ts, the last sampled value, and fine, the number of
+edges since ts last changed (0 at the edge where it changed, saturating at
+255). In mode A a tick is 13.5 clocks, so the PHY alternates 13 and 14; in
+mode B it is 12.
+
+Timing advance. The channel's TA register holds the advance in 1/256 of a
+tick. At evaluation it is converted with the mode flag into
+TA\ :sub:`q` in 1/64 of a clock: floor(27 TA / 8) in mode A, 3 TA in mode B.
+
+Remaining time. For a descriptor with grant start G, at an edge with
+timestamp ts and fine count fine,
+
+  D = (G - ts) mod 2\ :sup:`32`
+
+  R = 64 (13.5 D - fine) - TA\ :sub:`q` - 64 L    (13.5 is 12 in mode B)
+
+which is, in 1/64 of a clock, the time from this edge to the edge at which
+the burst's ``ctl_start`` is due, with L the fixed latency below.
+
+Evaluation and drop. The scheduler looks at the head descriptor of a
+channel only at an edge where ts changes (fine = 0) while the channel is
+idle. It drops the descriptor, and reports it on ``mac_status``, when D is
+2\ :sup:`20` or more (the grant is past, or improbably far ahead) or
+R < 64 x 32 (the launch would be less than the 32-clock set-up time away).
+Otherwise it loads the descriptor into the channel, which reads the profile
+and copies the coefficient set within 30 clocks. A dropped descriptor is
+still passed to the channel as a discard, so that the channel skips the
+burst's payload words in its queue.
+
+Launch. A loaded burst launches at the first edge t\ :sub:`L` at which
+R < 64. Its delay is mu = R at that edge (0 to 63). Because R falls by 64
+each clock, the launch comes ceil of the advance early and the fraction is a
+delay, never an advance.
+
+Fixed latency. The channel's window sample c is in the ramp output register
+after edge t\ :sub:`L` + 8N + 15 + c, and at ``afe_dac`` after edge
+t\ :sub:`L` + 8N + 24 + c. The first symbol's peak, c = (S/2) N, therefore
+reaches ``afe_dac`` after edge t\ :sub:`L` + L with
+
+  L = (8 + S/2) N + 24
+
+which is 348 clocks in mode A and 312 in mode B at S = 8. The 8N is the
+pre-equalizer's look-ahead to its main tap (seven symbols) plus one symbol
+for the multiply-accumulate. With the delay mu, the peak leaves exactly
+TA before the tick boundary of G, to 1/64 of a clock.
+
+Latency to the pins. From the ramp output register to ``afe_dac`` the path
+has 9 registers on every channel: scale 2, mixer 2 (the second is
+``tx_data``), one transport register in the top, adder 1, gain 2 and clip 1.
+The requirement allows 11. The line-driver code ``afe_gain`` follows the
+same stages after the gain register, so a new code appears in the same
+clock as the first ``afe_dac`` word computed with the new digital gain.
+
+``afe_en`` is high in every clock in which ``afe_dac`` carries a window
+sample of any channel, and low otherwise.
+
+Channel occupancy. A channel is busy from its load until its window has
+left the ramp register. A descriptor for a busy channel waits in the
+scheduler. Consecutive bursts on one channel therefore need their first
+peaks at least (S - 1 + K + 8 + S/2) N + 32 + 24 clocks apart counted
+from the earlier first peak, which leaves a gap between the last symbol of
+one burst and the first symbol of the next of (S + 8) N + 56 clocks, 17 to
+18 symbols at S = 8. A closer grant is dropped and reported. Coefficients
+are copied only while the channel is idle, so a later burst never changes
+the set that an earlier one is using.
+
+End of a burst, fault and underrun
+----------------------------------
+
+A fault on ``afe_drv_status[0]`` is sampled at the pin. Every channel whose
+window is open then ramps down: the sample that reaches the ramp register
+four clocks after the sampling edge has weight min(w(c), 4 x 63) and each
+following sample 4 less, and the window closes when the weight reaches 0.
+While the fault stays, no descriptor is loaded or launched, and descriptors
+whose evaluation falls in that time are dropped and reported.
+``mac_status`` shows the fault as a level.
+
+A payload symbol whose word has not crossed into the core domain when it is
+needed is an underrun. The burst is then cut at that symbol, as if K had
+ended there, and the window closes with the ordinary ramp. The underrun is
+reported. Words of a dropped, cut or aborted burst are skipped in the queue
+as they arrive, so each burst only ever sends its own payload.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Reaches
+   * - ``clk_a``
+     - 7.2338 ns
+     - 0.2171 / 0.05 ns
+     - core tree in ``func_a``
+   * - ``clk_b``
+     - 8.1380 ns
+     - 0.2442 / 0.05 ns
+     - core tree in ``func_b``
+   * - ``clk_mac``
+     - 10.0 ns
+     - 0.30 / 0.05 ns
+     - MAC tree in ``func_a`` and ``func_b``
+   * - ``clk_scan``
+     - 40.0 ns
+     - 1.20 / 0.05 ns
+     - both trees in ``shift``
+
+The core tree starts at ``u_clk_rate``, a glitch-free mux of ``clk_a`` and
+``clk_b`` selected by the rate logic, followed by ``u_clk_test``, a second
+glitch-free mux that selects ``clk_scan`` when ``test_mode`` is high. The MAC
+tree starts at ``u_clk_mac_test``, a plain clock mux, since ``test_mode`` is
+static. Each glitch-free mux has one enable chain per input, two flops on
+the falling edge of that input, each chain cleared only while the other
+input's enable is low. The output is the OR of each input ANDed with its
+enable, so it never carries a pulse shorter than half the faster period
+(3.62 ns, against the 3.25 ns that the requirement allows).
+
+Each mux flop is reset by a synchronizer of its own, clocked by that flop's
+input clock, for both assertion and release, so the mux comes out of reset
+with its selected input running. In ``u_clk_test`` the ``clk_scan`` enable
+chain is also cleared asynchronously while ``test_mode`` is low, and the
+functional chain while it is high, so each mode starts with only its own
+clocks running. ``test_mode`` changes only while both resets are asserted.
+
+Rate change. ``rate_sel`` (1 = mode B) is synchronized into the core domain.
+A change is released at an evaluation edge at which every channel is idle
+and nothing is loaded. From the release, the scheduler evaluates no
+descriptor until the mode flag shows the new rate. The mode flag is the
+``clk_b`` enable of ``u_clk_rate``, synchronized into the core domain, so it
+changes after the clock has and never ahead of it. All conversions into
+clocks (TA, the fixed latency, the channel's N and carrier word) are made
+at evaluation with that flag. ``mac_status`` shows the flag.
+
+Resets. ``rst_core_n`` resets the core domain and ``rst_mac_n`` the MAC
+domain. Each asserts asynchronously and releases through a two-flop
+synchronizer in its own domain at each level. Each domain also takes the
+other domain's reset through a synchronizer of its own, for assertion and
+release, and uses it as a synchronous clear of its side of every crossing:
+the command FIFO, the payload queues and ``mac_ready``. So a reset of one
+domain alone empties every crossing on both sides, and the running domain
+sees the clear only on its own clock edges. ``mac_ready`` is low while
+either domain is in reset or being cleared.
+
+A core reset alone stops every burst at once (``tx_data`` and ``afe_dac`` go
+to 0 and ``afe_en`` low), and clears the scheduler, the top's registers and
+the partitions' registers. A MAC reset alone clears the parser, the command
+FIFO and the queues, and discards every descriptor that the scheduler
+holds, since their payload is gone. A burst on air then meets an underrun
+and ramps down. In ``test_mode`` every reset synchronizer is bypassed so
+that scan controls every flop in the chains.
+
+Scan
+----
+
+Twenty chains: chains 0 to 15 are the four partitions' four each, and 16 to
+19 are the top's. Chains are stitched by placement, with a lockup latch
+wherever a chain passes between the MAC tree and the core tree. No chain
+ends on a synchronizer's first stage. The clock muxes' flops and their reset
+synchronizers stay off the chains. Clock gates use ``sg13g2_slgcp_1`` with
+``scan_en`` on the test enable. Test entry: assert both resets with
+``test_mode`` high while ``clk_scan`` runs, then release.
+
+Floorplan and sizes
+-------------------
+
+See the section *Floorplan* of the integration notes
+(``doc/integration.rst``) for the derivation of the partition size, the
+macro placement and the pin plan.
