@@ -195,7 +195,8 @@ Arithmetic
 
 All signals are two's complement. ``>>>`` is an arithmetic shift right,
 which rounds towards minus infinity. ``sat_w(x)`` limits x to the signed
-range of w bits. Every stage below is exact and the reference model follows
+range of w bits. ``round(x)`` is the nearest integer, with halves rounded
+away from zero. Every stage below is exact and the reference model follows
 it bit for bit.
 
 Pre-equalizer. A 24-tap T-spaced complex FIR with its main tap at tap 7
@@ -269,7 +270,62 @@ above that with margin.
 Measured quantization budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To be filled in from ``model/ubm_model.py --budget``.
+The figures below were printed by ``python3 model/ubm_model.py --budget``.
+It sends one burst of 600 random 64-QAM symbols through one channel at
+S = 8, with mu = 21, a 30 MHz carrier, G = 2048 and D = 256. The burst goes
+once through the bit-exact chain and once through the same chain in
+floating point, which has the same nominal gains but no rounding,
+saturation or table quantization. Both outputs pass an ideal receiver (mix
+down, matched RRC filter, one sample per symbol), and the MER is taken over
+symbols 24 to 575 after fitting one complex gain, as the carrier and gain
+recovery of a receiver would. The typical pre-equalizer inverts an echo at
+-20 dB one symbol late and one at -30 dB one symbol early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pre-equalizer
+     - MER
+     - MER without the gain fit
+     - SNR of the ``afe_dac`` samples
+     - Peak ``afe_dac``
+   * - A
+     - unit
+     - 53.6 dB
+     - 53.5 dB
+     - 50.2 dB
+     - 1328
+   * - A
+     - typical
+     - 50.3 dB
+     - 50.2 dB
+     - 48.4 dB
+     - 1430
+   * - B
+     - unit
+     - 53.7 dB
+     - 48.6 dB
+     - 48.0 dB
+     - 1290
+   * - B
+     - typical
+     - 50.2 dB
+     - 47.1 dB
+     - 46.7 dB
+     - 1335
+
+The worst case leaves about 10 dB of margin over the 40 dB target, so the
+widths stand. With the floating-point arithmetic kept and only the RRC and
+sine tables quantized, the MER is 67 dB in mode A and 80 dB in mode B, so
+nearly all of the error comes from the truncating shifts. The bias of half
+an LSB that every ``>>>`` leaves is three quarters of its error power, and
+the biases of successive stages add in phase. This is why the typical
+pre-equalizer, whose products are no longer exact, costs about 3 dB against
+the unit main tap. In mode B the 30 MHz carrier word is a multiple of
+2\ :sup:`22`, so every phase falls exactly on a table point, and the half
+step in T turns the constellation by pi/1024. A receiver takes this out,
+which is why mode B loses 5 dB only without the gain fit.
 
 Timing of a burst
 -----------------
@@ -306,9 +362,13 @@ still passed to the channel as a discard, so that the channel skips the
 burst's payload words in its queue.
 
 Launch. A loaded burst launches at the first edge t\ :sub:`L` at which
-R < 64. Its delay is mu = R at that edge (0 to 63). Because R falls by 64
-each clock, the launch comes ceil of the advance early and the fraction is a
-delay, never an advance.
+R < 64. Its delay is mu = R at that edge, or 0 where R is negative. R falls
+by 64 each clock, so the launch comes ceil of the advance early and the
+fraction is a delay, never an advance. In mode A a tick change moves R by
+96 after a 13-clock tick and by 32 after a 14-clock tick, because the PHY
+rounds 13.5 clocks to whole clocks. The first R below 64 can then be as low
+as -32, and the clamp leaves the peak at most half a clock late, which is
+the resolution of the PHY's own tick edges.
 
 Fixed latency. The channel's window sample c is in the ramp output register
 after edge t\ :sub:`L` + 8N + 15 + c, and at ``afe_dac`` after edge
@@ -332,15 +392,17 @@ clock as the first ``afe_dac`` word computed with the new digital gain.
 ``afe_en`` is high in every clock in which ``afe_dac`` carries a window
 sample of any channel, and low otherwise.
 
-Channel occupancy. A channel is busy from its load until its window has
-left the ramp register. A descriptor for a busy channel waits in the
-scheduler. Consecutive bursts on one channel therefore need their first
-peaks at least (S - 1 + K + 8 + S/2) N + 32 + 24 clocks apart counted
-from the earlier first peak, which leaves a gap between the last symbol of
-one burst and the first symbol of the next of (S + 8) N + 56 clocks, 17 to
-18 symbols at S = 8. A closer grant is dropped and reported. Coefficients
-are copied only while the channel is idle, so a later burst never changes
-the set that an earlier one is using.
+Channel occupancy. A channel is busy from its load until the last sample
+of its window has been in the ramp register, and idle from the next edge.
+A descriptor for a busy channel waits in the scheduler. The earlier burst's
+last sample is in the ramp register after edge t\ :sub:`L` + (K + S + 7) N
++ 14, the next evaluation edge follows within one tick, and the later
+launch must be at least 32 clocks after that. Between the last symbol of
+one burst and the first symbol of the next there must therefore be at least
+(S + 8) N + 47 clocks plus the wait for a tick edge, 17.7 to 18.3 symbols in
+mode A and 17.9 to 18.5 in mode B at S = 8. A closer grant is dropped and
+reported. Coefficients are copied only while the channel is idle, so a
+later burst never changes the set that an earlier one is using.
 
 End of a burst, fault and underrun
 ----------------------------------
@@ -350,7 +412,10 @@ window is open then ramps down: the sample that reaches the ramp register
 four clocks after the sampling edge has weight min(w(c), 4 x 63) and each
 following sample 4 less, and the window closes when the weight reaches 0.
 While the fault stays, no descriptor is loaded or launched, and descriptors
-whose evaluation falls in that time are dropped and reported.
+whose evaluation falls in that time are dropped and reported. A burst that
+is loaded but not yet launched when the fault starts is unloaded by
+``ctl_abort``: the channel skips its payload words, returns to idle, and the
+grant is reported as dropped.
 ``mac_status`` shows the fault as a level.
 
 A payload symbol whose word has not crossed into the core domain when it is

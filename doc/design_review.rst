@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and read only the requirements and the plan. Each finding came with a
+worked failing case. A second reading of the plan later added the cases
+S1 to S5. The table gives each case, its severity, the fix that the
+specification now carries, and the test or run that covers it. A test
+named ``test=...`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After ``rst_core_n`` the clock muxes' enable flops wait for a
+       synchronizer on ``clk_core``, which those flops stop, so the core
+       domain never leaves reset.
+     - fatal
+     - Each mux flop has a reset synchronizer of its own on its own input
+       clock.
+     - ``test=reset_core`` (RTL); netlist power-up with ``rate_sel`` at A
+       and at B (planned)
+   * - R2
+     - A reset of one domain alone lets the other side read a jumping Gray
+       pointer and pop stale descriptors, and ``mac_ready`` stays high.
+     - serious
+     - Either reset clears both sides of every crossing and ``mac_ready``,
+       each side on its own clock edges.
+     - ``test=reset_core``, ``test=reset_mac``
+   * - R3
+     - A launch due just after a rate switch starts across the switch with
+       an advance converted in the old clock.
+     - serious
+     - The switch is released only with every channel idle and nothing
+       loaded, descriptors are evaluated only once the new rate runs, and
+       every conversion uses the mode flag.
+     - ``test=rate_change``; A-B-A netlist simulation (planned)
+   * - R4
+     - A descriptor that arrives after its launch time is kept and blocks
+       the channel until the timestamp wraps, or leaves late.
+     - serious
+     - Drop and report a grant with R below 32 clocks or D of 2\ :sup:`20`
+       ticks or more, compared modulo 2\ :sup:`32`.
+     - ``test=late_grants``
+   * - R5
+     - Scan cannot control the clock muxes' inverted-clock flops, and a
+       shifted 0 stops the core tree.
+     - serious
+     - The mux flops and their reset synchronizers stay off the chains,
+       and test entry resets with ``test_mode`` high.
+     - scan shift simulation and chain check (planned)
+   * - R6
+     - A fractional advance applied as a delay after a whole-clock advance
+       leaves the burst up to two clocks late.
+     - serious
+     - Launch at the first edge with R below 64 and delay by mu = R, so
+       the start is ceil(TA) early and the fraction a delay.
+     - ``test=ta_sweep``
+   * - R7
+     - A 380-word frame against a 256-word queue blocks the single stream
+       and the other channels underrun.
+     - serious
+     - Queues are rings refilled on air, segments are at most 64 words and
+       ``mac_status`` shows room per queue.
+     - ``test=workload``
+   * - R8
+     - The AFE input window for register arrivals from 4.0 to 5.1 ns needs
+       1.0 ns of path at the fast corner and allows 1.5 ns at the slow one.
+     - fatal
+     - The top's mean core register arrival is kept within 4.0 to 4.3 ns,
+       which gives the locked windows.
+     - sign-off timing on ``afe_*``; clock-band script (planned)
+   * - R9
+     - Case analysis on a mux's select port does not pass its synchronizer
+       flops, so every clock stays on the core tree.
+     - minor
+     - Case analysis on the gating cells' enable pins, each with a comment.
+     - ``signoff run --early`` in CI
+   * - R10
+     - A lockup latch only from the MAC tree to the core tree leaves a hold
+       risk in the other direction.
+     - minor
+     - A lockup latch at every change of tree in either direction.
+     - hold in ``shift``; scan shift simulation (planned)
+   * - S1
+     - Power-up with ``test_mode`` low and ``clk_scan`` stopped: the scan
+       enable of ``u_clk_test`` is never cleared, so ``clk_core`` never
+       starts.
+     - fatal
+     - The scan chain of ``u_clk_test`` is cleared asynchronously while
+       ``test_mode`` is low and the functional chain while it is high.
+     - ``test=scan_clock_stopped``
+   * - S2
+     - Payload of a dropped or cut burst stays in its queue and is sent in
+       the next burst on that queue.
+     - serious
+     - A dropped burst is passed to the channel as a discard, and words of
+       dropped, cut and aborted bursts are skipped as they arrive.
+     - ``test=late_grants``, ``test=reset_mac``
+   * - S3
+     - After a rate change a burst leaves on a carrier scaled by the clock
+       ratio.
+     - serious
+     - One carrier word per rate for each channel, chosen at load by the
+       mode flag.
+     - ``test=rate_change``, ``test=mode_b``
+   * - S4
+     - A reset of one domain changes the other domain's signals
+       asynchronously, so a running state machine can see a torn value.
+     - serious
+     - Each domain takes the other's reset through its own synchronizer and
+       uses it as a synchronous clear.
+     - ``test=reset_core``, ``test=reset_mac``; crossings check in sign-off
+   * - S5
+     - Set-up of the next burst overwrites coefficients that the previous
+       burst still uses.
+     - serious
+     - Coefficients are copied only while the channel is idle, after the
+       previous window has closed, and the shortest supported gap is
+       stated. A closer grant is dropped and reported.
+     - ``test=config_during_burst``
+
+The fix for S5 limits back-to-back bursts on one channel to a gap of
+(S + 8) N + 56 clocks, 17 to 18 symbols at S = 8, between the last symbol of
+one burst and the first of the next. A burst profile with a shorter guard
+time therefore loses every second grant on that channel. This is listed as
+an open weakness in the README.

@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""Self-checks of the reference model; run with pytest or python3."""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ubm_model import (MODE_N, Block, channel_stages, channel_window, drop_reason, fixed_latency,  # noqa: E402
+                       interpolate, map_symbols, payload_words_needed, pre_equalize, tick_schedule,
+                       unit_coefficients)
+
+SPAN = 8
+UNIT = unit_coefficients()
+QPSK = 0
+TIMING_ADVANCE_21_CLOCKS_B = 448
+TIMING_ADVANCE_27_CLOCKS_A = 512
+
+
+def boundary_edge(ts, value):
+    return ts.index(value)
+
+
+def single_burst(timing_advance, grant, carriers=(0, 0), profile=QPSK, payload_symbols=1, payload=None,
+                 descriptor_edge=0, faults=()):
+    block = Block(span=SPAN)
+    for k in range(24):
+        block.config(-1, 0, k, UNIT[k])
+    block.config(-1, 0, 0x30, profile)
+    block.config(-1, 0, 0x100, carriers[0])
+    block.config(-1, 0, 0x101, carriers[1])
+    block.config(-1, 0, 0x102, 2048)
+    block.config(-1, 0, 0x103, timing_advance)
+    block.top_config(-1, 256)
+    block.descriptor(descriptor_edge, 0, 0, 0, 0, payload_symbols, grant)
+    block.payload(0, 0, payload or [0] * payload_words_needed(profile, payload_symbols))
+    for first, last in faults:
+        block.fault(first, last)
+    return block
+
+
+def events_of(out, kind):
+    return [event for event in out.events if event["type"] == kind]
+
+
+def argmax(values):
+    return max(range(len(values)), key=lambda k: values[k])
+
+
+# pre-equalizer and RRC
+
+
+def test_unit_equalizer_passes_symbols():
+    generator = random.Random(3)
+    for modulation in range(5):
+        words = [generator.getrandbits(32) for _ in range(40)]
+        symbols = map_symbols(modulation, [], words, 200)
+        assert pre_equalize(UNIT, symbols) == symbols, f"modulation {modulation} changed by the unit equalizer"
+
+
+def test_single_symbol_peak():
+    symbol = (784, -560)
+    for mode in (0, 1):
+        n = MODE_N[mode]
+        for span in (6, 8, 10, 12):
+            interpolated = interpolate(mode, span, pre_equalize(UNIT, [symbol]))
+            peak = (span // 2) * n
+            magnitudes = [abs(re) + abs(im) for re, im in interpolated]
+            assert argmax(magnitudes) == peak, f"mode {mode} span {span}: peak at {argmax(magnitudes)}, not {peak}"
+            assert all(abs(a - b) <= 1 for a, b in zip(interpolated[peak], symbol)), \
+                f"mode {mode} span {span}: peak {interpolated[peak]} against {symbol}"
+
+
+# launch timing
+
+
+def test_launch_integer_advance_mode_b():
+    ts = tick_schedule(5000, 1500, "B")
+    grant = 5000 + 70
+    out = single_burst(TIMING_ADVANCE_21_CLOCKS_B, grant).run(ts, 1500, "B")
+    launch = events_of(out, "launch")[0]
+    expected = boundary_edge(ts, grant) - 21
+    assert launch["mu"] == 0, f"mu {launch['mu']} for a whole-clock advance"
+    assert argmax(out.dac) == expected, f"peak at afe_dac in cycle {argmax(out.dac)}, expected {expected}"
+    assert launch["peak_dac_cycle"] == expected
+
+
+def test_launch_mode_a_within_half_clock():
+    # 13.5 clocks per tick leave half a clock of uncertainty, and R can be negative at the launch edge
+    ts = tick_schedule(5000, 1700, "A")
+    negative = 0
+    for timing_advance in [TIMING_ADVANCE_27_CLOCKS_A] + list(range(0, 1200, 7)):
+        for grant in (5080, 5081):
+            out = single_burst(timing_advance, grant).run(ts, 1700, "A")
+            launch = events_of(out, "launch")[0]
+            negative += launch["R"] < 0
+            peak = launch["t_L"] + fixed_latency(SPAN, 27) + launch["mu"] / 64
+            target = boundary_edge(ts, grant) - 27 * timing_advance / 512
+            assert abs(peak - target) <= 0.5 + 1 / 64, f"TA {timing_advance}, grant {grant}: peak {peak}, target {target}"
+    assert negative, "no launch with a negative R was reached"
+
+
+def test_launch_fractional_advance():
+    ts = tick_schedule(5000, 1500, "B")
+    grant = 5000 + 70
+    whole = single_burst(TIMING_ADVANCE_21_CLOCKS_B, grant).run(ts, 1500, "B")
+    fraction = single_burst(TIMING_ADVANCE_21_CLOCKS_B + 16, grant).run(ts, 1500, "B")
+    whole_launch = events_of(whole, "launch")[0]
+    fraction_launch = events_of(fraction, "launch")[0]
+    assert fraction_launch["t_L"] == whole_launch["t_L"] - 1, "a 21.75-clock advance must launch one clock earlier"
+    assert fraction_launch["mu"] == 16, f"mu {fraction_launch['mu']}, expected 16"
+    for k in range(len(ts) - 1):
+        expected = 0.25 * whole.dac[k] + 0.75 * whole.dac[k + 1]
+        assert abs(fraction.dac[k] - expected) <= 2, f"cycle {k}: {fraction.dac[k]} against {expected}"
+
+
+# drop rule
+
+
+def test_drop_rule_at_limit():
+    for distance, remaining, fault, reason in ((100, 64 * 32 - 64, False, "late"), (100, 64 * 32, False, None),
+                                               (100, 64 * 32 + 64, False, None), (1 << 20, 64 * 32 + 64, False, "far"),
+                                               ((1 << 20) - 1, 64 * 32 + 64, False, None),
+                                               (100, 64 * 32 + 64, True, "fault")):
+        assert drop_reason(distance, remaining, fault) == reason, f"D {distance}, R {remaining}, fault {fault}"
+
+
+def test_drop_rule_through_scheduler():
+    # R at an evaluation edge is a multiple of 3 in mode B, so 2048 itself is out of reach
+    ts = tick_schedule(5000, 800, "B")
+    grant = 5001 + 29
+    latency = fixed_latency(SPAN, 24)
+    for remaining, dropped in ((64 * 32 - 65, True), (64 * 32 - 2, True), (64 * 32 + 1, False), (64 * 32 + 64, False)):
+        timing_advance = (768 * 29 - 64 * latency - remaining) // 3
+        out = single_burst(timing_advance, grant).run(ts, 800, "B")
+        evaluated = (events_of(out, "drop") + events_of(out, "load"))[0]
+        assert evaluated["R"] == remaining, f"R {evaluated['R']} at evaluation, expected {remaining}"
+        assert (evaluated["type"] == "drop") == dropped, f"R {remaining}: {evaluated['type']}"
+
+
+def test_grant_after_timestamp_wrap():
+    start = (1 << 32) - 30
+    ts = tick_schedule(start, 1500, "B")
+    grant = 40
+    out = single_burst(TIMING_ADVANCE_21_CLOCKS_B, grant).run(ts, 1500, "B")
+    assert events_of(out, "load"), "grant after the wrap was not loaded"
+    expected = boundary_edge(ts, grant) - 21
+    assert argmax(out.dac) == expected, f"peak at afe_dac in cycle {argmax(out.dac)}, expected {expected}"
+
+    past = single_burst(TIMING_ADVANCE_21_CLOCKS_B, start - 1).run(ts, 200, "B")
+    assert [event["reason"] for event in events_of(past, "drop")] == ["far"], "grant in the past was not dropped"
+
+
+# carrier words and abort
+
+
+def test_carrier_word_per_rate():
+    carriers = (0x1234_5678, 0x2A3B_4C5D)
+    generator = random.Random(5)
+    words = [generator.getrandbits(32) for _ in range(10)]
+    for mode in ("A", "B"):
+        ts = tick_schedule(7000, 2500, mode)
+        block = single_burst(0, 7000 + 60, carriers, profile=4, payload_symbols=50, payload=words)
+        out = block.run(ts, 2500, mode)
+        opened = events_of(out, "window_open")[0]
+        closed = events_of(out, "window_close")[0]
+        seen = out.channel_samples[0][opened["first_dac_cycle"]:closed["last_dac_cycle"] + 1]
+        carrier = carriers[0] if mode == "A" else carriers[1]
+        symbols = map_symbols(4, [], words, 50)
+        mu = events_of(out, "launch")[0]["mu"]
+        assert seen == channel_window(mode, SPAN, UNIT, symbols, mu, carrier, 2048), f"mode {mode} burst differs"
+
+
+def test_abort_ramp():
+    generator = random.Random(7)
+    words = [generator.getrandbits(32) for _ in range(10)]
+    ts = tick_schedule(7000, 2500, "B")
+    fault_edge = 900
+    block = single_burst(0, 7000 + 60, profile=4, payload_symbols=50, payload=words,
+                         faults=((fault_edge, fault_edge + 300),))
+    block.descriptor(fault_edge + 10, 0, 0, 0, 0, 1, 7000 + 200)
+    out = block.run(ts, 2500, "B")
+    launch = events_of(out, "launch")[0]
+    abort_index = fault_edge + 4 - (launch["t_L"] + 8 * 24 + 15)
+    stages = channel_stages("B", SPAN, UNIT, map_symbols(4, [], words, 50), launch["mu"], 0, 2048, abort_index)
+    assert stages["w"][abort_index:] == list(range(252, -1, -4)), "abort weights are not 252 down to 0"
+    closed = events_of(out, "window_close")[0]
+    assert closed["samples"] == abort_index + 64 and closed["aborted"], f"window closed after {closed['samples']} samples"
+    assert [event["reason"] for event in events_of(out, "drop")] == ["fault"], "grant in the fault was not dropped"
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, check in list(globals().items()):
+        if name.startswith("test_") and callable(check):
+            try:
+                check()
+                print(f"PASS {name}")
+            except AssertionError as error:
+                failures += 1
+                print(f"FAIL {name}: {error}")
+    sys.exit(1 if failures else 0)
