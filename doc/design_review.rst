@@ -127,7 +127,8 @@ named ``test=...`` is a run of the top-level testbench.
      - ``test=config_during_burst``
 
 The fix for S5 limits back-to-back bursts on one channel to a gap of
-(S + 8) N + 56 clocks, 17 to 18 symbols at S = 8, between the last symbol of
+(S + 8) N + 47 clocks plus up to one tick, about 16 symbols at S = 6, between
+the last symbol of
 one burst and the first of the next. A burst profile with a shorter guard
 time therefore loses every second grant on that channel. This is listed as
 an open weakness in the README.

@@ -213,7 +213,8 @@ the symbols unchanged. The hardware makes one complex multiply-accumulate
 per clock, 24 per symbol, so mode B has no idle clock.
 
 RRC interpolator. A polyphase interpolator by N with span S symbols
-(``RRC_SPAN``, S = 8, even, 6 to 12) and rolloff 0.25. Its output in window
+(S = 6, set by ``RrcSpan`` in ``ubm_params``, even, 6 to 12 allowed) and
+rolloff 0.25. Its output in window
 sample c (c = 0, 1, ...), with m = c div N and phase p = c mod N, is
 
   r(c) = sat_13( ( sum over k = 0..S-1 of h_N[p + kN] y[m - k] ) >>> 11 )
@@ -261,7 +262,7 @@ Quantization budget
 
 The reference model measures the MER that the fixed-point chain leaves
 against a floating-point chain for 64-QAM, with a unit pre-equalizer and
-with a typical equalizer, at S = 8, in both modes. The figures are printed by
+with a typical equalizer, at S = 6, in both modes. The figures are printed by
 ``model/ubm_model.py --budget`` and recorded in the section *Measured
 quantization budget* below. DOCSIS 3.0 asks for a transmit MER of at least
 about 40 dB at the modulator, and the widths above were chosen to stay
@@ -272,7 +273,7 @@ Measured quantization budget
 
 The figures below were printed by ``python3 model/ubm_model.py --budget``.
 It sends one burst of 600 random 64-QAM symbols through one channel at
-S = 8, with mu = 21, a 30 MHz carrier, G = 2048 and D = 256. The burst goes
+S = 6, with mu = 21, a 30 MHz carrier, G = 2048 and D = 256. The burst goes
 once through the bit-exact chain and once through the same chain in
 floating point, which has the same nominal gains but no rounding,
 saturation or table quantization. Both outputs pass an ideal receiver (mix
@@ -292,32 +293,32 @@ recovery of a receiver would. The typical pre-equalizer inverts an echo at
      - Peak ``afe_dac``
    * - A
      - unit
-     - 53.6 dB
-     - 53.5 dB
+     - 53.3 dB
+     - 53.2 dB
      - 50.2 dB
-     - 1328
+     - 1361
    * - A
      - typical
-     - 50.3 dB
-     - 50.2 dB
-     - 48.4 dB
-     - 1430
+     - 50.0 dB
+     - 49.9 dB
+     - 48.2 dB
+     - 1444
    * - B
      - unit
-     - 53.7 dB
+     - 53.6 dB
      - 48.6 dB
      - 48.0 dB
-     - 1290
+     - 1333
    * - B
      - typical
-     - 50.2 dB
+     - 50.1 dB
      - 47.1 dB
      - 46.7 dB
-     - 1335
+     - 1451
 
 The worst case leaves about 10 dB of margin over the 40 dB target, so the
 widths stand. With the floating-point arithmetic kept and only the RRC and
-sine tables quantized, the MER is 67 dB in mode A and 80 dB in mode B, so
+sine tables quantized, the MER is 67 dB in mode A and 79 dB in mode B, so
 nearly all of the error comes from the truncating shifts. The bias of half
 an LSB that every ``>>>`` leaves is three quarters of its error power, and
 the biases of successive stages add in phase. This is why the typical
@@ -377,7 +378,7 @@ reaches ``afe_dac`` after edge t\ :sub:`L` + L with
 
   L = (8 + S/2) N + 24
 
-which is 348 clocks in mode A and 312 in mode B at S = 8. The 8N is the
+which is 321 clocks in mode A and 288 in mode B at S = 6. The 8N is the
 pre-equalizer's look-ahead to its main tap (seven symbols) plus one symbol
 for the multiply-accumulate. With the delay mu, the peak leaves exactly
 TA before the tick boundary of G, to 1/64 of a clock.
@@ -399,8 +400,8 @@ last sample is in the ramp register after edge t\ :sub:`L` + (K + S + 7) N
 + 14, the next evaluation edge follows within one tick, and the later
 launch must be at least 32 clocks after that. Between the last symbol of
 one burst and the first symbol of the next there must therefore be at least
-(S + 8) N + 47 clocks plus the wait for a tick edge, 17.7 to 18.3 symbols in
-mode A and 17.9 to 18.5 in mode B at S = 8. A closer grant is dropped and
+(S + 8) N + 47 clocks plus the wait for a tick edge, 15.7 to 16.3 symbols in
+mode A and 16.0 to 16.5 in mode B at S = 6. A closer grant is dropped and
 reported. Coefficients are copied only while the channel is idle, so a
 later burst never changes the set that an earlier one is using.
 

@@ -342,7 +342,7 @@ class Block:
     flag itself).
     """
 
-    def __init__(self, span=8):
+    def __init__(self, span=6):
         check_span(span)
         self.span = span
         self.payloads = [[[], []] for _ in range(4)]
@@ -690,7 +690,7 @@ def typical_coefficients():
 
 
 def budget(symbol_count=600, seed=1):
-    span = 8
+    span = 6
     mu = 21
     gain = 2048
     digital_gain = 256

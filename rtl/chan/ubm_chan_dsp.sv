@@ -4,7 +4,7 @@
 // length comes from the symbol stream (no strobe after the last symbol, nothing kept from a cut on), so burst_symbols
 // is not used here.
 module ubm_chan_dsp #(
-    parameter int RRC_SPAN = 8
+    parameter int RRC_SPAN = ubm_params::RrcSpan
 ) (
     input  logic        clk,
     input  logic        rst_n,

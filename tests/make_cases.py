@@ -1,0 +1,988 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases from the reference model. Those files are generated: rerun this
+script after a change to the model or to a case, and commit its output with it."""
+
+import argparse
+import random
+import shutil
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from ubm_model import (Block, fixed_latency, payload_words_needed, tick_schedule,  # noqa: E402
+                       typical_coefficients, unit_coefficients)
+
+CASES = ROOT / "tests" / "cases"
+
+# The RRC span that the design is built with, as the model has it
+SPAN = Block().span
+N = {"A": 27, "B": 24}
+CLOCK_HZ = {"A": 138.24e6, "B": 122.88e6}
+
+# Edge word fields, as tb/ubm_tb.sv reads them
+BIT_EN = 52
+BIT_COMPARE = 53
+BIT_FAULT = 54
+BIT_WARNING = 55
+BIT_RST_CORE = 56
+BIT_RST_MAC = 57
+BIT_RATE = 58
+BIT_QUIET = 59
+BIT_BY_GAIN = 60
+BIT_WORKLOAD = 61
+
+# MAC stream word fields
+BIT_START = 63
+BIT_LAST = 62
+BIT_PROLOGUE = 61
+
+# A packet released at edge e reaches the model at e + MODEL_LAG. The bench's own crossing time is unknown, so cases
+# keep every outcome independent of it.
+MODEL_LAG = 64
+
+# Configuration addresses
+COEF_SET_BASE = (0x00, 0x18)
+PROFILE_BASE = 0x30
+PREAMBLE_BASE = 0x40
+CARRIER = {"A": 0x100, "B": 0x101}
+CHANNEL_GAIN = 0x102
+TIMING_ADVANCE = 0x103
+REGISTERS = (0x100, 0x101, 0x102, 0x103)
+
+QPSK, QAM8, QAM16, QAM32, QAM64 = range(5)
+
+
+def profile_word(modulation, differential=0, preamble=0, offset=0):
+    return modulation | (differential << 3) | (preamble << 4) | (offset << 14)
+
+
+def carrier_word(megahertz, mode):
+    return round(megahertz * 1e6 / CLOCK_HZ[mode] * 2 ** 32) & 0xFFFFFFFF
+
+
+def top_gain_word(digital, code):
+    return digital | (code << 16)
+
+
+def skew_coefficients(seed):
+    """A mild equalizer different from the model's typical one, for writes during a burst."""
+    rng = random.Random(seed)
+    words = []
+    for k in range(24):
+        if k == 7:
+            re, im = 15000, rng.randint(-300, 300)
+        elif abs(k - 7) <= 3:
+            re, im = rng.randint(-900, 900), rng.randint(-900, 900)
+        else:
+            re, im = rng.randint(-60, 60), rng.randint(-60, 60)
+        words.append(((re & 0xFFFF) << 16) | (im & 0xFFFF))
+    return words
+
+
+def remaining(grant, ts, fine, advance, mode):
+    """R of the specification, in 1/64 clock."""
+    distance = (grant - ts) & 0xFFFFFFFF
+    per_tick = 864 if mode == "A" else 768
+    advance_q = (27 * advance) // 8 if mode == "A" else 3 * advance
+    return per_tick * distance - 64 * fine - advance_q - 64 * fixed_latency(SPAN, N[mode])
+
+
+class Segment:
+    """One model instance, whose output is compared over edges lo to hi - 1 of its phase."""
+
+    def __init__(self, phase, lo):
+        self.block = Block(span=SPAN)
+        self.lo = lo
+        self.hi = phase.count
+        self.out = None
+        case = phase.case
+        for channel in range(4):
+            for address, data in case.cfgram[channel].items():
+                self.block.config(-1, channel, address, data)
+            for address, data in case.registers[channel].items():
+                self.block.config(-1, channel, address, data)
+        self.block.top_config(-1, case.top_gain)
+
+
+class Phase:
+    """A stretch of edges with one timestamp schedule, checked against one or more model instances."""
+
+    def __init__(self, case, name, mode, ts):
+        self.case = case
+        self.name = name
+        self.mode = mode
+        self.ts = list(ts)
+        self.count = len(self.ts)
+        self.id = len(case.phases)
+        self.bits = [0] * self.count
+
+        # The model's gain stages start empty, so afe_gain is compared from the fourth edge on
+        self.no_compare = [k < 3 for k in range(self.count)]
+        self.segments = [Segment(self, 0)]
+        self.packets = []
+        self.armed = []
+        for k in range(self.count):
+            self.bits[k] = (1 << BIT_RST_CORE) | (1 << BIT_RST_MAC) | ((case.rate_sel & 1) << BIT_RATE)
+        case.phases.append(self)
+
+    @property
+    def block(self):
+        return self.segments[-1].block
+
+    # MAC packets, written out at finish with the prologue first and then by release edge, since the bench never lets
+    # a packet overtake an earlier one of its own queue or of the command stream
+    def packet(self, words, at):
+        assert at is None or 0 <= at < self.count
+        self.packets.append((at is not None, at or 0, len(self.packets), words))
+
+    def write_packets(self):
+        for timed, at, _, words in sorted(self.packets):
+            for index, word in enumerate(words):
+                entry = word & 0xFFFFFFFF
+                if index == 0:
+                    entry |= 1 << BIT_START
+                    entry |= (self.id & 0x1FF) << 52
+                    entry |= (at & 0xFFFFF) << 32 if timed else 1 << BIT_PROLOGUE
+                if index == len(words) - 1:
+                    entry |= 1 << BIT_LAST
+                self.case.mac.append(entry)
+
+    def model_edge(self, at, descriptor=False):
+        if at is None:
+            return 0 if descriptor else -1
+        return at + MODEL_LAG
+
+    def config(self, channel, address, data, at=None):
+        data = list(data) if isinstance(data, (list, tuple)) else [data]
+        for start in range(0, len(data), 64):
+            chunk = data[start:start + 64]
+            header = (3 << 28) | (channel << 26) | (len(chunk) << 16) | (address + start)
+            self.packet([header] + chunk, at)
+        for offset, word in enumerate(data):
+            self.block.config(self.model_edge(at), channel, address + offset, word)
+            if address + offset in REGISTERS:
+                self.case.registers[channel][address + offset] = word
+            else:
+                self.case.cfgram[channel][address + offset] = word
+
+    def top_config(self, data, at=None):
+        self.packet([(3 << 28) | (1 << 24) | (1 << 16), data], at)
+        self.block.top_config(self.model_edge(at), data)
+        self.case.top_gain = data
+
+    def descriptor(self, channel, queue, coef_set, profile, symbols, grant, at=None, model=True):
+        header = (1 << 28) | (channel << 26) | (queue << 25) | (coef_set << 24) | (profile << 21) | symbols
+        self.packet([header, grant & 0xFFFFFFFF], at)
+        if model:
+            self.block.descriptor(self.model_edge(at, True), channel, queue, coef_set, profile, symbols, grant)
+
+    def payload(self, channel, queue, words, at=None, model=True):
+        for start in range(0, len(words), 64):
+            chunk = words[start:start + 64]
+            self.packet([(2 << 28) | (channel << 26) | (queue << 25) | len(chunk)] + chunk, at)
+        if model:
+            self.block.payload(channel, queue, words)
+
+    def burst(self, channel, queue, coef_set, profile, symbols, grant, at=None):
+        """A descriptor and random payload for it, sized by the profile now in u_cfgram."""
+        count = payload_words_needed(self.case.cfgram[channel][PROFILE_BASE + profile], symbols)
+        words = [self.case.rng.getrandbits(32) for _ in range(count)]
+        self.descriptor(channel, queue, coef_set, profile, symbols, grant, at)
+        self.payload(channel, queue, words, at)
+
+    # Pins and checks per edge
+    def set_bit(self, bit, first, last, value=1):
+        for k in range(max(first, 0), min(last, self.count)):
+            if value:
+                self.bits[k] |= 1 << bit
+            else:
+                self.bits[k] &= ~(1 << bit)
+
+    def fault(self, first, last):
+        """afe_drv_status[0] high in the samples of edges first to last."""
+        self.set_bit(BIT_FAULT, first, last + 1)
+        for segment in self.segments:
+            segment.block.fault(first, last)
+
+    def warning(self, first, last):
+        self.set_bit(BIT_WARNING, first, last + 1)
+
+    def core_reset(self, first, length):
+        self.set_bit(BIT_RST_CORE, first, first + length, 0)
+        self.set_bit(BIT_QUIET, first + 2, first + length)
+        self.case.core_reset()
+
+    def mac_reset(self, first, length):
+        self.set_bit(BIT_RST_MAC, first, first + length, 0)
+
+    def rate_request(self, first, value):
+        self.set_bit(BIT_RATE, first, self.count, value)
+        self.case.rate_sel = value
+
+    def new_segment(self, lo):
+        """A fresh model from edge lo on, for what follows a reset; the previous one is compared up to lo."""
+        self.segments[-1].hi = lo
+        self.segments.append(Segment(self, lo))
+
+    def measure(self, channel, first, last, periods, expected):
+        self.armed.append(f"measure {channel} {first} {last} {periods} {expected}")
+
+    def peak(self, first, last, edge):
+        self.armed.append(f"peak {first} {last} {edge}")
+
+    # Model runs
+    def run(self):
+        for segment in self.segments:
+            segment.out = segment.block.run(self.ts, self.count, self.mode)
+        return self.segments[-1].out
+
+    def events(self, kind=None, segment=None):
+        """Events of every segment within its compared edges, or all events of one segment."""
+        if segment is not None:
+            return [e for e in self.segments[segment].out.events if kind is None or e["type"] == kind]
+        found = []
+        for one in self.segments:
+            for event in one.out.events:
+                if (kind is None or event["type"] == kind) and one.lo <= event["edge"] < one.hi:
+                    found.append(event)
+        return found
+
+    def tail(self, first, last, limit):
+        self.armed.append(f"tail {first} {last} {limit}")
+
+    def finish(self, drops=None, underruns=None, levels=None, workload=False, gain_columns=None):
+        if self.segments[-1].out is None:
+            self.run()
+        assert self.segments[-1].out.en[-1] == 0, f"{self.name} ends with a burst on air"
+        case = self.case
+        first = len(case.edges)
+        for k in range(self.count):
+            word = self.ts[k] | self.bits[k]
+            owner = next((one for one in self.segments if one.lo <= k < one.hi), None)
+            if owner is not None:
+                out = owner.out
+                word |= (out.dac[k] & 0x3FFF) << 32
+                word |= (out.gain[k] & 0x3F) << 46
+                word |= (out.en[k] & 1) << BIT_EN
+                if not self.no_compare[k]:
+                    word |= 1 << (BIT_BY_GAIN if gain_columns else BIT_COMPARE)
+                if workload and out.en[k]:
+                    word |= 1 << BIT_WORKLOAD
+            case.edges.append(word)
+            if gain_columns:
+                column_word = 0
+                total = sum(owner.out.channel_samples[channel][k] for channel in range(4)) if owner else 0
+                for index, digital in enumerate(gain_columns):
+                    dac = max(-8192, min(8191, (total * digital + 128) >> 8))
+                    column_word |= (dac & 0x3FFF) << (14 * index)
+                case.gains.extend([0] * (len(case.edges) - 1 - len(case.gains)))
+                case.gains.append(column_word)
+
+        # Status toggles expected from the model's own drops
+        if drops is None:
+            drops = [0] * 4
+            for event in self.events("drop"):
+                drops[event["channel"]] += 1
+        if underruns is None:
+            underruns = [0] * 4
+            for event in self.events("underrun"):
+                underruns[event["channel"]] += 1
+        for channel in range(4):
+            if drops[channel] > 0:
+                case.drop_level[channel] ^= drops[channel] & 1
+            if underruns[channel] > 0:
+                case.underrun_level[channel] ^= underruns[channel] & 1
+        mask, value = levels or (0xFF, sum(case.drop_level[c] << c | case.underrun_level[c] << (4 + c) for c in range(4)))
+
+        self.write_packets()
+        case.script.extend(self.armed)
+        case.script.append(f"phase {self.name} {self.id} {self.mode} {first} {self.count}")
+        counts = " ".join(str(count) for count in list(drops) + list(underruns))
+        case.script.append(f"status {counts} {mask:x} {value & mask:x}")
+        case.edge_total += self.count
+        return self.segments[-1].out
+
+
+class Case:
+    """One run of the bench: tests/cases/NAME/{script.txt, edges.hex, mac.hex, gains.hex}."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.phases = []
+        self.script = []
+        self.edges = []
+        self.gains = []
+        self.mac = []
+        self.edge_total = 0
+        self.rate_sel = 0
+        self.cfgram = [dict() for _ in range(4)]
+        self.registers = [dict() for _ in range(4)]
+        self.top_gain = 0
+        self.drop_level = [0] * 4
+        self.underrun_level = [0] * 4
+        self.preamble = [self.rng.getrandbits(32) for _ in range(192)]
+
+    def phase(self, name, mode, ts):
+        return Phase(self, name, mode, ts)
+
+    def core_reset(self):
+        """Registers and the toggle levels clear; u_cfgram keeps its words."""
+        self.registers = [dict() for _ in range(4)]
+        self.top_gain = 0
+        self.drop_level = [0] * 4
+        self.underrun_level = [0] * 4
+
+    def rate(self, value):
+        self.rate_sel = value
+        self.script.append(f"rate {value} 20000")
+
+    def write(self, extra=()):
+        folder = CASES / self.name
+        if folder.exists():
+            shutil.rmtree(folder)
+        folder.mkdir(parents=True)
+        microseconds = (self.edge_total * 8.2 + len(self.mac) * 20.0 + len(self.phases) * 20000.0) * 2.0 / 1000.0
+        lines = ["# Generated by tests/make_cases.py from the reference model", f"watchdog {microseconds:.0f}", *extra,
+                 *self.script]
+        (folder / "script.txt").write_text("\n".join(lines) + "\n")
+        (folder / "edges.hex").write_text("".join(f"{word:016x}\n" for word in self.edges))
+        (folder / "mac.hex").write_text(f"{len(self.mac):016x}\n" + "".join(f"{word:016x}\n" for word in self.mac))
+        if self.gains:
+            (folder / "gains.hex").write_text("".join(f"{word:016x}\n" for word in self.gains))
+        print(f"{self.name}: {len(self.phases)} phases, {self.edge_total} edges, {len(self.mac)} MAC words")
+
+
+# ---------------------------------------------------------------------------
+# Helpers for the cases
+
+
+def configure(phase, channels=range(4), profiles=None, gains=None, advances=None, carriers=None):
+    """Both coefficient sets, the profiles, the preamble store and the registers of each channel."""
+    for channel in channels:
+        phase.config(channel, COEF_SET_BASE[0], unit_coefficients())
+        phase.config(channel, COEF_SET_BASE[1], typical_coefficients())
+        words = (profiles or {}).get(channel, [profile_word(QAM64, 0, 32, 64 * channel)])
+        phase.config(channel, PROFILE_BASE, words)
+        phase.config(channel, PREAMBLE_BASE, phase.case.preamble)
+        frequencies = (carriers or {}).get(channel, (10.0 + 12.5 * channel, 7.5 + 9.0 * channel))
+        phase.config(channel, CARRIER["A"], carrier_word(frequencies[0], "A"))
+        phase.config(channel, CARRIER["B"], carrier_word(frequencies[1], "B"))
+        phase.config(channel, CHANNEL_GAIN, (gains or {}).get(channel, 1024))
+        phase.config(channel, TIMING_ADVANCE, (advances or {}).get(channel, 0))
+
+
+def ticks(first_value, count, mode, lead=6):
+    """afe_ts for a phase: the first value lasts lead edges, then the PHY's tick schedule."""
+    return tick_schedule(first_value, count, mode, phase=(13 if mode == "A" else 12) - lead)
+
+
+def hold(ts, first, tick_edge):
+    """The same schedule with ts held from edge first, and its next change moved to tick_edge."""
+    value = ts[first]
+    following = tick_schedule(value + 1, len(ts) - tick_edge, "A")
+    return ts[:first] + [value] * (tick_edge - first) + following
+
+
+def edge_of_tick(ts, value):
+    return next(k for k, one in enumerate(ts) if one == value)
+
+
+def window_range(phase, channel, segment=None):
+    """First and last afe_dac cycle of each window of a channel."""
+    opened = [e for e in phase.events("window_open", segment) if e["channel"] == channel]
+    closed = [e for e in phase.events("window_close", segment) if e["channel"] == channel]
+    return [(one["first_dac_cycle"], two["last_dac_cycle"]) for one, two in zip(opened, closed)]
+
+
+def idle_edge(last_dac_cycle):
+    """First edge at which the channel is idle again: its last sample has left the ramp register."""
+    return last_dac_cycle - 9 + 1
+
+
+def shortest_grant(value, advance=0):
+    """The closest grant that is kept when evaluated at a tick edge with timestamp value, in mode A."""
+    grant = value + -(-(2048 + (27 * advance) // 8 + 64 * fixed_latency(SPAN, 27)) // 864)
+    assert remaining(grant, value, 0, advance, "A") >= 2048 > remaining(grant - 1, value, 0, advance, "A")
+    return grant
+
+
+def first_launch(grant, ts, advance, mode):
+    """Launch edge and mu of a loaded burst, straight from the specification's R."""
+    fine = 0
+    for k in range(len(ts)):
+        fine = 0 if k == 0 or ts[k] != ts[k - 1] else min(fine + 1, 255)
+        r = remaining(grant, ts[k], fine, advance, mode)
+        if r < 64:
+            return k, max(r, 0)
+    raise ValueError("no launch")
+
+
+def last_en(out):
+    return max(k for k, value in enumerate(out.en) if value)
+
+
+def magnitude(word):
+    return abs(((word + 8192) & 0x3FFF) - 8192)
+
+
+def peak_edge_of(out, first, last, tie=False):
+    """The first edge of the largest |afe_dac|, which must be the only one unless a tie is expected."""
+    magnitudes = [magnitude(out.dac[k]) for k in range(first, last)]
+    best = max(magnitudes)
+    assert tie or magnitudes.count(best) == 1, "the pulse peak is not unique"
+    return first + magnitudes.index(best)
+
+
+def random_words(seed, count):
+    rng = random.Random(seed)
+    return [rng.getrandbits(32) for _ in range(count)]
+
+
+# ---------------------------------------------------------------------------
+# Cases
+
+
+def case_workload():
+    case = Case("workload", 101)
+
+    # One short burst per channel alone, to measure its symbol period
+    phase = case.phase("calibration", "A", ticks(1000, 12000, "A"))
+    configure(phase)
+    phase.top_config(top_gain_word(160, 12))
+    for channel in range(4):
+        phase.burst(channel, channel & 1, 0, 0, 48, 1040 + 200 * channel)
+    phase.run()
+    for channel in range(4):
+        (first, last), = window_range(phase, channel)
+        phase.measure(channel, first - 10, last + 10, 32 + 48 + SPAN - 1, N["A"])
+    phase.finish()
+
+    # All four on air in 64-QAM, 1440 symbols (270 words) each, so that every ring refills while its burst is on air
+    phase = case.phase("four_channels", "A", ticks(5000, 42000, "A"))
+    for channel in range(4):
+        phase.config(channel, PROFILE_BASE + 1, profile_word(QAM64, channel & 1, 32, 700 * channel))
+        words = random_words(200 + channel, 270)
+        phase.descriptor(channel, channel >> 1, channel & 1, 1, 1440, 5080 + channel)
+        phase.payload(channel, channel >> 1, words[:192])
+        phase.payload(channel, channel >> 1, words[192:], at=0)
+    out = phase.finish(workload=True)
+    assert out.en.count(1) > 38000, "the workload is shorter than planned"
+    case.script.append("figures")
+    case.write()
+
+
+def case_mode_b():
+    case = Case("mode_b", 102)
+    case.rate(1)
+
+    phase = case.phase("calibration_b", "B", ticks(2000, 8000, "B"))
+    configure(phase)
+    phase.top_config(top_gain_word(150, 20))
+    for channel in range(4):
+        phase.burst(channel, channel & 1, 0, 0, 24, 2040 + 150 * channel)
+    phase.run()
+    for channel in range(4):
+        (first, last), = window_range(phase, channel)
+        phase.measure(channel, first - 10, last + 10, 32 + 24 + SPAN - 1, N["B"])
+    phase.finish()
+
+    # The same traffic as the workload, on the mode-B carrier words
+    phase = case.phase("four_channels_b", "B", ticks(9000, 36000, "B"))
+    for channel in range(4):
+        queue = 1 - (channel >> 1)
+        phase.config(channel, PROFILE_BASE + 2, profile_word(QAM64, 1 - (channel & 1), 16, 900 + 300 * channel))
+        words = random_words(300 + channel, 264)
+        phase.descriptor(channel, queue, channel & 1, 2, 1408, 9060 + 2 * channel)
+        phase.payload(channel, queue, words[:192])
+        phase.payload(channel, queue, words[192:], at=0)
+    out = phase.finish()
+    assert out.en.count(1) > 33000
+    case.write()
+
+
+def case_modulations():
+    case = Case("modulations", 103)
+    profiles = {
+        0: [profile_word(QAM64, 1, 768, 2900)],
+        1: [profile_word(QPSK, 0, 16, 100), profile_word(QAM8, 0, 24, 300), profile_word(QAM16, 0, 8, 3060),
+            profile_word(QAM32, 0, 0, 0)],
+        2: [profile_word(QAM64, 0, 12, 1500), profile_word(QPSK, 1, 20, 2000), profile_word(QAM8, 1, 4, 3070),
+            profile_word(QAM16, 1, 40, 50)],
+        3: [profile_word(QAM32, 1, 10, 10), profile_word(5, 1, 16, 1234), profile_word(7, 0, 8, 77),
+            profile_word(QPSK, 0, 32, 640)],
+    }
+    phase = case.phase("all_modulations", "A", ticks(40000, 26000, "A"))
+    configure(phase, profiles=profiles, gains={0: 900, 1: 1500, 2: 1200, 3: 1024})
+    phase.top_config(top_gain_word(180, 7))
+
+    # Channel 0 sends the longest preamble, which wraps from symbol 3071 to symbol 0; the others send four bursts each
+    phase.burst(0, 0, 1, 0, 64, 40030)
+    for channel in (1, 2, 3):
+        grant = 40030 + 37 * channel
+        for profile in range(4):
+            preamble = (profiles[channel][profile] >> 4) & 0x3FF
+            symbols = 110 + 7 * profile
+            phase.burst(channel, profile & 1, (profile + channel) & 1, profile, symbols, grant)
+            grant += 2 * (preamble + symbols + SPAN + 12) + 40
+    phase.run()
+    assert not phase.events("drop") and len(phase.events("launch")) == 13
+    phase.finish()
+    case.write()
+
+
+def advance_for(fraction):
+    """A timing advance of some 20 clocks whose fraction of a clock in mode A is fraction/64."""
+    for advance in range(360, 2000):
+        if ((27 * advance) // 8) % 64 == fraction:
+            return advance
+    raise ValueError(fraction)
+
+
+# A main tap of 1.9 and the 64-QAM corner point give a pulse near full scale. Neighbouring samples of the RRC peak
+# differ by only 0.25%, so a smaller pulse would not have a single highest sample.
+PULSE_COEFFICIENTS = [0x79990000 if k == 7 else 0 for k in range(24)]
+PULSE_PROFILE = profile_word(QAM64, 0, 0, 0)
+PULSE_SYMBOL = 0x3C
+
+
+def pulse(phase, channel, grant, profile, at=None):
+    """A burst of one symbol with no preamble, on coefficient set 1, which the case loads with PULSE_COEFFICIENTS."""
+    phase.descriptor(channel, 0, 1, profile, 1, grant, at)
+    phase.payload(channel, 0, [PULSE_SYMBOL], at)
+
+
+def check_peak(phase, out, launch, advance_q, grant_edge):
+    """The pulse peaks within half a clock of TA before the tick edge of its grant, and the bench looks for it."""
+    first, last = launch["peak_dac_cycle"] - 90, launch["peak_dac_cycle"] + 90
+    peak = peak_edge_of(out, first, last, tie=launch["mu"] == 32)
+    late = launch["t_L"] + fixed_latency(SPAN, 27) + launch["mu"] / 64 - (grant_edge - advance_q / 64)
+    print(f"  {phase.name} channel {launch['channel']}: mu {launch['mu']}, peak at edge {peak}, "
+          f"{late:+.3f} clocks from TA before the tick edge")
+    assert abs(late) <= 0.5 and abs(peak - launch["peak_dac_cycle"] - launch["mu"] / 64) <= 0.5
+    phase.peak(first, last, peak)
+
+
+def case_ta_sweep():
+    case = Case("ta_sweep", 104)
+    fractions = (0, 16, 32, 48)
+    profiles = {channel: [PULSE_PROFILE, profile_word(QAM16, 1, 8, 500)] for channel in range(4)}
+    carriers = {channel: (0.0, 0.0) for channel in range(4)}
+
+    # Isolated pulses, one per channel with its own fraction of a clock, then longer bursts with the same advances.
+    # In mode A the launch tick lasts 13 or 14 clocks, so a fraction of 0.75 clock leaves the peak half a clock late
+    # (mu = 48), within the half clock that the specification allows.
+    ts = ticks(70000, 5000, "A")
+    phase = case.phase("fractions", "A", ts)
+    advances = {channel: advance_for(fractions[channel]) for channel in range(4)}
+    configure(phase, profiles=profiles, carriers=carriers, gains={c: 2048 for c in range(4)}, advances=advances)
+    for channel in range(4):
+        phase.config(channel, COEF_SET_BASE[1], PULSE_COEFFICIENTS)
+    phase.top_config(top_gain_word(600, 30))
+    grants = [70040 + 30 * channel for channel in range(4)]
+    for channel in range(4):
+        pulse(phase, channel, grants[channel], 0)
+    for channel in range(4):
+        phase.burst(channel, 1, 0, 1, 40, 70200 + 3 * channel)
+    out = phase.run()
+    for launch in phase.events("launch")[:4]:
+        channel = launch["channel"]
+        advance_q = (27 * advances[channel]) // 8
+        assert (launch["t_L"], launch["mu"]) == first_launch(grants[channel], ts, advances[channel], "A")
+        check_peak(phase, out, launch, advance_q, edge_of_tick(ts, grants[channel]))
+    phase.finish()
+
+    # An advance of three whole ticks, 40.5 clocks
+    ts = ticks(80000, 3000, "A")
+    phase = case.phase("odd_ticks", "A", ts)
+    for channel in range(4):
+        phase.config(channel, TIMING_ADVANCE, 3 * 256)
+    pulse(phase, 0, 80040, 0)
+    phase.burst(1, 1, 0, 1, 30, 80100)
+    out = phase.run()
+    launch = next(e for e in phase.events("launch") if e["channel"] == 0)
+    check_peak(phase, out, launch, 40.5 * 64, edge_of_tick(ts, 80040))
+    phase.finish()
+    case.write()
+
+
+def grant_for(low, high):
+    """A grant distance and timing advance for which R at a tick edge in mode A lies in [low, high), as close to low
+    as it can be. R takes only some values there, 3 or 4 apart, since TA_q = floor(27 TA / 8)."""
+    found = {}
+    for distance in range(29, 60):
+        for advance in range(0, 6000):
+            r = remaining(distance, 0, 0, advance, "A")
+            if low <= r < high:
+                found.setdefault(r, (distance, advance))
+    return found[min(found)]
+
+
+def case_late_grants():
+    case = Case("late_grants", 105)
+
+    # Four descriptors evaluated at the phase's first tick, with R one clock under the set-up limit, just under it,
+    # at it and one clock over it. R can't be exactly 2048 - 64 or 2048 + 64 in mode A, so the nearest values that
+    # it takes stand in.
+    start = 300000
+    ts = ticks(start, 4000, "A", lead=8)
+    first_tick = edge_of_tick(ts, start + 1)
+    phase = case.phase("drop_limit", "A", ts)
+    bounds = ((1984 - 4, 1985), (2048 - 4, 2048), (2048, 2052), (2112, 2116))
+    plans = [grant_for(low, high) for low, high in bounds]
+    profiles = {channel: [profile_word(QAM16, 0, 8, 40 * channel), profile_word(QPSK, 1, 0, 0)] for channel in range(4)}
+    configure(phase, profiles=profiles, advances={channel: plans[channel][1] for channel in range(4)})
+    phase.top_config(top_gain_word(200, 17))
+    for channel in range(4):
+        phase.burst(channel, 0, 0, 0, 60, start + 1 + plans[channel][0])
+
+    # The dropped bursts' payload is queued already and is skipped, so the next burst on each queue sends its own
+    phase.burst(0, 0, 1, 1, 50, start + 90)
+    phase.burst(1, 0, 1, 1, 50, start + 96, at=first_tick + 60)
+    phase.run()
+    drops = {e["channel"]: e for e in phase.events("drop")}
+    loads = {e["channel"]: e for e in phase.events("load") if e["edge"] == first_tick}
+    assert set(drops) == {0, 1} and all(e["edge"] == first_tick for e in drops.values())
+    assert set(loads) == {2, 3}
+    print(f"  R at the first tick: dropped {drops[0]['R']} and {drops[1]['R']}, kept {loads[2]['R']} and {loads[3]['R']}")
+    phase.finish()
+
+    # A grant in the past, and grants just after the timestamp wraps through 2^32
+    ts = ticks(0xFFFFFFE0, 3000, "A")
+    wrapped = edge_of_tick(ts, 0)
+    phase = case.phase("wrap", "A", ts)
+    for channel in range(4):
+        phase.config(channel, TIMING_ADVANCE, 100 * channel)
+    phase.descriptor(3, 1, 0, 0, 60, 0xFFFFFFE0 - 5)
+    phase.payload(3, 1, random_words(7, 8), at=40)
+    phase.burst(3, 1, 1, 1, 50, 0x00000040, at=60)
+    phase.burst(1, 1, 0, 0, 40, 0x00000002)
+    phase.burst(2, 1, 1, 1, 40, 0x00000000)
+    phase.burst(0, 1, 0, 1, 20, 0xFFFFFFFF)
+    phase.run()
+    drops = phase.events("drop")
+    assert [(e["channel"], e["reason"]) for e in drops] == [(3, "far")] and len(phase.events("launch")) == 4
+    assert any(e["edge"] > wrapped for e in phase.events("launch"))
+    phase.finish()
+    case.write()
+
+
+def case_reset_core():
+    case = Case("reset_core", 106)
+    ts = ticks(5000, 9000, "A")
+    phase = case.phase("core_reset", "A", ts)
+    profiles = {channel: [profile_word(QAM16, 0, 16, 100 * channel), profile_word(QAM64, 1, 8, 7)] for channel in range(4)}
+    configure(phase, profiles=profiles)
+    phase.top_config(top_gain_word(180, 25))
+    phase.burst(0, 0, 0, 0, 200, 5040)
+    phase.burst(1, 1, 1, 0, 240, 5045)
+    phase.burst(2, 0, 0, 1, 150, 5050)
+
+    # A descriptor that waits behind channel 2's burst goes with the reset, so the model never sees it
+    phase.descriptor(2, 0, 1, 0, 60, 5330, model=False)
+    phase.payload(2, 0, random_words(9, 8), model=False)
+    phase.run()
+    (open0, close0), = window_range(phase, 0)
+    reset_edge = (open0 + close0) // 2
+    phase.core_reset(reset_edge, 40)
+
+    # The MAC resends the registers and a burst, waiting with the first word from a point where mac_ready has fallen
+    # (the MAC side sees the core reset through a synchronizer), so it goes in the first cycle that mac_ready allows
+    settle = reset_edge + 600
+    sent = reset_edge + 10
+    phase.new_segment(settle)
+    phase.segments[0].hi = reset_edge
+    for channel in range(4):
+        phase.config(channel, CARRIER["A"], carrier_word(21.0 + 3 * channel, "A"), at=sent)
+        phase.config(channel, CHANNEL_GAIN, 1300, at=sent)
+        phase.config(channel, TIMING_ADVANCE, 40 * channel, at=sent)
+    phase.top_config(top_gain_word(210, 9), at=sent)
+    restart = ts[settle] + 10
+    phase.burst(0, 0, 1, 1, 120, restart, at=sent)
+    phase.burst(3, 1, 0, 0, 100, restart + 3, at=sent)
+    phase.run()
+    assert len(phase.events("launch", 1)) == 2
+    assert min(e["first_dac_cycle"] for e in phase.events("window_open", 1)) > settle
+    phase.finish()
+    case.write()
+
+
+def case_reset_mac():
+    case = Case("reset_mac", 107)
+    ts = ticks(9000, 10000, "A")
+    phase = case.phase("mac_reset", "A", ts)
+    profiles = {channel: [profile_word(QAM64, 0, 16, 100 * channel), profile_word(QAM16, 1, 8, 7)] for channel in range(4)}
+    configure(phase, profiles=profiles, gains={0: 1500, 1: 1500})
+    phase.top_config(top_gain_word(200, 31))
+    phase.burst(0, 0, 0, 0, 250, 9040)
+    phase.burst(1, 1, 1, 0, 200, 9042)
+
+    # Channel 1's next descriptor waits in the scheduler; the reset discards it with its payload
+    phase.burst(1, 1, 0, 1, 60, 9700)
+    out = phase.run()
+    (open0, close0), = window_range(phase, 0)
+    reset_edge = open0 + 3000
+    assert reset_edge < close0 - 2000 and reset_edge < window_range(phase, 1)[0][1] - 2000
+    peak = max(magnitude(word) for word in out.dac)
+
+    # A segment for channel 3 is on its way when the reset comes, and the MAC drops the rest of it
+    phase.payload(3, 0, random_words(81, 64), at=reset_edge - 30, model=False)
+
+    # The first packet after the reset rewrites channel 0's carrier, which its next burst uses
+    phase.mac_reset(reset_edge, 5)
+    settle = reset_edge + 2500
+    phase.new_segment(settle)
+    phase.segments[0].hi = reset_edge
+    phase.config(0, CARRIER["A"], carrier_word(33.0, "A"), at=reset_edge + 1)
+    restart = ts[settle] + 20
+    phase.burst(0, 0, 1, 1, 80, restart, at=reset_edge + 1)
+    phase.burst(2, 0, 0, 0, 90, restart + 2, at=reset_edge + 1)
+    phase.burst(3, 0, 0, 1, 50, restart + 4, at=reset_edge + 1)
+    phase.run()
+    assert len(phase.events("launch", 1)) == 3
+    phase.tail(reset_edge, settle, peak // 4)
+
+    # Both bursts on air are cut; when the toggles show is unknown, so only their levels are checked
+    case.underrun_level = [1, 1, 0, 0]
+    phase.finish(drops=[0, -1, 0, 0], underruns=[-1, -1, 0, 0], levels=(0xF0, 0x30))
+
+    # A burst whose last words come only after it has ended: it is cut at the first symbol of the first missing
+    # word, those words are skipped when they arrive, and the next burst on the queue sends its own
+    ts = ticks(20000, 7000, "A")
+    phase = case.phase("late_payload", "A", ts)
+    words = random_words(80, payload_words_needed(case.cfgram[2][PROFILE_BASE], 150))
+    phase.descriptor(2, 1, 0, 0, 150, 20040)
+    phase.payload(2, 1, words[:12])
+    phase.run()
+    (first, last), = window_range(phase, 2)
+    cut, = phase.events("underrun")
+    assert cut["channel"] == 2 and cut["symbol"] == 16 + 12 * 32 // 6
+
+    # The model takes a burst's words at its load, so the next burst gets a model of its own
+    phase.payload(2, 1, words[12:], at=last + 100, model=False)
+    phase.new_segment(last + 50)
+    phase.burst(2, 1, 1, 1, 60, ts[last + 200] + 40, at=last + 200)
+    phase.run()
+    assert len(phase.events("launch", 1)) == 1
+
+    # Whether the scheduler reports the descriptor that the MAC reset discarded is not specified
+    phase.finish(levels=(0xFD, 0x70))
+    case.write()
+
+
+def case_rate_change():
+    case = Case("rate_change", 108)
+
+    # A mode-A burst with the rate request in its middle; afe_ts then stops for a while, so the switch is released at
+    # the first tick after the last sample has left afe_dac
+    ts = ticks(20000, 7000, "A")
+    phase = case.phase("request_in_a", "A", ts)
+    carriers = {channel: (11.0 + 7 * channel, 6.0 + 5 * channel) for channel in range(4)}
+    profiles = {channel: [profile_word(QAM16, 1, 12, 33 * channel), profile_word(QAM64, 0, 20, 2000)] for channel in range(4)}
+    configure(phase, profiles=profiles, carriers=carriers)
+    phase.top_config(top_gain_word(170, 44))
+    phase.burst(0, 0, 0, 0, 150, 20030)
+    phase.burst(1, 1, 1, 1, 100, 20050)
+    out = phase.run()
+    end = last_en(out)
+    phase.rate_request(end - 2000, 1)
+    phase.ts = hold(phase.ts, end, end + 60)
+    phase.run()
+    phase.finish()
+
+    case.rate(1)
+    phase = case.phase("bursts_in_b", "B", ticks(30000, 6000, "B"))
+    phase.burst(0, 0, 1, 1, 120, 30030)
+    phase.burst(2, 1, 0, 0, 150, 30032)
+    phase.finish()
+
+    case.rate(0)
+    phase = case.phase("back_in_a", "A", ticks(40000, 6000, "A"))
+    phase.burst(3, 0, 0, 1, 120, 40030)
+    phase.burst(0, 1, 1, 0, 100, 40031)
+    phase.finish()
+    case.write()
+
+
+def case_gain_step():
+    case = Case("gain_step", 109)
+
+    # Transmit-gain steps while two channels are on air, the third into clipping
+    gains = (top_gain_word(200, 10), top_gain_word(120, 21), top_gain_word(1023, 42), top_gain_word(64, 3))
+    phase = case.phase("steps", "A", ticks(50000, 9000, "A"))
+    configure(phase, gains={0: 1800, 1: 1024, 2: 1800, 3: 1024})
+    phase.top_config(gains[0])
+    phase.burst(0, 0, 0, 0, 250, 50030)
+    phase.burst(2, 1, 1, 0, 240, 50034)
+    phase.run()
+    (first, last), = window_range(phase, 0)
+    for index, word in enumerate(gains[1:]):
+        phase.top_config(word, at=first + 1500 * (index + 1))
+    phase.finish(gain_columns=[word & 0x3FF for word in gains])
+    codes = " ".join(str(word >> 16) for word in gains)
+    case.script.insert(0, f"gain_columns {len(gains)} {codes}")
+
+    # The same pulse on each channel alone, then on all four at once: its peak reaches afe_dac at t_L + L every time
+    ts = ticks(60000, 5000, "A")
+    phase = case.phase("equal_latency", "A", ts)
+    for channel in range(4):
+        phase.config(channel, COEF_SET_BASE[1], PULSE_COEFFICIENTS)
+        phase.config(channel, PROFILE_BASE + 2, PULSE_PROFILE)
+        phase.config(channel, CARRIER["A"], 0)
+        phase.config(channel, CHANNEL_GAIN, 2048)
+        phase.config(channel, TIMING_ADVANCE, 0)
+    phase.top_config(top_gain_word(256, 5))
+    grants = []
+    for grant in [60030 + 50 * channel for channel in range(4)] + [60250]:
+        while first_launch(grant, ts, 0, "A")[1] != 0:
+            grant += 1
+        grants.append(grant)
+    for index, grant in enumerate(grants[:4] + [grants[4]] * 4):
+        pulse(phase, index % 4, grant, 2)
+    out = phase.run()
+    launches = phase.events("launch")
+    assert len(launches) == 8 and len({e["t_L"] for e in launches[4:]}) == 1
+    for launch in launches[:5]:
+        edge = launch["peak_dac_cycle"]
+        assert launch["mu"] == 0 and (launch["t_L"], 0) == first_launch(grants[min(launches.index(launch), 4)], ts, 0, "A")
+        assert peak_edge_of(out, edge - 90, edge + 90) == edge
+        phase.peak(edge - 90, edge + 90, edge)
+    phase.finish()
+    case.write()
+
+
+def case_fault():
+    case = Case("fault", 110)
+    ts = ticks(7000, 8000, "A")
+    phase = case.phase("driver_fault", "A", ts)
+    configure(phase, gains={channel: 1400 for channel in range(4)})
+    phase.top_config(top_gain_word(190, 50))
+    phase.burst(0, 0, 0, 0, 120, 7030)
+    phase.burst(1, 0, 1, 0, 200, 7032)
+    phase.burst(2, 1, 0, 0, 260, 7035)
+    phase.run()
+    fault_first = window_range(phase, 1)[0][0] + 2000
+    fault_last = fault_first + 900
+    assert window_range(phase, 0)[0][0] < fault_first < window_range(phase, 0)[0][1] - 200
+    phase.fault(fault_first, fault_last)
+    phase.warning(fault_first - 300, fault_first + 200)
+
+    # Grants evaluated during the fault are dropped and their payload skipped; the next ones go out
+    phase.burst(3, 1, 0, 0, 40, ts[fault_first] + 60, at=fault_first + 20)
+    phase.burst(0, 0, 0, 0, 40, ts[fault_first] + 60, at=fault_first + 20)
+    restart = ts[fault_last] + 40
+    phase.burst(3, 1, 1, 0, 70, restart, at=fault_last + 30)
+    phase.burst(0, 0, 1, 0, 70, restart + 1, at=fault_last + 30)
+    phase.run()
+    assert sorted(e["channel"] for e in phase.events("drop")) == [0, 3]
+    assert all(e["reason"] == "fault" for e in phase.events("drop")) and len(phase.events("abort")) == 3
+    phase.finish()
+    case.write()
+
+
+def case_config_during_burst():
+    case = Case("config_during_burst", 111)
+    ts = ticks(90000, 16000, "A")
+    phase = case.phase("writes_on_air", "A", ts)
+    profiles = {0: [profile_word(QAM64, 0, 16, 300)], 1: [profile_word(QAM16, 0, 16, 500)],
+                2: [profile_word(QPSK, 0, 4, 0)], 3: [profile_word(QPSK, 0, 4, 0)]}
+    configure(phase, profiles=profiles, gains={0: 1600, 1: 1600})
+    phase.top_config(top_gain_word(220, 13))
+
+    # Channel 0: burst A on set 0; channel 1: burst C on set 0
+    phase.burst(0, 0, 0, 0, 240, 90030)
+    phase.burst(1, 1, 0, 0, 180, 90040)
+    phase.run()
+    (first_a, last_a), = window_range(phase, 0)
+    (first_c, last_c), = window_range(phase, 1)
+    assert abs(last_a - last_c) > 400
+
+    # afe_ts holds across the end of each window, so that the next descriptor is evaluated at a known tick, well
+    # clear of the edge at which the channel turns idle
+    tick_b = idle_edge(last_a) + 7
+    tick_d = idle_edge(last_c) + 7
+    for tick in sorted((tick_b, tick_d)):
+        phase.ts = hold(phase.ts, tick - 21, tick)
+
+    # Writes while A is on air: both coefficient sets, the profile that A and B use and the mode-A carrier
+    writes = first_a + 2000
+    new_profile = profile_word(QAM16, 1, 24, 3050)
+    phase.config(0, COEF_SET_BASE[1], skew_coefficients(1), at=writes)
+    phase.config(0, COEF_SET_BASE[0], skew_coefficients(2), at=writes + 150)
+    phase.config(0, PROFILE_BASE, new_profile, at=writes + 300)
+    phase.config(0, CARRIER["A"], carrier_word(44.0, "A"), at=writes + 350)
+
+    # B on set 1 at the shortest gap; on channel 1, D one tick closer than that is dropped and E sends its own payload
+    phase.burst(0, 0, 1, 0, 100, shortest_grant(phase.ts[tick_b]), at=writes + 400)
+    phase.burst(1, 1, 1, 0, 90, shortest_grant(phase.ts[tick_d]) - 1, at=writes + 500)
+    phase.burst(1, 1, 0, 0, 90, shortest_grant(phase.ts[tick_d]) + 200, at=writes + 600)
+    phase.run()
+    loads = [e for e in phase.events("load") if e["channel"] == 0]
+    drops = phase.events("drop")
+    assert len(loads) == 2 and loads[1]["edge"] == tick_b and loads[1]["R"] < 2048 + 864
+    assert [(e["channel"], e["edge"]) for e in drops] == [(1, tick_d)] and drops[0]["R"] >= 2048 - 864
+    print(f"  shortest gap kept with R = {loads[1]['R']}, the closer grant dropped with R = {drops[0]['R']}")
+    phase.finish()
+
+    # Thirteen short bursts for channel 0 at once: four wait in the scheduler and the rest fill the command FIFO, so
+    # mac_ready holds the stream. Configuration and a descriptor for channel 3 wait behind them in order. Each load
+    # frees one entry, so the FIFO stays full through eight loads and stalls once at every entry.
+    start = 120000
+    ts = ticks(start, 12000, "A")
+    phase = case.phase("queued_descriptors", "A", ts)
+    phase.config(0, PROFILE_BASE + 1, profile_word(QPSK, 1, 0, 0))
+    for index in range(13):
+        phase.payload(0, index & 1, random_words(60 + index, 1))
+    phase.payload(3, 1, random_words(70, 30))
+    for index in range(13):
+        phase.descriptor(0, index & 1, index & 1, 1, 2 + index % 3, start + 40 + 45 * index, at=0)
+    phase.config(3, COEF_SET_BASE[1], skew_coefficients(3), at=0)
+    phase.config(3, CARRIER["A"], carrier_word(51.0, "A"), at=0)
+    phase.descriptor(3, 1, 1, 0, 60, start + 700, at=0)
+    phase.run()
+    loads = phase.events("load")
+    assert [e["channel"] for e in loads].count(0) == 13 and not phase.events("drop")
+    assert next(e for e in loads if e["channel"] == 3)["R"] > 2048 + 64 * 5000
+    phase.finish()
+    case.write(extra=["mac_gaps 7"])
+
+
+def case_scan_clock_stopped():
+    case = Case("scan_clock_stopped", 112)
+    phase = case.phase("bursts", "A", ticks(123456, 6000, "A"))
+    configure(phase, channels=(0, 3))
+    phase.top_config(top_gain_word(256, 63))
+    phase.burst(0, 1, 1, 0, 100, 123490)
+    phase.burst(3, 0, 0, 0, 120, 123500)
+    phase.finish()
+    case.write(extra=["scan_clock_stopped"])
+
+
+ALL = {
+    "workload": case_workload,
+    "mode_b": case_mode_b,
+    "modulations": case_modulations,
+    "ta_sweep": case_ta_sweep,
+    "late_grants": case_late_grants,
+    "reset_core": case_reset_core,
+    "reset_mac": case_reset_mac,
+    "rate_change": case_rate_change,
+    "gain_step": case_gain_step,
+    "fault": case_fault,
+    "config_during_burst": case_config_during_burst,
+    "scan_clock_stopped": case_scan_clock_stopped,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    args = parser.parse_args()
+    for name in args.names or ALL:
+        ALL[name]()
+
+
+if __name__ == "__main__":
+    main()
