@@ -120,7 +120,7 @@ Top-level ports (``ubm_top``)
      - in
      - 2
      - core
-     - [0] driver fault, [1] driver warning (reported only)
+     - [0] driver fault, [1] driver warning (not used by the block)
 
 .. list-table:: ``mac_status``
    :header-rows: 1
@@ -309,7 +309,10 @@ Transfer rules
 MAC stream. A word moves at each ``clk_mac`` edge with ``mac_valid`` and
 ``mac_ready`` high. ``mac_ready`` is low while either domain is in reset
 or being cleared, and while the command FIFO is full and the current word
-would go to it. Payload words never wait for queue space: the MAC sends a
+would go to it. A core reset reaches the MAC domain through a synchronizer,
+so ``mac_ready`` falls up to three ``clk_mac`` edges after ``rst_core_n``
+is asserted, and a word taken in those edges is lost. The MAC treats a core
+reset like its own and resends from a packet boundary. Payload words never wait for queue space: the MAC sends a
 segment only to a queue whose room bit is high, and it has room for the
 whole segment.
 
@@ -351,8 +354,8 @@ Where requests meet
    * - Segment to a queue without room
      - words that do not fit are dropped (a MAC fault)
    * - Rate request during a burst
-     - waits until every channel is idle, then the switch is made and
-       descriptors are evaluated only once the new rate runs
+     - no new descriptor is loaded, the switch is made once every channel
+       is idle, and descriptors are evaluated again once the new rate runs
    * - Driver fault during a burst
      - every open window ramps down, ``afe_en`` falls when the last has
        closed, and grants evaluated during the fault are dropped

@@ -470,9 +470,13 @@ functional chain while it is high, so each mode starts with only its own
 clocks running. ``test_mode`` changes only while both resets are asserted.
 
 Rate change. ``rate_sel`` (1 = mode B) is synchronized into the core domain.
-A change is released at an evaluation edge at which every channel is idle
-and nothing is loaded. From the release, the scheduler evaluates no
-descriptor until the mode flag shows the new rate. The mode flag is the
+A change stops the evaluation of descriptors within two clocks of reaching
+the core domain, and is released at the first tick edge at which every
+channel is idle and nothing is loaded. Bursts already loaded run to their
+end, and descriptors wait in the scheduler, where the drop rule applies to
+them as usual once evaluation resumes. The scheduler evaluates no
+descriptor until the mode flag shows the new rate. Because a waiting change
+stops new loads, a steady stream of grants cannot hold it off. The mode flag is the
 ``clk_b`` enable of ``u_clk_rate``, synchronized into the core domain, so it
 changes after the clock has and never ahead of it. All conversions into
 clocks (TA, the fixed latency, the channel's N and carrier word) are made
@@ -493,7 +497,9 @@ to 0 and ``afe_en`` low), and clears the scheduler, the top's registers and
 the partitions' registers. A MAC reset alone clears the parser, the command
 FIFO and the queues, and discards every descriptor that the scheduler
 holds, since their payload is gone. A burst on air then meets an underrun
-and ramps down. In ``test_mode`` every reset synchronizer is bypassed so
+and ramps down. A burst that is already loaded in its channel but not yet
+launched is launched at its time, sends its preamble and is cut at its
+first payload symbol. In ``test_mode`` every reset synchronizer is bypassed so
 that scan controls every flop in the chains.
 
 Scan

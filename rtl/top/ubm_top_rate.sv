@@ -1,7 +1,9 @@
 // Rate request, clock select and mode flag.
-// A change of rate_sel is released at a tick edge at which every channel is
-// idle with nothing loaded. From then until the mode flag, taken from the mux's
-// own clk_b enable, shows the new rate, no descriptor is evaluated.
+// A change of rate_sel stops evaluation at once and is released at the first
+// tick edge at which every channel is idle with nothing loaded. Evaluation
+// resumes when the mode flag, taken from the mux's own clk_b enable, shows the
+// new rate. The idle flags and the enable are registered, because the
+// schedulers sit beside their partitions across the die.
 module ubm_top_rate (
     input  logic clk,
     input  logic rst_n,
@@ -18,6 +20,8 @@ module ubm_top_rate (
     logic rate_request;
     logic mode_previous;
     logic switch_now;
+    logic pending;
+    logic all_quiet_q;
 
     ubm_sync u_rate_sync (
         .clk      (clk),
@@ -43,8 +47,22 @@ module ubm_top_rate (
 
     assign mode_change = mode != mode_previous;
 
-    // Release
-    assign switch_now = tick_change & all_quiet & (rate_request != rate_select) & (mode == rate_select);
+    assign pending = rate_request != rate_select;
+
+    // Evaluation stops while a change waits or runs
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            evaluate_enable <= 1'b0;
+            all_quiet_q     <= 1'b0;
+        end else begin
+            evaluate_enable <= (mode == rate_select) & ~pending;
+            all_quiet_q     <= all_quiet;
+        end
+    end
+
+    // Release. A load decided at the previous tick edge already shows in
+    // all_quiet_q, since tick edges are at least twelve clocks apart.
+    assign switch_now = tick_change & all_quiet_q & pending & ~evaluate_enable & (mode == rate_select);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -53,7 +71,5 @@ module ubm_top_rate (
             rate_select <= rate_request;
         end
     end
-
-    assign evaluate_enable = (mode == rate_select) & ~switch_now;
 
 endmodule
