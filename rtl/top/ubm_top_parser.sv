@@ -80,7 +80,11 @@ module ubm_top_parser (
                     end
                 end
                 GRANT: begin
-                    state_next = mac_last ? HEADER : SKIP;
+                    if (mac_last) begin
+                        state_next = HEADER;
+                    end else begin
+                        state_next = SKIP;
+                    end
                 end
                 PAYLOAD, CONFIG: begin
                     if (mac_last) begin
