@@ -28,6 +28,7 @@
     "rtl/chan/ubm_chan.sv",
     "rtl/top/ubm_top_parser.sv",
     "rtl/top/ubm_top_command_fifo.sv",
+    "rtl/top/ubm_top_cfg_buffer.sv",
     "rtl/top/ubm_top_dispatch.sv",
     "rtl/top/ubm_top_timestamp.sv",
     "rtl/top/ubm_top_rate.sv",

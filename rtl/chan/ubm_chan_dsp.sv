@@ -49,6 +49,17 @@ module ubm_chan_dsp #(
         .gated_clk   (clk_active)
     );
 
+    // The delay is held here, since the burst control drives it from its state
+    logic [5:0] mu_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mu_held <= '0;
+        end else if (burst_start) begin
+            mu_held <= burst_mu;
+        end
+    end
+
     // pre-equalizer
     logic signed [11:0] y_re;
     logic signed [11:0] y_im;
@@ -106,7 +117,7 @@ module ubm_chan_dsp #(
     ubm_dsp_resampler u_resampler (
         .clk_active (clk_active),
         .rst_n      (rst_n),
-        .mu         (burst_mu),
+        .mu         (mu_held),
         .r_re       (r_re),
         .r_im       (r_im),
         .z_re       (z_re),

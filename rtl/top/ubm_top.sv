@@ -50,9 +50,13 @@ module ubm_top (
     logic [3:0]       q_queue;
     logic [3:0][31:0] q_data;
     logic [3:0][1:0]  q_room;
+    logic [3:0]       cfg_write;
+    logic [8:0]       cfg_write_addr;
+    logic [31:0]      cfg_write_data;
+    logic [3:0]       cfg_credit;
     logic [3:0]       cfg_valid;
-    logic [8:0]       cfg_addr;
-    logic [31:0]      cfg_data;
+    logic [3:0][8:0]  cfg_addr;
+    logic [3:0][31:0] cfg_data;
     logic [3:0]       cfg_ready;
     logic [3:0]       descriptor_push;
     logic [52:0]      descriptor;
@@ -193,10 +197,10 @@ module ubm_top (
         .command_valid   (command_valid),
         .command         (command_out),
         .command_pop     (command_pop),
-        .cfg_valid       (cfg_valid),
-        .cfg_addr        (cfg_addr),
-        .cfg_data        (cfg_data),
-        .cfg_ready       (cfg_ready),
+        .cfg_write       (cfg_write),
+        .cfg_addr        (cfg_write_addr),
+        .cfg_data        (cfg_write_data),
+        .cfg_credit      (cfg_credit),
         .descriptor_push (descriptor_push),
         .descriptor      (descriptor),
         .descriptor_full (descriptor_full),
@@ -266,6 +270,20 @@ module ubm_top (
             .ctl_mu          (ctl_mu[c])
         );
 
+        ubm_top_cfg_buffer u_cfg_buffer (
+            .clk        (clk_core),
+            .rst_n      (core_rst_n),
+            .clear      (core_clear),
+            .write      (cfg_write[c]),
+            .write_addr (cfg_write_addr),
+            .write_data (cfg_write_data),
+            .credit     (cfg_credit[c]),
+            .cfg_valid  (cfg_valid[c]),
+            .cfg_addr   (cfg_addr[c]),
+            .cfg_data   (cfg_data[c]),
+            .cfg_ready  (cfg_ready[c])
+        );
+
         // Straight from the pin register, so the partition sees a fault two clocks after it is sampled
         always_ff @(posedge clk_core or negedge core_rst_n) begin
             if (!core_rst_n) begin
@@ -321,8 +339,8 @@ module ubm_top (
         .q_data       (q_data[0]),
         .q_room       (q_room[0]),
         .cfg_valid    (cfg_valid[0]),
-        .cfg_addr     (cfg_addr),
-        .cfg_data     (cfg_data),
+        .cfg_addr     (cfg_addr[0]),
+        .cfg_data     (cfg_data[0]),
         .cfg_ready    (cfg_ready[0]),
         .ctl_load     (ctl_load[0]),
         .ctl_discard  (ctl_discard[0]),
@@ -354,8 +372,8 @@ module ubm_top (
         .q_data       (q_data[1]),
         .q_room       (q_room[1]),
         .cfg_valid    (cfg_valid[1]),
-        .cfg_addr     (cfg_addr),
-        .cfg_data     (cfg_data),
+        .cfg_addr     (cfg_addr[1]),
+        .cfg_data     (cfg_data[1]),
         .cfg_ready    (cfg_ready[1]),
         .ctl_load     (ctl_load[1]),
         .ctl_discard  (ctl_discard[1]),
@@ -387,8 +405,8 @@ module ubm_top (
         .q_data       (q_data[2]),
         .q_room       (q_room[2]),
         .cfg_valid    (cfg_valid[2]),
-        .cfg_addr     (cfg_addr),
-        .cfg_data     (cfg_data),
+        .cfg_addr     (cfg_addr[2]),
+        .cfg_data     (cfg_data[2]),
         .cfg_ready    (cfg_ready[2]),
         .ctl_load     (ctl_load[2]),
         .ctl_discard  (ctl_discard[2]),
@@ -420,8 +438,8 @@ module ubm_top (
         .q_data       (q_data[3]),
         .q_room       (q_room[3]),
         .cfg_valid    (cfg_valid[3]),
-        .cfg_addr     (cfg_addr),
-        .cfg_data     (cfg_data),
+        .cfg_addr     (cfg_addr[3]),
+        .cfg_data     (cfg_data[3]),
         .cfg_ready    (cfg_ready[3]),
         .ctl_load     (ctl_load[3]),
         .ctl_discard  (ctl_discard[3]),

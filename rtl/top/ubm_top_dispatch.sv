@@ -1,6 +1,10 @@
 // Command FIFO head: configuration into the partitions and the top's own
 // registers, descriptors into the channel schedulers. The head waits while its
 // target is busy, so commands are applied in the order the MAC sent them.
+// Everything that goes to a channel leaves from a register here and arrives in
+// a register beside that channel, because the channels lie up to 2.5 mm away:
+// partition writes go through a buffer of four beside each partition, paid for
+// by credits, and descriptors count as room only while three are queued.
 module ubm_top_dispatch (
     input  logic        clk,
     input  logic        rst_n,
@@ -8,10 +12,10 @@ module ubm_top_dispatch (
     input  logic        command_valid,
     input  logic [55:0] command,
     output logic        command_pop,
-    output logic [3:0]  cfg_valid,
+    output logic [3:0]  cfg_write,
     output logic [8:0]  cfg_addr,
     output logic [31:0] cfg_data,
-    input  logic [3:0]  cfg_ready,
+    input  logic [3:0]  cfg_credit,
     output logic [3:0]  descriptor_push,
     output logic [52:0] descriptor,
     input  logic [3:0]  descriptor_full,
@@ -32,8 +36,7 @@ module ubm_top_dispatch (
     logic        is_partition;
     logic        is_ta;
     logic        is_gain;
-    logic        cfg_taken;
-    logic        cfg_free;
+    logic [2:0]  credits [4];
     logic        act;
     logic        done;
     logic        cfg_load;
@@ -45,15 +48,10 @@ module ubm_top_dispatch (
     assign address        = held[40:32];
     assign data           = held[31:0];
     assign channel_select = 4'b0001 << channel;
-    assign descriptor     = held[52:0];
 
     assign is_partition = ~is_descriptor & ~top_register & (address < 9'h103);
     assign is_ta        = ~is_descriptor & ~top_register & (address == 9'h103);
     assign is_gain      = ~is_descriptor & top_register & (address == 9'h000);
-
-    // Partition write slot
-    assign cfg_taken = |(cfg_valid & cfg_ready);
-    assign cfg_free  = ~|cfg_valid | cfg_taken;
 
     // Head done in this clock
     assign act = held_valid & ~clear;
@@ -62,7 +60,7 @@ module ubm_top_dispatch (
         if (is_descriptor) begin
             done = act & ~descriptor_full[channel];
         end else if (is_partition) begin
-            done = act & cfg_free;
+            done = act & (credits[channel] != 3'd0);
         end else begin
             done = act;
         end
@@ -90,27 +88,51 @@ module ubm_top_dispatch (
         end
     end
 
-    // Partition configuration port, shared address and data
+    // Partition writes, one credit for each free place in the channel's buffer
     assign cfg_load = done & ~is_descriptor & is_partition;
+
+    for (genvar c = 0; c < 4; c++) begin : g_credit
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                credits[c] <= 3'd4;
+            end else if (clear) begin
+                credits[c] <= 3'd4;
+            end else begin
+                credits[c] <= credits[c] - {2'd0, cfg_load & channel_select[c]} + {2'd0, cfg_credit[c]};
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg_valid <= '0;
+            cfg_write <= '0;
             cfg_addr  <= '0;
             cfg_data  <= '0;
-        end else if (cfg_load) begin
-            cfg_valid <= channel_select;
-            cfg_addr  <= address;
-            cfg_data  <= data;
-        end else if (cfg_taken) begin
-            cfg_valid <= '0;
+        end else begin
+            cfg_write <= cfg_load ? channel_select : 4'd0;
+            if (cfg_load) begin
+                cfg_addr <= address;
+                cfg_data <= data;
+            end
         end
     end
 
     // Scheduler writes
-    assign descriptor_push = (done & is_descriptor) ? channel_select : 4'd0;
-    assign ta_write        = (done & is_ta) ? channel_select : 4'd0;
-    assign ta_triple       = {1'b0, data[21:0], 1'b0} + {2'd0, data[21:0]};
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            descriptor_push <= '0;
+            descriptor      <= '0;
+            ta_write        <= '0;
+            ta_triple       <= '0;
+        end else begin
+            descriptor_push <= (done & is_descriptor) ? channel_select : 4'd0;
+            ta_write        <= (done & is_ta) ? channel_select : 4'd0;
+            if (done) begin
+                descriptor <= held[52:0];
+                ta_triple  <= {1'b0, data[21:0], 1'b0} + {2'd0, data[21:0]};
+            end
+        end
+    end
 
     // Transmit gain register
     always_ff @(posedge clk or negedge rst_n) begin

@@ -22,6 +22,7 @@ module ubm_top_rate (
     logic switch_now;
     logic pending;
     logic all_quiet_q;
+    logic evaluate_enable_previous;
 
     ubm_sync u_rate_sync (
         .clk      (clk),
@@ -52,17 +53,20 @@ module ubm_top_rate (
     // Evaluation stops while a change waits or runs
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            evaluate_enable <= 1'b0;
-            all_quiet_q     <= 1'b0;
+            evaluate_enable          <= 1'b0;
+            evaluate_enable_previous <= 1'b0;
+            all_quiet_q              <= 1'b0;
         end else begin
-            evaluate_enable <= (mode == rate_select) & ~pending;
-            all_quiet_q     <= all_quiet;
+            evaluate_enable          <= (mode == rate_select) & ~pending;
+            evaluate_enable_previous <= evaluate_enable;
+            all_quiet_q              <= all_quiet;
         end
     end
 
-    // Release. A load decided at the previous tick edge already shows in
-    // all_quiet_q, since tick edges are at least twelve clocks apart.
-    assign switch_now = tick_change & all_quiet_q & pending & ~evaluate_enable & (mode == rate_select);
+    // Release. The schedulers use the enable a clock late, so it must have
+    // been low for two clocks. A load decided at an earlier tick edge already
+    // shows in all_quiet_q, since tick edges are at least twelve clocks apart.
+    assign switch_now = tick_change & all_quiet_q & pending & ~evaluate_enable & ~evaluate_enable_previous & (mode == rate_select);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -79,10 +79,12 @@ module ubm_top_scheduler (
     logic        launch;
     logic        pop;
     logic        loaded_next;
+    logic        evaluate_enable_local;
 
     // Descriptor queue
     assign tail       = head + count[1:0];
-    assign full       = count[2];
+    // The dispatch sees this a clock late and sends one more, so three count as full
+    assign full       = count >= 3'd3;
     assign head_valid = count != 3'd0;
     assign head_entry = entries[head];
 
@@ -255,8 +257,17 @@ module ubm_top_scheduler (
     assign r_valid        = tick_change ? (tick_step & base_ready) : tick_valid;
     assign r_below_launch = tick_change ? base_below_64 : (tick_near & (fine_ahead >= tick_steps));
 
+    // Local copy of the rate logic's enable, which comes from the middle of the die
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            evaluate_enable_local <= 1'b0;
+        end else begin
+            evaluate_enable_local <= evaluate_enable;
+        end
+    end
+
     // Evaluation and launch
-    assign evaluate = tick_change & tick_step & base_ready & head_valid & ~loaded & ctl_idle & evaluate_enable;
+    assign evaluate = tick_change & tick_step & base_ready & head_valid & ~loaded & ctl_idle & evaluate_enable_local;
     assign reject   = far3 | base_below_2048 | fault;
     assign launch   = loaded & r_valid & r_below_launch;
 

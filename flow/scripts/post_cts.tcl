@@ -1,0 +1,10 @@
+# Timing repair against the built tree
+# The flow's own repair runs with ideal clocks; port budgets follow the tree, so the
+# constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(UBM_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

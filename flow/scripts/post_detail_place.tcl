@@ -1,0 +1,2 @@
+# Supplies of the buffers added by repair
+global_connect

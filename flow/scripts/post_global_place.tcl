@@ -1,0 +1,5 @@
+# After global placement: scan chains, macro read registers, spares
+set scripts [file dirname [info script]]
+source $scripts/scan_stitch.tcl
+source $scripts/read_registers.tcl
+source $scripts/spare_cells.tcl

@@ -1,0 +1,44 @@
+# Top: the four partitions in a row on the north side, the top's own logic in a strip below
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ROOT := $(abspath $(FLOW_DIR)/..)
+include $(FLOW_DIR)/common.mk
+
+export DESIGN_NAME = ubm_top
+export DESIGN_NICKNAME = ubm_top
+
+# Partition views, from the partition's own run
+CHAN_VIEWS = $(abspath $(WORK_HOME)/../ubm_chan/abstract)
+BLOCK_LEFS = $(CHAN_VIEWS)/ubm_chan.lef
+BLOCK_SLOW_VIEWS = $(CHAN_VIEWS)/ubm_chan_slow.lib
+BLOCK_FAST_VIEWS = $(CHAN_VIEWS)/ubm_chan_fast.lib
+BLOCK_TYP_VIEWS = $(CHAN_VIEWS)/ubm_chan_typ.lib
+BLOCK_GDS = $(abspath $(WORK_HOME)/../ubm_chan/results/ihp-sg13g2/ubm_chan/base/6_final.gds)
+
+# Synthesis
+# ubm_chan comes in as a black box from its Liberty view
+export VERILOG_FILES ?= $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
+export SDC_FILE ?= $(ROOT)/constraints/ubm_top/flow.sdc
+export UBM_SDC = $(SDC_FILE)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/size_top.tcl
+export NORTH_MARGIN = 30
+export BLOCK_SPACING = 40
+export STRIP_HEIGHT = 220
+export PARTITION_MARGIN = 10
+export MACRO_HALO = 20 20
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros_top.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/grid_top.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins_top.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 16
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
