@@ -91,3 +91,44 @@ pictures: sources
 	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
 	  $(TOP_SCRIPT) RUN_SCRIPT=$(SOURCES)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE=$(BUILD)/ubm_top.png; \
 	fi
+
+include sim/sim.mk
+
+# Continuous integration, the command that .ci/run calls: sources and bench with
+# mutants at both levels, the partition through placement with its checks, and
+# the early sign-off of each level. signoff returns non-zero on a failure.
+SIGNOFF_CORES ?= 8
+CI = $(CURDIR)/build/ci
+
+.PHONY: ci ci-function ci-early signoff views
+
+ci: ci-function ci-flow check-floorplan ci-early
+	@echo "ci: function, flow through placement, floorplan and early sign-off passed"
+
+ci-function:
+	signoff run signoff/ubm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/ubm_top
+	signoff run signoff/ubm_chan.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/ubm_chan
+
+# The top is not placed in CI, so its early run reads the synthesized netlist
+ci-early: place-chan synth-top
+	signoff run signoff/ubm_chan.toml --early $(CHAN_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(CI)/ubm_chan.early
+	signoff run signoff/ubm_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(CI)/ubm_top.early
+
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level and the project's own simulations on the final netlists. It takes hours.
+signoff: final-chan final-top
+	signoff run signoff/ubm_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_chan
+	signoff run signoff/ubm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top
+	$(MAKE) sim-xcheck sim-aba sim-latency sim-scan NETLIST=$(TOP_RESULTS)/6_final.odb CHAN_NETLIST=$(CHAN_RESULTS)/6_final.odb
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
+VIEWS = $(CURDIR)/build/views
+views: final-chan final-top
+	mkdir -p $(VIEWS)
+	cp $(CHAN_RESULTS)/6_final.gds $(CHAN_RESULTS)/6_final.v $(VIEWS)/ && mv $(VIEWS)/6_final.gds $(VIEWS)/ubm_chan.gds && mv $(VIEWS)/6_final.v $(VIEWS)/ubm_chan.v
+	cp $(ABSTRACT)/ubm_chan.lef $(ABSTRACT)/ubm_chan_*.lib $(VIEWS)/
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/ubm_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/ubm_top.v
+	cp $(CHAN_RESULTS)/6_final.spef $(VIEWS)/ubm_chan.spef
+	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/ubm_top.spef
+	cp constraints/ubm_top/func_a.sdc constraints/ubm_top/func_b.sdc constraints/ubm_top/shift.sdc $(VIEWS)/

@@ -12,7 +12,7 @@ one symbol every N clocks, with N = 27 in mode A and N = 24 in mode B.
 
 This page is the specification that the RTL, the reference model
 (``model/ubm_model.py``) and the testbench are written from. Port and
-register details are in the interface description (``doc/interface.rst``).
+register details are in the *Vashkari-UBM interface* description.
 
 Levels
 ------
@@ -34,7 +34,11 @@ Levels
      - 11,000 instances of its own
 
 The partition is hardened once and placed four times. Its RTL has no
-parameter that the top overrides.
+parameter that the top overrides. The planned sizes are the requirement's
+estimates. The RRC span S, the one size setting it allows, is set to 6, the
+smallest value, and the partition still places about 45,700 cells, since its
+datapath makes 12 real products and a complex multiply-accumulate in every
+clock.
 
 Data flow
 ---------
@@ -516,6 +520,6 @@ synchronizers stay off the chains. Clock gates use ``sg13g2_slgcp_1`` with
 Floorplan and sizes
 -------------------
 
-See the section *Floorplan* of the integration notes
-(``doc/integration.rst``) for the derivation of the partition size, the
-macro placement and the pin plan.
+The floorplan, the derivation of the partition's size, the macro placement
+and the pin plan are in the *Vashkari-UBM integration notes*, section
+*Floorplan*.

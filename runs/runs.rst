@@ -1,0 +1,93 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst setup slack
+at the slow corner in ``func_a`` as the flow reports it (estimated parasitics
+before routing, ideal clocks before the tree), TNS its total, hold the worst
+hold slack after repair. Cells count placed instances without fill, tap,
+decap and spare cells. The records below the table give the cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - chan-1
+     - ubm_chan, S = 8
+     - 74344fa
+     - placement
+     - -0.091
+     - -0.175
+     -
+     -
+     -
+     - 54,361
+     - 950,616
+   * - chan-2
+     - ubm_chan, S = 6
+     - c9a348e
+     - placement
+     - -0.291
+     - -0.647
+     -
+     -
+     -
+     - 45,685
+     - 862,427
+   * - chan-3
+     - ubm_chan, S = 6
+     - c9a348e
+     - global route (failed)
+     - -0.016 after the tree
+     -
+     - +0.030
+     - 114
+     -
+     -
+     -
+   * - chan-4
+     - ubm_chan, S = 6
+     - af0eee9
+     - global route
+     - -0.341
+     - -1.0
+     - +0.030
+     - 0
+     -
+     - 47,705
+     -
+   * - top-1
+     - ubm_top
+     - c9a348e
+     - placement
+     - -2.95
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-2
+     - ubm_top
+     - af0eee9
+     - placement
+     - -2.166
+     - -169.2
+     -
+     -
+     -
+     - 14,836
+     - 7,146,225
+
+The records are *Partition size and the RRC span* (chan-1 and chan-2),
+*Global-route overflow at the queue channel* (chan-3 and chan-4) and *Paths
+across the top's strip* (top-1 and top-2).
