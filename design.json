@@ -30,6 +30,7 @@
     "rtl/top/ubm_top_command_fifo.sv",
     "rtl/top/ubm_top_cfg_buffer.sv",
     "rtl/top/ubm_top_dispatch.sv",
+    "rtl/top/ubm_top_tick.sv",
     "rtl/top/ubm_top_timestamp.sv",
     "rtl/top/ubm_top_rate.sv",
     "rtl/top/ubm_top_scheduler.sv",

@@ -11,9 +11,6 @@ module ubm_top_timestamp (
     output logic [7:0]  fine_ahead
 );
 
-    logic [31:0] ts_previous;
-    logic [31:0] ts_expected;
-
     // Pin registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -25,19 +22,13 @@ module ubm_top_timestamp (
         end
     end
 
-    // Previous and next tick value
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ts_previous <= '0;
-            ts_expected <= '0;
-        end else begin
-            ts_previous <= ts;
-            ts_expected <= ts + 32'd1;
-        end
-    end
-
-    assign tick_change = ts != ts_previous;
-    assign tick_step   = ts == ts_expected;
+    ubm_top_tick u_tick (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .afe_ts      (afe_ts),
+        .tick_change (tick_change),
+        .tick_step   (tick_step)
+    );
 
     // Fine count that this edge has if ts did not change at it, saturating at 255.
     // At a tick edge the fine count is 0 instead.
