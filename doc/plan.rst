@@ -377,20 +377,23 @@ the resolution of the PHY's own tick edges.
 
 Fixed latency. The channel's window sample c is in the ramp output register
 after edge t\ :sub:`L` + 8N + 15 + c, and at ``afe_dac`` after edge
-t\ :sub:`L` + 8N + 24 + c. The first symbol's peak, c = (S/2) N, therefore
+t\ :sub:`L` + 8N + 25 + c. The first symbol's peak, c = (S/2) N, therefore
 reaches ``afe_dac`` after edge t\ :sub:`L` + L with
 
-  L = (8 + S/2) N + 24
+  L = (8 + S/2) N + 25
 
-which is 321 clocks in mode A and 288 in mode B at S = 6. The 8N is the
+which is 322 clocks in mode A and 289 in mode B at S = 6. The 8N is the
 pre-equalizer's look-ahead to its main tap (seven symbols) plus one symbol
 for the multiply-accumulate. With the delay mu, the peak leaves exactly
 TA before the tick boundary of G, to 1/64 of a clock.
 
 Latency to the pins. From the ramp output register to ``afe_dac`` the path
-has 9 registers on every channel: scale 2, mixer 2 (the second is
-``tx_data``), one transport register in the top, adder 1, gain 2 and clip 1.
-The requirement allows 11. The line-driver code ``afe_gain`` follows the
+has 10 registers on every channel: scale 2, mixer 2 (the second is
+``tx_data``), two transport registers in the top, adder 1, gain 2 and clip 1.
+The requirement allows 11. The second transport register is one of the two
+stages that the plan kept for timing closure: the partitions lie up to
+2.4 mm from the adder, and one clock could not hold both that wire and the
+four-input add. Every channel has both registers, far or near. The line-driver code ``afe_gain`` follows the
 same stages after the gain register, so a new code appears in the same
 clock as the first ``afe_dac`` word computed with the new digital gain.
 

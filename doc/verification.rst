@@ -131,6 +131,23 @@ their own.
 These reasons rest on reading the RTL and on targeted simulations of the
 mutants (31 case variants), not on a proof.
 
+Later draws, after the transport registers were added to the top, left
+survivors that have no answer yet. Both levels still pass their bars (top
+26 of 30 and 19 of 20, partition 26 of 30 and 15 of 20 in the same run), but
+each of these still needs a better test or a written reason:
+
+- top: bit 2 of the count of ``ubm_top_cfg_buffer`` stuck at 1. The buffer
+  then replays its four entries to the partition, and the bench writes no
+  address twice with different values inside four writes, so the replays
+  are not seen.
+- partition: ``finished`` stuck at 0 in ``ubm_dsp_ramp``; ``used[1]`` stuck
+  at 0 in the room compare of ``ubm_chan_queue_write``; ``rd_pending``
+  stuck at 1 in ``ubm_sram_2p``; bit 4 of ``coef_index`` stuck at 1 in the
+  ring write decode of ``ubm_dsp_preeq``; ``partial_valid`` never reset in
+  ``ubm_dsp_mixer`` and ``ubm_dsp_scale``; ``~need_next | next_valid`` stuck
+  at 1 in ``ubm_chan_unpack``; ``plan_profile`` stuck at 0 in the read plan
+  of ``ubm_chan_burst``; ``synced`` never reset in ``ubm_reset_sync``.
+
 What is not verified
 --------------------
 

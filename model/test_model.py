@@ -131,7 +131,15 @@ def test_drop_rule_through_scheduler():
     ts = tick_schedule(5000, 800, "B")
     grant = 5001 + 29
     latency = fixed_latency(SPAN, 24)
-    for remaining, dropped in ((64 * 32 - 65, True), (64 * 32 - 2, True), (64 * 32 + 1, False), (64 * 32 + 64, False)):
+    residue = (768 * 29 - 64 * latency) % 3
+    cases = []
+    for target, dropped in ((64 * 31, True), (64 * 32 - 1, True), (64 * 32, False), (64 * 33, False)):
+        step = -1 if dropped else 1
+        remaining = target
+        while remaining % 3 != residue:
+            remaining += step
+        cases.append((remaining, dropped))
+    for remaining, dropped in cases:
         timing_advance = (768 * 29 - 64 * latency - remaining) // 3
         out = single_burst(timing_advance, grant).run(ts, 800, "B")
         evaluated = (events_of(out, "drop") + events_of(out, "load"))[0]

@@ -24,7 +24,7 @@ PREAMBLE_MAX = 768
 # Pipeline offsets from the launch edge t_L, in cycles
 RAMP_OFFSET = 15
 TX_DATA_AFTER_RAMP = 4
-DAC_AFTER_RAMP = 9
+DAC_AFTER_RAMP = 10
 GAIN_REGISTER_AHEAD_OF_DAC = 3
 
 # Scheduler
@@ -66,8 +66,8 @@ def check_span(span):
 
 
 def fixed_latency(span, n):
-    """L = (8 + S/2) N + 24, launch edge to the first peak at afe_dac."""
-    return (8 + span // 2) * n + 24
+    """L = (8 + S/2) N + 25, launch edge to the first peak at afe_dac."""
+    return (8 + span // 2) * n + 25
 
 
 # ---------------------------------------------------------------------------

@@ -87,6 +87,28 @@ decap and spare cells. The records below the table give the cause and fix.
      -
      - 14,836
      - 7,146,225
+   * - top-3
+     - ubm_top
+     - 019c50c
+     - placement
+     - -0.62
+     - -10.8
+     -
+     -
+     -
+     - 19,209
+     -
+   * - top-4
+     - ubm_top
+     - 4026a16
+     - placement
+     - -0.52
+     - -1.68
+     -
+     -
+     -
+     -
+     -
 
 The records are *Partition size and the RRC span* (chan-1 and chan-2),
 *Global-route overflow at the queue channel* (chan-3 and chan-4) and *Paths

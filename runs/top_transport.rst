@@ -29,4 +29,45 @@ paid for by credits, and a scheduler's queue counts as full at three so that
 its registered flag can lag by a clock. The partition also holds mu in its
 datapath instead of taking it from the burst control's state.
 
-Bench 18 of 18 after both changes. The next placement is top-3.
+Bench 18 of 18 after both changes. top-3 then placed at -0.62 ns, TNS
+-10.8 ns:
+
+::
+
+   u_timestamp/ts[0]$_DFF_PN0_/Q           0.39
+   place8648/X (sg13g2_buf_2)              1.71
+   u_timestamp/_375_/Y (sg13g2_nor4_1)     3.39
+   place7520/X (sg13g2_buf_1)              5.95
+   g_channel[0].u_scheduler/ctl_mu[0]/D    7.19   slack -0.62
+
+The timestamp's pin register drives the four schedulers, so its bits reached
+the tick comparator 1.3 ns late through placement buffers. The comparator
+now has a pin register of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ns)
+     - TNS (ns)
+   * - top-1
+     - -2.95
+     -
+   * - top-2
+     - -2.166
+     - -169.2
+   * - top-3
+     - -0.62
+     - -10.8
+   * - top-4
+     - -0.52
+     - -1.68
+
+top-4 moved the miss to the summer's four-input adder, fed by the transport
+registers below each partition, up to 2.4 mm away (``u_summer/sum[16]``,
+-0.52 ns). The plan kept two pipeline stages of the 11-clock latency budget
+for this: a second transport register on every channel now feeds the adder,
+the latency from the ramp register to ``afe_dac`` is 10 clocks on every
+channel, and the fixed latency L grows by one clock, which the scheduler
+and the model take up, so the first peak still leaves exactly TA before the
+tick edge. The bench's cases were regenerated from the model and pass.

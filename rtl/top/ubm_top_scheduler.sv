@@ -36,9 +36,9 @@ module ubm_top_scheduler (
     output logic [5:0]  ctl_mu
 );
 
-    // Fixed latency L = (8 + S/2) N + 24 clocks, in 1/64 clock
-    localparam int LatencyClocksA = (8 + ubm_params::RrcSpan / 2) * 27 + 24;
-    localparam int LatencyClocksB = (8 + ubm_params::RrcSpan / 2) * 24 + 24;
+    // Fixed latency L = (8 + S/2) N + 25 clocks, in 1/64 clock
+    localparam int LatencyClocksA = (8 + ubm_params::RrcSpan / 2) * 27 + 25;
+    localparam int LatencyClocksB = (8 + ubm_params::RrcSpan / 2) * 24 + 25;
     localparam logic [24:0] LatencyA = 25'(64 * LatencyClocksA);
     localparam logic [24:0] LatencyB = 25'(64 * LatencyClocksB);
 

@@ -1,7 +1,9 @@
 // Channel summer, digital gain, rounding and clipping into the DAC word.
-// From the transport registers the path has five stages: transport, adder,
-// gain product in carry-save form, final add with rounding, and clip into
-// afe_dac. The line-driver code and the enable follow the same stages, so
+// From the partitions the path has six stages: two transport registers,
+// adder, gain product in carry-save form, final add with rounding, and clip
+// into afe_dac. The partitions lie up to 2.4 mm from the adder, so the first
+// transport register takes the wire and the second feeds the adder. The
+// line-driver code follows the gain stages and the enable all six, so
 // afe_gain changes with the first afe_dac word computed at the new gain.
 module ubm_top_summer (
     input  logic             clk,
@@ -17,6 +19,8 @@ module ubm_top_summer (
 
     logic [3:0][15:0] transport;
     logic [3:0]       transport_active;
+    logic [3:0][15:0] staged;
+    logic [3:0]       staged_active;
     logic [17:0]      sum;
     logic             sum_active;
     logic [27:0]      rows [11];
@@ -44,14 +48,18 @@ module ubm_top_summer (
         return {bit_carry << 1, bit_sum};
     endfunction
 
-    // Transport, one register per channel
+    // Transport, two registers per channel
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             transport        <= '0;
             transport_active <= '0;
+            staged           <= '0;
+            staged_active    <= '0;
         end else begin
             transport        <= tx_data;
             transport_active <= tx_active;
+            staged           <= transport;
+            staged_active    <= transport_active;
         end
     end
 
@@ -61,9 +69,9 @@ module ubm_top_summer (
             sum        <= '0;
             sum_active <= 1'b0;
         end else begin
-            sum <= {{2{transport[0][15]}}, transport[0]} + {{2{transport[1][15]}}, transport[1]}
-                 + {{2{transport[2][15]}}, transport[2]} + {{2{transport[3][15]}}, transport[3]};
-            sum_active <= |transport_active;
+            sum <= {{2{staged[0][15]}}, staged[0]} + {{2{staged[1][15]}}, staged[1]}
+                 + {{2{staged[2][15]}}, staged[2]} + {{2{staged[3][15]}}, staged[3]};
+            sum_active <= |staged_active;
         end
     end
 
