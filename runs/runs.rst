@@ -109,7 +109,43 @@ decap and spare cells. The records below the table give the cause and fix.
      -
      -
      -
+   * - top-5
+     - ubm_top
+     - e1b16e2
+     - placement
+     - +0.05
+     - 0.0
+     -
+     -
+     -
+     -
+     -
+   * - top-6
+     - ubm_top
+     - e1b16e2
+     - clock tree (failed)
+     - -2.261
+     -
+     - -1.979
+     -
+     -
+     -
+     -
+   * - chan-5
+     - ubm_chan, S = 6
+     - 019c50c
+     - detailed route
+     - -0.126 at global route
+     - -0.8
+     - +0.030
+     - 0
+     - 0
+     - 45,278
+     -
 
 The records are *Partition size and the RRC span* (chan-1 and chan-2),
-*Global-route overflow at the queue channel* (chan-3 and chan-4) and *Paths
-across the top's strip* (top-1 and top-2).
+*Global-route overflow at the queue channel* (chan-3 and chan-4), *Paths
+across the top's strip* (top-1 to top-5) and *Top clock tree on placed
+partition views* (top-6). chan-5 placed at +0.14 ns with 45,278 cells,
+reached +0.015 ns after the tree and routed with no violation left after the
+sixth iteration of detailed routing.
