@@ -93,6 +93,7 @@ pictures: sources
 	fi
 
 include sim/sim.mk
+include checks/checks.mk
 
 # Continuous integration, the command that .ci/run calls: sources and bench with
 # mutants at both levels, the partition through placement with its checks, and
@@ -120,6 +121,7 @@ signoff: final-chan final-top
 	signoff run signoff/ubm_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_chan
 	signoff run signoff/ubm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top
 	$(MAKE) sim-xcheck sim-aba sim-latency sim-scan NETLIST=$(TOP_RESULTS)/6_final.odb CHAN_NETLIST=$(CHAN_RESULTS)/6_final.odb
+	$(MAKE) check-flat-timing check-clocks check-sizes
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
 VIEWS = $(CURDIR)/build/views

@@ -1,0 +1,47 @@
+# Own checks on the flat design: timing across the hierarchy, clock trees, sizes
+
+# Database stage of each level: 3_place, 4_cts, 5_1_grt, 5_route or 6_final.
+# FALLBACK=1 takes the latest earlier stage where the one asked for is missing.
+STAGE ?= 6_final
+CHAN_STAGE ?= $(STAGE)
+TOP_STAGE ?= $(STAGE)
+FALLBACK ?= 0
+CHECK_THREADS ?= 4
+
+# Corners
+CHECK_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CHECK_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CHECK_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CHECK_SLOW = $(CHECK_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM)/$(sram)_slow_1p08V_125C.lib)
+CHECK_FAST = $(CHECK_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM)/$(sram)_fast_1p32V_m55C.lib)
+
+# Targets
+CORE_INSERTION_MAX ?= 5.1
+MAC_INSERTION_MAX ?= 4.6
+PARTITION_SKEW_MAX ?= 0.6
+BLOCK_SKEW_MAX ?= 0.8
+TOP_ARRIVAL_BAND ?= 4.0 4.3
+PARTITION_UTILIZATION_BAND ?= 52 3
+CHANNEL_MAX ?= 40
+PLANNED_NORTH_MARGIN ?= 30
+
+CHECK_ENV = OUT=$(CURDIR)/build/checks THREADS=$(CHECK_THREADS) FALLBACK=$(FALLBACK) \
+  CHAN_STAGE=$(CHAN_STAGE) TOP_STAGE=$(TOP_STAGE) UBM_CHAN_RESULTS=$(CHAN_RESULTS) UBM_TOP_RESULTS=$(TOP_RESULTS) \
+  TOP_CONSTRAINTS=$(CURDIR)/constraints/ubm_top FLOW_HOME=$(FLOW_HOME) \
+  SLOW_LIBERTY="$(CHECK_SLOW)" FAST_LIBERTY="$(CHECK_FAST)"
+
+.PHONY: check-flat-timing check-clocks check-sizes
+
+check-flat-timing:
+	@env $(CHECK_ENV) tclsh checks/flat_timing.tcl
+
+check-clocks:
+	@env $(CHECK_ENV) CORE_INSERTION_MAX=$(CORE_INSERTION_MAX) MAC_INSERTION_MAX=$(MAC_INSERTION_MAX) \
+	  PARTITION_SKEW_MAX=$(PARTITION_SKEW_MAX) BLOCK_SKEW_MAX=$(BLOCK_SKEW_MAX) \
+	  TOP_ARRIVAL_BAND="$(TOP_ARRIVAL_BAND)" tclsh checks/clocks.tcl
+
+check-sizes:
+	@env $(CHECK_ENV) UTILIZATION="$(PARTITION_UTILIZATION_BAND)" CHANNEL_MAX=$(CHANNEL_MAX) \
+	  NORTH_MARGIN=$(PLANNED_NORTH_MARGIN) openroad -no_init -no_splash -exit checks/sizes.tcl

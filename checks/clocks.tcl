@@ -1,0 +1,146 @@
+# Skew and insertion delay of the core and MAC trees on the flat design, slow corner
+
+source [file join [file dirname [info script]] levels.tcl]
+
+set out $::env(OUT)/clocks
+file mkdir $out
+lassign $::env(TOP_ARRIVAL_BAND) band_low band_high
+set measured [dict create]
+
+try {
+  set chan_stage [pick_stage ubm_chan $::env(CHAN_STAGE) 4_cts]
+  set top_stage [pick_stage ubm_top $::env(TOP_STAGE) 4_cts]
+  lassign [level_views ubm_chan $chan_stage] ::env(CHAN_NETLIST) ::env(CHAN_SPEF)
+  lassign [level_views ubm_top $top_stage] ::env(TOP_NETLIST) ::env(TOP_SPEF)
+  set ::env(PROPAGATED) 1
+  set ::env(LIBERTY) $::env(SLOW_LIBERTY)
+
+  foreach mode {func_a func_b} {
+    set ::env(MODE) $mode
+    set ::env(SDC) $::env(TOP_CONSTRAINTS)/$mode.sdc
+    set ::env(RESULTS) $out/$mode.results
+    file delete $::env(RESULTS)
+    puts "clock arrivals in $mode at the slow corner"
+    run_tool $out/$mode.log [list sta -no_init -no_splash -threads $::env(THREADS) -exit $checks_dir/clocks_run.tcl]
+    set results [read_results $::env(RESULTS) {clock core mac stray}]
+    foreach tree {core mac} {
+      if { ![llength [dict get $results $tree]] } {
+        error "$mode: no sinks behind the $tree tree's root"
+      }
+    }
+    dict set measured $mode $results
+  }
+} on error {message} {
+  puts "FAIL check-clocks: cannot run: $message"
+  exit 1
+}
+
+# Figures per group of sinks: count, macros, earliest, latest, skew, mean
+proc figures { sinks } {
+  set latencies [lmap sink $sinks { lindex $sink 1 }]
+  set macros [llength [lsearch -all -index 2 $sinks 1]]
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  return [list [llength $sinks] $macros $low $high [expr { $high - $low }] \
+    [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]]
+}
+
+set failures {}
+puts "\nubm_chan at $chan_stage, ubm_top at $top_stage; latency from the clock port in ns, midway between early and late"
+dict for {mode results} $measured {
+  set clock [dict get $results clock]
+  puts "\n$mode: core tree from $clock, MAC tree from clk_mac"
+  puts [format "%-5s %-6s %6s %6s %7s %7s %7s %7s" tree group sinks macros first last skew mean]
+
+  # Sinks that the tree's clock does not reach
+  foreach tree {core mac} {
+    set unclocked [lsearch -all -inline -index 1 [dict get $results $tree] none]
+    if { [llength $unclocked] } {
+      lappend failures "$mode: [llength $unclocked] sinks behind the $tree root without its clock ([lindex $unclocked 0 0] ...)"
+      dict set results $tree [lsearch -all -inline -not -index 1 [dict get $results $tree] none]
+    }
+  }
+
+  # Groups: the top's own core registers, each partition, the block, and the MAC tree
+  set core [dict get $results core]
+  set groups [list [list core top [lsearch -all -inline -not -glob -index 0 $core {u_ch[0-3]/*}]]]
+  foreach index {0 1 2 3} {
+    lappend groups [list core u_ch$index [lsearch -all -inline -glob -index 0 $core u_ch$index/*]]
+  }
+  lappend groups [list core block $core] [list mac block [dict get $results mac]]
+
+  foreach group $groups {
+    lassign $group tree name sinks
+    if { ![llength $sinks] } {
+      lappend failures "$mode: no $tree sinks in $name"
+      continue
+    }
+    lassign [figures $sinks] count macros low high skew mean
+    puts [format "%-5s %-6s %6d %6d %7.3f %7.3f %7.3f %7.3f" $tree $name $count $macros $low $high $skew $mean]
+    switch $tree,$name {
+      core,top {
+        if { $mean < $band_low || $mean > $band_high } {
+          lappend failures [format "%s: mean arrival at the top's core registers %.3f ns, outside %s to %s" \
+            $mode $mean $band_low $band_high]
+        }
+      }
+      core,block {
+        if { $skew > $::env(BLOCK_SKEW_MAX) } {
+          lappend failures [format "%s: core skew across the block %.3f ns" $mode $skew]
+        }
+        if { $high > $::env(CORE_INSERTION_MAX) } {
+          lappend failures [format "%s: core insertion %.3f ns" $mode $high]
+        }
+      }
+      mac,block {
+        if { $high > $::env(MAC_INSERTION_MAX) } {
+          lappend failures [format "%s: MAC insertion %.3f ns" $mode $high]
+        }
+        if { $macros != 8 } {
+          lappend failures "$mode: $macros SRAM clock pins on the MAC tree, 8 expected"
+        }
+      }
+      default {
+        if { $skew > $::env(PARTITION_SKEW_MAX) } {
+          lappend failures [format "%s: core skew in %s %.3f ns" $mode $name $skew]
+        }
+        if { $macros != 3 } {
+          lappend failures "$mode: $macros SRAM clock pins on the core tree in $name, 3 expected"
+        }
+      }
+    }
+  }
+
+  foreach tree {core mac} {
+    set sorted [lsort -real -index 1 [dict get $results $tree]]
+    if { [llength $sorted] } {
+      puts [format "%s first %.3f %s, last %.3f %s" $tree [lindex $sorted 0 1] [lindex $sorted 0 0] \
+        [lindex $sorted end 1] [lindex $sorted end 0]]
+    }
+  }
+
+  set stray [dict get $results stray]
+  if { [llength $stray] } {
+    lappend failures "$mode: [llength $stray] registers of $clock or clk_mac on neither tree ([lindex $stray 0] ...)"
+  }
+
+  set channel [open $out/$mode.arrivals w]
+  foreach tree {core mac} {
+    foreach sink [lsort -real -index 1 [dict get $results $tree]] {
+      puts $channel [format "%s %.4f %s" $tree [lindex $sink 1] [lindex $sink 0]]
+    }
+  }
+  close $channel
+}
+puts "\nLimits: core insertion $::env(CORE_INSERTION_MAX), MAC insertion $::env(MAC_INSERTION_MAX),\
+  skew $::env(PARTITION_SKEW_MAX) in a partition and $::env(BLOCK_SKEW_MAX) across the block,\
+  top mean $band_low to $band_high ns. Every arrival: $out/MODE.arrivals"
+
+if { [llength $failures] } {
+  foreach failure $failures {
+    puts "  $failure"
+  }
+  puts "FAIL check-clocks: [llength $failures] of the clock targets missed"
+  exit 1
+}
+puts "PASS check-clocks: skew, insertion and the top's mean arrival within their limits in func_a and func_b"
