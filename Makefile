@@ -134,3 +134,7 @@ views: final-chan final-top
 	cp $(CHAN_RESULTS)/6_final.spef $(VIEWS)/ubm_chan.spef
 	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/ubm_top.spef
 	cp constraints/ubm_top/func_a.sdc constraints/ubm_top/func_b.sdc constraints/ubm_top/shift.sdc $(VIEWS)/
+
+# Picture of the routed partition for the README, drawn from its GDS
+runs/ubm_chan_routed.png: $(CHAN_RESULTS)/6_final.gds flow/scripts/picture_gds.py
+	klayout -zz -r flow/scripts/picture_gds.py -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$@

@@ -134,18 +134,19 @@ decap and spare cells. The records below the table give the cause and fix.
    * - chan-5
      - ubm_chan, S = 6
      - 019c50c
-     - detailed route
-     - -0.126 at global route
-     - -0.8
-     - +0.030
+     - GDS, sign-off run
+     - met in every mode (sign-off)
      - 0
+     - -0.047 func, -0.98 shift
      - 0
+     - 0 router, deck see record
      - 45,278
      -
 
 The records are *Partition size and the RRC span* (chan-1 and chan-2),
 *Global-route overflow at the queue channel* (chan-3 and chan-4), *Paths
 across the top's strip* (top-1 to top-5) and *Top clock tree on placed
-partition views* (top-6). chan-5 placed at +0.14 ns with 45,278 cells,
+partition views* (top-6), and *First sign-off run of the partition*
+(chan-5). chan-5 placed at +0.14 ns with 45,278 cells,
 reached +0.015 ns after the tree and routed with no violation left after the
 sixth iteration of detailed routing.

@@ -1,0 +1,50 @@
+First sign-off run of the partition
+===================================
+
+chan-5 took ``ubm_chan`` from the RTL of 019c50c through placement (+0.14 ns,
+45,278 cells), the clock tree (+0.015 ns after repair, 320 hold buffers),
+global routing (no overflow, -0.126 ns with estimated parasitics) and
+detailed routing, which reached zero violations at its sixth iteration. One
+antenna violation found after routing was repaired and the router ran again
+to zero. The whole run took 49 minutes on eight threads, and the final stage
+with fill, GDS and extraction three more.
+
+``signoff run signoff/ubm_chan.toml`` on that database gave:
+
+::
+
+   PASS  bench        16 of 16 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  electrical   24 of 28 items passed
+   FAIL  slack        50 of 60 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+
+Setup holds in ``func_a``, ``func_b`` and ``shift`` at every corner. The
+misses, each now a row of the pending list:
+
+- Hold at the partition's input registers in the functional modes, -0.047
+  ns at the fast corner (55 endpoints, ``ctl_start`` to ``ctl_start_in``).
+  The sign-off SDC gives the inputs a minimum delay of 0.0 ns, and the
+  flow's SDC, which hold repair used, has no such budget.
+- Hold in ``shift``, -0.98 ns at the slow corner, from the MAC-side Gray
+  pointers into the core-side synchronizers' first stage. In shift both
+  trees carry ``clk_scan``, so these crossings time as one clock, while the
+  flow's SDC keeps them asynchronous and leaves them unrepaired. The fix is
+  a shift view in the flow's hold repair.
+- Output hold on ``scan_out[0]`` in shift, -0.56 ns, and no buffer between
+  ``scan_out[0]``, ``scan_out[1]`` and the chains' last flops.
+- Slew at ``u_cfgram/u_macro/A_REN``, 0.715 ns against the macro's 0.595 ns
+  limit at the slow corner.
+
+The DRC deck, with the kit's extra rules, was still running when this record
+was written (one rule file took about 13 minutes), so DRC has no result here
+and is not counted as passed.

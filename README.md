@@ -8,38 +8,46 @@ bursts, and the top (`ubm_top`) sums them into a 14-bit DAC word per clock at
 138.24 MHz (mode A) or 122.88 MHz (mode B). Each partition holds three SRAMs,
 twelve in all.
 
-![Placed partition ubm_chan](runs/ubm_chan.png)
+![Routed partition ubm_chan, 1,200 x 1,429 um: the queues and the configuration memory along the north edge, the datapath below](runs/ubm_chan_routed.png)
 
-**Status: not signed off.** Both levels are placed; the partition has been
-through clock-tree synthesis and global routing. Routing, GDS and the full
-sign-off run of either level have not been completed, so every layout and
-sign-off timing target below is still open.
+**Status: not signed off.** The partition `ubm_chan` is routed to GDS and has
+had its first whole `signoff run` (run chan-5): it passes bench, gate-level
+simulation, coverage, mutants, equivalence, crossings, routing, antennas,
+grid, power, IR drop and LVS, and setup in every mode at every corner, and
+misses hold at partition inputs and in scan shift, one SRAM pin's slew and
+two unbuffered scan outputs. The top `ubm_top` is placed with setup met
+(run top-5), but its clock tree has not been built yet (run top-6), so the
+top and the block-wide clock targets are open.
 
 ## Targets and measured results
 
 Figures name the run (see `runs/runs.rst`) and the commit that made them.
-Placement figures use estimated parasitics and ideal clocks.
+Placement figures use estimated parasitics and ideal clocks; partition
+sign-off figures come from `signoff run signoff/ubm_chan.toml` on the routed
+database.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Testbench, 12 runs on the RTL | all pass | 18 of 18 items pass | signoff bench, 019c50c | closed at RTL |
-| Throughput | 1,000 samples per 1,000 clocks | 1000 | signoff bench, 019c50c | closed at RTL |
-| Symbol rate, mode A | one symbol per 27 clocks | 27 | signoff bench, 019c50c | closed at RTL |
+| Testbench, 12 runs on the RTL | all pass | 18 of 18 items pass | signoff bench, e1b16e2 | closed at RTL |
+| Throughput | 1,000 samples per 1,000 clocks | 1000 | signoff bench, e1b16e2 | closed at RTL |
+| Symbol rate, mode A | one symbol per 27 clocks | 27 | signoff bench, e1b16e2 | closed at RTL |
 | Coverage, lines / branches | 90% / 90% | top 99.0% / 98.3%, partition 99.3% / 98.7% | signoff coverage, ac12e89 | closed at RTL |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, ac12e89 | closed at RTL |
-| Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 9 on every channel | sim-latency on placed netlists | closed before routing |
-| Shortest `clk_core` pulse, A-B-A | at least 3.25 ns | 3.617 ns (zero-delay) | sim-aba on placed netlists | open until routed |
-| Partition size (estimate) | about 18,500 instances | 45,685 cells at S = 6 | chan-2, c9a348e | estimate not met, see notes |
-| Top's own size (estimate) | about 11,000 instances | 14,836 cells with the partitions as blocks | top-2, af0eee9 | estimate |
-| Partition utilization | 52% | 52.0% | chan-2, c9a348e | closed at placement |
-| Channels between partitions | at most 40 um | 40 um | top-2, af0eee9 | closed at placement |
-| Setup, slow, `func_a` (partition) | 0 ns, routed | -0.341 ns at global route | chan-4, af0eee9 | open |
-| Setup, slow, `func_a` (top) | 0 ns, routed | -2.166 ns at placement | top-2, af0eee9 | open |
-| Hold, slow and fast, all modes | 0 ns, routed | not routed | | open |
-| Core skew, per partition / block | 0.6 / 0.8 ns | not measured | | open |
-| Insertion, core / MAC | 5.1 / 4.6 ns | not measured | | open |
-| Static IR drop | 2.0% partition, 1.0% top | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 and 19, partition 26 and 15 | CI run, 89ec955 | bars met, survivors listed |
+| Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 10 on every channel | sim-latency on the RTL, e1b16e2 | closed at RTL |
+| Shortest `clk_core` pulse, A-B-A | at least 3.25 ns | 3.617 ns (zero-delay) | sim-aba on placed netlists, ac12e89 | open until routed |
+| Partition size (estimate) | about 18,500 instances | 45,278 cells at S = 6 | chan-5, 019c50c | estimate not met, see notes |
+| Top's own size (estimate) | about 11,000 instances | 19,209 cells with the partitions as blocks | top-3, 019c50c | estimate |
+| Partition utilization | 52% | 51.7% placed, 55.6% after the tree | check-sizes, chan-5 | open after the tree |
+| Channels between partitions | at most 40 um | 40.00 um | check-sizes, top-5 | closed at placement |
+| Partition setup, slow, all modes | 0 ns | met in func_a, func_b and shift | signoff, chan-5 | closed |
+| Partition hold, all modes | 0 ns | -0.047 ns at inputs (func), -0.98 ns (shift) | signoff, chan-5 | open |
+| Partition routing, antennas, LVS | clean | clean | signoff, chan-5 | closed |
+| Partition DRC | clean | see the runs table | signoff, chan-5 | see runs |
+| Partition IR drop | 2.0% | passes | signoff, chan-5 | closed |
+| Top setup, slow, `func_a` | 0 ns, routed | +0.05 ns at placement | top-5, e1b16e2 | open |
+| Core skew, per partition / block | 0.6 / 0.8 ns | not measured on the flow's tree | | open |
+| Insertion, core / MAC | 5.1 / 4.6 ns | not measured on the flow's tree | | open |
+| Top IR drop | 1.0% | not run | | open |
 
 ## Building and testing
 
@@ -82,8 +90,10 @@ the commands above from committed files.
 - The partition is about 2.5 times the requirement's size estimate even at
   the smallest RRC span; the dies are therefore larger than planned
   (partition 1,200 x 1,429 um, top 4,980 x 1,679 um).
-- Routing, GDS, full sign-off, clock skew and insertion, IR drop, DRC and LVS
-  have not run at either level.
+- The top has no clock tree, routing or sign-off run yet: its tree needs the
+  routed partition's views (run top-6).
+- The partition's hold at its input ports and in scan shift, one SRAM pin's
+  slew and two unbuffered scan outputs are open (`signoff/pending`).
 - Back-to-back bursts on one channel need a gap of about 16 symbols at
   S = 6; a closer grant is dropped and reported.
 - RTL freeze has not been declared.
