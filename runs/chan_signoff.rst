@@ -45,6 +45,8 @@ misses, each now a row of the pending list:
 - Slew at ``u_cfgram/u_macro/A_REN``, 0.715 ns against the macro's 0.595 ns
   limit at the slow corner.
 
-The DRC deck, with the kit's extra rules, was still running when this record
-was written (one rule file took about 13 minutes), so DRC has no result here
-and is not counted as passed.
+The DRC deck, with the kit's extra rules, had not finished when this record
+was written, 33 minutes after it started. Of its parts, the wells and four of
+the six extra-rule files had finished with no marker; the front-end and
+back-end rules and two extra-rule files were still running. DRC therefore
+has no result here and is not counted as passed.
