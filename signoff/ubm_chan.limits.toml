@@ -34,3 +34,8 @@ name = ["clk_mac"]
 modes = ["func_a", "func_b"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.30]
+
+# Outline at RTL freeze: the partition at 52% utilization, 1,200 x 1,428.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 1714700

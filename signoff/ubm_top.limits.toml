@@ -111,3 +111,9 @@ min = 1000
 [[goal]]
 figure = "bench_clocks_per_symbol"
 max = 27
+
+# Outline at RTL freeze: four partitions at 52% utilization in a row with 40 um channels, the north margin and the
+# strip of the top's own logic, 4,980 x 1,678.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 8360700

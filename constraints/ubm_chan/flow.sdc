@@ -62,16 +62,30 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mac]
 set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_core]
 
 # Scan shift, once the tree is built
-# In shift both ports carry one scan clock, so the crossings above and the chains' ends become paths of one clock
-# with hold checks. clk_scan stands for it on both ports, exclusive with the functional clocks, so that hold repair
-# sees those paths. It is created only after the tree, since the tree builder takes one clock per port, and left
-# out of the timing views (::ubm_view), whose arcs belong to the functional clocks.
+# In shift both ports carry one scan clock, so the crossings above and the chains' ends become paths of one source
+# with hold checks. clk_scan and clk_scan_mac stand for it on the two ports, exclusive with the functional clocks, so
+# that hold repair sees those paths. They are created only after the tree, since the tree builder takes one clock per
+# port, and left out of the timing views (::ubm_view), whose arcs belong to the functional clocks.
 if { [info exists ::clock_tree_built] && $::clock_tree_built && ![info exists ::ubm_view] } {
-  create_clock -name clk_scan -period 40.0 -add [get_ports {clk_core clk_mac}]
-  set_propagated_clock [get_clocks clk_scan]
-  set_clock_uncertainty -setup 1.20 [get_clocks clk_scan]
-  set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
-  set_clock_groups -physically_exclusive -group {clk_scan} -group {clk_core clk_mac}
+  create_clock -name clk_scan -period 40.0 -add [get_ports clk_core]
+  create_clock -name clk_scan_mac -period 40.0 -add [get_ports clk_mac]
+  set_propagated_clock [get_clocks {clk_scan clk_scan_mac}]
+  set_clock_uncertainty -setup 1.20 [get_clocks {clk_scan clk_scan_mac}]
+  set_clock_uncertainty -hold 0.05 [get_clocks {clk_scan clk_scan_mac}]
+  set_clock_groups -physically_exclusive -group {clk_scan clk_scan_mac} -group {clk_core clk_mac}
+  # The top delivers the two pins apart: its balance brings our core and MAC registers to one mean arrival, so the
+  # MAC pin comes later than the core pin by the difference of our own mean insertions (integration notes, section
+  # Clock relations). The top's separate paths to the two pins, about 1.9 and 3.5 ns at slow, vary by the 5% derates
+  # (0.27 ns), and its balance leaves the two means up to about 0.2 ns apart: the crossings between the pins keep
+  # 0.45 ns more hold uncertainty than the 0.05 ns of the clock. A source latency takes no corner, and early and late
+  # values would also part the port budgets' launch and capture, so the MAC pin gets the mean of the slow and fast
+  # offsets, and the crossings also keep half their difference (the shift mode's own constraints take each corner's).
+  set scan_offsets [lmap corner {slow fast} { expr { [mean_clock_arrival clk_core $corner] - [mean_clock_arrival clk_mac $corner] } }]
+  set scan_offset [expr { ([lindex $scan_offsets 0] + [lindex $scan_offsets 1]) / 2 }]
+  set scan_spread [expr { 0.50 + abs([lindex $scan_offsets 0] - [lindex $scan_offsets 1]) / 2 }]
+  set_clock_latency -source $scan_offset [get_clocks clk_scan_mac]
+  set_clock_uncertainty -hold $scan_spread -from [get_clocks clk_scan] -to [get_clocks clk_scan_mac]
+  set_clock_uncertainty -hold $scan_spread -from [get_clocks clk_scan_mac] -to [get_clocks clk_scan]
   # Referred, as in the shift mode, to the register nearest each tree's mean arrival
   set core_reference [lindex [at_mean_arrival clk_core] 3]
   set mac_reference [lindex [at_mean_arrival clk_mac] 3]
@@ -81,8 +95,8 @@ if { [info exists ::clock_tree_built] && $::clock_tree_built && ![info exists ::
   set_input_delay -clock clk_scan -reference_pin $core_reference -min 0.0 -add_delay $scan_inputs
   set_output_delay -clock clk_scan -reference_pin $core_reference -max 16.0 -add_delay $scan_outputs
   set_output_delay -clock clk_scan -reference_pin $core_reference -min -0.3 -add_delay $scan_outputs
-  set_input_delay -clock clk_scan -reference_pin $mac_reference -max 16.0 -add_delay [get_ports {q_valid q_queue q_data[*]}]
-  set_input_delay -clock clk_scan -reference_pin $mac_reference -min 0.0 -add_delay [get_ports {q_valid q_queue q_data[*]}]
-  set_output_delay -clock clk_scan -reference_pin $mac_reference -max 16.0 -add_delay [get_ports {q_room[*]}]
-  set_output_delay -clock clk_scan -reference_pin $mac_reference -min -0.3 -add_delay [get_ports {q_room[*]}]
+  set_input_delay -clock clk_scan_mac -reference_pin $mac_reference -max 16.0 -add_delay [get_ports {q_valid q_queue q_data[*]}]
+  set_input_delay -clock clk_scan_mac -reference_pin $mac_reference -min 0.0 -add_delay [get_ports {q_valid q_queue q_data[*]}]
+  set_output_delay -clock clk_scan_mac -reference_pin $mac_reference -max 16.0 -add_delay [get_ports {q_room[*]}]
+  set_output_delay -clock clk_scan_mac -reference_pin $mac_reference -min -0.3 -add_delay [get_ports {q_room[*]}]
 }

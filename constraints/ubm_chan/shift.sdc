@@ -26,6 +26,16 @@ set_max_fanout 8 [current_design]
 # Port budgets, against the mean clock arrival at our registers
 source /opt/signoff/sdc.tcl
 
+# Pin latencies that the top delivers
+# The top's balance brings our core and MAC registers to one mean arrival, so it reaches the MAC pin later than the
+# core pin by the difference of our own mean insertions (integration notes, section Clock relations). The offset at
+# this corner is the MAC clock's source latency. The top's separate paths to the two pins, about 1.9 and 3.5 ns at
+# slow, vary by the 5% derates (0.27 ns), and its balance leaves the two means up to about 0.2 ns apart: paths
+# between the two clocks keep 0.45 ns more hold uncertainty than the clocks' own 0.05 ns.
+set_clock_latency -source [expr { [mean_clock_arrival clk_core] - [mean_clock_arrival clk_mac] }] [get_clocks clk_mac]
+set_clock_uncertainty -hold 0.50 -from [get_clocks clk_core] -to [get_clocks clk_mac]
+set_clock_uncertainty -hold 0.50 -from [get_clocks clk_mac] -to [get_clocks clk_core]
+
 # Core interfaces and scan chains, 40% of the scan period as at the top
 set core [at_mean_arrival clk_core]
 set core_inputs [get_ports {cfg_valid cfg_addr[*] cfg_data[*] ctl_load ctl_discard ctl_queue ctl_coef_set ctl_profile[*] ctl_symbols[*] ctl_mode ctl_start ctl_mu[*] ctl_abort scan_in[*]}]

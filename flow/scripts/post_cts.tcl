@@ -8,6 +8,10 @@ if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
 # constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
 read_sdc $::env(UBM_SDC)
+# The partition's SRAM clock pins, against its registers
+if { [info exists ::env(MACRO_CLOCK_TCL)] } {
+  source $::env(MACRO_CLOCK_TCL)
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

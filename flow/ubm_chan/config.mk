@@ -38,5 +38,11 @@ export SCAN_FIRST_CHAIN = 0
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 
+# Clock tree
+# The SRAM clock pins move up the chains that the tree builder gave them, to the registers' mean less 0.1 ns
+export MACRO_CLOCK_TCL = $(FLOW_DIR)/scripts/macro_clocks.tcl
+export MACRO_CLOCKS = clk_core clk_mac
+export MACRO_CLOCK_LEAD = 0.1
+
 # Abstract
 export ABSTRACT_SOURCE ?= 6_final
