@@ -36,9 +36,9 @@ Levels
 The partition is hardened once and placed four times. Its RTL has no
 parameter that the top overrides. The planned sizes are the requirement's
 estimates. The RRC span S, the one size setting it allows, is set to 6, the
-smallest value, and the partition still places about 45,700 cells, since its
-datapath makes 12 real products and a complex multiply-accumulate in every
-clock.
+smallest value, and the partition still places 47,678 cells (run chan-7),
+since its datapath makes 12 real products and a complex multiply-accumulate
+in every clock. Section *Floorplan and sizes* gives the size by unit.
 
 Data flow
 ---------
@@ -509,6 +509,66 @@ launched is launched at its time, sends its preamble and is cut at its
 first payload symbol. In ``test_mode`` every reset synchronizer is bypassed so
 that scan controls every flop in the chains.
 
+AFE window
+----------
+
+The AFE interface is timed against the mean arrival of our core registers,
+which the chip tree and the top's balance keep between 4.0 and 4.3 ns at
+the slow corner, so that the AFE clock pin 4.0 ns down the chip tree sees
+the 65% budgets of the requirement. Each budget then leaves a window
+between an AFE register's clock and its pin, after the clock uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Outputs, latest at the pin (slow)
+     - Outputs, earliest at the pin (fast)
+     - Inputs, pin to register (slow)
+     - Inputs, pin to register (fast)
+   * - ``func_a``
+     - 7.2338 - 0.2171 - 5.00 = 2.017 ns
+     - 0.30 + 0.05 = 0.35 ns
+     - at most 7.2338 - 0.2171 - 4.70 = 2.317 ns, less setup
+     - at least 0.05 ns, plus hold
+   * - ``func_b``
+     - 8.1380 - 0.2442 - 5.59 = 2.304 ns
+     - 0.35 ns
+     - at most 8.1380 - 0.2442 - 5.29 = 2.604 ns, less setup
+     - at least 0.05 ns, plus hold
+   * - ``shift``
+     - 40.0 - 1.20 - 16.0 = 22.8 ns
+     - 0.35 ns
+     - at most 22.8 ns, less setup
+     - at least 0.05 ns, plus hold
+
+Each time counts from the mean register arrival at that corner. An AFE
+register clocked d later than the mean adds d to its outputs' side of the
+window and takes it from its inputs'. The 5% derates act on the clock paths
+that the register and the mean's reference do not share, about 3 ns at slow
+and 1.4 ns at fast from the centre of the trunk, so each side also loses
+about 0.3 ns at slow and 0.14 ns at fast.
+
+The 21 output registers (``afe_dac``, ``afe_gain``, ``afe_en``) sit at
+their pins with one driver each, so that the wire adds little, and hang on
+one clock branch of their own, which the balance step sets d = 0.2 ns after
+the core target at slow (about 0.08 ns at fast). From the register the path
+to the pin is then about 0.34 + 0.15 ns at slow (clock to output, driver)
+and 0.14 + 0.06 ns at fast:
+
+- Setup, ``func_a``: 0.2 + 0.3 + 0.49 = 0.99 ns against 2.017 ns, so up to
+  1.0 ns of hold delay fits.
+- Hold, fast: 0.08 - 0.14 + 0.20 = 0.14 ns against 0.35 ns, so each output
+  needs about 0.21 ns of delay at fast. One ``sg13g2_dlygate4sd3_1`` gives
+  0.24 ns at fast and 0.62 ns at slow, which leaves 0.4 ns of setup in
+  ``func_a``.
+
+The same figures hold in ``shift``, whose hold bound is the same and whose
+clock takes the same tree. A larger d would save the delay cell but takes
+from the skew budget (0.8 ns across the block). The input registers
+(``afe_ts`` and ``afe_drv_status``) sit at their pins on the ordinary tree,
+where a pin-to-register path of about 0.3 ns meets both sides.
+
 Scan
 ----
 
@@ -520,9 +580,317 @@ synchronizers stay off the chains. Clock gates use ``sg13g2_slgcp_1`` with
 ``scan_en`` on the test enable. Test entry: assert both resets with
 ``test_mode`` high while ``clk_scan`` runs, then release.
 
+Timing exceptions
+-----------------
+
+Each level has one SDC per mode (``func_a``, ``func_b`` and ``shift`` in
+``constraints/ubm_chan`` and ``constraints/ubm_top``). The tables below list
+every exception in them with the endpoints that it reaches in each mode. We
+counted the endpoints with OpenSTA in OpenROAD at the slow corner, with
+recovery and removal checks on, on the routed database of run chan-7 for
+the partition and of run top-11 for the top, which reads the partition
+through the Liberty views of chan-7. An endpoint counts when a path that the
+exception's filters match ends there before any cut is applied, and a
+``-hold`` cut counts hold paths only. The constraints are those of commit
+c177cea. Its partition ``shift`` file adds the MAC pin's source latency and
+the crossings' hold uncertainty to the one that chan-7 signed off with,
+which changes no count.
+
+.. list-table:: Exceptions of ``ubm_chan`` (run chan-7)
+   :header-rows: 1
+   :widths: 28 12 35 25
+
+   * - Exception
+     - Modes
+     - Endpoints in each mode
+     - Reason
+   * - ``set_max_delay`` of one core period with ``-ignore_clock_latency``
+       from ``clk_core`` to ``clk_mac`` and back, and ``set_false_path
+       -hold`` on both pairs
+     - ``func_a``, ``func_b``
+     - 22 towards ``clk_mac``: the first synchronizer stages of both read
+       pointers (18), three ``scan_out`` ports and one scan input where a
+       chain passes onto the MAC tree. 19 towards ``clk_core``: the first
+       stages of both write pointers (18) and one ``scan_out`` port.
+     - The clocks are unrelated. Only Gray-coded queue pointers cross, each
+       into a two-flop synchronizer, and the limit keeps the bits of one
+       pointer within a period of each other.
+   * - ``set_false_path -to scan_out``
+     - ``func_a``, ``func_b``
+     - the 4 ``scan_out`` ports, which lose every check
+     - Outside shift the last flop of a chain carries functional data that
+       nothing reads at ``scan_out``. The ports are timed in ``shift``.
+   * - ``set_max_delay`` of one period (40 ns in ``shift``) with
+       ``-ignore_clock_latency`` from ``rst_core_n`` and ``rst_mac_n``, and
+       ``set_false_path -hold`` from them
+     - all three
+     - 14 in ``func_a`` and ``func_b``: the reset pins of the four reset
+       synchronizers (8), their test bypass gates (4) and two antenna
+       diodes. 3,852 in ``shift``: 3,680 flop reset pins, 166 flop data
+       inputs and 4 SRAM enables that a reset clears or blocks (queue
+       pointers, skip counts, the unpacker's word count), and the two
+       antenna diodes.
+     - The resets assert asynchronously, and their ports have no clock. In
+       the functional modes they reach only their synchronizers. In
+       ``shift`` the synchronizers are bypassed, and the resets change only
+       at test entry, before any chain is loaded.
+   * - ``set_case_analysis 0`` on ``test_mode``, ``scan_en`` and
+       ``scan_in``
+     - ``func_a``, ``func_b``
+     - none
+     - Scan flops, clock gates and reset synchronizers work as in the RTL.
+   * - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
+     - ``shift``
+     - 3,672 flop reset pins, which the bypass takes off their clock. The
+       reset limit above times them again.
+     - Shift, with the reset synchronizers bypassed.
+
+In ``shift`` both clock pins of the partition carry the scan clock, so its
+two clocks share one waveform and their crossings are timed in full, setup
+and hold. The MAC pin's source latency and the 0.5 ns of hold uncertainty
+on the crossings are not exceptions.
+
+.. list-table:: Exceptions of ``ubm_top`` (run top-11)
+   :header-rows: 1
+   :widths: 28 12 35 25
+
+   * - Exception
+     - Modes
+     - Endpoints in each mode
+     - Reason
+   * - ``set_max_delay`` of the faster period with
+       ``-ignore_clock_latency`` between the core clock and each other
+       clock, both ways, and ``set_false_path -hold`` on the same pairs
+     - all three
+     - 103 in ``func_a`` (32 from ``clk_a``, 71 to it) and 102 in
+       ``func_b``: the command FIFO's output register (56 bits of
+       ``u_dispatch/held``), its pointer synchronizers (4 each way), ten
+       status flag synchronizers, the reset and mode synchronizers between
+       the domains, the first stages of the clock muxes' enable chains, the
+       20 ``scan_out`` ports and three scan inputs where chains pass onto
+       the MAC tree. 14 in ``shift``, on the clock muxes' own flops and the
+       mode synchronizer.
+     - The four clocks are unrelated. Every crossing goes through a
+       synchronizer or the Gray-pointer command FIFO, whose output register
+       loads a word only after the synchronized write pointer shows it
+       written. In ``shift`` the test mux's flops on the rate side are held
+       cleared by ``test_mode``.
+   * - ``set_false_path -to scan_out``
+     - ``func_a``, ``func_b``
+     - the 20 ``scan_out`` ports, which lose every check
+     - As in the partition.
+   * - ``set_max_delay`` of one ``clk_a`` period with
+       ``-ignore_clock_latency`` from ``rst_core_n``, ``rst_mac_n`` and
+       ``rate_sel``, and ``set_false_path -hold`` from them
+     - all three
+     - 19 in ``func_a`` and ``func_b``: the partitions' reset inputs (8),
+       the reset pins of the top's two reset synchronizers (4) and their
+       bypass gates (2), and the first stages of the clock muxes' reset
+       synchronizers (4) and of the ``rate_sel`` synchronizer. 3,227 in
+       ``shift``: 3,213 flop reset pins, the partitions' reset inputs (8)
+       and six synchronizer inputs.
+     - As in the partition. ``rate_sel`` enters through its own
+       synchronizer.
+   * - ``set_max_delay 3.6`` with ``-ignore_clock_latency`` to
+       ``u_clk_rate/u_meta0/D`` and ``u_clk_rate/u_meta1/D``
+     - ``func_a``, ``func_b``
+     - the 2 first stages of the rate mux's enable chains. The one on the
+       running clock is launched and captured by that clock.
+     - These flops sample the select on the falling edge of their input
+       clock, ahead of the tree, while the select leaves a register at the
+       end of the core tree. The path is bounded like a crossing, by half
+       the mode A period without tree latency, and keeps its hold check.
+   * - ``set_case_analysis 0`` on one gate's enable in each clock mux
+       (``u_clk_rate/u_gate0/B`` or ``u_gate1/B``, ``u_clk_test/u_gate0/B``
+       or ``u_gate1/B``)
+     - all three (in ``shift`` only the test mux)
+     - the clock gating check of that gate, 1 each
+     - Selects the mode's clock. A constant on a mux's select would stop at
+       its enable flops.
+   * - ``set_case_analysis`` on ``test_mode``, ``scan_en`` and ``scan_in``
+       (0 in ``func_a`` and ``func_b``, 1 on the first two in ``shift``)
+     - all three
+     - 1 in ``func_a`` and ``func_b``: the first stage of the test mux's
+       scan-side enable chain, which ``test_mode`` holds cleared. 3,211 in
+       ``shift``: 3,209 flop reset pins and two synchronizer inputs, which
+       the bypass takes off their clock and the limits above time again.
+     - As in the partition.
+
+Only two kinds of endpoint in these tables are launched and captured by one
+clock. The ``scan_out`` ports have no reader in the functional modes. The
+first stage of the running clock's enable chain in the rate mux is a
+synchronizer input, which keeps a limit and its hold check. Every other
+path between two registers of one clock keeps its setup and hold checks,
+and the only endpoints that lose every check are the ``scan_out`` ports in
+``func_a`` and ``func_b``.
+
+The sign-off reports count the same endpoints, added over the three modes.
+They count a crossing's limit and its hold cut apart, and the reset ports'
+hold cut on the endpoints of their limit, although those paths carry no
+hold check. This gives their 7,932 excepted endpoints against 33,733 timed
+ones (the timed endpoints of the three modes added) in the partition, and
+7,012 against 33,576 at the top. The resets in ``shift`` make 7,704 and
+6,454 of them.
+
+No SDC disables a timing arc. The timer itself turns off the arcs that a
+mode's constants block and, as is its default, the reset-to-output arcs of
+the resettable flops, whose reset pins are timed by recovery and removal
+checks. The flow's own SDCs (``flow.sdc`` at each level) serve placement,
+the tree and repair only, and sign-off does not read them. They keep the
+functional exceptions, cut every path from ``test_mode``, and hold clocks
+that share a tree apart with ``set_clock_groups``, so that repair sees all
+modes at once.
+
 Floorplan and sizes
 -------------------
 
 The floorplan, the derivation of the partition's size, the macro placement
 and the pin plan are in the *Vashkari-UBM integration notes*, section
 *Floorplan*.
+
+Size by unit
+~~~~~~~~~~~~
+
+At S = 6 the partition synthesizes to 43,268 cells and places 47,678 (run
+chan-7), 2.6 times the requirement's estimate of 18,500 placed instances
+that this specification first took over. The partition's size is therefore
+47,700 placed instances. The table splits the synthesized netlist of run
+chan-7 by unit, as ``yosys stat -liberty`` counts it on the hierarchy with
+the slow-corner Liberty. The netlist is taken before scan replacement, and
+its area is standard-cell area, to which the three SRAMs add 242,022 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Flops
+     - Area (um2)
+     - Share of cells
+   * - RRC interpolator: products, sums and symbol line
+     - ``u_dsp.u_rrc``
+     - 15,053
+     - 647
+     - 174,881
+     - 34.8%
+   * - RRC coefficient tables (six)
+     - ``u_dsp.u_rrc.g_tap[*].u_rom``
+     - 5,174
+     - 0
+     - 44,145
+     - 12.0%
+   * - Pre-equalizer
+     - ``u_dsp.u_preeq``
+     - 9,460
+     - 1,681
+     - 157,227
+     - 21.9%
+   * - Mixer
+     - ``u_dsp.u_mixer``
+     - 2,576
+     - 92
+     - 28,747
+     - 6.0%
+   * - Scale
+     - ``u_dsp.u_scale``
+     - 2,527
+     - 92
+     - 27,455
+     - 5.8%
+   * - Resampler
+     - ``u_dsp.u_resampler``
+     - 1,572
+     - 80
+     - 18,129
+     - 3.6%
+   * - Ramp
+     - ``u_dsp.u_ramp``
+     - 1,505
+     - 62
+     - 16,594
+     - 3.5%
+   * - NCO
+     - ``u_dsp.u_nco``
+     - 352
+     - 56
+     - 5,240
+     - 0.8%
+   * - Sine table
+     - ``u_dsp.u_nco.u_rom``
+     - 944
+     - 0
+     - 8,341
+     - 2.2%
+   * - Datapath control
+     - ``u_dsp``
+     - 33
+     - 7
+     - 626
+     - 0.1%
+   * - Burst control
+     - ``u_burst``
+     - 1,248
+     - 307
+     - 23,991
+     - 2.9%
+   * - Queue pointers and their synchronizers
+     - ``u_read0``, ``u_read1``, ``u_write0``, ``u_write1``
+     - 1,164
+     - 236
+     - 19,449
+     - 2.7%
+   * - Payload unpacker
+     - ``u_unpack``
+     - 531
+     - 88
+     - 8,529
+     - 1.2%
+   * - SRAM wrappers, without the macros
+     - ``u_queue0``, ``u_queue1``, ``u_cfgram``
+     - 420
+     - 99
+     - 8,518
+     - 1.0%
+   * - Mapper
+     - ``u_mapper``
+     - 415
+     - 56
+     - 5,793
+     - 1.0%
+   * - Reset synchronizers and the partition's own logic
+     - ``ubm_chan``
+     - 153
+     - 116
+     - 6,001
+     - 0.4%
+   * - Configuration
+     - ``u_config``
+     - 141
+     - 78
+     - 4,472
+     - 0.3%
+   * - Partition
+     -
+     - 43,268
+     - 3,697
+     - 558,139
+     - 100%
+
+The datapath takes 39,196 cells (91%), and the control, queues and
+configuration only 4,072. Three things make the datapath large:
+
+- Products. In every clock the RRC makes 12 real 12 x 12 products, the
+  pre-equalizer four 16 x 11 products for its complex multiply-accumulate,
+  and the scale, mixer, resampler and ramp eight more. The kit has no
+  full-adder or half-adder cell, so every adder is built from XOR, NAND and
+  AOI gates, and the partition holds 7,026 XOR and XNOR cells.
+- Constant tables. The six RRC tables (one tap each, for every phase of
+  both modes) and the quarter-wave sine table are built as logic, 6,118
+  cells or 14% of the partition.
+- Registers. The 3,697 flops take 32% of the cell area. The pre-equalizer
+  holds 1,681 of them, 768 in its ring of 24 complex coefficients.
+
+The RRC span moves the size most. Run chan-1 at S = 8 placed 8,676 cells
+more than run chan-2 at S = 6, about 4,300 per symbol of span, which is why
+we use the smallest span that the requirement allows.

@@ -34,7 +34,7 @@ proc view_insertion { pin } {
 proc quarter_sinks { tree } {
   global block
   set found [dict create]
-  foreach branch {quarter0 quarter1 quarter2 quarter3 gates0 gates1 gates2 gates3} {
+  foreach branch {quarter0 quarter1 quarter2 quarter3 gates0 gates1 gates2 gates3 afe} {
     set root [$block findInst clk_${tree}_$branch]
     if { $root == "NULL" } {
       continue
@@ -119,9 +119,12 @@ for { set round 1 } { $round <= 6 } { incr round } {
   set core [arrivals core $::env(CLOCK_CORE_NAME) clk_core $core_insertion]
   set partitions [lmap index {0 1 2 3} { dict get $core partition$index }]
   set target [expr { max($::env(CLOCK_CORE_TARGET), min($::env(CLOCK_CORE_CEILING), [tcl::mathfunc::max {*}$partitions])) }]
+  set core_target $target
   dict for {branch mean} $core {
-    utl::info FLW 971 [format "Round %d, core %s at %.3f ns, target %.3f ns." $round $branch $mean $target]
-    incr inserted [delay_branch core $branch [expr { $target - $mean }] $round]
+    # The AFE output registers run later than the rest by the offset that their output window asks for
+    set goal [expr { $branch == "afe" ? $target + $::env(CLOCK_AFE_OFFSET) : $target }]
+    utl::info FLW 971 [format "Round %d, core %s at %.3f ns, target %.3f ns." $round $branch $mean $goal]
+    incr inserted [delay_branch core $branch [expr { $goal - $mean }] $round]
   }
 
   # MAC: with the core registers, so that the two trees also meet in scan shift, where both carry clk_scan
@@ -140,3 +143,79 @@ for { set round 1 } { $round <= 6 } { incr round } {
   }
 }
 utl::info FLW 973 "Clock balance ended after round $round."
+
+# Gated subtrees
+# The builder balances each gate's subtree on its own, so a gate with few registers runs ahead of the rest of its
+# branch: the schedulers' timestamp gates, two levels deep, clocked 48 registers at 3.61 ns against a 4.08 ns mean in
+# run top-11. Delay cells go in front of such a gate's clock pin until its registers' mean is within 0.1 ns of the
+# target.
+proc gate_sinks { gate } {
+  set found {}
+  set nets [list [[$gate getFirstOutput] getNet]]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if { $output != "NULL" && [$output getNet] != "NULL" && [[$output getNet] getSigType] == "CLOCK" } {
+        lappend nets [$output getNet]
+      } else {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $::env(CLOCK_GATE_CELLS) && [$inst getFirstOutput] != "NULL" \
+    && [[$inst getFirstOutput] getNet] != "NULL" } {
+    lappend gates $inst
+  }
+}
+for { set round 1 } { $round <= 4 } { incr round } {
+  estimate_parasitics -placement
+  set times [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $::env(CLOCK_CORE_NAME)] {
+    if { [dict exists $corners $corner] } {
+      dict set times [[sta::sta_to_db_inst [$pin instance]] getName] [expr { [dict get $corners $corner] * 1e9 }]
+    }
+  }
+  set inserted 0
+  foreach gate $gates {
+    set values {}
+    foreach name [gate_sinks $gate] {
+      if { [dict exists $times $name] } {
+        lappend values [dict get $times $name]
+      }
+    }
+    if { ![llength $values] } {
+      continue
+    }
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    set need [expr { $core_target - $mean }]
+    if { $need < 0.1 } {
+      continue
+    }
+    foreach {cell step} $delay_cells {
+      if { $need >= $step } {
+        set location [lmap value [$gate getLocation] { expr { $value / double([$block getDbUnitsPerMicron]) } }]
+        set name clk_gate[llength [dict keys $times]]_${round}_[lsearch $gates $gate]
+        insert_buffer -buffer_cell $cell -load_pins [sta::find_pin [[$gate findITerm CLK] getName]] \
+          -buffer_name $name -net_name ${name}_clock -location $location
+        utl::info FLW 974 [format "Round %d, gate %s: %d registers at %.3f ns, target %.3f ns, %s added." $round \
+          [$gate getName] [llength $values] $mean $core_target $cell]
+        incr inserted
+        break
+      }
+    }
+  }
+  if { !$inserted } {
+    break
+  }
+}

@@ -83,11 +83,16 @@ proc build_trunk { tree root_name partition_pin trunk_y } {
   }
   set tap_x [lmap tap $taps { lindex $tap 1 }]
 
-  # Every other load of the root goes to the quarter nearest it
+  # Every other load of the root goes to the quarter nearest it, apart from the AFE output registers
   set loads {}
+  set afe_loads {}
   foreach iterm [$root_net getITerms] {
     if { $iterm != $driver && ![string match u_ch* [[$iterm getInst] getName]] } {
-      lappend loads $iterm
+      if { $tree == "core" && [[$iterm getInst] getName] in $::afe_registers } {
+        lappend afe_loads $iterm
+      } else {
+        lappend loads $iterm
+      }
     }
     if { $iterm != $driver } {
       $iterm disconnect
@@ -101,6 +106,14 @@ proc build_trunk { tree root_name partition_pin trunk_y } {
   set right [expr { ([lindex $tap_x 2] + [lindex $tap_x 3]) / 2 }]
   set start [clock_buffer "clk_${tree}_root_0" $trunk_master $root_net $root_x $root_y]
   set centre [buffered_run "clk_${tree}_root" $start $root_x $root_y $middle $trunk_y]
+  # The AFE output registers hang on a branch of their own from the centre, which the balance step sets apart
+  if { [llength $afe_loads] } {
+    lassign [[[lindex $afe_loads 0] getInst] getLocation] afe_x afe_y
+    set afe_net [clock_buffer "clk_${tree}_afe" $trunk_master $centre $afe_x $afe_y]
+    foreach iterm $afe_loads {
+      $iterm connect $afe_net
+    }
+  }
   set half(0) [buffered_run "clk_${tree}_west" $centre $middle $trunk_y $left $trunk_y]
   set half(1) [buffered_run "clk_${tree}_east" $centre $middle $trunk_y $right $trunk_y]
   set half_x(0) $left
@@ -144,6 +157,33 @@ proc build_trunk { tree root_name partition_pin trunk_y } {
   utl::info FLW 962 "Clock trunk $tree: [llength $loads] sinks in four quarters, taps at [join $tap_x {, }] dbu."
 }
 
+# AFE output registers: back from each afe_* output port through its buffers
+set ::afe_registers {}
+foreach bterm [$block getBTerms] {
+  if { ![string match afe_* [$bterm getName]] || [$bterm getIoType] != "OUTPUT" } {
+    continue
+  }
+  set net [$bterm getNet]
+  while { $net != "NULL" } {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set source [$iterm getInst]
+      }
+    }
+    if { $source == "" } {
+      break
+    }
+    if { [[$source getMaster] isSequential] } {
+      lappend ::afe_registers [$source getName]
+      break
+    }
+    set input [$source findITerm A]
+    set net [expr { $input == "NULL" ? "NULL" : [$input getNet] }]
+  }
+}
+utl::info FLW 965 "[llength $::afe_registers] AFE output registers."
+
 set strip_y [expr { ([$core_area yMin] + [[[$block findInst u_ch0] getBBox] yMin]) / 2 }]
 build_trunk core $::env(CORE_CLOCK_NET) clk_core [expr { $strip_y - 4 * $dbu }]
 build_trunk mac $::env(MAC_CLOCK_NET) clk_mac [expr { $strip_y + 4 * $dbu }]
@@ -152,7 +192,8 @@ build_trunk mac $::env(MAC_CLOCK_NET) clk_mac [expr { $strip_y + 4 * $dbu }]
 # it buffers every trunk net that drives two buffers, and delays the clock muxes' own flops to the trees' latency.
 set tree_nets {}
 foreach net [$block getNets] {
-  if { [string match clk_*_quarter*_clock [$net getName]] || [string match clk_*_gates*_clock [$net getName]] } {
+  if { [string match clk_*_quarter*_clock [$net getName]] || [string match clk_*_gates*_clock [$net getName]] \
+    || [string match clk_*_afe_clock [$net getName]] } {
     lappend tree_nets [$net getName]
   }
 }

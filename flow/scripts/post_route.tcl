@@ -1,13 +1,14 @@
 # Repair against extracted parasitics, after detailed routing
 # The top's long wires come out slower and past the slew and capacitance limits once routed and extracted (runs
 # top-9 and top-10), so the last repairs work from the routed wires: extract, repair, then route again what they
-# touched. A round's rerouting and antenna diodes move wires and loads too, so there are two rounds. A third
-# (run top-12) found about as many slew and capacitance misses as the second, so it was dropped.
+# touched. Rounds of this kind did not converge (run top-12: a third found as many misses as the second), since each
+# round's rerouting and antenna diodes load other long nets; with the estimate set from extraction and the long
+# nets buffered at placement, one bounded round remains.
 
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
-for { set repair_round 1 } { $repair_round <= 2 } { incr repair_round } {
+for { set repair_round 1 } { $repair_round <= $::env(POST_ROUTE_ROUNDS) } { incr repair_round } {
   # Extracted parasitics at every corner. Sign-off raises the slow corner's capacitance by 12%, which the repair
   # margins cover.
   extract_parasitics -ext_model_file $::env(RCX_RULES)

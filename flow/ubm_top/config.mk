@@ -35,8 +35,16 @@ export PDN_TCL = $(FLOW_DIR)/scripts/grid_top.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# Wire estimate
+# The platform's estimate was 27% low in capacitance on average, 60% at worst, on the nets with the most extracted
+# capacitance in run top-11, and several times high in resistance on Metal2 and Metal3
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/wire_rc_top.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
+# AFE registers at their pins, and repeaters on every net longer than a millimetre
+export AFE_REGISTERS_TCL = $(FLOW_DIR)/scripts/afe_registers.tcl
+export MAX_WIRE_LENGTH = 1000
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins_top.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
@@ -52,6 +60,9 @@ export SETUP_SLACK_MARGIN = 0.3
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_route.tcl
+export POST_ROUTE_ROUNDS = 1
+# Antennas are repaired at global route, ahead of detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # No 1x buffers or inverters: on the top's long nets the repairs left them driving up to 390 fF, past the
 # capacitance limit and 1.9 ns a stage, once routed (run top-10)
 export DONT_USE_CELLS = sg13g2_buf_1 sg13g2_inv_1
@@ -71,6 +82,8 @@ export CLOCK_CORE_NAME = clk_a
 export CLOCK_MAC_NAME = clk_mac
 export CLOCK_CORE_TARGET = 4.15
 export CLOCK_CORE_CEILING = 4.25
+# The AFE output registers' branch runs this much later than the core target (specification, section AFE window)
+export CLOCK_AFE_OFFSET = 0.2
 # 8x leaf buffers: with 4x ones, leaves of the gated nets reached 159 ps of clock slew at the typical corner (run
 # top-9), against 150 ps
 export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
