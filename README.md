@@ -113,11 +113,16 @@ HOME) passed in a clean clone in 10.2 minutes at e99f97e.
   off again.
 - The DRC deck runs without the kit's extra rules at both levels, as at a
   release of this size; with them it had not finished after 33 minutes.
-- The partition is about 2.5 times the requirement's size estimate even at
-  the smallest RRC span; the dies are therefore larger than planned
-  (partition 1,200 x 1,429 um, top 4,980 x 1,679 um). The locked partition
-  limit of 37,000 cells and the requirement's estimate disagree; sign-off's
-  size check passes.
+- The partition is 2.6 times the requirement's size estimate even at the
+  smallest RRC span (47,678 placed and 43,268 synthesized cells against
+  18,500, run chan-7). Its datapath holds 91% of the cells: 24 real
+  products in every clock built from plain gates, since the kit has no
+  adder cell, the RRC and sine tables synthesized as 6,118 cells of logic,
+  and 1,681 flops in the pre-equalizer alone. The specification gives the
+  figures by unit in section *Floorplan and sizes*. The dies are therefore
+  larger than planned (partition 1,200 x 1,429 um, top 4,980 x 1,679 um).
+  The locked partition limit of 37,000 cells and the requirement's estimate
+  disagree, and sign-off's size check passes.
 - Back-to-back bursts on one channel need a gap of about 16 symbols at
   S = 6; a closer grant is dropped and reported.
 - Nine mutant survivors have written reasons from reading and targeted
