@@ -53,7 +53,8 @@ $(RESULTS_DIR)/3_2_place_iop.odb: $(SETTINGS_DIR)/place $(PRE_IO_PLACEMENT_TCL) 
 $(RESULTS_DIR)/3_3_place_gp.odb: $(SETTINGS_DIR)/place $(filter %/post_global_place.tcl %/scan_stitch.tcl \
   %/read_registers.tcl %/spare_cells.tcl,$(HOOK_SCRIPTS)) $(AFE_REGISTERS_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(RESULTS_DIR)/4_1_cts.odb: $(SETTINGS_DIR)/cts $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CLOCK_BALANCE_TCL) $(MACRO_CLOCK_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(SETTINGS_DIR)/cts $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CLOCK_BALANCE_TCL) $(MACRO_CLOCK_TCL) \
+  $(wildcard $(BLOCK_INSERTION))
 $(RESULTS_DIR)/5_1_grt.odb: $(SETTINGS_DIR)/route
 $(RESULTS_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 $(RESULTS_DIR)/5_3_fillcell.odb: $(SETTINGS_DIR)/final

@@ -55,4 +55,14 @@ if { !$routed } {
   puts -nonewline $file [join $kept "\n"]
   close $file
 }
+# The registers' mean insertion of each clock, which the top's balance step takes instead of the midpoint of the
+# clock-tree-path arcs: in run top-13 that midpoint put the core registers 0.2 ns later than they were
+if { $routed } {
+  set file [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.insertion w]
+  foreach clock [all_clocks] {
+    puts $file "[get_name $clock] [format %.4f [mean_clock_arrival $clock]]"
+  }
+  close $file
+}
+
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef

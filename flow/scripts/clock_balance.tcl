@@ -12,6 +12,18 @@ set corner slow
 set delay_cells { sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_2 0.1 }
 
 proc view_insertion { pin } {
+  # The registers' mean insertion, where the partition's views give it
+  set means [file rootname [lindex $::env(BLOCK_SLOW_VIEWS) 0]].insertion
+  if { [file exists $means] } {
+    set file [open $means]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    foreach line $lines {
+      if { [lindex $line 0] == $pin } {
+        return [lindex $line 1]
+      }
+    }
+  }
   set file [open [lindex $::env(BLOCK_SLOW_VIEWS) 0]]
   set text [read $file]
   close $file

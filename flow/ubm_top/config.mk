@@ -15,6 +15,7 @@ BLOCK_LEFS = $(CHAN_VIEWS)/ubm_chan.lef
 BLOCK_SLOW_VIEWS = $(CHAN_VIEWS)/ubm_chan_slow.lib
 BLOCK_FAST_VIEWS = $(CHAN_VIEWS)/ubm_chan_fast.lib
 BLOCK_TYP_VIEWS = $(CHAN_VIEWS)/ubm_chan_typ.lib
+BLOCK_INSERTION = $(CHAN_VIEWS)/ubm_chan_slow.insertion
 BLOCK_GDS = $(abspath $(WORK_HOME)/../ubm_chan/results/ihp-sg13g2/ubm_chan/base/6_final.gds)
 
 # Synthesis
