@@ -71,7 +71,13 @@ Own simulations
 ---------------
 
 Four checks that the sign-off command doesn't make run in Icarus from
-``sim/sim.mk``, each on the RTL or on a netlist (``NETLIST=``).
+``sim/sim.mk``, each on the RTL or on a netlist. ``NETLIST=`` takes a
+netlist or routed database of ``ubm_top`` or ``ubm_chan``, and
+``CHAN_NETLIST=`` the partition under a top netlist. ``SIM_BUILD=`` moves
+the output folder from ``build/sim``, ``SIM_JOBS=`` sets how many
+simulations run at once (two by default), and ``SIM_PLUSARGS=`` passes
+plusargs to every simulation, for example ``+min_pulse_ns=3.7`` to raise
+the pulse limit.
 
 .. list-table::
    :header-rows: 1
@@ -79,13 +85,13 @@ Four checks that the sign-off command doesn't make run in Icarus from
    * - Target
      - What it shows
    * - ``sim-xcheck``
-     - Four-state run: no control output of the top or the partitions is
-       X or Z after reset, over one burst.
+     - Four-state run with ``clk_scan`` running: no control output of the
+       top or the partitions is X or Z after reset, over one burst.
    * - ``sim-aba``
-     - Mode A to B to A and B to A between bursts, with no ``clk_core``
-       pulse under 3.25 ns, the bursts bit-exact, a launch due one clock
-       after a tick edge at which a rate request waits, and power-up with
-       ``rate_sel`` at A and at B.
+     - Mode A to B to A and B to A between bursts, with ``clk_scan``
+       stopped and ``test_mode`` low: no ``clk_core`` pulse under 3.25 ns,
+       every compared edge bit-exact against the model, grants due just
+       after a switch, and power-up with ``rate_sel`` at A and at B.
    * - ``sim-latency``
      - The latency from each channel's ramp register to ``afe_dac`` is equal
        on all channels and at most 11 clocks, and each gain step leaves with
@@ -96,22 +102,128 @@ Four checks that the sign-off command doesn't make run in Icarus from
        synchronizer is on a chain, and no chain ends on a synchronizer's
        first stage.
 
-Each was seen to fail once on a broken copy: a removed reset (xcheck), a
-rate release that ignores the idle channels and a mux without its
-cross-lock (aba), an extra register on one channel and ``afe_gain`` one
-stage early (latency), and a mux flop spliced into a chain (scan). The kit's
-flop models change Q in the same time step as their clock, so the netlist
-runs give Q a delay of 50 ps in a build copy of the cell models. All runs
-are zero-delay, so the pulse check sees the logic, not real cell delays.
+Rate switches
+~~~~~~~~~~~~~
 
-On the routed netlists of run top-10 with the partition of run chan-7, all
-four pass: ``sim-xcheck`` in 2.3 minutes (1,139 changes of the control
-outputs after the resets, none unknown), ``sim-aba`` in 8.0 minutes (two
-runs, 18,385 edges against the model, narrowest ``clk_core`` pulse
-3.617 ns high and low), ``sim-latency`` in 7.3 minutes (10 clocks on every
-channel, alone and all four at once) and ``sim-scan`` in 5.1 minutes (20
-chains, 18,445 elements). They were not run again on top-11, whose netlist
-differs from top-10's in its repair buffers.
+``sim-aba`` runs two cases, each with ``clk_scan`` held low from time zero.
+``aba_a`` powers up with ``rate_sel`` at A and runs phases in A, B and A.
+``aba_b`` holds ``rate_sel`` at B through the power-up reset and runs B,
+then A. The rate logic resets to mode A, so in ``aba_b`` the core clock
+starts on ``clk_a`` and moves to ``clk_b`` at the first tick of the bench's
+rate step. The pulse check counts that move as one of the two changes of
+input it expects in each case.
+
+Each switch in ``aba_a`` has two kinds of grant around it:
+
+- A burst loaded well before the request, whose launch falls one clock
+  after the first tick edge at which the request waits, with the other
+  channels idle. A switch released at that edge would start the burst
+  across it, so the switch must wait and the burst leaves exact in the old
+  mode.
+- Two descriptors that reach the scheduler after the request, on idle
+  channels, while ``afe_ts`` goes on ticking for more than 1,100 clocks.
+  ``afe_ts`` stops 40 clocks before the loaded burst's channel goes idle,
+  so the switch is released at the first tick of the rate step. One grant
+  falls due one clock after that release edge. The other falls due 34 to
+  42 clocks after it, so a scheduler that evaluated at the release edge
+  would load it. Both must wait through the switch and be dropped at the
+  first ticks in the new mode.
+
+During the rate step ``afe_ts`` ticks until 64 clocks after the mode flag
+shows the new rate, and ``afe_en`` must stay low. The drop levels of
+``mac_status`` must show both drops after the next phase, and that phase
+sends exact bursts on the same queues, which shows that the dropped
+payload was skipped. That the switch is released at the first tick of the
+rate step shows in the logs. The mode flag shows B 26 clocks after the step
+starts and A after 22, both before the step's second tick (at 27 and 24
+clocks).
+
+Seen failing
+~~~~~~~~~~~~
+
+Each check was first seen to fail on a broken copy of the RTL: a removed
+reset (xcheck), a rate release that ignores the idle channels and a mux
+without its cross-lock (aba), an extra register on one channel and
+``afe_gain`` one stage early (latency), and a mux flop spliced into a chain
+(scan). With the present bench each check was seen to fail again on the
+bad inputs below, on the RTL or on the routed netlists of run top-11 with
+chan-7 (top-11 in the table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Level
+     - Result
+   * - Pulse width
+     - Limit raised to 3.7 ns (``SIM_PLUSARGS=+min_pulse_ns=3.7``)
+     - RTL and top-11, ``aba_b``
+     - ``clk_core high pulse of 3.617 ns, under 3.70 ns``
+   * - Bursts against the model
+     - One ``afe_dac`` bit flipped in an expected word after a switch
+     - RTL (edge 500 of ``b_middle``) and top-11 (edge 600 of ``a_after``)
+     - that edge alone reported
+   * - Drops across a switch
+     - Expected drop levels after ``b_middle`` without the two drops
+     - RTL
+     - ``mac_status[15:8] is 09, expected 00``
+   * - Waiting descriptors
+     - A copy of the RTL whose schedulers evaluate while a change waits
+     - RTL
+     - ``afe_en`` high from edge 3421 of ``a_first``, where the model has
+       no burst. The cases without the waiting descriptors pass with it.
+   * - Four-state outputs
+     - ``afe_drv_status`` unknown for ten edges of the burst
+     - RTL and top-11
+     - ``unknown control output`` with ``mac_status[16]`` unknown
+   * - Latency
+     - Limit lowered to 9 clocks (``+latency_limit=9``)
+     - RTL and top-11
+     - ``latencies 10 10 10 10 (together 10) are not equal and at most 9``
+   * - Scan shift
+     - Chain 3 given as 921 flops long
+     - top-11
+     - ``chain 3: 103 of 210 bits wrong after 921 clocks``, and the pattern
+       found intact after 920
+
+The kit's flop models change Q in the same time step as their clock, so
+the netlist runs give Q a delay of 50 ps in a build copy of the cell
+models. All runs are zero-delay, so the pulse check sees the logic, not
+real cell delays.
+
+Results on the routed netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All four pass on the routed databases of run top-11 with the partition of
+run chan-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figures
+     - Time
+   * - ``sim-xcheck``
+     - 1,667 changes of the control outputs in 24.4 us after the resets,
+       none unknown
+     - 2.0 min
+   * - ``sim-aba``
+     - 18,385 edges against the model (12,991 in ``aba_a``, 5,394 in
+       ``aba_b``), narrowest ``clk_core`` pulse 3.617 ns high and low, two
+       changes of input in each case, all four waiting descriptors dropped
+     - 5.8 min
+   * - ``sim-latency``
+     - 10 clocks on every channel alone and with all four at once, 1,183 to
+       1,433 words matched at that lag, three gain steps on air
+     - 5.4 min
+   * - ``sim-scan``
+     - 20 chains of 920 to 930 flops, 18,437 flops and 7 lockup latches,
+       each shifted intact at exactly its traced length
+     - 4.8 min
+
+The same four passed on top-10 with chan-7 before the waiting descriptors
+and the stopped ``clk_scan`` were added to ``sim-aba``.
 
 Mutants
 -------

@@ -11,8 +11,10 @@ sys.path.insert(0, str(ROOT / "tests"))
 sys.path.insert(0, str(ROOT / "model"))
 
 import make_cases as cases  # noqa: E402
-from make_cases import (QAM64, QPSK, TIMING_ADVANCE, configure, first_launch, hold, last_en,  # noqa: E402
-                        profile_word, ticks, top_gain_word, window_range)
+from make_cases import (PROFILE_BASE, QAM64, QPSK, TIMING_ADVANCE, configure, first_launch, hold,  # noqa: E402
+                        idle_edge, last_en, payload_words_needed, profile_word, remaining, ticks, top_gain_word,
+                        window_range)
+from ubm_model import FAR_LIMIT, SETUP_LIMIT  # noqa: E402
 from rrc_tables import sine_cosine  # noqa: E402
 
 # Short preambles keep the netlist runs short
@@ -67,6 +69,68 @@ def switch_hazard(phase, channel, after_edge, new_rate):
     phase.run()
     print(f"  {phase.name}: channel {channel} loaded at edge {load['edge']}, rate request at {t_launch - 5}, "
           f"tick edge {t_launch - 1}, launch at {t_launch}")
+    return t_launch
+
+
+def waiting_grant(ts_release, old_mode, new_mode, advance, due):
+    """A grant whose old-mode launch is due the given range of clocks after the release edge, and which the new mode
+    drops at every later tick, as late or, once the grant has passed, as far."""
+    for grant in range(ts_release, ts_release + 100):
+        r = remaining(grant, ts_release, 0, advance, old_mode)
+        if due[0] * 64 <= r < due[1] * 64 + 64:
+            break
+    else:
+        return None
+    for step in range(1, 40):
+        ts = ts_release + step
+        if remaining(grant, ts, 0, advance, new_mode) >= SETUP_LIMIT and (grant - ts) & 0xFFFFFFFF < FAR_LIMIT:
+            return None
+    return grant
+
+
+def held_across_switch(phase, plain_ts, busy_channel, request_edge, waiting, new_mode):
+    """Descriptors that reach the scheduler after the rate request, on idle channels, while afe_ts still ticks.
+
+    afe_ts now ticks until 40 clocks before busy_channel goes idle, in place of the hold that switch_hazard set, so
+    the switch is released at the first tick of the bench's rate step. A "release" entry is due one clock after that
+    edge, a "loads" entry 33 to 45 clocks after it, which a scheduler evaluating at the release edge would load. The
+    next phase must see both dropped. Returns their channels."""
+    (_, last), = window_range(phase, busy_channel)[-1:]
+    held_from = idle_edge(last) - 40
+    phase.ts = hold(plain_ts, held_from, len(plain_ts))
+    ts_release = phase.ts[held_from] + 1
+    sent = request_edge + 24
+    for channel, queue, kind in waiting:
+        advance = phase.case.registers[channel].get(TIMING_ADVANCE, 0)
+        if kind == "release":
+            for advance in range(256):
+                grant = waiting_grant(ts_release, phase.mode, new_mode, advance, (1, 1))
+                if grant is not None:
+                    break
+            phase.config(channel, TIMING_ADVANCE, advance, at=sent)
+        else:
+            grant = waiting_grant(ts_release, phase.mode, new_mode, advance, (33, 45))
+        assert grant is not None, f"no waiting grant for channel {channel}"
+        count = payload_words_needed(phase.case.cfgram[channel][PROFILE_BASE], 20)
+        phase.descriptor(channel, queue, 0, 0, 20, grant, at=sent, model=False)
+        phase.payload(channel, queue, [phase.case.rng.getrandbits(32) for _ in range(count)], at=sent, model=False)
+        r = remaining(grant, ts_release, 0, advance, phase.mode)
+        print(f"  {phase.name}: channel {channel} grant {grant} sent at edge {sent}, R {r} at the release tick "
+              f"(afe_ts {ts_release}), launch due {r // 64} clocks after it")
+    phase.run()
+    assert not any(e["edge"] >= held_from for e in phase.events("load")), "a load after the hold"
+    print(f"  {phase.name}: afe_ts held from edge {held_from}, channel {busy_channel} idle at {idle_edge(last)}")
+    return [channel for channel, _, _ in waiting]
+
+
+def drop_counts(phase, channels):
+    phase.run()
+    counts = [0] * 4
+    for event in phase.events("drop"):
+        counts[event["channel"]] += 1
+    for channel in channels:
+        counts[channel] += 1
+    return counts
 
 
 def case_xcheck():
@@ -82,31 +146,36 @@ def case_xcheck():
 def case_aba_a():
     case = cases.Case("aba_a", 202)
 
-    phase = case.phase("a_first", "A", ticks(10000, 5200, "A"))
+    plain_ts = ticks(10000, 5200, "A")
+    phase = case.phase("a_first", "A", plain_ts)
     configure(phase, profiles=PROFILES)
     phase.top_config(top_gain_word(180, 12))
     phase.burst(0, 0, 0, 0, 40, 10030)
     phase.burst(1, 0, 1, 1, 40, 10032)
     phase.run()
     busy_until = max(last for channel in (0, 1) for _, last in window_range(phase, channel))
-    switch_hazard(phase, 2, busy_until, 1)
+    t_launch = switch_hazard(phase, 2, busy_until, 1)
+    dropped = held_across_switch(phase, plain_ts, 2, t_launch - 5, [(3, 0, "release"), (0, 1, "loads")], "B")
     phase.finish()
 
+    # The bursts on the waiting descriptors' queues show that their payload was skipped
     case.rate(1)
-    phase = case.phase("b_middle", "B", ticks(20000, 5000, "B"))
+    plain_ts = ticks(20000, 5000, "B")
+    phase = case.phase("b_middle", "B", plain_ts)
     phase.burst(0, 1, 1, 0, 40, 20030)
     phase.burst(3, 0, 0, 1, 40, 20031)
     phase.run()
     busy_until = max(last for channel in (0, 3) for _, last in window_range(phase, channel))
-    switch_hazard(phase, 1, busy_until, 0)
-    phase.finish()
+    t_launch = switch_hazard(phase, 1, busy_until, 0)
+    next_dropped = held_across_switch(phase, plain_ts, 1, t_launch - 5, [(2, 0, "release"), (3, 1, "loads")], "A")
+    phase.finish(drops=drop_counts(phase, dropped))
 
     case.rate(0)
     phase = case.phase("a_again", "A", ticks(30000, 2800, "A"))
     phase.burst(2, 0, 0, 0, 40, 30030)
     phase.burst(3, 1, 1, 1, 40, 30032)
-    phase.finish()
-    write(case)
+    phase.finish(drops=drop_counts(phase, next_dropped))
+    write(case, extra=["scan_clock_stopped"])
 
 
 def case_aba_b():
@@ -123,7 +192,7 @@ def case_aba_b():
     phase = case.phase("a_after", "A", ticks(50000, 2800, "A"))
     phase.burst(1, 0, 0, 0, 40, 50030)
     phase.finish()
-    write(case, extra=["power_up B"])
+    write(case, extra=["power_up B", "scan_clock_stopped"])
 
 
 # Digital gain and line-driver code of each step, each code once. The case format holds four gain columns.

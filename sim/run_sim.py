@@ -181,8 +181,8 @@ def run_cases(args, work):
         raise CannotRun(f"the case generator failed, see {work / 'cases.log'}")
     compile_bench("ubm_sim_tb", files, defines, work)
     with ThreadPoolExecutor(max_workers=min(len(cases), args.jobs)) as pool:
-        results = list(pool.map(lambda case: (case, *simulate(work, [f"+case={work / 'cases' / case}/", *plusargs],
-                                                              case, args.timeout)), cases))
+        results = list(pool.map(lambda case: (case, *simulate(work, [f"+case={work / 'cases' / case}/", *plusargs,
+                                                                     *args.plusarg], case, args.timeout)), cases))
     verdict = True
     for case, passed, lines, log in results:
         print(f"{case}: {'passed' if passed else 'FAILED'} ({log})")
@@ -227,7 +227,7 @@ def run_scan(args, work):
     # Shift
     extra = ["-DUBM_SCAN_CHAN"] if level == "ubm_chan" else []
     compile_bench("ubm_scan_tb", files, {}, work, extra)
-    passed, lines, log = simulate(work, plusargs, "scan", args.timeout)
+    passed, lines, log = simulate(work, plusargs + args.plusarg, "scan", args.timeout)
     print(f"shift: {'passed' if passed else 'FAILED'} ({log})")
     for line in shown(lines):
         print(f"  {line}")
@@ -242,8 +242,13 @@ def main():
     parser.add_argument("--level", choices=["ubm_top", "ubm_chan"], help="level of --netlist (default: its top)")
     parser.add_argument("--chan-netlist", help="partition netlist under a top netlist (default: the flow's newest)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each simulation")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=2, help="simulations at once")
+    parser.add_argument("--build", type=Path, help="output folder (default: build/sim)")
+    parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every simulation")
     args = parser.parse_args()
+    global BUILD
+    if args.build:
+        BUILD = args.build.resolve()
     if args.check == "scan" and not args.netlist:
         args.netlist = str(Path(str(FLOW_RESULTS).format("ubm_top")) / "6_final.v")
     netlist_name = "_".join(Path(args.netlist).parts[-3:]) if args.netlist else "rtl"

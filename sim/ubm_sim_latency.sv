@@ -24,6 +24,7 @@ module ubm_sim_latency #(
 
     int          errors = 0;
     bit          enabled = 1'b0;
+    int          limit = LIMIT;
     logic [15:0] table_words [0:65];
     int          sine;
     int          cosine;
@@ -43,6 +44,7 @@ module ubm_sim_latency #(
     initial begin
         string folder;
         enabled = $test$plusargs("check_latency");
+        void'($value$plusargs("latency_limit=%d", limit));
         if (enabled) begin
             void'($value$plusargs("case=%s", folder));
             $readmemh({folder, "latency.hex"}, table_words);
@@ -172,10 +174,10 @@ module ubm_sim_latency #(
                              lag[group], matched[group][lag[group]]);
                 end
             end
-            if (lag[0] != lag[1] || lag[0] != lag[2] || lag[0] != lag[3] || lag[0] != lag[4] || lag[0] > LIMIT) begin
+            if (lag[0] != lag[1] || lag[0] != lag[2] || lag[0] != lag[3] || lag[0] != lag[4] || lag[0] > limit) begin
                 errors++;
                 $display("ERROR: latencies %0d %0d %0d %0d (together %0d) are not equal and at most %0d clocks",
-                         lag[0], lag[1], lag[2], lag[3], lag[4], LIMIT);
+                         lag[0], lag[1], lag[2], lag[3], lag[4], limit);
             end
             if (unknown_codes > 0) begin
                 errors++;

@@ -46,9 +46,12 @@ module ubm_sim_tb;
         forever #(PERIOD_MAC_NS / 2.0) clk_mac = ~clk_mac;
     end
 
+    // clk_scan stays low in a case whose script says scan_clock_stopped
+    bit scan_clock_on = 1'b1;
+
     initial begin
         #3.7;
-        forever #(PERIOD_SCAN_NS / 2.0) clk_scan = ~clk_scan;
+        forever #(PERIOD_SCAN_NS / 2.0) clk_scan = ~clk_scan & scan_clock_on;
     end
 
     // Design under test
@@ -185,6 +188,8 @@ module ubm_sim_tb;
             end else if (command == "power_up") begin
                 void'($sscanf(line, "%s %s", command, word));
                 power_up_b = word == "B";
+            end else if (command == "scan_clock_stopped") begin
+                scan_clock_on = 1'b0;
             end else if (command != "" && command.substr(0, 0) != "#") begin
                 script_lines.push_back(line);
             end
@@ -306,7 +311,8 @@ module ubm_sim_tb;
         rst_mac_n = 1'b1;
         reset_done = 1'b1;
         wait_ready("the power-up reset");
-        $display("power-up with rate_sel at %s: mac_ready rose, so clk_core runs", power_up_b ? "B" : "A");
+        $display("power-up with rate_sel at %s and clk_scan %s: mac_ready rose, so clk_core runs",
+                 power_up_b ? "B" : "A", scan_clock_on ? "running" : "stopped");
         stream_on = 1'b1;
         repeat (16) idle_cycle();
     endtask
@@ -383,20 +389,26 @@ module ubm_sim_tb;
         $display("%s: %0d edges in mode %s, %0d errors", name, count, mode_text, error_count - errors_before);
     endtask
 
-    // Rate change between phases: afe_ts keeps ticking so that the scheduler can release the switch
+    // Rate change between phases. afe_ts keeps ticking, through the settling time too, so that the scheduler can
+    // release the switch and then evaluate whatever waited across it.
+    int tick_fine = 0;
+
+    task automatic tick_cycle();
+        idle_cycle();
+        tick_fine++;
+        if (tick_fine >= (use_b ? 12 : (afe_ts[0] ? 14 : 13))) begin
+            afe_ts = afe_ts + 32'd1;
+            tick_fine = 0;
+        end
+    endtask
+
     task automatic change_rate(input int value, input int limit);
         int waited;
-        int fine;
         rate_sel = value[0];
         waited = 0;
-        fine = 0;
+        tick_fine = 0;
         while (status_seen[17] !== value[0]) begin
-            idle_cycle();
-            fine++;
-            if (fine >= (use_b ? 12 : (afe_ts[0] ? 14 : 13))) begin
-                afe_ts = afe_ts + 32'd1;
-                fine = 0;
-            end
+            tick_cycle();
             waited++;
             if (waited > limit) begin
                 abandon($sformatf("the mode flag did not show mode %s", value ? "B" : "A"));
@@ -404,7 +416,7 @@ module ubm_sim_tb;
         end
         use_b = value[0];
         $display("mode %s runs, %0d clocks after the request", value ? "B" : "A", waited);
-        repeat (64) idle_cycle();
+        repeat (64) tick_cycle();
     endtask
 
     // Drop and underrun levels and the mode flag. The project's bench counts the toggles.
