@@ -138,17 +138,71 @@ signoff: final-chan final-top
 	done; \
 	exit $$status
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
+# Hand-off views of the routed block and partition. VIEWS_TOP_RESULTS, VIEWS_CHAN_RESULTS and
+# VIEWS_ABSTRACT point them at a copy of the results, and the flow is then left alone.
 VIEWS = $(CURDIR)/build/views
-views: final-chan final-top
-	mkdir -p $(VIEWS)
-	cp $(CHAN_RESULTS)/6_final.gds $(CHAN_RESULTS)/6_final.v $(VIEWS)/ && mv $(VIEWS)/6_final.gds $(VIEWS)/ubm_chan.gds && mv $(VIEWS)/6_final.v $(VIEWS)/ubm_chan.v
-	cp $(ABSTRACT)/ubm_chan.lef $(ABSTRACT)/ubm_chan_*.lib $(VIEWS)/
-	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/ubm_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/ubm_top.v
-	cp $(CHAN_RESULTS)/6_final.spef $(VIEWS)/ubm_chan.spef
-	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/ubm_top.spef
-	cp constraints/ubm_top/func_a.sdc constraints/ubm_top/func_b.sdc constraints/ubm_top/shift.sdc $(VIEWS)/
+VIEWS_TOP_RESULTS = $(TOP_RESULTS)
+VIEWS_CHAN_RESULTS = $(CHAN_RESULTS)
+VIEWS_ABSTRACT = $(ABSTRACT)
+VIEWS_FROM_FLOW = $(and $(filter $(TOP_RESULTS),$(VIEWS_TOP_RESULTS)),$(filter $(CHAN_RESULTS),$(VIEWS_CHAN_RESULTS)),$(filter $(ABSTRACT),$(VIEWS_ABSTRACT)))
+VIEW_MODES = func_a func_b shift
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) TOP_RESULTS=$(VIEWS_TOP_RESULTS) CHAN_RESULTS=$(VIEWS_CHAN_RESULTS) \
+  ABSTRACT=$(VIEWS_ABSTRACT) VIEWS=$(VIEWS)
+VIEW_LOGS = $(VIEWS)/logs
+PYTHON_EXE ?= python3
+# $(1) log, $(2) script: an openroad session whose output goes to its log, with the log's end shown on a failure
+view_session = openroad -threads 2 -no_init -exit $(2) > $(VIEW_LOGS)/$(1).log 2>&1 || { tail -n 5 $(VIEW_LOGS)/$(1).log; false; }
+
+.PHONY: check-views
+
+# One corner to a session, since with several corners loaded the fast model takes the slow delays
+views: $(if $(VIEWS_FROM_FLOW),final-chan final-top)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEW_LOGS)
+	cp $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS)/ubm_top.gds
+	cp $(VIEWS_CHAN_RESULTS)/6_final.gds $(VIEWS)/ubm_chan.gds
+	cat $(VIEWS_CHAN_RESULTS)/6_final.v $(VIEWS_TOP_RESULTS)/6_final.v > $(VIEWS)/ubm_top.v
+	cp $(VIEWS_CHAN_RESULTS)/6_final.spef $(VIEWS)/ubm_chan.spef
+	cp $(VIEWS_ABSTRACT)/ubm_chan.lef $(VIEWS)/
+	for corner in $(VIEW_CORNERS); do cp $(VIEWS_ABSTRACT)/ubm_chan_$$corner.lib $(VIEWS)/ || exit 1; done
+	$(VIEW_ENV) $(call view_session,abstract,views/abstract.tcl)
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner $(call view_session,extract_$$corner,views/extract.tcl) || exit 1; \
+	  for mode in $(VIEW_MODES); do \
+	    $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_MODE=$$mode MODE_SDC=$(CURDIR)/constraints/ubm_top/$$mode.sdc \
+	      $(call view_session,model_$${mode}_$$corner,views/model.tcl) || exit 1; \
+	  done; \
+	done
+	for mode in $(VIEW_MODES); do cp constraints/ubm_top/$$mode.sdc $(VIEWS)/ubm_top_$$mode.sdc || exit 1; done
+	$(VIEW_ENV) tclsh views/readme.tcl
+
+# Each model read back beside the LEF against the routed block's port timing with the flow's SPEF, in its
+# own mode and corner. VIEW_CHECKS pairs a model with the timing that it is held to, each as mode_corner;
+# a model held to another mode must fail (make check-views VIEW_CHECKS=func_b_slow:func_a_slow).
+# The models' output tables put the port load at the driver and leave out the wire's resistance ahead of it,
+# so outputs on long wires come out early: up to 20 ps on scan_out[4] to [7] (run top-11).
+VIEW_TOLERANCE = 0.025
+VIEW_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner):$(mode)_$(corner)))
+check-views:
+	mkdir -p $(VIEWS)/check $(VIEW_LOGS)
+	status=0; \
+	$(PYTHON_EXE) views/gds.py $(VIEWS)/ubm_top.gds $(VIEWS)/ubm_chan.gds || status=1; \
+	$(VIEW_ENV) VIEW_LEFS="$(VIEWS)/ubm_top.lef $(VIEWS)/ubm_chan.lef" \
+	  $(call view_session,supply,views/supply.tcl) || status=1; \
+	grep -h "POWER\|GROUND\|no macro" $(VIEW_LOGS)/supply.log; \
+	for check in $(VIEW_CHECKS); do \
+	  model=$${check%%:*}; timing=$${check#*:}; \
+	  routed=$(VIEWS)/check/routed_$$timing.txt; \
+	  rm -f $$routed; \
+	  $(VIEW_ENV) VIEW_CORNER=$${timing##*_} MODE_SDC=$(CURDIR)/constraints/ubm_top/$${timing%_*}.sdc PORT_TIMING=$$routed \
+	    $(call view_session,routed_$$timing,views/port_timing.tcl) || status=1; \
+	  $(VIEW_ENV) MODEL=$(VIEWS)/ubm_top_$$model.lib PORT_TIMING=$$routed VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+	    REPORT=$(VIEWS)/check/$${model}_against_$$timing.rpt \
+	    $(call view_session,check_$${model}_against_$$timing,views/check.tcl) || status=1; \
+	  tail -n 1 $(VIEWS)/check/$${model}_against_$$timing.rpt; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-views: FAIL"; else echo "check-views: pass"; fi; \
+	exit $$status
 
 # Picture of the routed partition for the README, drawn from its GDS
 runs/ubm_chan_routed.png: $(CHAN_RESULTS)/6_final.gds flow/scripts/picture_gds.py
