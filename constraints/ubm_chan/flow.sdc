@@ -14,7 +14,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Port drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+# The timing views leave the clock ports undriven, since the top drives them from its own tree and a driving cell
+# there would enter every arc of the views
+if { [info exists ::ubm_view] } {
+  set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -17,7 +17,7 @@ if { $routed } {
   estimate_parasitics -placement
 }
 
-# The top drives the clock ports from its own tree, so no driving cell belongs in the arcs
+# The top drives the clock ports from its own tree: the SDC gives them no driving cell in a view, and an ideal edge
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set_input_transition 0 [get_ports [get_full_name $source]]
