@@ -305,7 +305,99 @@ RTL as it stands.
 Survivors without a test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-No input sequence at the top ports shows the mutants below, for the reasons
+Nine mutants survive the draw, four at the top and five in the partition.
+A rerun of the check alone, ``signoff run CONFIG --only
+lock,design,bench,mutants -j 1`` into ``build/h-mutants2/top`` and
+``build/h-mutants2/chan``, left the same nine. Each is answered by a proof
+that the mutated module can't change any of its outputs, or stays open with
+the reason why no port shows it.
+
+``make mutant-equiv`` makes the proofs (``tests/mutant_equiv/run.py``). It
+applies the survivor's change as a patch to a copy of ``rtl/`` under
+``build/mutant-equiv``, and Yosys builds a miter of the mutated module
+against the original, with the same inputs into both and every output
+compared at every step. Every flop of both copies starts at zero, and every
+input, clocks and resets included, is free from the first step. The miter
+is run with ``multiclock on``, so asynchronous resets, latches and gated
+clocks act as they do in the RTL. A read past the end of an array, which is
+X in the RTL, takes 0 in both copies. Only a complete proof passes. A
+counterexample, an error, a time-out or an undecided induction fails the
+target. ``make mutant-equiv-open`` runs a bounded search with
+yosys-smtbmc on the open survivors instead, and passes when it finds a step
+at which the outputs differ. A clock edge takes at least two of its steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+     - Run
+   * - Top 3, ``ubm_dsp_preeq``: ``line[3]`` of ``u_ch2`` is never reset
+     - proof
+     - ``make mutant-equiv``: both stages proved by k-induction of depth 4,
+       in 13 s
+   * - Top 17, ``ubm_top_rate``: ``mode == rate_select`` stuck at 1 in the
+       release
+     - open
+     - ``make mutant-equiv-open``: the outputs differ at step 9
+   * - Top 27, ``ubm_chan``: ``q_valid_in`` is never reset
+     - open
+     - none. The module differs by reading. A ``q_valid`` that is high at
+       the ``clk_mac`` edge at which the MAC reset releases puts one more
+       word in the queue, and the top's parser holds ``q_valid`` low then.
+       No search was set up, because the module is the whole partition
+       with its three memories
+   * - Top 102, ``ubm_chan_burst``: ``~symbol_cut`` stuck at 1 in
+       ``advance``
+     - open
+     - none. ``payload_advance`` is an output and rises at a cut in the
+       payload, but the first cut comes after a load and 24 set-up clocks.
+       A search of depth 80 had reached step 26 after 3 minutes and was
+       stopped
+   * - Partition 20, ``ubm_sram_2p``: ``rd_pending`` stuck at 1
+     - open
+     - ``make mutant-equiv-open``: the outputs differ at step 4
+   * - Partition 29, ``ubm_dsp_preeq``: bit 4 of ``coef_index`` stuck at 1
+       in the write decode of ring word 2
+     - open
+     - none. A write of tap 5 alone changes word 2, but the change takes
+       about 20 symbol slots to reach ``y_re``, too deep for a search
+   * - Partition 97, ``ubm_dsp_mixer``: ``partial_valid`` is never reset
+     - open
+     - ``make mutant-equiv-open``: the outputs differ at step 3
+   * - Partition 105, ``ubm_dsp_scale``: ``partial_valid`` is never reset
+     - open
+     - ``make mutant-equiv-open``: the outputs differ at step 1
+   * - Partition 109, ``ubm_reset_sync``: ``synced`` is never reset in the
+       core reset synchronizer
+     - open
+     - ``make mutant-equiv-open``: the outputs differ at step 3
+
+The check's report names the pre-equalizer mutant as ``line``, but its
+netlist takes the reset from ``line[3]`` alone, and the patch does the same.
+The proof puts a clock gate in front of ``clk_active`` that makes it from
+``clk``, as ``ubm_chan_dsp`` does (``tests/mutant_equiv/preeq_clocked.sv``).
+With ``clk_active`` free, the valid bits could shift while the line stands,
+and the module would differ. After a reset, a stale ``line[3]`` can only
+move down the line ahead of every valid symbol, because the line shifts at
+least as often as its valid bits. Stage 1 proves that every flop equals its
+namesake in the other copy, bar ``line[0]`` to ``line[3]`` and the
+multiply-accumulate stages, and that a valid bit at ``line[k]`` means that
+``line[k]`` to ``line[3]`` agree. Stage 2 takes the flops proved equal in
+stage 1 from the original copy alone, and proves the outputs and the
+multiply-accumulate flops. In one stage, with the two copies' multipliers
+side by side, yosys-smtbmc hadn't closed the induction after 25 minutes
+with yices or after 7 minutes with z3, and ABC's PDR hadn't ended after 3
+minutes.
+
+The target was seen to fail on two altered patches in
+``tests/mutant_equiv/bad``, given with ``--patch``. The first also lets
+invalid taps into the operand registers (stage 1 undecided), and the second
+changes the limit of ``y_re`` (stage 1 proved, stage 2 undecided).
+
+Each open survivor changes an output of its own module, as the search or
+the RTL in the table shows, so a proof would have to take in the logic
+around it. No input sequence at the top ports shows them, for the reasons
 given. The reasons rest on reading the RTL and on simulations, not on a
 proof.
 
@@ -314,10 +406,6 @@ proof.
 
    * - Mutant
      - Why no port shows it
-   * - Top, ``ubm_dsp_preeq``: the symbol line is never reset
-     - The line is read only through its valid bits, which are reset and
-       cleared at every burst start, and the operand register loads zero
-       wherever the valid bit is low.
    * - Top, ``ubm_top_rate``: ``mode == rate_select`` stuck at 1 in the
        release
      - The term matters only when a tick edge comes before the mode flag
@@ -358,7 +446,11 @@ proof.
        instead of at once, and releases as before. Every top register that
        takes the partition's outputs is reset at once by the top's own
        synchronizer and stays in reset until after that edge, and the MAC
-       side of the queues is cleared by its own copy of the reset.
+       side of the queues is cleared by its own copy of the reset. At that
+       edge the partition also completes a configuration write whose word
+       is still in its input register, which the original drops. After a
+       core reset the MAC resends from a packet boundary, as the interface
+       description states, and no test may rely on the dropped word.
 
 Besides the twelve runs, which the mutant check repeats, we ran case
 variants built from ``tests/make_cases.py`` outside the repository: 16 core
@@ -368,8 +460,9 @@ pulses of 8 to 70 clocks at five points against the tick, against the rate
 mutant, and 22 MAC resets that cut a payload segment to channel 2 after 1
 to 62 words, against the ``q_valid_in`` mutant. All passed with the mutant
 on. In the 28 pulses long enough to make a switch, the mode flag went to B
-and back at the same times with and without the mutant. The first four reasons were backed, when they were first
-written, by 31 case variants of their own.
+and back at the same times with and without the mutant. The reasons for
+the top survivors were backed, when they were first written, by 31 case
+variants of their own.
 
 What is not verified
 --------------------
