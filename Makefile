@@ -207,3 +207,8 @@ check-views:
 # Picture of the routed partition for the README, drawn from its GDS
 runs/ubm_chan_routed.png: $(CHAN_RESULTS)/6_final.gds flow/scripts/picture_gds.py
 	klayout -zz -r flow/scripts/picture_gds.py -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$@
+
+# Same for the routed top, partitions reduced to outlines and macros
+runs/ubm_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/scripts/picture_top.py
+	klayout -zz -r flow/scripts/picture_top.py -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$@
+include tests/mutant_equiv/mutant_equiv.mk
