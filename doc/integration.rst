@@ -2,10 +2,12 @@ Vashkari-UBM integration notes
 ==============================
 
 Vashkari-UBM is handed to chip integration as one hard block, ``ubm_top``,
-which contains four placements of the hardened channel partition
-``ubm_chan``. This page gives the floorplan and how its sizes were derived,
-the clock, power and scan structure, and the views that ``make views``
-collects. Figures name the run that produced them (see the runs table).
+4,980 by 1,678.84 um, which contains four placements of the hardened
+channel partition ``ubm_chan``. The partition is signed off (run chan-7).
+The top is routed to GDS (run top-11) but not yet signed off, and the
+misses are listed under *Open items*. Measured figures name their run (see
+the runs table). Figures without a run are settings of the flow or rules
+of the specification.
 
 Floorplan
 ---------
@@ -16,8 +18,8 @@ the north edge with 60 um between them, which gives a core 1,180 um wide.
 ``u_queue1`` hangs under ``u_queue0`` with a pin channel of 100 um, and
 stands 60 um in from the west edge so that the channel is open at both
 ends. All three are R0, so their pins face south towards the logic, and the
-read registers are placed by the flow just outside the 40 um halo below the
-pins. The height then follows from the cell area:
+flow places the read registers just outside the 40 um halo below the pins.
+The height then follows from the cell area:
 
   core height = (cell area x 1.06 + macro area) / 0.52 / core width
 
@@ -32,45 +34,274 @@ datapath makes 12 real products and one complex multiply-accumulate in
 every clock (run record *Partition size and the RRC span*).
 
 Top. The four partitions stand in a row on the north side, ``u_ch0`` west to
-``u_ch3`` east, 40 um apart and 30 um below the north edge. The top's own
-logic fills a strip of 220 um below them. The die is 4,980 by 1,678.84 um.
+``u_ch3`` east, all R0, 40 um apart and 30 um in from the west, north and
+east edges. Their lower left corners are at x = 30, 1,270, 2,510 and
+3,750 um and y = 220 um (run top-11). The top's own logic fills the strip of
+220 um below them, which the partitions' signal and clock pins face. The
+width is four partitions, three channels and two margins (4 x 1,200 +
+3 x 40 + 2 x 30 = 4,980 um), and the height is the strip, a partition and
+the north margin (220 + 1,428.84 + 30 = 1,678.84 um).
 
-.. list-table:: Pins
+Pins
+~~~~
+
+Every signal pin of both levels is a 0.2 by 0.72 um rectangle on Metal2 at
+the north or south edge. No pin lies on the west or east edge. The pin
+script fixes the region of each group, and within it the pin placer keeps
+each bus together and in bit order, so positions inside a region can move
+between runs. The tables give the regions as the abstracts of run top-11
+and run chan-7 show them, with x measured from the west edge.
+
+.. list-table:: Pins of ``ubm_top`` (157 signal pins, run top-11)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - north, above ``u_ch0``'s scan pins
+     - 743.5 to 802.1
+   * - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - north, above ``u_ch1``'s scan pins
+     - 1,983.8 to 2,042.4
+   * - ``mac_data``, ``mac_valid``, ``mac_last``, ``mac_ready``,
+       ``mac_status``, ``scan_en``, ``test_mode``, ``scan_in[19:16]``,
+       ``scan_out[19:16]``
+     - north, over the channel between ``u_ch1`` and ``u_ch2``
+       (centre 2,490)
+     - 2,370.7 to 2,609.8
+   * - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - north, above ``u_ch2``'s scan pins
+     - 3,224.2 to 3,282.7
+   * - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - north, above ``u_ch3``'s scan pins
+     - 4,463.5 to 4,522.1
+   * - ``afe_*``, ``clk_a``, ``clk_b``, ``clk_mac``, ``clk_scan``,
+       ``rst_core_n``, ``rst_mac_n``, ``rate_sel``
+     - south, centre, beside the summer
+     - 2,340.0 to 2,639.5
+
+.. list-table:: Pins of ``ubm_chan`` (run chan-7)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+   * - ``scan_*``, ``test_mode``
+     - north, in the gap between ``u_queue0`` and ``u_cfgram``
+     - 713.8 to 773.3
+   * - ``clk_core``, ``clk_mac``
+     - south, centre
+     - 595.7 and 596.6
+   * - every other port
+     - south
+     - 317.3 to 1,169.8
+
+The top's abstract blocks every layer from Metal1 to TopMetal2 over the
+whole die except 10.08 um at the west and east edges, so chip wiring must
+not cross the block. Its supply pins are described below.
+
+Layers. The partition routes signals on Metal2 to Metal5, and the top on
+Metal2 to TopMetal1. The partition's grid is Metal1 rails and TopMetal1
+straps, which are also its supply pins, with Metal5 straps (2 um wide,
+16 um pitch) across each SRAM's Metal4 supply pins. The top adds a TopMetal2
+grid that joins the partitions' TopMetal1 pins.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``. Its pins are the top's
+TopMetal2 straps, 33 of ``VDD`` and 33 of ``VSS``, each 5 um wide and
+running east to west from x = 10.08 to 4,969.92 um. Each net repeats every
+50 um, and the two nets lie 10 um apart (the lowest ``VSS`` strap at
+y = 18.84 um, the lowest ``VDD`` strap at y = 28.84 um). Below them the top
+has TopMetal1 straps (3 um wide, 75 um pitch) that feed the Metal1 rails
+of its strip, and the TopMetal2 straps meet each partition's TopMetal1 pins
+where they cross. A partition has 30 ``VDD`` and 30 ``VSS`` pins, upright
+TopMetal1 straps 3 um wide on a 40 um pitch.
+
+The requirement's static IR-drop limit of 3% per rail is shared out as 2.0%
+inside a partition and 1.0% at the top, since the drops add. Both levels
+are measured with every supply pin held at the ideal supply, so the chip's
+grid must connect to every TopMetal2 strap, and its own drop up to those
+pins comes on top of the figures below.
+
+.. list-table:: Static IR drop
    :header-rows: 1
 
    * - Level
-     - Edge
-     - Pins
+     - Limit
+     - Measured
+     - Run
    * - ``ubm_chan``
-     - north, in the gap between ``u_queue0`` and ``u_cfgram``
-     - ``scan_*``, ``test_mode``
-   * - ``ubm_chan``
-     - south, centre
-     - ``clk_core``, ``clk_mac``
-   * - ``ubm_chan``
-     - south
-     - every other port
+     - 2.0%
+     - 0.044%
+     - chan-7
    * - ``ubm_top``
-     - north, above each partition's scan pins
-     - ``scan_in`` and ``scan_out`` bits 4c to 4c + 3
-   * - ``ubm_top``
-     - north, over the channel between ``u_ch1`` and ``u_ch2``
-     - ``mac_*``, ``scan_en``, ``test_mode``, bits 16 to 19 of the scan ports
-   * - ``ubm_top``
-     - south, centre
-     - ``afe_*``, ``clk_*``, ``rst_*``, ``rate_sel``
+     - 1.0%
+     - 0.128% on ``VSS`` (1.53 mV), 0.093% on ``VDD`` (1.12 mV)
+     - top-11
 
-Layers. The partition routes signals on Metal2 to Metal5. Its grid is Metal1
-rails and TopMetal1 straps (3 um wide, 40 um pitch), which are also its
-supply pins, with Metal5 straps (2 um, 16 um pitch) across each SRAM's
-Metal4 supply pins. The top adds TopMetal1 signals and a TopMetal2 grid
-(5 um wide, 50 um pitch) that joins the partitions' TopMetal1 pins.
-
-The requirement's static IR-drop limit of 3% per rail is shared out as 2.0%
-inside a partition and 1.0% at the top, since the drops add.
+At the testbench's workload activity the block draws 149.4 mW, 118.7 mW of
+it in the four partitions (sign-off, top-11).
 
 Clocks
 ------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Reaches
+   * - ``clk_a``
+     - chip PLL, 138.24 MHz
+     - 7.2338 ns
+     - 0.2171 / 0.05 ns
+     - core tree in ``func_a``
+   * - ``clk_b``
+     - chip PLL, 122.88 MHz, asynchronous to ``clk_a``
+     - 8.1380 ns
+     - 0.2442 / 0.05 ns
+     - core tree in ``func_b``
+   * - ``clk_mac``
+     - MAC fabric, 100 MHz
+     - 10.0 ns
+     - 0.30 / 0.05 ns
+     - MAC tree in ``func_a`` and ``func_b``
+   * - ``clk_scan``
+     - test controller, 25 MHz
+     - 40.0 ns
+     - 1.20 / 0.05 ns
+     - both trees in ``shift``
+
+The core tree starts at ``u_clk_rate``, a glitch-free mux of ``clk_a`` and
+``clk_b`` that the rate logic selects, followed by ``u_clk_test``, a second
+glitch-free mux that selects ``clk_scan`` while ``test_mode`` is high. The
+MAC tree starts at ``u_clk_mac_test``, a plain mux, since ``test_mode`` is
+static. Each glitch-free mux moves from one input to the other through two
+enable flops on the falling edge of each input, so both inputs must run for
+a switch to finish. ``clk_a`` and ``clk_b`` must therefore both run whenever
+``rate_sel`` may change. The mux never puts out a pulse shorter than half
+the faster period (3.62 ns against the requirement's 3.25 ns), and the
+zero-delay simulation of the netlists of run top-11 saw 3.617 ns at the
+narrowest. Outside test ``clk_scan`` may stay stopped.
+
+Clock relations
+~~~~~~~~~~~~~~~
+
+The AFE's clock pin is on the chip's tree, which reaches it 4.0 ns after
+our ``clk_a`` and ``clk_b`` ports. The top keeps the mean clock arrival at
+its own core registers between 4.0 and 4.3 ns at the slow corner, so our
+registers are clocked up to 0.3 ns after the AFE's. The requirement gives
+the AFE budgets at the AFE clock pin (65% of the period, 0.3 ns hold), and
+our constraints restate them against the register nearest our mean
+arrival. Each figure is the requirement's, moved by those 0.3 ns where
+that is the worse case.
+
+.. list-table:: Port budgets against our mean register arrival
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Inputs, min to max
+     - Outputs, min to max
+   * - ``afe_*``
+     - ``func_a``
+     - 0.0 to 4.70 ns
+     - -0.3 to 5.00 ns
+   * - ``afe_*``
+     - ``func_b``
+     - 0.0 to 5.29 ns
+     - -0.3 to 5.59 ns
+   * - ``mac_*``
+     - ``func_a``, ``func_b``
+     - 0.0 to 4.0 ns
+     - -0.3 to 4.0 ns
+   * - every port
+     - ``shift``
+     - 0.0 to 16.0 ns
+     - -0.3 to 16.0 ns
+
+The MAC budgets count from the mean arrival at our MAC registers, which the
+balance sets to the core target (4.15 ns at slow), and the scan budgets
+from the mean arrival of our registers in ``shift``. The chip's tree must
+therefore deliver:
+
+- ``clk_a`` and ``clk_b`` at our ports 4.0 ns ahead of the AFE clock pin.
+- ``clk_mac`` at the MAC's stream registers at the mean arrival of our MAC
+  registers, which the MAC budgets assume.
+- ``clk_scan`` from the test controller, with ``scan_in``, ``scan_en`` and
+  ``scan_out`` timed on it as above.
+- Every clock port with at least the drive of ``sg13g2_buf_4``, which the
+  constraints assume at every input.
+
+The clocks need no phase relation to each other, because every crossing
+between them goes through a synchronizer or a Gray-coded pointer. Our clock
+check (``make check-clocks``) on run top-11 measured the mean arrival at our
+core registers at 4.078 ns in ``func_a`` and 4.079 ns in ``func_b``, the
+latest core sink at 4.635 ns (an SRAM read clock) and the latest MAC sink at
+4.225 ns, all at slow, against the insertion targets of 5.1 and 4.6 ns.
+
+Partition clock pins. The top's balance brings each partition's core and
+MAC registers to one mean arrival. The partition's own tree takes longer to
+its core registers than to its MAC registers, so the top reaches the
+partition's ``clk_mac`` pin later than its ``clk_core`` pin, by the
+difference of the partition's own mean insertions. In the functional modes
+this offset is harmless, because the two clocks are unrelated. In ``shift``
+both pins carry ``clk_scan``, and the crossings between the two trees (the
+queue pointers' synchronizers and the chains' lockup latches) become paths
+of one clock with hold checks. We read the pin arrivals with OpenSTA from
+the routed top of run top-11, with its extracted parasitics, the timing
+views of chan-7 and no derates:
+
+.. list-table:: Arrival at the partitions' clock pins (run top-11), ns
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - ``clk_core`` pins
+     - ``clk_mac`` pins
+     - ``clk_mac`` later by
+   * - ``func_a``
+     - slow
+     - 2.02 to 2.06
+     - 3.21 to 3.28
+     - 1.16 to 1.26
+   * - ``func_a``
+     - fast
+     - 0.95 to 0.98
+     - 1.46 to 1.49
+     - 0.49 to 0.53
+   * - ``shift``
+     - slow
+     - 1.74 to 1.78
+     - 3.40 to 3.47
+     - 1.62 to 1.73
+   * - ``shift``
+     - fast
+     - 0.84 to 0.87
+     - 1.54 to 1.56
+     - 0.67 to 0.71
+
+The partition's constraints now carry this offset. In
+``constraints/ubm_chan/shift.sdc`` the MAC clock has a source latency equal
+to the partition's mean core insertion less its mean MAC insertion at the
+corner being timed, and paths between the two clocks keep 0.50 ns of hold
+uncertainty, 0.45 ns more than the clocks' own 0.05 ns. The 0.45 ns covers
+the 5% derates on the top's separate paths to the two pins (about 1.8 and
+3.5 ns at slow, so 0.27 ns) and up to about 0.2 ns that the balance leaves
+between the two means. The flow's constraints (``flow.sdc``) time every
+mode at once and a source latency takes no corner, so they give the MAC
+pin the mean of the slow and fast offsets and add half their difference to
+the crossings' hold uncertainty. The partition of chan-7 was built and
+signed off with both pins clocked together, before this change (see *Open
+items*).
+
+Trees
+~~~~~
 
 Each top tree is built in two parts. Before the tree builder runs, the
 core root (the output of ``u_clk_test``) and the MAC root (the output of
@@ -85,38 +316,132 @@ within half a period at the gating cells.
 
 After the tree, delay cells go in front of the quarter and partition
 buffers, at the slow corner, until the mean arrival at the top's own core
-registers is about 4.15 ns, inside the 4.0 to 4.3 ns band that the AFE
-port budgets rest on (the specification's section *Clocks, modes and
-resets*). A partition's registers are counted at its pin's arrival plus the
-mean insertion of its slow timing view, so partition registers, top
-registers and the SRAM clock pins arrive together. The MAC branches are
-set to the latest of them.
+registers is about 4.15 ns, inside the 4.0 to 4.3 ns band. A partition's
+registers are counted at its pin's arrival plus the mean insertion of its
+slow timing view (in top-11 the midpoint of the view's clock-tree-path
+arcs), so partition registers, top registers and the SRAM clock
+pins arrive together. The MAC branches are set to the same target. After
+run top-11 the flow gained a branch of its own for the 21 AFE output
+registers, which the balance sets 0.2 ns after the core target (the
+specification's section *AFE window*).
 
 Inside the partition the tree builder works alone. The kit's fanout limit
 of 8 sets a cluster size of 8 at the leaves, and the partition uses 4x and
-8x buffers with a buffer distance of 100 um at the root.
+8x buffers with a buffer distance of 100 um at the root. After the tree,
+each SRAM clock pin is moved along its delay chain to 0.1 ns ahead of the
+registers' mean arrival. The partition of chan-7 was built before this
+step.
 
-Scan
-----
+Resets and test entry
+---------------------
 
-Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``,
-stitched by placement, with a lockup latch (``sg13g2_dllrq_1``) wherever a
-chain passes between the MAC tree and the core tree. The top has four more
-on bits 16 to 19. The 16 flops of the clock muxes and their reset
-synchronizers are off the chains. To enter test, assert both resets with
-``test_mode`` high while ``clk_scan`` runs, then release them. ``test_mode``
-changes only while both resets are asserted.
+``rst_core_n`` resets the core domain and ``rst_mac_n`` the MAC domain. Each
+asserts asynchronously and releases through a two-flop synchronizer in its
+own domain at each level, and every clock mux flop has a reset synchronizer
+of its own on that flop's input clock. A power-up therefore runs as
+follows:
+
+1. With ``test_mode`` low, start ``clk_a`` and ``clk_mac`` (and ``clk_b``,
+   if mode B will be used) and assert both resets.
+2. Release both resets. Each domain also sees the other's reset, so either
+   may be released first.
+3. ``mac_ready`` rises once both domains are out of reset and every
+   crossing is clear. The MAC starts a new packet with the first word after
+   that.
+4. The MAC writes every profile, coefficient set and preamble that it will
+   use. Every register resets to 0, but ``u_cfgram`` is not reset, and its
+   contents are undefined at power-up.
+
+The rate logic resets to mode A, so the core tree comes out of a core reset
+on ``clk_a`` whatever ``rate_sel`` says. If ``rate_sel`` is high, the switch
+to ``clk_b`` follows the rate rule below at the first tick edge, so
+``afe_ts`` must be ticking.
+
+A reset of one domain alone empties every crossing on both sides, and the
+running domain sees the clear only on its own clock edges. A core reset
+alone stops every burst at once (``afe_dac`` goes to 0 and ``afe_en`` low)
+and clears the scheduler and every register of both levels. A MAC reset
+alone clears the parser, the command FIFO and the queues and discards every
+descriptor that the scheduler holds. A burst on air then meets an underrun
+and ramps down, and a burst that is loaded but not yet launched sends its
+preamble and is cut at its first payload symbol. ``mac_ready`` falls up to
+three ``clk_mac`` edges after ``rst_core_n`` is asserted, and a word taken
+in those edges is lost, so the MAC treats a core reset like its own and
+resends from a packet boundary.
+
+Test entry. Assert both resets with ``test_mode`` high while ``clk_scan``
+runs, then release them. ``test_mode`` changes only while both resets are
+asserted, on the way into test and out of it. While it is high, every
+reset synchronizer is bypassed, so that scan controls every flop in the
+chains, and ``u_clk_test`` holds its functional enable chain cleared.
+``scan_en`` drives the test enable of every clock gate
+(``sg13g2_slgcp_1``).
+
+There are twenty chains. Chains 0 to 15 are the partitions' four each, on
+``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` of partition c, and chains
+16 to 19 are the top's. They are stitched by placement, with a lockup latch
+(``sg13g2_dllrq_1``) wherever a chain passes between the MAC tree and the
+core tree, and no chain ends on a synchronizer's first stage. The clock
+muxes' flops and their reset synchronizers stay off the chains. In run
+top-11 the chains hold 920 to 930 flops each, 18,437 flops and 7 lockup
+latches in all, and the scan shift simulation shifted every chain intact.
+
+Rate switch
+-----------
+
+``rate_sel`` (1 = mode B) is asynchronous and is synchronized into the core
+domain. Rates change only between bursts, and the block enforces this
+itself:
+
+- A change stops the evaluation of descriptors within two clocks of
+  reaching the core domain.
+- The switch is released at the first tick edge at which every channel is
+  idle and nothing is loaded. Bursts already loaded run to their end, and a
+  steady stream of grants cannot hold the switch off, because a waiting
+  change stops new loads.
+- Descriptors wait in the scheduler until the mode flag shows the new rate,
+  and then meet the drop rule as usual. A grant that fell due during the
+  switch is therefore dropped and reported.
+
+The mode flag is the ``clk_b`` enable of ``u_clk_rate``, synchronized into
+the core domain, so it changes after the clock has and never ahead of it.
+Every conversion into clocks (the timing advance, the fixed latency, the
+channel's N and carrier word) is made at evaluation with that flag.
+``mac_status[17]`` shows it.
+
+Bursts on one channel
+---------------------
+
+A channel is busy from the load of a burst until the last sample of its
+window has passed the ramp register, and a descriptor for a busy channel
+waits in the scheduler. It is evaluated at the next tick edge after the
+channel turns idle, and its launch must then be at least 32 clocks away.
+Between the last symbol of one burst and the first symbol of the next on
+the same channel there must therefore be at least (S + 8) N + 47 clocks
+plus the wait for a tick edge. At S = 6 that is 425 clocks in mode A and
+383 in mode B before the wait, or with it 15.7 to 16.3 symbols in mode A
+and 16.0 to 16.5 in mode B. A closer grant is dropped at its evaluation and
+reported on its channel's drop bit of ``mac_status``, and its payload
+words are skipped in the queue. The scheduler also drops a grant whose
+launch is less than 32 clocks away at its first evaluation, or which is past or
+2\ :sup:`20` ticks or more ahead (the specification's section *Timing of a
+burst*).
 
 Timing views
 ------------
 
-The partition's Liberty views are written one corner to a session, from an
-SDC without driving cells on the clock ports, so that the fast view keeps
-its own clock-to-output. They come from the routed partition with its
-extracted parasitics and propagated clocks, so each clock pin carries the
-partition's insertion as clock-tree-path arcs (at the slow corner 1.98 ns
-to the earliest register and 2.77 ns to the latest, run chan-6). CI, which
-does not route, writes them from the placed partition and drops those arcs.
+The partition's Liberty views are written one corner to a session, so that
+the fast view keeps its own clock-to-output. They come from the routed
+partition with its extracted parasitics and propagated clocks, so each
+clock pin carries the partition's insertion as clock-tree-path arcs (at the
+slow corner 1.97 ns to the earliest register and 2.76 ns to the latest on
+``clk_core``, and 0.83 to 1.01 ns on ``clk_mac``, run chan-7). Beside them
+the flow writes each clock's mean register insertion per corner, which the
+top's balance takes. CI, which does not route, writes the views from the
+placed partition and drops those arcs. The flow now writes them from an SDC
+without driving cells on the clock ports. The views of chan-7, which top-11
+was built with and which are handed off, predate this and keep the driving
+cell (see *Views handed off*).
 
 Views handed off
 ----------------
@@ -262,3 +587,85 @@ the top and 0.14 ns at ``clk_core`` of the partition, ahead of the tree that
 actually drives the pin.
 And the comparison times both sides without derates, so the chip's derates
 on the model's arcs are not checked against the 5% derated routed top.
+
+Open items
+----------
+
+These are the open items as of runs top-11 and chan-7. They will be updated
+with the final runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (run)
+     - Cause, and what follows
+   * - Top setup
+     - -0.010 ns at slow in ``func_a``, one endpoint
+       (``u_rate/mode_previous`` to ``g_channel[3].u_scheduler/count[2]``),
+       and -0.097 ns on ``afe_gain[0]`` and ``[1]`` (top-11)
+     - Left after the two repair rounds on the routed wires.
+   * - Top hold
+     - -0.020 ns at fast on ``afe_dac[7]`` in ``func_a`` and ``func_b``,
+       -0.059 ns in ``shift``, and -0.0005 ns at fast in ``shift`` from
+       ``mac_data[14]`` to ``u_parser/word[14]`` (top-11)
+     - Left after the two repair rounds. The AFE outputs' setup misses lie at
+       the other end of the same window.
+   * - Top slew and capacitance
+     - 7 pins over 2.507 ns at slow, worst ``wire10432/A`` at 3.888 ns.
+       ``output662/X`` at 622.8 fF and, in ``shift``, ``input599/X`` at
+       651.3 fF, against 600 fF (top-11)
+     - Repair rounds on the routed wires do not converge. A third round
+       (top-12, stopped before its final stage) found 23 slew and 26
+       capacitance misses again, because each round's rerouting and antenna
+       diodes load other long nets. Closing the top likely needs the long
+       nets buffered before routing, and the flow now puts repeaters on
+       every net longer than 1 mm at placement. No recorded run has taken
+       this to sign-off yet.
+   * - Clock skew
+     - 0.791 ns within each partition (0.51 ns over its registers, with the
+       two queue SRAMs' read clocks up to 0.28 ns after the latest
+       register) and 1.026 ns across the block, against 0.6 and 0.8 ns
+       (top-11)
+     - The partition's tree must balance its SRAM clock pins against its
+       registers. The flow now does this (see *Trees*), and the partition
+       must be rebuilt and signed off again.
+   * - Hold across the hierarchy in ``shift``
+     - -0.201 ns at slow (total -7.88 ns) and -0.133 ns at fast on the
+       partitions' queue pointer crossings, worst
+       ``u_ch0/u_read0/read_gray[2]`` to
+       ``u_ch0/u_write0/u_read_sync/meta[2]``, and -0.016 ns at fast on
+       ``afe_dac[7]`` in ``func_a`` and ``func_b`` (flat timing, top-11 with
+       chan-7)
+     - The partition was repaired with both clock pins clocked together,
+       while the top reaches them apart, and over clock paths of about 4 ns
+       the 5% derates take more than its hold margin. Sign-off reads the
+       partition through its views and does not see these paths. The
+       partition's constraints now carry the offset (see *Clock
+       relations*), and a rebuilt partition takes them.
+   * - DRC deck
+     - Both levels run without the kit's extra rules, as at a release of
+       this size. With them the partition's deck had not finished after
+       33 minutes.
+     - Open.
+   * - Partition size
+     - 47,678 placed and 43,268 synthesized cells against the requirement's
+       estimate of 18,500 (chan-7)
+     - The datapath holds 91% of the cells (the specification's section
+       *Floorplan and sizes*), so both dies are larger than planned. The
+       locked partition limit of 37,000 cells and the estimate disagree,
+       and sign-off's size check passes.
+   * - Bursts on one channel
+     - at least about 16 symbols apart at S = 6
+     - A closer grant is dropped and reported (see *Bursts on one
+       channel*).
+   * - Mutant survivors
+     - nine
+     - Each has a written reason from reading and targeted simulations, not
+       a proof (*Verification*, section *Mutants*).
+   * - Hand-off views
+     - 0.12 ns at ``clk_a`` of the top and 0.14 ns at ``clk_core`` of the
+       partition, at slow
+     - The clock ports keep the constraints' driving cell in the models'
+       arcs, and the view check times both sides without derates (see
+       *Views handed off*).
