@@ -120,6 +120,54 @@ proc delay_branch { tree branch need round } {
   return 0
 }
 
+# Scan leg of the test mux
+# In shift clk_scan reaches the core tree through the test mux alone, while the functional clocks pass the rate mux
+# first, so a partition's core pin ran 0.62 ns further ahead of its MAC pin in shift than in the functional modes
+# (run top-14 after the tree), and the partitions' pointer crossings missed hold (check-flat-timing, top-11). Delay
+# cells in front of every load of clk_scan in the test mux (its gate and the inverters of its enable chain, so that
+# the chain keeps its timing against the gate) bring the two pins as far apart in shift as in the functional modes.
+proc pin_arrival { name clock } {
+  global corner
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise 1]
+  if { ![dict exists $times $clock $corner] } {
+    utl::error FLW 975 "No $clock arrival at $name."
+  }
+  return [expr { [dict get $times $clock $corner] * 1e9 }]
+}
+
+set scan_loads {}
+foreach iterm [[$block findNet $::env(SCAN_CLOCK_NET)] getITerms] {
+  if { [$iterm isInputSignal] && [string match $::env(SCAN_LEG_PATTERN) [[$iterm getInst] getName]] } {
+    lappend scan_loads [sta::find_pin [$iterm getName]]
+  }
+}
+for { set round 1 } { $round <= 4 } { incr round } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  # The MAC pin's lead over the core pin, in shift against the functional modes
+  set core_pin $::env(SCAN_LEG_CORE_PIN)
+  set mac_pin $::env(SCAN_LEG_MAC_PIN)
+  set need [expr { ([pin_arrival $mac_pin $::env(SCAN_CLOCK_NAME)] - [pin_arrival $core_pin $::env(SCAN_CLOCK_NAME)]) \
+    - ([pin_arrival $mac_pin $::env(CLOCK_MAC_NAME)] - [pin_arrival $core_pin $::env(CLOCK_CORE_NAME)]) }]
+  utl::info FLW 976 [format "Round %d, in shift the core pin leads by %.3f ns more than in the functional modes." \
+    $round $need]
+  set inserted 0
+  foreach {cell step} $delay_cells {
+    if { $need >= $step } {
+      set name clk_scan_leg_delay$round
+      set location [lmap value [[$block findInst $::env(SCAN_LEG_GATE)] getLocation] \
+        { expr { $value / double([$block getDbUnitsPerMicron]) } }]
+      insert_buffer -buffer_cell $cell -load_pins $scan_loads -buffer_name $name -net_name ${name}_clock -location $location
+      set scan_loads [list [sta::find_pin $name/A]]
+      incr inserted
+      break
+    }
+  }
+  if { !$inserted } {
+    break
+  }
+}
+
 set ::branches(core) [quarter_sinks core]
 set ::branches(mac) [quarter_sinks mac]
 set core_insertion [view_insertion clk_core]

@@ -83,6 +83,14 @@ export CLOCK_CORE_NAME = clk_a
 export CLOCK_MAC_NAME = clk_mac
 export CLOCK_CORE_TARGET = 4.15
 export CLOCK_CORE_CEILING = 4.25
+# The test mux's clk_scan loads get delay cells until a partition's two clock pins are as far apart in shift as in
+# the functional modes
+export SCAN_CLOCK_NET = clk_scan
+export SCAN_CLOCK_NAME = clk_scan
+export SCAN_LEG_PATTERN = u_clk_test/*
+export SCAN_LEG_GATE = u_clk_test/u_gate1
+export SCAN_LEG_CORE_PIN = u_ch0/clk_core
+export SCAN_LEG_MAC_PIN = u_ch0/clk_mac
 # The AFE output registers' branch runs this much later than the core target (specification, section AFE window)
 export CLOCK_AFE_OFFSET = 0.2
 # 8x leaf buffers: with 4x ones, leaves of the gated nets reached 159 ps of clock slew at the typical corner (run
