@@ -15,7 +15,7 @@ try {
   set ::env(PROPAGATED) 1
   set ::env(LIBERTY) $::env(SLOW_LIBERTY)
 
-  foreach mode {func_a func_b} {
+  foreach mode {func_a func_b shift} {
     set ::env(MODE) $mode
     set ::env(SDC) $::env(TOP_CONSTRAINTS)/$mode.sdc
     set ::env(RESULTS) $out/$mode.results
@@ -49,14 +49,17 @@ set failures {}
 puts "\nubm_chan at $chan_stage, ubm_top at $top_stage; latency from the clock port in ns, midway between early and late"
 dict for {mode results} $measured {
   set clock [dict get $results clock]
-  puts "\n$mode: core tree from $clock, MAC tree from clk_mac"
+  set mac_clock [expr { $mode == "shift" ? "clk_scan" : "clk_mac" }]
+  puts "\n$mode: core tree from $clock, MAC tree from $mac_clock[expr { $mode == "shift" ? ", for information" : "" }]"
+  # Shift is reported for information: the targets bind in the functional modes
+  set mode_failures {}
   puts [format "%-5s %-6s %6s %6s %7s %7s %7s %7s" tree group sinks macros first last skew mean]
 
   # Sinks that the tree's clock does not reach
   foreach tree {core mac} {
     set unclocked [lsearch -all -inline -index 1 [dict get $results $tree] none]
     if { [llength $unclocked] } {
-      lappend failures "$mode: [llength $unclocked] sinks behind the $tree root without its clock ([lindex $unclocked 0 0] ...)"
+      lappend mode_failures "$mode: [llength $unclocked] sinks behind the $tree root without its clock ([lindex $unclocked 0 0] ...)"
       dict set results $tree [lsearch -all -inline -not -index 1 [dict get $results $tree] none]
     }
   }
@@ -67,12 +70,17 @@ dict for {mode results} $measured {
   foreach index {0 1 2 3} {
     lappend groups [list core u_ch$index [lsearch -all -inline -glob -index 0 $core u_ch$index/*]]
   }
-  lappend groups [list core block $core] [list mac block [dict get $results mac]]
+  lappend groups [list core block $core]
+  set mac [dict get $results mac]
+  foreach index {0 1 2 3} {
+    lappend groups [list mac u_ch$index [lsearch -all -inline -glob -index 0 $mac u_ch$index/*]]
+  }
+  lappend groups [list mac block $mac]
 
   foreach group $groups {
     lassign $group tree name sinks
     if { ![llength $sinks] } {
-      lappend failures "$mode: no $tree sinks in $name"
+      lappend mode_failures "$mode: no $tree sinks in $name"
       continue
     }
     lassign [figures $sinks] count macros low high skew mean
@@ -80,32 +88,34 @@ dict for {mode results} $measured {
     switch $tree,$name {
       core,top {
         if { $mean < $band_low || $mean > $band_high } {
-          lappend failures [format "%s: mean arrival at the top's core registers %.3f ns, outside %s to %s" \
+          lappend mode_failures [format "%s: mean arrival at the top's core registers %.3f ns, outside %s to %s" \
             $mode $mean $band_low $band_high]
         }
       }
       core,block {
         if { $skew > $::env(BLOCK_SKEW_MAX) } {
-          lappend failures [format "%s: core skew across the block %.3f ns" $mode $skew]
+          lappend mode_failures [format "%s: core skew across the block %.3f ns" $mode $skew]
         }
         if { $high > $::env(CORE_INSERTION_MAX) } {
-          lappend failures [format "%s: core insertion %.3f ns" $mode $high]
+          lappend mode_failures [format "%s: core insertion %.3f ns" $mode $high]
         }
       }
       mac,block {
         if { $high > $::env(MAC_INSERTION_MAX) } {
-          lappend failures [format "%s: MAC insertion %.3f ns" $mode $high]
+          lappend mode_failures [format "%s: MAC insertion %.3f ns" $mode $high]
         }
         if { $macros != 8 } {
-          lappend failures "$mode: $macros SRAM clock pins on the MAC tree, 8 expected"
+          lappend mode_failures "$mode: $macros SRAM clock pins on the MAC tree, 8 expected"
         }
+      }
+      mac,u_ch0 - mac,u_ch1 - mac,u_ch2 - mac,u_ch3 {
       }
       default {
         if { $skew > $::env(PARTITION_SKEW_MAX) } {
-          lappend failures [format "%s: core skew in %s %.3f ns" $mode $name $skew]
+          lappend mode_failures [format "%s: core skew in %s %.3f ns" $mode $name $skew]
         }
         if { $macros != 3 } {
-          lappend failures "$mode: $macros SRAM clock pins on the core tree in $name, 3 expected"
+          lappend mode_failures "$mode: $macros SRAM clock pins on the core tree in $name, 3 expected"
         }
       }
     }
@@ -121,7 +131,15 @@ dict for {mode results} $measured {
 
   set stray [dict get $results stray]
   if { [llength $stray] } {
-    lappend failures "$mode: [llength $stray] registers of $clock or clk_mac on neither tree ([lindex $stray 0] ...)"
+    lappend mode_failures "$mode: [llength $stray] registers of $clock or $mac_clock on neither tree ([lindex $stray 0] ...)"
+  }
+
+  if { $mode == "shift" } {
+    foreach failure $mode_failures {
+      puts "  for information: $failure"
+    }
+  } else {
+    lappend failures {*}$mode_failures
   }
 
   set channel [open $out/$mode.arrivals w]

@@ -1,4 +1,4 @@
-# Clock arrival at every sink of the core and MAC trees, one functional mode at the slow corner
+# Clock arrival at every sink of the core and MAC trees, one mode at the slow corner
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
@@ -26,8 +26,10 @@ proc latency { pin clock } {
   return [expr { ([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 * 1e9 }]
 }
 
-set core_clock [dict get {func_a clk_a func_b clk_b} $::env(MODE)]
-set roots [dict create core [list u_clk_test/u_merge/X $core_clock] mac [list u_clk_mac_test/u_mux/X clk_mac]]
+# In shift both trees carry clk_scan
+set core_clock [dict get {func_a clk_a func_b clk_b shift clk_scan} $::env(MODE)]
+set mac_clock [dict get {func_a clk_mac func_b clk_mac shift clk_scan} $::env(MODE)]
+set roots [dict create core [list u_clk_test/u_merge/X $core_clock] mac [list u_clk_mac_test/u_mux/X $mac_clock]]
 set results [dict create clock $core_clock]
 set on_tree [dict create]
 report_worst_slack -max > /dev/null
@@ -50,7 +52,7 @@ dict for {tree root} $roots {
 
 # Registers of this mode's clocks on neither tree, the muxes' own flops aside
 set stray {}
-foreach pin [all_registers -clock [get_clocks [list $core_clock clk_mac]] -clock_pins] {
+foreach pin [all_registers -clock [get_clocks [lsort -unique [list $core_clock $mac_clock]]] -clock_pins] {
   set name [get_full_name $pin]
   if { ![dict exists $on_tree $name] && ![string match u_clk_rate/* $name] && ![string match u_clk_test/* $name] } {
     lappend stray $name
