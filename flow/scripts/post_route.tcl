@@ -22,8 +22,10 @@ for { set repair_round 1 } { $repair_round <= $::env(POST_ROUTE_ROUNDS) } { incr
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
+  # Sign-off's slow corner reads 12% more capacitance than this extraction, so the round keeps 15% in hand rather
+  # than the 30% that the estimates before routing need
   global_route -start_incremental
-  repair_design_helper
+  repair_design -slew_margin $::env(POST_ROUTE_MARGIN) -cap_margin $::env(POST_ROUTE_MARGIN)
   repair_timing_helper
   detailed_placement
   check_placement -verbose
@@ -42,14 +44,18 @@ for { set repair_round 1 } { $repair_round <= $::env(POST_ROUTE_ROUNDS) } { incr
       }
     }
   }
-  dict for {name net} $touched {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   utl::info FLW 980 "Post-route repair round $repair_round touched [dict size $touched] nets."
   global_route -end_incremental
   global_connect
+
+  # Every wire is routed again from the updated guides: an incremental detailed route of the touched nets stalled
+  # in its guides-tiles iteration for over 50 minutes with 30 to 51 violations left (runs top-14 and top-15),
+  # while a full detailed route of this block takes about ten
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route {*}$::all_args
 
   # Antennas on the rerouted nets, in as many rounds as the flow allows after routing
