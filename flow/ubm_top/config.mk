@@ -31,6 +31,8 @@ export BLOCK_SPACING = 40
 export STRIP_HEIGHT = 220
 export PARTITION_MARGIN = 10
 export MACRO_HALO = 20 20
+# Rows in the north margin, this far above the partitions, for the scan ports' buffers
+export NORTH_ROWS_GAP = 5
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros_top.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/grid_top.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -1,0 +1,95 @@
+Long nets at the top (top-13 to top-16)
+=======================================
+
+top-11 left slew, capacitance and setup misses on the top's long nets after
+two repair rounds on the routed wires, and a third round (top-12) found as
+many again:
+
+::
+
+   fail slew: 7 pins over 2.507 ns at slow, worst wire10432/A 3.888 ns
+   fail capacitance: output662/X 622.8 fF, input599/X 651.3 fF (in shift) against 600 fF
+   fail setup/func_a/slow: -0.010 ns, u_rate/mode_previous to g_channel[3].u_scheduler/count[2]
+
+Cause
+-----
+
+The nets that carried the misses are the strip's longest: the scan ports
+from the north edge down the 40 um channels to the partitions' pins on
+their south edge, the MAC bus down the central channel, and the strip-wide
+controls. They reached routing with too little buffering because the
+flow's wire estimate was low. ``flow/scripts/wire_estimate.py`` compares
+the estimate (each net's routed length per layer times the layer's
+capacitance) with top-11's extraction (``6_final.spef``), on the twenty
+nets with the most extracted capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Routed length
+     - Extracted, fF/mm
+     - Platform estimate, fF/mm
+     - New estimate, fF/mm
+   * - Metal2
+     - 17,738 um
+     - 220 to 244
+     - 169
+     - 235
+   * - Metal3
+     - 12,069 um
+     - 187 to 239
+     - 183
+     - 180
+   * - Metal4
+     - 10,592 um
+     - 218 to 242
+     - 166
+     - 205
+   * - Metal5
+     - 7,403 um
+     - 152 to 216
+     - 86
+     - 200
+
+The extracted figure of a layer is attributed in proportion to each net's
+estimate, so it moves with the estimate, and the table gives both readings.
+Over the twenty nets the platform's estimate was 27.4% low on average and
+59.7% low at worst; the new one is 4.5% low on average and 10.2% at worst.
+The new values were fitted on these same nets and the hundred worst, so the
+second figure is no independent test; the extraction of the next routed
+run is. The platform's resistance was 2.5 ohm/um on Metal2 and 1.5 on
+Metal3, where the extraction gives about 0.5, so the estimate of long nets
+was too slow as well, and setup read worse before routing than after.
+
+Fix
+---
+
+- ``wire_rc_top.tcl`` sets the top's estimate per layer from the fit
+  (``LAYER_PARASITICS_FILE``), for every stage.
+- A repair at placement with a maximum wire length of 1 mm puts repeaters
+  on the long nets before the flow's own repair, which sets no length.
+- Antennas are repaired at global route (five rounds), ahead of detailed
+  routing, so the diodes no longer come after the last repair.
+- The strip-wide controls get the same repeaters and fanout repair. No RTL
+  change was needed for them.
+- The post-route round is one bounded round, with 15% margins against the
+  extraction, since sign-off's slow corner reads 12% more capacitance than
+  it.
+
+What the runs showed
+--------------------
+
+top-13 tried the fix on chan-7's views. Repair at placement found 9 long
+wires and inserted 71 buffers on 91 nets, and global routing had no
+overflow (23.5% of the resources), with TopMetal1 almost unused (0.7%). The
+antenna repair at global route took 70 violations to none in five rounds.
+After detailed routing and extraction the repair round found 13 slew, 1
+fanout and 19 capacitance misses against its 30% margins (39 nets touched),
+which it then rerouted.
+
+top-14 and top-15 (chan-8's views) repeated that, and the incremental
+detailed route of the touched nets then stalled in its guides-tiles
+iteration with 51 and 30 violations left, for over 50 and 25 minutes. Both
+runs were stopped. The round now routes every wire again from the updated
+guides (top-16).
