@@ -219,11 +219,69 @@ decap and spare cells. The records below the table give the cause and fix.
      - 23 slew and 26 capacitance misses found in round 3
      -
      -
+   * - chan-8
+     - ubm_chan, S = 6
+     - c177cea
+     - GDS, SIGNOFF PASS
+     - +0.148 (sign-off)
+     - 0
+     - +0.009
+     - 0
+     - 0 router, pass deck
+     - 47,755
+     - 663,738
+   * - top-13
+     - ubm_top, chan-7 views
+     - d2ba2ff
+     - detailed routing, trial
+     - +0.278 after the tree
+     -
+     - +0.022 after the tree
+     - 0
+     - 0 router after one repair round
+     -
+     -
+   * - top-14
+     - ubm_top
+     - 1070639
+     - detailed routing, stopped
+     - +0.192 at global route
+     -
+     - +0.074 at global route
+     - 0
+     - stalled 50 min in the repair round's reroute
+     -
+     -
+   * - top-15
+     - ubm_top
+     - a503de1
+     - detailed routing, stopped
+     -
+     -
+     -
+     - 0
+     - stalled in the repair round's reroute
+     -
+     -
+   * - top-16
+     - ubm_top
+     - 0cc9dd4
+     - GDS, sign-off run
+     - +0.352 (sign-off)
+     - 0
+     - +0.036
+     - 0
+     - 0 router, pass deck
+     -
+     - 436,230
 
 The records are *Partition size and the RRC span* (chan-1 and chan-2),
 *Global-route overflow at the queue channel* (chan-3 and chan-4), *Paths
 across the top's strip* (top-1 to top-5) and *Top clock tree on placed
 partition views* (top-6, and the tree probes top-7a to top-7c), *First sign-off run of the partition*
-(chan-5 to chan-7), and *Routing and first sign-off runs of the top* (top-8 to top-12). chan-5 placed at +0.14 ns with 45,278 cells,
+(chan-5 to chan-7), *Routing and first sign-off runs of the top* (top-8 to top-12), *SRAM clock
+pins and the scan clock's two pins* (chan-8), *Long nets at the top*,
+*AFE output window* and *Hold across the hierarchy in shift* (top-13 to
+top-17). chan-5 placed at +0.14 ns with 45,278 cells,
 reached +0.015 ns after the tree and routed with no violation left after the
 sixth iteration of detailed routing.
