@@ -141,3 +141,56 @@ the last symbol of
 one burst and the first of the next. A burst profile with a shorter guard
 time therefore loses every second grant on that channel. This is listed as
 an open weakness in the README.
+
+Closure items
+-------------
+
+The routed design raised five more items on its way to sign-off. Each
+names the run that closes it and its run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Failing case
+     - Fix
+     - Closed by
+   * - C1
+     - The top's long nets (scan ports, MAC bus, strip-wide controls)
+       reached routing short of buffering: slew, capacitance and one setup
+       miss after routing, and repair rounds on the routed wires did not
+       converge (top-11, top-12).
+     - Wire estimate set from extraction, repeaters past 1 mm at placement,
+       antennas repaired at global route, one bounded post-route round,
+       rows north of the partitions for the scan ports' buffers.
+     - Capacitance, setup and fanout met in top-16; slew on the
+       partitions' scan-out nets left to top-17 (*Long nets at the top*)
+   * - C2
+     - The AFE outputs missed setup at slow and hold at fast on different
+       registers (top-11).
+     - Window derived in the specification, each register at its pin on one
+       clock branch 0.2 ns after the core target.
+     - top-16: every AFE port met in all three modes at three corners
+       (*AFE output window*)
+   * - C3
+     - The queue SRAMs' read clocks came after every register of their
+       partition, past the skew limits (check-clocks, top-11).
+     - SRAM clock pins moved up their delay chains to the registers' mean
+       less 0.1 ns, gated subtrees balanced at the top.
+     - chan-8 and check-clocks on top-16: 0.505 ns within a partition,
+       0.597 ns across the block (*SRAM clock pins and the scan clock's
+       two pins*)
+   * - C4
+     - Hold in shift across the hierarchy on the partitions' pointer
+       crossings (check-flat-timing, top-11).
+     - The partition's constraints carry the top's pin offset, and the
+       top's test mux delays ``clk_scan`` as the rate mux delays the
+       functional clocks.
+     - check-flat-timing on top-16 with chan-8 (*Hold across the hierarchy
+       in shift*)
+   * - C5
+     - The repair round's incremental detailed route stalled (top-14,
+       top-15).
+     - The round routes every wire again from the updated guides.
+     - top-16 routed to GDS with no violation
