@@ -72,7 +72,8 @@ Fix
 - Antennas are repaired at global route (five rounds), ahead of detailed
   routing, so the diodes no longer come after the last repair.
 - The strip-wide controls get the same repeaters and fanout repair. No RTL
-  change was needed for them.
+  change was made for them.
+- Three rows north of the partitions (top-17), for the scan ports' buffers.
 - The post-route round is one bounded round, with 15% margins against the
   extraction, since sign-off's slow corner reads 12% more capacitance than
   it.
@@ -93,3 +94,53 @@ detailed route of the touched nets then stalled in its guides-tiles
 iteration with 51 and 30 violations left, for over 50 and 25 minutes. Both
 runs were stopped. The round now routes every wire again from the updated
 guides (top-16).
+
+top-16's repair round, with 15% margins against the extraction, found 3
+slew and 1 fanout misses and touched 35 nets. Its sign-off met capacitance,
+fanout and every timing check, and missed slew on 7 pins:
+
+::
+
+   fail slew/func_a/slow_1p08V_125C: 7 pins over; worst wire10295/A 4.015 ns (at most 2.507), ANTENNA_47/A 4.015 ns
+
+All seven were the first repeaters after the partitions' scan outputs. The
+partitions' scan pins face north, under the top's scan ports, but the margin
+north of the partitions had no rows, so each scan net ran from the pin
+down a channel to a repeater in the strip (``net656``: 1,459 um of Metal2
+and 870 of Metal3, 541 fF), driven by the partition's own port buffer. The
+cut-rows step now adds three rows there (top-17). The same extraction also
+tested the estimate on nets it was not fitted on: over top-16's twenty
+worst nets it read 10.9% low on average (21.5% at worst), the platform's
+46.7% (65.9%), and Metal5 came out at 229 fF/mm, so its estimate went to
+225.
+
+top-17's repair round found no slew or capacitance miss, only one hold
+buffer, and touched 4 nets. Over its twenty worst nets the estimate reads
+1.8% low on average and 15.4% at worst (the platform's 53.2% and 64.2%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Long wires at placement
+     - Repair round after routing
+     - Sign-off slew / capacitance
+     - Setup / hold (sign-off)
+   * - top-11
+     - not repaired
+     - two rounds
+     - 7 pins (3.888 ns) / 2 pins (651 fF)
+     - -0.010 / -0.059 ns
+   * - top-16
+     - 9 long wires, 71 buffers
+     - 3 slew, 1 fanout, 35 nets
+     - 7 pins (4.015 ns) / met
+     - +0.352 / +0.036 ns
+   * - top-17
+     - 3 long wires, 76 buffers
+     - 1 hold buffer, 4 nets
+     - met / met
+     - +0.398 / +0.016 ns
+
+The figures of top-17 are those of its quick sign-off of slack and
+electrical; the full run is recorded in *Runs*.
