@@ -272,8 +272,19 @@ decap and spare cells. The records below the table give the cause and fix.
      - +0.036
      - 0
      - 0 router, pass deck
-     -
-     - 436,230
+     - 20,840
+     - 436,229
+   * - top-17
+     - ubm_top
+     - bae2e4f
+     - GDS, SIGNOFF PASS
+     - +0.398 (sign-off)
+     - 0
+     - +0.016
+     - 0
+     - 0 router, pass deck
+     - 20,803
+     - 435,425
 
 The records are *Partition size and the RRC span* (chan-1 and chan-2),
 *Global-route overflow at the queue channel* (chan-3 and chan-4), *Paths

@@ -90,6 +90,10 @@ over all 21 outputs and 34 inputs. The figures come from sign-off's
      - +22.123
      - +0.069
 
+top-17, the signed-off run, keeps the window: outputs +0.398 ns of setup
+in ``func_a`` at slow and +0.084 ns of hold at fast (+0.074 ns in
+``shift``), inputs +0.468 ns of setup and +0.181 ns of hold at worst.
+
 Against top-11 the outputs gained 0.45 ns of setup in ``func_a`` and 0.08
 ns of hold at fast (0.13 ns in shift). The flow's hold repair still puts a
 delay cell ahead of the port buffer (``afe_dac[9]`` got a
