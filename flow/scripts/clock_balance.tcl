@@ -158,7 +158,10 @@ for { set round 1 } { $round <= 4 } { incr round } {
       set location [lmap value [[$block findInst $::env(SCAN_LEG_GATE)] getLocation] \
         { expr { $value / double([$block getDbUnitsPerMicron]) } }]
       insert_buffer -buffer_cell $cell -load_pins $scan_loads -buffer_name $name -net_name ${name}_clock -location $location
-      set scan_loads [list [sta::find_pin $name/A]]
+      # The next cell goes ahead of this one, whatever name the tool gave it
+      set gate_input [[$block findInst $::env(SCAN_LEG_GATE)] findITerm A]
+      set inserted_cell [[[$gate_input getNet] getFirstOutput] getInst]
+      set scan_loads [list [sta::find_pin [[$inserted_cell findITerm A] getName]]]
       incr inserted
       break
     }
