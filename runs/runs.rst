@@ -276,7 +276,7 @@ decap and spare cells. The records below the table give the cause and fix.
      - 436,229
    * - top-17
      - ubm_top
-     - bae2e4f
+     - c3fb70a
      - GDS, SIGNOFF PASS
      - +0.398 (sign-off)
      - 0
