@@ -3,11 +3,12 @@ Vashkari-UBM integration notes
 
 Vashkari-UBM is handed to chip integration as one hard block, ``ubm_top``,
 4,980 by 1,678.84 um, which contains four placements of the hardened
-channel partition ``ubm_chan``. The partition is signed off (run chan-7).
-The top is routed to GDS (run top-11) but not yet signed off, and the
-misses are listed under *Open items*. Measured figures name their run (see
-the runs table). Figures without a run are settings of the flow or rules
-of the specification.
+channel partition ``ubm_chan``. Both are signed off: the partition in run
+chan-8 and the top in run top-17. Measured figures name their run (see the
+runs table). Pin maps and arrivals measured on the earlier runs top-11 and
+chan-7 say so; the floorplan, the pin plan and the trees are the same in the
+final runs, except where this document says otherwise. Figures without a
+run are settings of the flow or rules of the specification.
 
 Floorplan
 ---------
@@ -40,7 +41,10 @@ east edges. Their lower left corners are at x = 30, 1,270, 2,510 and
 220 um below them, which the partitions' signal and clock pins face. The
 width is four partitions, three channels and two margins (4 x 1,200 +
 3 x 40 + 2 x 30 = 4,980 um), and the height is the strip, a partition and
-the north margin (220 + 1,428.84 + 30 = 1,678.84 um).
+the north margin (220 + 1,428.84 + 30 = 1,678.84 um). Three rows of cells
+run along the north margin, 5 um above the partitions, where the buffers of
+the scan and MAC ports sit between the top's north pins and the
+partitions' scan pins (top-17).
 
 Pins
 ~~~~
@@ -240,10 +244,12 @@ therefore deliver:
 
 The clocks need no phase relation to each other, because every crossing
 between them goes through a synchronizer or a Gray-coded pointer. Our clock
-check (``make check-clocks``) on run top-11 measured the mean arrival at our
-core registers at 4.078 ns in ``func_a`` and 4.079 ns in ``func_b``, the
-latest core sink at 4.635 ns (an SRAM read clock) and the latest MAC sink at
-4.225 ns, all at slow, against the insertion targets of 5.1 and 4.6 ns.
+check (``make check-clocks``) on run top-17 with chan-8 measured the mean
+arrival at our core registers at 4.144 ns in ``func_a`` and 4.236 ns in
+``func_b``, the latest core sink at 4.590 ns, the latest MAC sink at
+4.465 ns, skew 0.505 ns within each partition over its registers and SRAM
+clock pins and 0.600 ns across the block, all at slow, against the
+insertion targets of 5.1 and 4.6 ns and skews of 0.6 and 0.8 ns.
 
 Partition clock pins. The top's balance brings each partition's core and
 MAC registers to one mean arrival. The partition's own tree takes longer to
@@ -296,9 +302,10 @@ the 5% derates on the top's separate paths to the two pins (about 1.8 and
 between the two means. The flow's constraints (``flow.sdc``) time every
 mode at once and a source latency takes no corner, so they give the MAC
 pin the mean of the slow and fast offsets and add half their difference to
-the crossings' hold uncertainty. The partition of chan-7 was built and
-signed off with both pins clocked together, before this change (see *Open
-items*).
+the crossings' hold uncertainty. The partition of chan-8 is built and
+signed off with these constraints. In ``shift`` the top also keeps the two
+pins as far apart as in the functional modes (see *Trees*), so the offset
+holds in every mode.
 
 Trees
 ~~~~~
@@ -317,20 +324,23 @@ within half a period at the gating cells.
 After the tree, delay cells go in front of the quarter and partition
 buffers, at the slow corner, until the mean arrival at the top's own core
 registers is about 4.15 ns, inside the 4.0 to 4.3 ns band. A partition's
-registers are counted at its pin's arrival plus the mean insertion of its
-slow timing view (in top-11 the midpoint of the view's clock-tree-path
-arcs), so partition registers, top registers and the SRAM clock
-pins arrive together. The MAC branches are set to the same target. After
-run top-11 the flow gained a branch of its own for the 21 AFE output
-registers, which the balance sets 0.2 ns after the core target (the
-specification's section *AFE window*).
+registers are counted at its pin's arrival plus the mean register
+insertion that the partition's views give, so partition registers, top
+registers and the SRAM clock pins arrive together. The MAC branches are set
+to the same target. The 21 AFE output registers have a branch of their own,
+which the balance sets 0.2 ns after the core target (the specification's
+section *AFE window*). Each clock gate whose registers run more than
+0.1 ns ahead of the target gets delay cells in front of its clock pin.
+Before the rest, delay cells go in front of every ``clk_scan`` load of the
+test mux, until a partition's MAC pin follows its core pin in ``shift`` by
+as much as in the functional modes (within 0.014 ns in top-17), since
+``clk_scan`` skips the rate mux.
 
 Inside the partition the tree builder works alone. The kit's fanout limit
 of 8 sets a cluster size of 8 at the leaves, and the partition uses 4x and
 8x buffers with a buffer distance of 100 um at the root. After the tree,
 each SRAM clock pin is moved along its delay chain to 0.1 ns ahead of the
-registers' mean arrival. The partition of chan-7 was built before this
-step.
+registers' mean arrival (chan-8).
 
 Resets and test entry
 ---------------------
@@ -591,8 +601,8 @@ on the model's arcs are not checked against the 5% derated routed top.
 Open items
 ----------
 
-These are the open items as of runs top-11 and chan-7. They will be updated
-with the final runs.
+Both levels are signed off (runs chan-8 and top-17), and the project's own
+checks and simulations pass on their netlists. What remains:
 
 .. list-table::
    :header-rows: 1
@@ -600,57 +610,14 @@ with the final runs.
    * - Item
      - Figure (run)
      - Cause, and what follows
-   * - Top setup
-     - -0.010 ns at slow in ``func_a``, one endpoint
-       (``u_rate/mode_previous`` to ``g_channel[3].u_scheduler/count[2]``),
-       and -0.097 ns on ``afe_gain[0]`` and ``[1]`` (top-11)
-     - Left after the two repair rounds on the routed wires.
-   * - Top hold
-     - -0.020 ns at fast on ``afe_dac[7]`` in ``func_a`` and ``func_b``,
-       -0.059 ns in ``shift``, and -0.0005 ns at fast in ``shift`` from
-       ``mac_data[14]`` to ``u_parser/word[14]`` (top-11)
-     - Left after the two repair rounds. The AFE outputs' setup misses lie at
-       the other end of the same window.
-   * - Top slew and capacitance
-     - 7 pins over 2.507 ns at slow, worst ``wire10432/A`` at 3.888 ns.
-       ``output662/X`` at 622.8 fF and, in ``shift``, ``input599/X`` at
-       651.3 fF, against 600 fF (top-11)
-     - Repair rounds on the routed wires do not converge. A third round
-       (top-12, stopped before its final stage) found 23 slew and 26
-       capacitance misses again, because each round's rerouting and antenna
-       diodes load other long nets. Closing the top likely needs the long
-       nets buffered before routing, and the flow now puts repeaters on
-       every net longer than 1 mm at placement. No recorded run has taken
-       this to sign-off yet.
-   * - Clock skew
-     - 0.791 ns within each partition (0.51 ns over its registers, with the
-       two queue SRAMs' read clocks up to 0.28 ns after the latest
-       register) and 1.026 ns across the block, against 0.6 and 0.8 ns
-       (top-11)
-     - The partition's tree must balance its SRAM clock pins against its
-       registers. The flow now does this (see *Trees*), and the partition
-       must be rebuilt and signed off again.
-   * - Hold across the hierarchy in ``shift``
-     - -0.201 ns at slow (total -7.88 ns) and -0.133 ns at fast on the
-       partitions' queue pointer crossings, worst
-       ``u_ch0/u_read0/read_gray[2]`` to
-       ``u_ch0/u_write0/u_read_sync/meta[2]``, and -0.016 ns at fast on
-       ``afe_dac[7]`` in ``func_a`` and ``func_b`` (flat timing, top-11 with
-       chan-7)
-     - The partition was repaired with both clock pins clocked together,
-       while the top reaches them apart, and over clock paths of about 4 ns
-       the 5% derates take more than its hold margin. Sign-off reads the
-       partition through its views and does not see these paths. The
-       partition's constraints now carry the offset (see *Clock
-       relations*), and a rebuilt partition takes them.
    * - DRC deck
      - Both levels run without the kit's extra rules, as at a release of
        this size. With them the partition's deck had not finished after
        33 minutes.
      - Open.
    * - Partition size
-     - 47,678 placed and 43,268 synthesized cells against the requirement's
-       estimate of 18,500 (chan-7)
+     - 47,755 placed and 43,268 synthesized cells against the requirement's
+       estimate of 18,500 (chan-8)
      - The datapath holds 91% of the cells (the specification's section
        *Floorplan and sizes*), so both dies are larger than planned. The
        locked partition limit of 37,000 cells and the estimate disagree,
@@ -660,12 +627,15 @@ with the final runs.
      - A closer grant is dropped and reported (see *Bursts on one
        channel*).
    * - Mutant survivors
-     - nine
-     - Each has a written reason from reading and targeted simulations, not
-       a proof (*Verification*, section *Mutants*).
+     - eight of nine without a test or proof
+     - Each has a written reason from reading and targeted simulations
+       (*Verification*, section *Mutants*); the ninth is proved equivalent.
+   * - Hold at the fast corner
+     - +0.016 ns at the top, +0.009 ns in the partition (sign-off),
+       +0.035 ns across the hierarchy (check-flat-timing, top-17 with chan-8)
+     - Met, with little margin; the chip's own derates on our models are not
+       checked here.
    * - Hand-off views
-     - 0.12 ns at ``clk_a`` of the top and 0.14 ns at ``clk_core`` of the
-       partition, at slow
-     - The clock ports keep the constraints' driving cell in the models'
-       arcs, and the view check times both sides without derates (see
-       *Views handed off*).
+     - the top's clock ports keep the constraints' driving cell in the
+       models' arcs
+     - See *Views handed off*.

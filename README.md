@@ -8,15 +8,14 @@ bursts, and the top (`ubm_top`) sums them into a 14-bit DAC word per clock at
 138.24 MHz (mode A) or 122.88 MHz (mode B). Each partition holds three SRAMs,
 twelve in all.
 
-![Routed top ubm_top, 4,980 x 1,679 um, run top-16: the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, and the top's strip of cells along the south edge](runs/ubm_top_routed.png)
+![Routed top ubm_top, 4,980 x 1,679 um, run top-17: the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
 
-**Status: not signed off.** The partition `ubm_chan` is signed off: run
-chan-8 gives `SIGNOFF PASS ubm_chan` with every check of `signoff run
-signoff/ubm_chan.toml`. The top `ubm_top` (run top-16) passes every check
-but one: 7 pins on the partitions' scan-out nets exceed the slew limit. The
-project's own checks (check-clocks, check-flat-timing) pass on it. Run
-top-17 adds rows north of the partitions for the scan ports' buffers, to
-close that item.
+**Status: signed off.** Both levels give `SIGNOFF PASS` with every check
+of `signoff run`: the partition `ubm_chan` in run chan-8 and the top
+`ubm_top` in run top-17, which places the partition four times. The
+project's own checks (check-flat-timing, check-clocks, check-sizes) and
+simulations (sim-xcheck, sim-aba, sim-latency, sim-scan) pass on the
+routed netlists of top-17 with chan-8, and `signoff/pending` is empty.
 
 RTL freeze: the RTL of commit e1b16e2 is frozen. No RTL change has been made
 since.
@@ -30,30 +29,30 @@ check-flat-timing reads both netlists with their extraction.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Testbench, 12 runs on the RTL | all pass | 18 of 18 items pass at the top, 16 of 16 in the partition | chan-8 and top-16 sign-off | closed |
-| Throughput | 1,000 samples per 1,000 clocks | 1000 | sign-off bench, top-16 | closed |
-| Symbol rate, mode A | one symbol per 27 clocks | 27 | sign-off bench, top-16 | closed |
-| Coverage, lines / branches | 90% / 90% | top 98.99% / 98.38%, partition 99.31% / 98.73% | sign-off coverage, chan-8 and top-16 | closed |
+| Testbench, 12 runs on the RTL | all pass | 18 of 18 items pass at the top, 16 of 16 in the partition | chan-8 and top-17 sign-off | closed |
+| Throughput | 1,000 samples per 1,000 clocks | 1000 | sign-off bench, top-17 | closed |
+| Symbol rate, mode A | one symbol per 27 clocks | 27 | sign-off bench, top-17 | closed |
+| Coverage, lines / branches | 90% / 90% | top 98.99% / 98.38%, partition 99.31% / 98.73% | sign-off coverage, chan-8 and top-17 | closed |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 19, partition 28 and 17; one survivor proved equivalent, eight listed | sign-off mutants; `make mutant-equiv` | bars met |
-| Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 10 on every channel | sim-latency, top-11 with chan-7 | closed |
+| Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 10 on every channel, alone and all four at once | sim-latency, top-17 with chan-8 | closed |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | chan-8, c177cea | closed |
 | Partition setup / hold, all modes and corners | 0 ns | +0.148 / +0.009 ns | chan-8 | closed |
 | Partition size (estimate) | about 18,500 instances | 43,268 synthesized, 47,755 placed at S = 6 | chan-8 | estimate not met, see Open items |
 | Partition utilization | 52 +- 3% | 54.6% | sign-off, chan-8 | closed |
-| Outline | partition 1,714,700 um2, top 8,360,700 um2 | 1,714,608 and 8,360,623 um2 | sign-off goals, chan-8 and top-16 | closed |
-| Channels between partitions | at most 40 um | 40.00 um | check-sizes, top-11 | closed |
-| Top's mean core register arrival, slow | 4.0 to 4.3 ns | 4.174 ns (`func_a`), 4.226 ns (`func_b`) | check-clocks, top-16, 0cc9dd4 | closed |
-| Core insertion, every sink | at most 5.1 ns | 4.518 ns | check-clocks, top-16 | closed |
-| MAC insertion | at most 4.6 ns | 4.427 ns | check-clocks, top-16 | closed |
-| Skew within a partition, registers and SRAM clock pins | at most 0.6 ns | 0.505 ns | check-clocks, top-16 | closed |
-| Skew across the block | at most 0.8 ns | 0.597 ns | check-clocks, top-16 | closed |
-| Top sign-off | SIGNOFF PASS | 28 checks pass; electrical misses slew on 7 pins (4.015 ns against 2.507 ns) | top-16, 0cc9dd4 | open |
-| Top setup / hold, all modes and corners | 0 ns | +0.352 / +0.036 ns | top-16 | closed |
-| AFE ports, every mode and corner | 0 ns | outputs +0.352 setup, +0.056 hold; inputs +0.627 setup, +0.069 hold | top-16 (*AFE output window*) | closed |
-| Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.331 ns, hold +0.031 ns (shift, fast) | check-flat-timing, top-16 with chan-8 | closed |
-| Own simulations on routed netlists | pass | sim-xcheck, sim-aba (narrowest `clk_core` pulse 3.617 ns), sim-latency, sim-scan (20 chains) pass | top-11 with chan-7 | to be run on the final netlists |
-| Top IR drop | 1.0% | 0.093% | sign-off ir, top-16 | closed |
-| Top power | | 149.4 mW, 118.4 mW of it in the partitions | sign-off power, top-16 | |
+| Outline | partition 1,714,700 um2, top 8,360,700 um2 | 1,714,608 and 8,360,623 um2 | sign-off goals, chan-8 and top-17 | closed |
+| Channels between partitions | at most 40 um | 40.00 um | check-sizes, top-17 | closed |
+| Top's mean core register arrival, slow | 4.0 to 4.3 ns | 4.144 ns (`func_a`), 4.236 ns (`func_b`) | check-clocks, top-17, c3fb70a | closed |
+| Core insertion, every sink | at most 5.1 ns | 4.590 ns (`func_b`) | check-clocks, top-17 | closed |
+| MAC insertion | at most 4.6 ns | 4.465 ns | check-clocks, top-17 | closed |
+| Skew within a partition, registers and SRAM clock pins | at most 0.6 ns | 0.505 ns | check-clocks, top-17 | closed |
+| Skew across the block | at most 0.8 ns | 0.600 ns | check-clocks, top-17 | closed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-17, c3fb70a | closed |
+| Top setup / hold, all modes and corners | 0 ns | +0.398 / +0.016 ns | top-17 | closed |
+| AFE ports, every mode and corner | 0 ns | outputs +0.398 setup, +0.074 hold; inputs +0.468 setup, +0.181 hold | top-17 (*AFE output window*) | closed |
+| Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.435 ns, hold +0.035 ns | check-flat-timing, top-17 with chan-8 | closed |
+| Own simulations on routed netlists | pass | sim-xcheck, sim-aba (narrowest `clk_core` pulse 3.617 ns against 3.25), sim-latency, sim-scan (20 chains, 18,444 elements) pass | top-17 with chan-8 | closed |
+| Top IR drop | 1.0% | 0.097% | sign-off ir, top-17 | closed |
+| Top power | | 149.1 mW, 118.4 mW of it in the partitions | sign-off power, top-17 | |
 
 ## Building and testing
 
@@ -99,11 +98,6 @@ HOME) passed in a clean clone in 8.5 minutes at 0cc9dd4.
 
 ## Open items
 
-- Slew on the partitions' scan-out nets at the top (run top-16): the
-  partitions' scan pins face north, and with no rows in the margin north of
-  the partitions each scan net ran 2.3 mm down a channel to a repeater in
-  the strip, which the partition's own port buffer drives at 4.0 ns. Run
-  top-17 adds three rows there.
 - The DRC deck runs without the kit's extra rules at both levels, as at a
   release of this size; with them it had not finished after 33 minutes.
 - The partition is 2.6 times the requirement's size estimate even at the
@@ -124,3 +118,8 @@ HOME) passed in a clean clone in 8.5 minutes at 0cc9dd4.
 - The partition's flow leaves 0.83 ns of hold on `scan_en` to its MAC-side
   scan enables, which the flow times and every sign-off mode holds constant
   (run record *SRAM clock pins and the scan clock's two pins*).
+- The flow's stage settings files change when a variable that one level
+  leaves unset joins a stage's list, so such an edit reruns the other level
+  too on an incremental build. A clean build is not affected.
+- Hold is the narrow side at the fast corner: +0.016 ns at the top and
+  +0.009 ns in the partition (sign-off), +0.035 ns across the hierarchy.
