@@ -42,9 +42,9 @@ east edges. Their lower left corners are at x = 30, 1,270, 2,510 and
 width is four partitions, three channels and two margins (4 x 1,200 +
 3 x 40 + 2 x 30 = 4,980 um), and the height is the strip, a partition and
 the north margin (220 + 1,428.84 + 30 = 1,678.84 um). Three rows of cells
-run along the north margin, 5 um above the partitions, where the buffers of
-the scan and MAC ports sit between the top's north pins and the
-partitions' scan pins (top-17).
+run along the north margin, 5 um above the partitions, so that buffers for
+the north pins can sit between those pins and the partitions' scan pins
+(top-17).
 
 Pins
 ~~~~
