@@ -572,7 +572,11 @@ would have failed it.
      - -18.3 / -19.2 / -19.7 (``scan_out[5]``)
 
 A negative difference is a model earlier than the routed top. Every one of
-the nine models passes. The input figures agree to 0.1 ps because both sides
+the nine models passes. The views handed off are those of the final runs
+top-17 and chan-8 (``make views``), and ``make check-views`` passes on them
+too: 402 records in each functional mode and 480 in ``shift``, no problem,
+worst differences -14.2 ps at slow, -17.0 ps at typical and -18.7 ps at
+fast, all on ``scan_out`` clock-to-output arcs. The input figures agree to 0.1 ps because both sides
 take them from the same graph of the same database, so this part of the
 check guards against a model of the wrong mode, corner or database rather
 than against an error of the model writer.

@@ -20,6 +20,32 @@ routed netlists of top-17 with chan-8, and `signoff/pending` is empty.
 RTL freeze: the RTL of commit e1b16e2 is frozen. No RTL change has been made
 since.
 
+## Release 1.0
+
+Release 1.0 is the design, constraints and flow of commit c3fb70a. Later
+commits change documents and run records only, and CI passes at the last
+of them. Its figures come from these runs:
+
+| Level | Run | Flow commit | Sign-off |
+|---|---|---|---|
+| `ubm_chan` | chan-8 | c177cea (views from 1070639) | `signoff run --release`: SIGNOFF PASS, 30 checks (at c8d46a8) |
+| `ubm_top` | top-17 | c3fb70a | `signoff run --release`: SIGNOFF PASS, 31 checks (at b88d525); recorded figures in `runs/signoff.csv` |
+
+The release runs' check lines are in `runs/release_signoff.txt`, and the
+exit criteria's reports (clocks per mode, flat timing, the own
+simulations) in `runs/exit_*.txt`. `make views` delivers, from these
+databases, the GDS of `ubm_top` with the partitions merged and of
+`ubm_chan`, LEF abstracts of both with their supply pins, Liberty models of
+`ubm_top` for `func_a`, `func_b` and `shift` at slow, typical and fast, the
+partition's Liberty views, the netlist, SPEF for each corner, and the SDC
+of each mode with a note of the chip-level context. `make check-views`
+holds each model to the routed block within 25 ps. The integration notes
+list each view with its use.
+
+To rebuild every result from a clean checkout: `make signoff` (both levels
+to GDS, sign-off, the own checks and simulations), then `make views
+check-views` and `make runs/ubm_top_routed.png`.
+
 ## Targets and measured results
 
 Figures name the run (see `runs/runs.rst`) and the commit of the flow that
