@@ -26,7 +26,7 @@ named ``test=...`` is a run of the top-level testbench.
        clock.
      - ``test=reset_core`` passes on the RTL; ``sim-aba`` powers up with
        ``rate_sel`` at A and at B and passes on the routed netlists of
-       run top-10 (with chan-7)
+       run top-17 (with chan-8)
    * - R2
      - A reset of one domain alone lets the other side read a jumping Gray
        pointer and pop stale descriptors, and ``mac_ready`` stays high.
@@ -42,7 +42,7 @@ named ``test=...`` is a run of the top-level testbench.
        loaded, descriptors are evaluated only once the new rate runs, and
        every conversion uses the mode flag.
      - ``test=rate_change`` passes; ``sim-aba`` passes on the routed
-       netlists of run top-10, bursts exact against the model, narrowest
+       netlists of run top-17, bursts exact against the model, narrowest
        ``clk_core`` pulse 3.617 ns (cells without delay, Q after 0.1 ns)
    * - R4
      - A descriptor that arrives after its launch time is kept and blocks
@@ -58,7 +58,7 @@ named ``test=...`` is a run of the top-level testbench.
      - The mux flops and their reset synchronizers stay off the chains,
        and test entry resets with ``test_mode`` high.
      - ``sim-scan`` shifts all 20 chains on the routed netlists of run
-       top-10, and its chain check was seen failing on a mux flop spliced
+       top-17, and its chain check was seen failing on a mux flop spliced
        into a chain
    * - R6
      - A fractional advance applied as a delay after a whole-clock advance
@@ -81,8 +81,8 @@ named ``test=...`` is a run of the top-level testbench.
      - The top's mean core register arrival is kept within 4.0 to 4.3 ns,
        which gives the locked windows.
      - ``check-clocks`` holds the band and was seen failing outside it:
-       4.068 ns in ``func_a`` and 4.084 ns in ``func_b`` on the routed top
-       (run top-10); sign-off timing on ``afe_*`` in both modes at every
+       4.144 ns in ``func_a`` and 4.236 ns in ``func_b`` on the routed top
+       (run top-17); sign-off timing on ``afe_*`` in both modes at every
        corner, see the top's sign-off record
    * - R9
      - Case analysis on a mux's select port does not pass its synchronizer
@@ -165,21 +165,22 @@ names the run that closes it and its run record.
        antennas repaired at global route, one bounded post-route round,
        rows north of the partitions for the scan ports' buffers.
      - Capacitance, setup and fanout met in top-16; slew on the
-       partitions' scan-out nets left to top-17 (*Long nets at the top*)
+       partitions' scan-out nets met in top-17, which sign-off passes
+       (*Long nets at the top*)
    * - C2
      - The AFE outputs missed setup at slow and hold at fast on different
        registers (top-11).
      - Window derived in the specification, each register at its pin on one
        clock branch 0.2 ns after the core target.
-     - top-16: every AFE port met in all three modes at three corners
-       (*AFE output window*)
+     - top-16 and top-17: every AFE port met in all three modes at three
+       corners (*AFE output window*)
    * - C3
      - The queue SRAMs' read clocks came after every register of their
        partition, past the skew limits (check-clocks, top-11).
      - SRAM clock pins moved up their delay chains to the registers' mean
        less 0.1 ns, gated subtrees balanced at the top.
-     - chan-8 and check-clocks on top-16: 0.505 ns within a partition,
-       0.597 ns across the block (*SRAM clock pins and the scan clock's
+     - chan-8 and check-clocks on top-17: 0.505 ns within a partition,
+       0.600 ns across the block (*SRAM clock pins and the scan clock's
        two pins*)
    * - C4
      - Hold in shift across the hierarchy on the partitions' pointer
@@ -187,10 +188,10 @@ names the run that closes it and its run record.
      - The partition's constraints carry the top's pin offset, and the
        top's test mux delays ``clk_scan`` as the rate mux delays the
        functional clocks.
-     - check-flat-timing on top-16 with chan-8 (*Hold across the hierarchy
-       in shift*)
+     - check-flat-timing on top-16 and top-17 with chan-8 (*Hold across
+       the hierarchy in shift*)
    * - C5
      - The repair round's incremental detailed route stalled (top-14,
        top-15).
      - The round routes every wire again from the updated guides.
-     - top-16 routed to GDS with no violation
+     - top-16 and top-17 routed to GDS with no violation

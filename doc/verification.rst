@@ -195,8 +195,10 @@ real cell delays.
 Results on the routed netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All four pass on the routed databases of run top-11 with the partition of
-run chan-7.
+All four pass on the routed databases of the final run top-17 with the
+partition of run chan-8 (excerpt in ``runs/exit_sims.txt``), as they did on
+top-11 with chan-7 and on top-16 with chan-8. The figures below are
+top-17's.
 
 .. list-table::
    :header-rows: 1
@@ -205,22 +207,22 @@ run chan-7.
      - Figures
      - Time
    * - ``sim-xcheck``
-     - 1,667 changes of the control outputs in 24.4 us after the resets,
+     - 1,139 changes of the control outputs in 24.4 us after the resets,
        none unknown
-     - 2.0 min
+     - 1.8 min
    * - ``sim-aba``
      - 18,385 edges against the model (12,991 in ``aba_a``, 5,394 in
        ``aba_b``), narrowest ``clk_core`` pulse 3.617 ns high and low, two
        changes of input in each case, all four waiting descriptors dropped
-     - 5.8 min
+     - 7.4 min
    * - ``sim-latency``
      - 10 clocks on every channel alone and with all four at once, 1,183 to
        1,433 words matched at that lag, three gain steps on air
-     - 5.4 min
+     - 6.3 min
    * - ``sim-scan``
-     - 20 chains of 920 to 930 flops, 18,437 flops and 7 lockup latches,
-       each shifted intact at exactly its traced length
-     - 4.8 min
+     - 20 chains of 920 to 930 flops, 18,444 elements, each shifted intact
+       at exactly its traced length
+     - 5.9 min
 
 The same four passed on top-10 with chan-7 before the waiting descriptors
 and the stopped ``clk_scan`` were added to ``sim-aba``.
