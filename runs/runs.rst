@@ -292,7 +292,7 @@ across the top's strip* (top-1 to top-5) and *Top clock tree on placed
 partition views* (top-6, and the tree probes top-7a to top-7c), *First sign-off run of the partition*
 (chan-5 to chan-7), *Routing and first sign-off runs of the top* (top-8 to top-12), *SRAM clock
 pins and the scan clock's two pins* (chan-8), *Long nets at the top*,
-*AFE output window* and *Hold across the hierarchy in shift* (top-13 to
-top-17). chan-5 placed at +0.14 ns with 45,278 cells,
+*AFE output window*, *Hold across the hierarchy in shift* and *Clock skew
+with the SRAM clock pins* (top-13 to top-17). chan-5 placed at +0.14 ns with 45,278 cells,
 reached +0.015 ns after the tree and routed with no violation left after the
 sixth iteration of detailed routing.
