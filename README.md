@@ -23,8 +23,9 @@ since.
 ## Release 1.0
 
 Release 1.0 is the design, constraints and flow of commit c3fb70a. Later
-commits change documents and run records only, and CI passes at the last
-of them. Its figures come from these runs:
+commits change documents and run records only; CI passed at a5423de.
+These databases were built incrementally with the committed flow; one
+`make signoff` from a clean checkout has not been run for them yet. Its figures come from these runs:
 
 | Level | Run | Flow commit | Sign-off |
 |---|---|---|---|
@@ -104,7 +105,8 @@ from `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. CI (`bash .ci/run` with an empty
-HOME) passed in a clean clone in 8.5 minutes at 0cc9dd4.
+HOME) passed in a clean clone in 7.8 minutes at a5423de, which carries the
+release's design, constraints and flow.
 
 ## Layout of the repository
 
