@@ -49,7 +49,7 @@ check-views` and `make runs/ubm_top_routed.png`.
 
 ## Targets and measured results
 
-Figures name the run (see `runs/runs.rst`) and the commit of the flow that
+Figures name the run (see the runs table, *Runs*) and the commit of the flow that
 made them. Sign-off figures come from `signoff run` on the routed database;
 the top's sign-off reads the partition through its Liberty views, and
 check-flat-timing reads both netlists with their extraction.
@@ -141,7 +141,8 @@ release's design, constraints and flow.
 - Back-to-back bursts on one channel need a gap of about 16 symbols at
   S = 6; a closer grant is dropped and reported.
 - Eight mutant survivors have written reasons from reading and targeted
-  simulations, and no test or proof (`doc/verification.rst`); the ninth is
+  simulations, and no test or proof (the verification notes, section
+  *Mutants*); the ninth is
   proved equivalent.
 - The partition's flow leaves 0.83 ns of hold on `scan_en` to its MAC-side
   scan enables, which the flow times and every sign-off mode holds constant
