@@ -1,6 +1,6 @@
 # Wire estimate of the top, from run top-11's extraction
 # On the twenty nets with the most extracted capacitance the platform's estimate came out 20 to 60% low in
-# capacitance, and up to five times high in resistance on Metal2 and Metal3 (runs/top_long_nets.rst). Metal5 was
+# capacitance, and up to five times high in resistance on Metal2 and Metal3 (run record *Long nets at the top*). Metal5 was
 # then raised from 200 to 225 fF/mm, where the long nets of run top-16 read 229. Units are
 # kOhm and pF per um, as in the platform's file. Metal1 and the vias keep the platform's values.
 set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
