@@ -36,7 +36,12 @@ Runs of the testbench
        of the dropped bursts' payload.
    * - ``test=reset_core``
      - ``rst_core_n`` alone in mid-traffic, then a burst sent at the first
-       cycle that ``mac_ready`` allows.
+       cycle that ``mac_ready`` allows. A second phase enters test with all
+       four windows open (both resets, then ``test_mode`` 1 ns later, before
+       the next core edge), runs 240 clocks in test with ``clk_scan`` and
+       ``scan_en`` low, in which ``afe_en``, ``afe_dac`` and ``afe_gain``
+       stay 0, and leaves test through a second reset, after which two
+       bursts are exact.
    * - ``test=reset_mac``
      - ``rst_mac_n`` alone in mid-traffic: the burst on air ramps down as an
        underrun, and the next burst is exact. A second cut leaves a 64-QAM
@@ -231,8 +236,11 @@ Mutants
 -------
 
 The mutant check draws with its default seed. The last runs, ``signoff run
-CONFIG --only bench,mutants,coverage`` into ``build/h-mutants/top_final`` and
-``build/h-mutants/chan_final``, gave these figures.
+CONFIG --only lock,design,bench,mutants,coverage -j 2`` into
+``build/h-mut4/top`` and ``build/h-mut4/chan``, gave the figures below. The
+same command into ``build/h-mut4/top_before`` and
+``build/h-mut4/chan_before``, on the bench before the test entry in
+``reset_core`` was added, gave the figures in the rows marked before.
 
 .. list-table::
    :header-rows: 1
@@ -247,18 +255,32 @@ CONFIG --only bench,mutants,coverage`` into ``build/h-mutants/top_final`` and
      - 27 of 30 (bar 26)
      - 19 of 20 (bar 14)
      - 98.99%
+     - 98.47%
+     - 8.8 s
+   * - Top, before
+     - 27 of 30
+     - 19 of 20
+     - 98.99%
      - 98.38%
-     - 9.8 s
+     - 8.2 s
    * - Partition
      - 28 of 30 (bar 26)
-     - 17 of 20 (bar 14)
+     - 19 of 20 (bar 14)
+     - 99.31%
+     - 98.84%
+     - 10.2 s
+   * - Partition, before
+     - 28 of 30
+     - 17 of 20
      - 99.31%
      - 98.73%
-     - 9.3 s
+     - 8.9 s
 
-The bench time is the sum of the twelve runs. Before the tests below were
-added, the same draws caught 26 of 30 and 19 of 20 at the top and 26 of 30
-and 15 of 20 in the partition.
+The bench time is the sum of the twelve runs and moves by about a second
+with the load of the machine. The test entry takes ``reset_core`` from
+0.3 s to 0.6 s. Before the first tests below were added, the same draws
+caught 26 of 30 and 19 of 20 at the top and 26 of 30 and 15 of 20 in the
+partition.
 
 Tests added for survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,16 +325,28 @@ RTL as it stands.
        stream in, and two later bursts per channel use the new sets. The
        mutant leaves ``cfg_ready`` high before that read, and the word taken
        in that clock is lost.
+   * - ``ubm_dsp_mixer`` and ``ubm_dsp_scale``: ``partial_valid`` is never
+       reset (partition 97 and 105)
+     - ``reset_core`` has a second phase, ``test_entry``. While all four
+       windows are open, both resets are asserted at a falling edge of
+       ``clk_a``, and ``test_mode`` rises 1 ns later. The core clock then
+       stops before its next edge, so the resets alone must clear every
+       register. They are released in test while ``clk_scan`` runs with
+       ``scan_en`` low, and 240 clocks later a second reset takes the block
+       out of test. No window can be open after the first reset, so
+       ``afe_en``, ``afe_dac`` and ``afe_gain`` must stay 0 from there to the
+       end of the second. The MAC then resends the registers, and two bursts
+       are compared with the model. With either mutant the valid bit of the stopped
+       window is still set, and ``afe_en`` rises for one ``clk_scan`` cycle,
+       420 ns (mixer) or 500 ns (scale) after the release.
 
 Survivors without a test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nine mutants survive the draw, four at the top and five in the partition.
-A rerun of the check alone, ``signoff run CONFIG --only
-lock,design,bench,mutants -j 1`` into ``build/h-mutants2/top`` and
-``build/h-mutants2/chan``, left the same nine. Each is answered by a proof
-that the mutated module can't change any of its outputs, or stays open with
-the reason why no port shows it.
+Seven mutants survive the draw in the runs above, four at the top and three
+in the partition. Each is answered by a proof that the mutated module can't
+change any of its outputs, or stays open with the reason why no port shows
+it.
 
 ``make mutant-equiv`` makes the proofs (``tests/mutant_equiv/run.py``). It
 applies the survivor's change as a patch to a copy of ``rtl/`` under
@@ -327,6 +361,8 @@ counterexample, an error, a time-out or an undecided induction fails the
 target. ``make mutant-equiv-open`` runs a bounded search with
 yosys-smtbmc on the open survivors instead, and passes when it finds a step
 at which the outputs differ. A clock edge takes at least two of its steps.
+The search still covers the two ``partial_valid`` mutants, which the test
+entry now catches.
 
 .. list-table::
    :header-rows: 1
@@ -364,12 +400,6 @@ at which the outputs differ. A clock edge takes at least two of its steps.
      - open
      - none. A write of tap 5 alone changes word 2, but the change takes
        about 20 symbol slots to reach ``y_re``, too deep for a search
-   * - Partition 97, ``ubm_dsp_mixer``: ``partial_valid`` is never reset
-     - open
-     - ``make mutant-equiv-open``: the outputs differ at step 3
-   * - Partition 105, ``ubm_dsp_scale``: ``partial_valid`` is never reset
-     - open
-     - ``make mutant-equiv-open``: the outputs differ at step 1
    * - Partition 109, ``ubm_reset_sync``: ``synced`` is never reset in the
        core reset synchronizer
      - open
@@ -399,9 +429,11 @@ changes the limit of ``y_re`` (stage 1 proved, stage 2 undecided).
 
 Each open survivor changes an output of its own module, as the search or
 the RTL in the table shows, so a proof would have to take in the logic
-around it. No input sequence at the top ports shows them, for the reasons
-given. The reasons rest on reading the RTL and on simulations, not on a
-proof.
+around it. No input sequence at the top ports that the interface allows
+shows them, for the reasons given. The reasons rest on reading the RTL and
+on simulations, not on a proof. Every open survivor, applied as its patch
+to every instance of its module, also passes all twelve runs of the present
+bench.
 
 .. list-table::
    :header-rows: 1
@@ -410,38 +442,40 @@ proof.
      - Why no port shows it
    * - Top, ``ubm_top_rate``: ``mode == rate_select`` stuck at 1 in the
        release
-     - The term matters only when a tick edge comes before the mode flag
-       has followed the previous release. The flag follows within four core
-       edges, and ticks are at least ten edges apart even across the switch.
+     - The term matters only at a tick edge that comes after a release and
+       before the mode flag has followed it. The flag follows within two
+       falling edges of each input clock and two core edges, under 50 ns,
+       while ticks are at least 13 clocks of ``clk_a`` (94 ns) apart, and a
+       core reset puts both the select and the flag back to A.
    * - Top, ``ubm_chan``: ``q_valid_in`` is never reset
      - The input register is loaded at every ``clk_mac`` edge, and a MAC
        reset holds the queue's write side in reset for the two edges at
        which it reloads the parser's 0. The one extra write that it can make
        goes to address 0 of a ring whose pointers are being cleared, and the
-       first word after the reset overwrites it.
+       first word after the reset overwrites it. In test the synchronizer is
+       bypassed, but ``clk_scan`` runs through the reset of the test entry,
+       and leaving test takes another reset that empties the queues.
    * - Top, ``ubm_chan_burst``: ``~symbol_cut`` stuck at 1 in ``advance``
-     - A cut always ends the burst, and everything the extra advance moves
-       is reloaded or cleared at the next load before it is read again.
+     - A cut always ends the burst, and the fetch stops at it, so the skip
+       count, which takes ``words_left``, is unchanged. Everything else the
+       extra advance moves (the unpack's position and buffer,
+       ``payload_left``) is reloaded or cleared at the next load before it
+       is read again.
    * - Partition, ``ubm_sram_2p``: ``rd_pending`` stuck at 1
      - The read register then loads the macro output in every clock, not
        only after a read. The macro holds its output between reads, and the
        unpack takes the register three clocks after its read, so it always
-       sees the word it asked for. The same mutant on the other queue is set
-       aside at the top by the check's rule for RAM reads.
+       sees the word it asked for. After a core reset the register holds the
+       last word read instead of 0, which no fetch takes. The same mutant on
+       the other queue is set aside at the top by the check's rule for RAM
+       reads.
    * - Partition, ``ubm_dsp_preeq``: bit 4 of ``coef_index`` stuck at 1 in
        the write decode of ring word 2
      - A write of tap 5 then also lands in the word of tap 21. Every set-up
        writes taps 0 to 23 in order, so tap 21 is rewritten 16 writes later,
        and the ring is read only in a window, which never overlaps a set-up
-       because a load is taken only while the channel is idle.
-   * - Partition, ``ubm_dsp_mixer`` and ``ubm_dsp_scale``:
-       ``partial_valid`` is never reset
-     - Each loads its valid input, which is reset, at every clock edge. The
-       core clock runs for at least one rising edge after ``rst_core_n``
-       falls, because the rate mux takes the reset through its own
-       synchronizers, while ``tx_active`` and the NCO stay in reset until two
-       edges after the release. Otherwise the clock stops only for a rate
-       switch, which waits until every window has closed.
+       because a load is taken only while the channel is idle. A core reset
+       in mid set-up clears the whole ring.
    * - Partition, ``ubm_reset_sync``: ``synced`` is never reset in the core
        reset synchronizer
      - The partition's core reset then asserts at the first core edge
@@ -452,7 +486,11 @@ proof.
        edge the partition also completes a configuration write whose word
        is still in its input register, which the original drops. After a
        core reset the MAC resends from a packet boundary, as the interface
-       description states, and no test may rely on the dropped word.
+       description states, and no test may rely on the dropped word. When
+       ``test_mode`` falls 1 ns into the reset that ends a test, no core
+       edge clears the synchronizer, but the partition is idle then and
+       every input from the top is held at reset until two edges after it
+       leaves reset.
 
 Besides the twelve runs, which the mutant check repeats, we ran case
 variants built from ``tests/make_cases.py`` outside the repository: 16 core
@@ -464,7 +502,9 @@ to 62 words, against the ``q_valid_in`` mutant. All passed with the mutant
 on. In the 28 pulses long enough to make a switch, the mode flag went to B
 and back at the same times with and without the mutant. The reasons for
 the top survivors were backed, when they were first written, by 31 case
-variants of their own.
+variants of their own. A variant of ``test_entry`` in which ``test_mode``
+falls 1 ns after the second reset starts passed with the ``synced``
+mutant on.
 
 What is not verified
 --------------------
@@ -476,5 +516,6 @@ What is not verified
   sends its preamble and is cut at its first payload symbol.
 - Writes to the channel gain or the preamble store during a burst, whose
   outcome the interface description leaves to the MAC.
-- ``test_mode`` in the top-level bench. Scan is covered by ``sim-scan`` on
-  the stitched netlist.
+- ``test_mode`` in the top-level bench beyond the test entry and exit of
+  ``reset_core``, which runs with ``scan_en`` low. Scan is covered by
+  ``sim-scan`` on the stitched netlist.

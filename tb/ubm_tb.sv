@@ -21,6 +21,7 @@ module ubm_tb;
     localparam int BIT_QUIET = 59;
     localparam int BIT_BY_GAIN = 60;
     localparam int BIT_WORKLOAD = 61;
+    localparam int BIT_TEST = 62;
 
     // Fields of a MAC stream word
     localparam int BIT_START = 63;
@@ -517,6 +518,20 @@ module ubm_tb;
             mode_expect = -1;
         end
         rate_sel = word[BIT_RATE];
+        if (word[BIT_TEST] != test_mode) begin
+            set_test_mode(word[BIT_TEST]);
+        end
+    endtask
+
+    // test_mode follows the resets by 1 ns, still in the low phase of clk_a, so that the core clock makes no edge
+    // between the two
+    task automatic set_test_mode(input logic level);
+        if (rst_core_n || rst_mac_n) begin
+            abandon("case error: test_mode changes while a domain is out of reset");
+        end
+        #1.0;
+        test_mode = level;
+        $display("test_mode %s at %0.1f ns", level ? "rises" : "falls", $realtime);
     endtask
 
     task automatic wait_ready(input int settle, input string text);
@@ -599,8 +614,8 @@ module ubm_tb;
         end
         if (word[BIT_QUIET]) begin
             if (afe_dac !== 14'd0 || afe_gain !== 6'd0 || afe_en !== 1'b0) begin
-                fail($sformatf("%s edge %0d: afe_dac %0d afe_gain %0d afe_en %b during the core reset", name, k,
-                               $signed(afe_dac), afe_gain, afe_en));
+                fail($sformatf("%s edge %0d: afe_dac %0d afe_gain %0d afe_en %b after a reset, expected all 0", name,
+                               k, $signed(afe_dac), afe_gain, afe_en));
             end
         end
         if (word[BIT_WORKLOAD]) begin

@@ -32,6 +32,7 @@ BIT_RATE = 58
 BIT_QUIET = 59
 BIT_BY_GAIN = 60
 BIT_WORKLOAD = 61
+BIT_TEST = 62
 
 # MAC stream word fields
 BIT_START = 63
@@ -228,6 +229,17 @@ class Phase:
 
     def mac_reset(self, first, length):
         self.set_bit(BIT_RST_MAC, first, first + length, 0)
+
+    def test_entry(self, first, length, reset_length):
+        """Both resets from edge first with test_mode high, released in test, and a second reset of both domains
+        around edge first + length, where test_mode falls again."""
+        leave = first + length - reset_length
+        for bit in (BIT_RST_CORE, BIT_RST_MAC):
+            self.set_bit(bit, first, first + reset_length, 0)
+            self.set_bit(bit, leave, first + length + reset_length, 0)
+        self.set_bit(BIT_TEST, first, first + length)
+        self.set_bit(BIT_QUIET, first + 2, first + length + reset_length)
+        self.case.core_reset()
 
     def rate_request(self, first, value):
         self.set_bit(BIT_RATE, first, self.count, value)
@@ -726,6 +738,35 @@ def case_reset_core():
     restart = ts[settle] + 10
     phase.burst(0, 0, 1, 1, 120, restart, at=sent)
     phase.burst(3, 1, 0, 0, 100, restart + 3, at=sent)
+    phase.run()
+    assert len(phase.events("launch", 1)) == 2
+    assert min(e["first_dac_cycle"] for e in phase.events("window_open", 1)) > settle
+    phase.finish()
+
+    # Test entry with all four windows open. The core clock stops at once when test_mode rises, so every register
+    # must be cleared by the reset alone. Released in test while clk_scan runs, the block holds no window, and afe_en
+    # and afe_dac stay 0 until a second reset takes it out of test. The MAC then resends the registers and two bursts.
+    ts = ticks(15000, 6000, "A")
+    phase = case.phase("test_entry", "A", ts)
+    for channel in range(4):
+        phase.burst(channel, channel & 1, channel >> 1, channel & 1, 90, 15040 + 2 * channel)
+    phase.run()
+    windows = [window_range(phase, channel)[0] for channel in range(4)]
+    entry = max(first for first, _ in windows) + 300
+    assert entry < min(last for _, last in windows) - 300
+    phase.test_entry(entry, 300, 30)
+    sent = entry + 301
+    settle = entry + 900
+    phase.new_segment(settle)
+    phase.segments[0].hi = entry
+    for channel in range(4):
+        phase.config(channel, CARRIER["A"], carrier_word(17.0 + 4 * channel, "A"), at=sent)
+        phase.config(channel, CHANNEL_GAIN, 1100, at=sent)
+        phase.config(channel, TIMING_ADVANCE, 25 * channel, at=sent)
+    phase.top_config(top_gain_word(230, 11), at=sent)
+    restart = ts[settle] + 10
+    phase.burst(0, 1, 0, 1, 80, restart, at=sent)
+    phase.burst(2, 0, 1, 0, 70, restart + 3, at=sent)
     phase.run()
     assert len(phase.events("launch", 1)) == 2
     assert min(e["first_dac_cycle"] for e in phase.events("window_open", 1)) > settle

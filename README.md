@@ -63,7 +63,7 @@ check-flat-timing reads both netlists with their extraction.
 | Throughput | 1,000 samples per 1,000 clocks | 1000 | sign-off bench, top-17 | closed |
 | Symbol rate, mode A | one symbol per 27 clocks | 27 | sign-off bench, top-17 | closed |
 | Coverage, lines / branches | 90% / 90% | top 98.99% / 98.38%, partition 99.31% / 98.73% | sign-off coverage, chan-8 and top-17 | closed |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 and 19, partition 28 and 17; one survivor proved equivalent, eight listed | sign-off mutants; `make mutant-equiv` | bars met |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 and 19, partition 28 and 19; one survivor proved equivalent, six listed | sign-off mutants (bench of the test entry); `make mutant-equiv` | bars met |
 | Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 10 on every channel, alone and all four at once | sim-latency, top-17 with chan-8 | closed |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`) | chan-8, c177cea | closed on chan-8; clean-checkout run to do |
 | Partition setup / hold, all modes and corners | 0 ns | +0.148 / +0.009 ns | chan-8 | closed |
@@ -146,10 +146,10 @@ release's design, constraints and flow.
   disagree, and sign-off's size check passes.
 - Back-to-back bursts on one channel need a gap of about 16 symbols at
   S = 6; a closer grant is dropped and reported.
-- Eight mutant survivors have written reasons from reading and targeted
+- Six mutant survivors have written reasons from reading and targeted
   simulations, and no test or proof (the verification notes, section
-  *Mutants*); the ninth is
-  proved equivalent.
+  *Mutants*). A seventh is proved equivalent, and two more are caught by
+  the test entry added to `reset_core`.
 - The partition's flow leaves 0.83 ns of hold on `scan_en` to its MAC-side
   scan enables, which the flow times and every sign-off mode holds constant
   (run record *SRAM clock pins and the scan clock's two pins*).
