@@ -285,6 +285,34 @@ decap and spare cells. The records below the table give the cause and fix.
      - 0 router, pass deck
      - 20,803
      - 435,425
+   * - chan-9
+     - ubm_chan, S = 6
+     - 890adcd
+     - GDS, SIGNOFF PASS (``make signoff``, clean checkout)
+     - +0.148 (sign-off)
+     - 0
+     - +0.009
+     - 0
+     - 0 router, pass deck
+     - 47,755
+     - 663,738
+   * - top-18
+     - ubm_top
+     - 890adcd
+     - GDS, SIGNOFF PASS (``make signoff``, clean checkout)
+     - +0.398 (sign-off)
+     - 0
+     - +0.016
+     - 0
+     - 0 router, pass deck
+     - 20,803
+     - 435,425
+
+chan-9 and top-18 are one ``make signoff`` from a clean clone into an
+empty build folder, with the own checks and simulations after sign-off
+(``runs/clean_signoff.txt``). They rebuilt chan-8 and top-17 exactly: the
+netlists and DEF are equal byte for byte, the SPEF and GDS apart from their
+dates.
 
 The records are *Partition size and the RRC span* (chan-1 and chan-2),
 *Global-route overflow at the queue channel* (chan-3 and chan-4), *Paths

@@ -10,16 +10,14 @@ twelve in all.
 
 ![Routed top ubm_top, 4,980 x 1,679 um, run top-17: the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
 
-**Status: both levels pass sign-off; the clean-checkout run is still to
-do.** Both levels give `SIGNOFF PASS` with every check of `signoff run`
-and of `signoff run --release`: the partition `ubm_chan` in run chan-8 and
-the top `ubm_top` in run top-17, which places the partition four times. The
-project's own checks (check-flat-timing, check-clocks, check-sizes) and
-simulations (sim-xcheck, sim-aba, sim-latency, sim-scan) pass on the
-routed netlists of top-17 with chan-8, and `signoff/pending` is empty.
-These databases were built incrementally with the committed flow. The
-design counts as signed off once one `make signoff` from a clean checkout
-gives the same, and that run has not been made yet.
+**Status: signed off.** One `make signoff` from a clean checkout of
+commit 890adcd, in an empty build folder, gave `SIGNOFF PASS` at both
+levels, and the project's own checks (check-flat-timing, check-clocks,
+check-sizes) and simulations (sim-xcheck, sim-aba, sim-latency, sim-scan)
+passed on its netlists, in 126.6 minutes (runs chan-9 and top-18, excerpt
+in `runs/clean_signoff.txt`). Its databases equal those of runs chan-8 and
+top-17, which were built incrementally: netlists and DEF byte for byte,
+SPEF and GDS apart from their dates. `signoff/pending` is empty.
 
 RTL freeze: the RTL of commit e1b16e2 is frozen. No RTL change has been made
 since.
@@ -65,7 +63,7 @@ check-flat-timing reads both netlists with their extraction.
 | Coverage, lines / branches | 90% / 90% | top 98.99% / 98.38%, partition 99.31% / 98.73% | sign-off coverage, chan-8 and top-17 | closed |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 19, partition 28 and 19; one survivor proved equivalent, six listed | sign-off mutants (bench of the test entry); `make mutant-equiv` | bars met |
 | Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 10 on every channel, alone and all four at once | sim-latency, top-17 with chan-8 | closed |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`) | chan-8, c177cea | closed on chan-8; clean-checkout run to do |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`) | chan-9 (`make signoff` from a clean checkout, 890adcd), equal to chan-8 | closed |
 | Partition setup / hold, all modes and corners | 0 ns | +0.148 / +0.009 ns | chan-8 | closed |
 | Partition size (estimate) | about 18,500 instances | 43,268 synthesized, 47,755 placed at S = 6 | chan-8 | estimate not met, see Open items |
 | Partition utilization | 52 +- 3% | 54.6% | sign-off, chan-8 | closed |
@@ -76,7 +74,7 @@ check-flat-timing reads both netlists with their extraction.
 | MAC insertion | at most 4.6 ns | 4.465 ns | check-clocks, top-17 | closed |
 | Skew within a partition, registers and SRAM clock pins | at most 0.6 ns | 0.505 ns | check-clocks, top-17 | closed |
 | Skew across the block | at most 0.8 ns | 0.600 ns | check-clocks, top-17 | closed |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (31 with `--release`) | top-17, c3fb70a | closed on top-17; clean-checkout run to do |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (31 with `--release`) | top-18 (`make signoff` from a clean checkout, 890adcd), equal to top-17 | closed |
 | Top setup / hold, all modes and corners | 0 ns | +0.398 / +0.016 ns | top-17 | closed |
 | AFE ports, every mode and corner | 0 ns | outputs +0.398 setup, +0.074 hold; inputs +0.468 setup, +0.181 hold | top-17 (*AFE output window*) | closed |
 | Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.435 ns, hold +0.035 ns | check-flat-timing, top-17 with chan-8 | closed |
@@ -129,9 +127,6 @@ release's design, constraints and flow.
 
 ## Open items
 
-- One `make signoff` from a clean checkout, which the requirements take as
-  the sign-off, has not been run: it takes about three hours here. The
-  signed-off databases were built incrementally with the committed flow.
 - The DRC deck runs without the kit's extra rules at both levels, as at a
   release of this size; with them it had not finished after 33 minutes.
 - The partition is 2.6 times the requirement's size estimate even at the
