@@ -195,3 +195,7 @@ names the run that closes it and its run record.
        top-15).
      - The round routes every wire again from the updated guides.
      - top-16 and top-17 routed to GDS with no violation
+
+All five fixes are in the flow that one ``make signoff`` ran from a clean
+checkout (runs chan-9 and top-18). It rebuilt chan-8 and top-17 exactly,
+and both levels passed sign-off with the own checks and simulations.

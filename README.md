@@ -24,14 +24,17 @@ since.
 
 ## Release 1.0
 
-Release 1.0 is the design, constraints and flow of commit c3fb70a. Later
-commits change documents and run records only; CI passed at a5423de. The
-release's figures come from these runs:
+Release 1.0 is the design, constraints and flow of commit c3fb70a, which
+the clean-checkout run rebuilt at 890adcd (the flow's files differ from
+c3fb70a's in comments only). Commit 4989e94 added a phase to the
+`reset_core` run of the testbench (the verification notes, section
+*Mutants*); the design is unchanged. The release's figures come from these
+runs:
 
 | Level | Run | Flow commit | Sign-off |
 |---|---|---|---|
-| `ubm_chan` | chan-8 | c177cea (views from 1070639) | `signoff run --release`: SIGNOFF PASS, 30 checks (at c8d46a8) |
-| `ubm_top` | top-17 | c3fb70a | `signoff run --release`: SIGNOFF PASS, 31 checks (at b88d525); recorded figures in `runs/signoff.csv` |
+| `ubm_chan` | chan-8, rebuilt as chan-9 | c177cea (views from 1070639), 890adcd | `signoff run --release`: SIGNOFF PASS, 30 checks (at 4989e94) |
+| `ubm_top` | top-17, rebuilt as top-18 | c3fb70a, 890adcd | `signoff run --release`: SIGNOFF PASS, 31 checks (at 4989e94); recorded figures in `runs/signoff.csv` |
 
 The release runs' check lines are in `runs/release_signoff.txt`, and the
 exit criteria's reports (clocks per mode, flat timing, the own
@@ -60,8 +63,8 @@ check-flat-timing reads both netlists with their extraction.
 | Testbench, 12 runs on the RTL | all pass | 18 of 18 items pass at the top, 16 of 16 in the partition | chan-8 and top-17 sign-off | closed |
 | Throughput | 1,000 samples per 1,000 clocks | 1000 | sign-off bench, top-17 | closed |
 | Symbol rate, mode A | one symbol per 27 clocks | 27 | sign-off bench, top-17 | closed |
-| Coverage, lines / branches | 90% / 90% | top 98.99% / 98.38%, partition 99.31% / 98.73% | sign-off coverage, chan-8 and top-17 | closed |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 and 19, partition 28 and 19; one survivor proved equivalent, six listed | sign-off mutants (bench of the test entry); `make mutant-equiv` | bars met |
+| Coverage, lines / branches | 90% / 90% | top 98.99% / 98.47%, partition 99.31% / 98.84% | sign-off coverage, release runs at 4989e94 | closed |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 and 19, partition 28 and 19; one survivor proved equivalent, six listed | sign-off mutants, release runs at 4989e94; `make mutant-equiv` | bars met |
 | Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 10 on every channel, alone and all four at once | sim-latency, top-17 with chan-8 | closed |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`) | chan-9 (`make signoff` from a clean checkout, 890adcd), equal to chan-8 | closed |
 | Partition setup / hold, all modes and corners | 0 ns | +0.148 / +0.009 ns | chan-8 | closed |
