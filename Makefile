@@ -138,6 +138,22 @@ signoff: final-chan final-top
 	done; \
 	exit $$status
 
+# The DRC deck with the kit's extra rules, which sign-off leaves out at this size. Each level's configuration is
+# copied with extra_rules on and the time-outs six times longer, since the top takes about three hours.
+DRC_EXTRA_LEVELS = ubm_chan ubm_top
+DRC_EXTRA = $(CURDIR)/build/drc-extra
+.PHONY: drc-extra
+drc-extra:
+	mkdir -p $(DRC_EXTRA)
+	status=0; \
+	for level in $(DRC_EXTRA_LEVELS); do \
+	  sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 6' signoff/$$level.toml \
+	    > $(DRC_EXTRA)/$$level.toml; \
+	  grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$$level.toml || { echo "$$level: no extra_rules line"; status=1; continue; }; \
+	  signoff run $(DRC_EXTRA)/$$level.toml --only drc -j 4 --out $(DRC_EXTRA)/$$level || status=1; \
+	done; \
+	exit $$status
+
 # Hand-off views of the routed block and partition. VIEWS_TOP_RESULTS, VIEWS_CHAN_RESULTS and
 # VIEWS_ABSTRACT point them at a copy of the results, and the flow is then left alone.
 VIEWS = $(CURDIR)/build/views

@@ -605,7 +605,8 @@ on the model's arcs are not checked against the 5% derated routed top.
 Open items
 ----------
 
-Both levels are signed off (runs chan-8 and top-17), and the project's own
+Both levels are signed off (runs chan-8 and top-17, rebuilt as chan-9 and
+top-18 by one ``make signoff`` from a clean checkout), and the project's own
 checks and simulations pass on their netlists. What remains:
 
 .. list-table::
@@ -615,10 +616,10 @@ checks and simulations pass on their netlists. What remains:
      - Figure (run)
      - Cause, and what follows
    * - DRC deck
-     - Both levels run without the kit's extra rules, as at a release of
-       this size. With them the partition's deck had not finished after
-       33 minutes.
-     - Open.
+     - Sign-off runs without the kit's extra rules, as at a release of
+       this size. With them (``make drc-extra``) both levels pass, in
+       36 minutes and 2.8 hours (chan-8, top-17)
+     - Closed outside sign-off, whose runs keep them out for their time.
    * - Partition size
      - 47,755 placed and 43,268 synthesized cells against the requirement's
        estimate of 18,500 (chan-8)

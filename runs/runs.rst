@@ -321,6 +321,7 @@ partition views* (top-6, and the tree probes top-7a to top-7c), *First sign-off 
 (chan-5 to chan-7), *Routing and first sign-off runs of the top* (top-8 to top-12), *SRAM clock
 pins and the scan clock's two pins* (chan-8), *Long nets at the top*,
 *AFE output window*, *Hold across the hierarchy in shift* and *Clock skew
-with the SRAM clock pins* (top-13 to top-17). chan-5 placed at +0.14 ns with 45,278 cells,
+with the SRAM clock pins* (top-13 to top-17), and *DRC with the kit's extra
+rules* (chan-8 and top-17). chan-5 placed at +0.14 ns with 45,278 cells,
 reached +0.015 ns after the tree and routed with no violation left after the
 sixth iteration of detailed routing.

@@ -27,8 +27,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# The kit's extra DRC rules are left out, as at a release of over 10,000 cells. With them the partition's deck had
-# not ended after 33 minutes.
+# The kit's extra DRC rules are left out, as at a release of over 10,000 cells. make drc-extra runs them, which
+# takes 36 minutes here and 2.8 hours at the top.
 [decks]
 extra_rules = false
 

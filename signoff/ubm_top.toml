@@ -34,8 +34,8 @@ lef = "build/flow/ubm_chan/abstract/ubm_chan.lef"
 gds = "build/flow/ubm_chan/results/ihp-sg13g2/ubm_chan/base/6_final.gds"
 lib = { slow = "build/flow/ubm_chan/abstract/ubm_chan_slow.lib", typical = "build/flow/ubm_chan/abstract/ubm_chan_typ.lib", fast = "build/flow/ubm_chan/abstract/ubm_chan_fast.lib" }
 
-# The kit's extra DRC rules are left out, as at a release of over 10,000 cells. With them the partition's deck had
-# not ended after 33 minutes.
+# The kit's extra DRC rules are left out, as at a release of over 10,000 cells. make drc-extra runs them, which
+# takes 36 minutes here and 2.8 hours at the top.
 [decks]
 extra_rules = false
 

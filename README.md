@@ -103,6 +103,7 @@ from `$PDK_ROOT`.
 | `make check-flat-timing check-clocks check-sizes` | the own checks on the flat design |
 | `make sim-xcheck sim-aba sim-latency sim-scan NETLIST=...` | the own simulations |
 | `make mutant-equiv` | the equivalence proof of a mutant survivor |
+| `make drc-extra` | the DRC deck with the kit's extra rules at both levels (about three hours) |
 | `make runs/ubm_top_routed.png` | the picture of the routed top |
 | `python3 model/ubm_model.py --budget` | the quantization budget |
 | `python3 tests/make_cases.py` | regenerates the bench's cases from the model |
@@ -130,8 +131,11 @@ release's design, constraints and flow and the bench of 4989e94.
 
 ## Open items
 
-- The DRC deck runs without the kit's extra rules at both levels, as at a
-  release of this size; with them it had not finished after 33 minutes.
+- Sign-off runs the DRC deck without the kit's extra rules at both levels,
+  as at a release of this size. `make drc-extra` runs it with them, and
+  both levels pass on the GDS of chan-8 and top-17, in 36 minutes and
+  2.8 hours (run record *DRC with the kit's extra rules*). It stays out of
+  `make signoff` for its time.
 - The partition is 2.6 times the requirement's size estimate even at the
   smallest RRC span (47,755 placed and 43,268 synthesized cells against
   18,500, run chan-8). Its datapath holds 91% of the cells: 24 real
