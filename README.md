@@ -60,7 +60,7 @@ check-flat-timing reads both netlists with their extraction.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Testbench, 12 runs on the RTL | all pass | 18 of 18 items pass at the top, 16 of 16 in the partition | chan-8 and top-17 sign-off | closed |
+| Testbench, 12 runs on the RTL | all pass | 18 of 18 items pass at the top, 16 of 16 in the partition | sign-off bench, release runs at 4989e94 | closed |
 | Throughput | 1,000 samples per 1,000 clocks | 1000 | sign-off bench, top-17 | closed |
 | Symbol rate, mode A | one symbol per 27 clocks | 27 | sign-off bench, top-17 | closed |
 | Coverage, lines / branches | 90% / 90% | top 98.99% / 98.47%, partition 99.31% / 98.84% | sign-off coverage, release runs at 4989e94 | closed |
@@ -83,6 +83,7 @@ check-flat-timing reads both netlists with their extraction.
 | Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.435 ns, hold +0.035 ns | check-flat-timing, top-17 with chan-8 | closed |
 | Own simulations on routed netlists | pass | sim-xcheck, sim-aba (narrowest `clk_core` pulse 3.617 ns against 3.25), sim-latency, sim-scan (20 chains, 18,444 elements) pass | top-17 with chan-8 | closed |
 | Top IR drop | 1.0% | 0.097% | sign-off ir, top-17 | closed |
+| DRC with the kit's extra rules | no marker | pass at both levels | `make drc-extra` on chan-8 and top-17 | closed, outside sign-off |
 | Top power | | 149.1 mW, 118.4 mW of it in the partitions | sign-off power, top-17 | |
 
 ## Building and testing
