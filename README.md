@@ -49,7 +49,9 @@ list each view with its use.
 
 To rebuild every result from a clean checkout: `make signoff` (both levels
 to GDS, sign-off, the own checks and simulations), then `make views
-check-views` and `make runs/ubm_top_routed.png`.
+check-views` and `make runs/ubm_top_routed.png`. In the clean-checkout
+run, `make views check-views` took 6.3 minutes after `make signoff` and
+passed (worst difference -18.7 ps against 25 ps).
 
 ## Targets and measured results
 
