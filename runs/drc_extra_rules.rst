@@ -10,10 +10,12 @@ on and the time-outs six times longer, and runs ``signoff run --only drc``
 on it with four threads.
 
 It ran on the GDS of chan-8 and top-17, which the clean-checkout run
-(chan-9, top-18) rebuilt equal apart from dates. The partition's run was
-made from a copy of the configuration written by hand with the same two
-changes, before the target existed. The target itself was started again on
-the partition while this record was written.
+(chan-9, top-18) rebuilt equal apart from dates. The runs below were made
+from copies of the configurations written by hand with the same two
+changes, before the target existed. The target was then run on the
+partition alone (``make drc-extra DRC_EXTRA_LEVELS=ubm_chan``) and passed
+again in 2112 s. It was not run on the top, which would take another three
+hours.
 
 ::
 
