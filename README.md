@@ -113,7 +113,7 @@ from `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. CI (`bash .ci/run` with an empty
-HOME) passed in a clean clone in 8.9 minutes at f25b29f, which carries the
+HOME) passed in a clean clone in 9.0 minutes at 365a0b4, which carries the
 release's design, constraints and flow and the bench of 4989e94.
 
 ## Layout of the repository
