@@ -100,6 +100,7 @@ pictures: sources
 
 include sim/sim.mk
 include checks/checks.mk
+include checks/fingerprint.mk
 
 # Continuous integration, the command that .ci/run calls: sources and bench with
 # mutants and coverage at both levels, the partition through placement with its checks, and
@@ -228,3 +229,4 @@ runs/ubm_chan_routed.png: $(CHAN_RESULTS)/6_final.gds flow/scripts/picture_gds.p
 runs/ubm_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/scripts/picture_top.py
 	klayout -zz -r flow/scripts/picture_top.py -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$@
 include tests/mutant_equiv/mutant_equiv.mk
+include eco/eco.mk
