@@ -120,7 +120,8 @@ Top-level ports (``ubm_top``)
      - in
      - 2
      - core
-     - [0] driver fault, [1] driver warning (not used by the block)
+     - [0] driver fault, [1] driver warning (release 1.1 rejects every grant evaluated while the
+       sampled warning is 1; release 1.0 does not read it)
 
 .. list-table:: ``mac_status``
    :header-rows: 1

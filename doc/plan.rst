@@ -426,6 +426,19 @@ is loaded but not yet launched when the fault starts is unloaded by
 grant is reported as dropped.
 ``mac_status`` shows the fault as a level.
 
+Release 1.1 also acts on the driver warning, ``afe_drv_status[1]``. It is
+sampled at the pin by one core-clock register, which resets to 0 with the
+core reset, exactly as the fault is, so a warning sample reaches the
+schedulers at the same edge as a fault sample of the same clock would. While
+the sampled warning is 1, every descriptor that a scheduler evaluates is
+rejected as during a fault: it is dropped, reported on its channel's drop
+toggle, and passed to the channel as a discard, so its payload words are
+skipped in the queue. Unlike a fault, the warning leaves everything else
+alone. A burst that is already loaded launches when due, an open window runs
+to its end with the ordinary ramp, and ``afe_en``, ``afe_gain`` and the
+``mac_status`` map do not change. A warning together with a fault acts as
+the fault. In release 1.0 the warning is not read.
+
 A payload symbol whose word has not crossed into the core domain when it is
 needed is an underrun. The burst is then cut at that symbol, as if K had
 ended there, and the window closes with the ordinary ramp. The underrun is

@@ -1,0 +1,98 @@
+# Release 1.1: the driver warning, as a metal-only ECO on the routed release 1.0 top
+#
+# The 1.0 sources stay as they are. eco/release_1_1.patch holds the RTL, model and testbench change; make applies
+# it to a copy of the project in build/eco/src, synthesizes the copy's top for sign-off's equivalence check, and
+# runs eco/warning_eco.tcl on a copy of the routed 1.0 top as the flow variant "eco".
+
+ECO = $(CURDIR)/build/eco
+ECO_COPY = $(ECO)/src
+ECO_PATCH = eco/release_1_1.patch
+ECO_VARIANT = eco
+ECO_RESULTS = $(BUILD)/ubm_top/results/ihp-sg13g2/ubm_top/$(ECO_VARIANT)
+ECO_START = $(ECO_RESULTS)/6_0_start.odb
+ECO_TOP = flock $(BUILD)/ubm_top.lock $(ORFS) -f $(SOURCES)/flow/stages.mk $(TOP_SETUP) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_SCRIPT = flock $(BUILD)/ubm_top.lock $(ORFS) $(TOP_SETUP) FLOW_VARIANT=$(ECO_VARIANT) run
+ECO_SYNTH = flock $(BUILD)/ubm_top_eco.lock $(ORFS) -f $(ECO_COPY)/flow/stages.mk \
+  DESIGN_CONFIG=$(ECO_COPY)/flow/ubm_top/config.mk WORK_HOME=$(BUILD)/ubm_top_eco
+ECO_SYNTH_RESULTS = $(BUILD)/ubm_top_eco/results/ihp-sg13g2/ubm_top/base
+# Spare gates whose inputs join the warning pin's net beside its port buffer, for the antenna ratio
+export ECO_ANTENNA_GATES ?= sg13g2_nand2_2 sg13g2_a21oi_1
+export ECO_CLOCK_BAND ?= 0.3
+export ECO_NEAR ?= 100
+export ECO_ANTENNA_ROUNDS ?= 3
+
+.PHONY: eco-sources eco-synth eco-route eco-final eco-paths eco-sims eco-checks
+
+# Patched copy
+# Built in a staging folder and mirrored by checksum, so that a file's date changes only with its content
+eco-sources:
+	rm -rf $(ECO)/stage
+	mkdir -p $(ECO)/stage $(ECO_COPY)
+	git ls-files -z | rsync -r0 --files-from=- ./ $(ECO)/stage/
+	patch -d $(ECO)/stage -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	cd $(ECO)/stage && python3 tests/make_cases.py > /dev/null
+	rsync -rc --delete $(ECO)/stage/ $(ECO_COPY)/
+	rm -rf $(ECO)/stage
+
+# Synthesized 1.1 top, for sign-off's equivalence check against the ECO database
+eco-synth: eco-sources abstract-chan
+	$(ECO_SYNTH) synth
+
+# The released database, its constraints and extraction
+$(ECO_START): $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_start.spef
+	cp $< $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) eco/warning_eco.tcl eco/reject_gates.tcl
+	rm -f $@
+	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/eco/warning_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+
+# Final report, extraction and GDS of the variant, as for any routed database
+eco-final: eco-route
+	$(ECO_TOP) do-6_report do-gds
+
+# Paths into the reject terms and from the warning pin, before and after, at both corners in every mode, with
+# sign-off's extraction of each corner
+PATH_LIBS_slow = $(CHECK_SLOW) $(ABSTRACT)/ubm_chan_slow.lib
+PATH_LIBS_fast = $(CHECK_FAST) $(ABSTRACT)/ubm_chan_fast.lib
+PATH_SPEF_slow = slow_1p08V_125C.spef
+PATH_SPEF_fast = fast_1p32V_m40C.spef
+eco-paths:
+	mkdir -p $(ECO)/paths
+	for release in 1_0:ubm_top 1_1:ubm_top_eco; do \
+	  for mode in $(VIEW_MODES); do \
+	    for corner in slow fast; do \
+	      signoff_out=build/signoff/$${release#*:}; \
+	      ODB=$$signoff_out/layout/final.odb SDC=$(CURDIR)/constraints/ubm_top/$$mode.sdc CORNER=$$corner \
+	        SPEF=$$signoff_out/parasitics/$$( [ $$corner = slow ] && echo $(PATH_SPEF_slow) || echo $(PATH_SPEF_fast) ) \
+	        LIBERTY="$$( [ $$corner = slow ] && echo '$(PATH_LIBS_slow)' || echo '$(PATH_LIBS_fast)' )" \
+	        REPORT=$(ECO)/paths/$${release%%:*}_$${mode}_$$corner.txt \
+	        openroad -no_init -threads 4 -exit eco/report_paths.tcl > $(ECO)/paths/$${release%%:*}_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 5 $(ECO)/paths/$${release%%:*}_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	cat $(ECO)/paths/*.txt
+
+# The project's own simulations on the ECO database, from the patched copy, whose cases and benches are 1.1's
+eco-sims:
+	status=0; \
+	for target in sim-xcheck sim-aba sim-latency sim-scan; do \
+	  $(MAKE) -C $(ECO_COPY) --no-print-directory $$target NETLIST=$(ECO_RESULTS)/6_final.odb \
+	    CHAN_NETLIST=$(CHAN_RESULTS)/6_final.odb SIM_BUILD=$(ECO)/sim || status=1; \
+	done; \
+	exit $$status
+
+# The project's own checks on the ECO database, beside the released partition
+eco-checks:
+	status=0; \
+	for target in check-flat-timing check-clocks check-sizes; do \
+	  $(MAKE) --no-print-directory $$target TOP_RESULTS=$(ECO_RESULTS) CHECK_SIGNOFF_TOP=build/signoff/ubm_top_eco \
+	    CHECK_OUT=$(ECO)/checks || status=1; \
+	done; \
+	exit $$status
