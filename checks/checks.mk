@@ -17,6 +17,14 @@ CHECK_SLOW = $(CHECK_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 CHECK_FAST = $(CHECK_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM)/$(sram)_fast_1p32V_m55C.lib)
 
+# Final databases are timed with the netlist and each corner's SPEF from the level's sign-off folder
+# (parasitics/CORNER.spef), which must have been run on the same database
+CHECK_SIGNOFF_CHAN ?= build/signoff/ubm_chan
+CHECK_SIGNOFF_TOP ?= build/signoff/ubm_top
+CHECK_SLOW_CORNER = slow_1p08V_125C
+CHECK_FAST_CORNER = fast_1p32V_m40C
+CHECK_OUT ?= $(CURDIR)/build/checks
+
 # Targets
 CORE_INSERTION_MAX ?= 5.1
 MAC_INSERTION_MAX ?= 4.6
@@ -27,10 +35,12 @@ PARTITION_UTILIZATION_BAND ?= 52 3
 CHANNEL_MAX ?= 40
 PLANNED_NORTH_MARGIN ?= 30
 
-CHECK_ENV = OUT=$(CURDIR)/build/checks THREADS=$(CHECK_THREADS) FALLBACK=$(FALLBACK) \
+CHECK_ENV = OUT=$(abspath $(CHECK_OUT)) THREADS=$(CHECK_THREADS) FALLBACK=$(FALLBACK) \
   CHAN_STAGE=$(CHAN_STAGE) TOP_STAGE=$(TOP_STAGE) UBM_CHAN_RESULTS=$(CHAN_RESULTS) UBM_TOP_RESULTS=$(TOP_RESULTS) \
   TOP_CONSTRAINTS=$(CURDIR)/constraints/ubm_top FLOW_HOME=$(FLOW_HOME) \
-  SLOW_LIBERTY="$(CHECK_SLOW)" FAST_LIBERTY="$(CHECK_FAST)"
+  SLOW_LIBERTY="$(CHECK_SLOW)" FAST_LIBERTY="$(CHECK_FAST)" \
+  SIGNOFF_CHAN=$(abspath $(CHECK_SIGNOFF_CHAN)) SIGNOFF_TOP=$(abspath $(CHECK_SIGNOFF_TOP)) \
+  SLOW_CORNER=$(CHECK_SLOW_CORNER) FAST_CORNER=$(CHECK_FAST_CORNER)
 
 .PHONY: check-flat-timing check-clocks check-sizes
 

@@ -1,4 +1,4 @@
-# Skew and insertion delay of the core and MAC trees on the flat design, slow corner
+# Skew and insertion delay of the core and MAC trees on the flat design, limits at the slow corner
 
 source [file join [file dirname [info script]] levels.tcl]
 
@@ -10,25 +10,36 @@ set measured [dict create]
 try {
   set chan_stage [pick_stage ubm_chan $::env(CHAN_STAGE) 4_cts]
   set top_stage [pick_stage ubm_top $::env(TOP_STAGE) 4_cts]
-  lassign [level_views ubm_chan $chan_stage] ::env(CHAN_NETLIST) ::env(CHAN_SPEF)
-  lassign [level_views ubm_top $top_stage] ::env(TOP_NETLIST) ::env(TOP_SPEF)
+  set chan_views [level_views ubm_chan $chan_stage]
+  set top_views [level_views ubm_top $top_stage]
+  set ::env(CHAN_NETLIST) [dict get $chan_views netlist]
+  set ::env(TOP_NETLIST) [dict get $top_views netlist]
   set ::env(PROPAGATED) 1
-  set ::env(LIBERTY) $::env(SLOW_LIBERTY)
+  note "the fast corner reads the SRAMs at fast_1p32V_m55C, since the kit has no -40 C view of them"
+  foreach corner {slow fast} {
+    puts "$corner parasitics: ubm_chan [dict get $chan_views $corner], ubm_top [dict get $top_views $corner]"
+  }
 
   foreach mode {func_a func_b shift} {
-    set ::env(MODE) $mode
-    set ::env(SDC) $::env(TOP_CONSTRAINTS)/$mode.sdc
-    set ::env(RESULTS) $out/$mode.results
-    file delete $::env(RESULTS)
-    puts "clock arrivals in $mode at the slow corner"
-    run_tool $out/$mode.log [list sta -no_init -no_splash -threads $::env(THREADS) -exit $checks_dir/clocks_run.tcl]
-    set results [read_results $::env(RESULTS) {clock core mac stray}]
-    foreach tree {core mac} {
-      if { ![llength [dict get $results $tree]] } {
-        error "$mode: no sinks behind the $tree tree's root"
+    foreach corner {slow fast} {
+      set ::env(MODE) $mode
+      set ::env(LIBERTY) $::env([string toupper $corner]_LIBERTY)
+      set ::env(CHAN_SPEF) [dict get $chan_views $corner]
+      set ::env(TOP_SPEF) [dict get $top_views $corner]
+      set ::env(SDC) $::env(TOP_CONSTRAINTS)/$mode.sdc
+      set ::env(RESULTS) $out/$mode.$corner.results
+      file delete $::env(RESULTS)
+      puts "clock arrivals in $mode at the $corner corner"
+      run_tool $out/$mode.$corner.log [list sta -no_init -no_splash -threads $::env(THREADS) -exit \
+        $checks_dir/clocks_run.tcl]
+      set results [read_results $::env(RESULTS) {clock core mac stray}]
+      foreach tree {core mac} {
+        if { ![llength [dict get $results $tree]] } {
+          error "$mode $corner: no sinks behind the $tree tree's root"
+        }
       }
+      dict set measured $mode,$corner $results
     }
-    dict set measured $mode $results
   }
 } on error {message} {
   puts "FAIL check-clocks: cannot run: $message"
@@ -47,11 +58,14 @@ proc figures { sinks } {
 
 set failures {}
 puts "\nubm_chan at $chan_stage, ubm_top at $top_stage; latency from the clock port in ns, midway between early and late"
-dict for {mode results} $measured {
+dict for {key results} $measured {
+  lassign [split $key ,] mode corner
   set clock [dict get $results clock]
   set mac_clock [expr { $mode == "shift" ? "clk_scan" : "clk_mac" }]
-  puts "\n$mode: core tree from $clock, MAC tree from $mac_clock[expr { $mode == "shift" ? ", for information" : "" }]"
-  # Shift is reported for information: the targets bind in the functional modes
+  # The targets bind in the functional modes at the slow corner, where the top's balance puts the
+  # 4.0 to 4.3 ns band. Shift and the fast corner are reported for information.
+  set binding [expr { $mode != "shift" && $corner == "slow" }]
+  puts "\n$mode $corner: core tree from $clock, MAC tree from $mac_clock[expr { $binding ? "" : ", for information" }]"
   set mode_failures {}
   puts [format "%-5s %-6s %6s %6s %7s %7s %7s %7s" tree group sinks macros first last skew mean]
 
@@ -87,7 +101,7 @@ dict for {mode results} $measured {
     puts [format "%-5s %-6s %6d %6d %7.3f %7.3f %7.3f %7.3f" $tree $name $count $macros $low $high $skew $mean]
     switch $tree,$name {
       core,top {
-        if { $mean < $band_low || $mean > $band_high } {
+        if { $corner == "slow" && ($mean < $band_low || $mean > $band_high) } {
           lappend mode_failures [format "%s: mean arrival at the top's core registers %.3f ns, outside %s to %s" \
             $mode $mean $band_low $band_high]
         }
@@ -134,15 +148,15 @@ dict for {mode results} $measured {
     lappend mode_failures "$mode: [llength $stray] registers of $clock or $mac_clock on neither tree ([lindex $stray 0] ...)"
   }
 
-  if { $mode == "shift" } {
+  if { $binding } {
+    lappend failures {*}$mode_failures
+  } else {
     foreach failure $mode_failures {
       puts "  for information: $failure"
     }
-  } else {
-    lappend failures {*}$mode_failures
   }
 
-  set channel [open $out/$mode.arrivals w]
+  set channel [open $out/$mode.$corner.arrivals w]
   foreach tree {core mac} {
     foreach sink [lsort -real -index 1 [dict get $results $tree]] {
       puts $channel [format "%s %.4f %s" $tree [lindex $sink 1] [lindex $sink 0]]
@@ -152,7 +166,7 @@ dict for {mode results} $measured {
 }
 puts "\nLimits: core insertion $::env(CORE_INSERTION_MAX), MAC insertion $::env(MAC_INSERTION_MAX),\
   skew $::env(PARTITION_SKEW_MAX) in a partition and $::env(BLOCK_SKEW_MAX) across the block,\
-  top mean $band_low to $band_high ns. Every arrival: $out/MODE.arrivals"
+  top mean $band_low to $band_high ns, in func_a and func_b at slow. Every arrival: $out/MODE.CORNER.arrivals"
 
 if { [llength $failures] } {
   foreach failure $failures {
@@ -161,4 +175,4 @@ if { [llength $failures] } {
   puts "FAIL check-clocks: [llength $failures] of the clock targets missed"
   exit 1
 }
-puts "PASS check-clocks: skew, insertion and the top's mean arrival within their limits in func_a and func_b"
+puts "PASS check-clocks: skew, insertion and the top's mean arrival within their limits in func_a and func_b at slow"

@@ -1,4 +1,4 @@
-# Clock arrival at every sink of the core and MAC trees, one mode at the slow corner
+# Clock arrival at every sink of the core and MAC trees, one mode at one corner
 
 source [file join [file dirname [info script]] flat_design.tcl]
 

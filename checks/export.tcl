@@ -6,9 +6,8 @@ foreach file $::env(SLOW_LIBERTY) {
 read_db $::env(DATABASE)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-# Parasitics, unless the flow's own are used
-if { $::env(PARASITICS) == "none" } {
-} elseif { $::env(PARASITICS) == "extract" } {
+# Parasitics
+if { $::env(PARASITICS) == "extract" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   write_spef $::env(SPEF)

@@ -11,8 +11,10 @@ set figures [dict create]
 try {
   set chan_stage [pick_stage ubm_chan $::env(CHAN_STAGE) 3_place]
   set top_stage [pick_stage ubm_top $::env(TOP_STAGE) 3_place]
-  lassign [level_views ubm_chan $chan_stage] ::env(CHAN_NETLIST) ::env(CHAN_SPEF)
-  lassign [level_views ubm_top $top_stage] ::env(TOP_NETLIST) ::env(TOP_SPEF)
+  set chan_views [level_views ubm_chan $chan_stage]
+  set top_views [level_views ubm_top $top_stage]
+  set ::env(CHAN_NETLIST) [dict get $chan_views netlist]
+  set ::env(TOP_NETLIST) [dict get $top_views netlist]
 
   # Before both trees are built, propagated clocks would time the bare clock nets
   set tree [expr { [lsearch $stages $chan_stage] >= [lsearch $stages 4_cts]
@@ -22,11 +24,15 @@ try {
     note "clocks are ideal, since a level has no clock tree yet"
   }
   note "the fast corner reads the SRAMs at fast_1p32V_m55C, since the kit has no -40 C view of them"
-  note "both corners read the same parasitics, since the flow extracts one nominal RC corner"
+  foreach corner {slow fast} {
+    puts "$corner parasitics: ubm_chan [dict get $chan_views $corner], ubm_top [dict get $top_views $corner]"
+  }
 
   foreach mode {func_a func_b shift} {
     foreach corner {slow fast} {
       set ::env(LIBERTY) $::env([string toupper $corner]_LIBERTY)
+      set ::env(CHAN_SPEF) [dict get $chan_views $corner]
+      set ::env(TOP_SPEF) [dict get $top_views $corner]
       set ::env(SDC) $::env(TOP_CONSTRAINTS)/$mode.sdc
       set ::env(RESULTS) $out/$mode.$corner.results
       set ::env(REPORT) $out/$mode.$corner.rpt

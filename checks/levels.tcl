@@ -52,32 +52,30 @@ proc run_tool { log command } {
   }
 }
 
-# Netlist and parasitics of a level, written from its database into the build folder once per database. The
-# final stage keeps the flow's extraction; its netlist is written here too, since the flow's own leaves out the
-# antenna diodes that the parasitics name.
+# Netlist and parasitics of a level at each corner, as a dict: netlist, then one SPEF per corner. The final
+# stage reads the level's sign-off folder. Earlier stages have no sign-off, so their netlist and one set of
+# parasitics for both corners are written here from the database, once per database.
 proc level_views { level stage } {
+  if { $stage == "6_final" } {
+    return [signoff_views $level]
+  }
   set results $::env([string toupper $level]_RESULTS)
   set database $results/$stage.odb
   set folder $::env(OUT)/levels/$level/$stage
   set stamp "$database [file mtime $database]"
   set netlist $folder/netlist.v
   set parasitics $folder/parasitics.spef
-  if { $stage == "6_final" } {
-    set parasitics $results/6_final.spef
-    if { ![file exists $parasitics] } {
-      error "$level: $parasitics is missing"
-    }
-    set ::env(PARASITICS) none
-  } elseif { $stage == "5_route" } {
-    note "$level parasitics extracted from the routed database, not the final one"
+  if { $stage == "5_route" } {
+    note "$level parasitics extracted from the routed database, not the final one, the same at both corners"
     set ::env(PARASITICS) extract
   } else {
-    note "$level parasitics estimated from placement"
+    note "$level parasitics estimated from placement, the same at both corners"
     set ::env(PARASITICS) estimate
   }
+  set views [dict create netlist $netlist slow $parasitics fast $parasitics]
   if { [file exists $folder/stamp] && [exec cat $folder/stamp] == $stamp
     && [file exists $netlist] && [file exists $parasitics] } {
-    return [list $netlist $parasitics]
+    return $views
   }
 
   file delete -force $folder
@@ -95,7 +93,44 @@ proc level_views { level stage } {
   set channel [open $folder/stamp w]
   puts $channel $stamp
   close $channel
-  return [list $netlist $parasitics]
+  return $views
+}
+
+# Final netlist and per-corner parasitics from a level's sign-off folder. Sign-off extracts its own
+# parasitics, slow with maximum RC and fast with minimum RC, from its own copy of the database, and writes
+# the netlist from that copy, so the two name every net alike. The folder must come from the database
+# being checked, and a missing corner fails: the flow's nominal 6_final.spef is never read instead.
+proc signoff_views { level } {
+  set folder $::env(SIGNOFF_[string toupper [string range $level 4 end]])
+  set database $::env([string toupper $level]_RESULTS)/6_final.odb
+  if { ![file isdirectory $folder] } {
+    error "$level: no sign-off folder $folder"
+  }
+  if { ![file exists $folder/report.json] } {
+    error "$level: $folder has no report.json, so its database is unknown"
+  }
+  set channel [open $folder/report.json]
+  set report [read $channel]
+  close $channel
+  set hash [lindex [exec sha256sum $database] 0]
+  if { ![regexp "\"(\[^\"\]+)\":\\s*\"$hash\"" $report -> input] } {
+    error "$level: the sign-off in $folder was not run on $database"
+  }
+
+  set views [dict create netlist $folder/layout/final.v]
+  foreach corner {slow fast} {
+    dict set views $corner $folder/parasitics/$::env([string toupper $corner]_CORNER).spef
+  }
+  dict for {key file} $views {
+    if { ![file exists $file] } {
+      error "$level: no $key [expr { $key == "netlist" ? "" : "parasitics " }]from sign-off, $file is missing"
+    }
+    if { [file size $file] == 0 } {
+      error "$level: $file is empty"
+    }
+  }
+  puts "$level: netlist and parasitics from the sign-off in $folder, which was run on $input"
+  return $views
 }
 
 # Results of a session, a Tcl dict that must hold every key the check reads

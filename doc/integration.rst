@@ -244,12 +244,15 @@ therefore deliver:
 
 The clocks need no phase relation to each other, because every crossing
 between them goes through a synchronizer or a Gray-coded pointer. Our clock
-check (``make check-clocks``) on run top-17 with chan-8 measured the mean
-arrival at our core registers at 4.144 ns in ``func_a`` and 4.236 ns in
-``func_b``, the latest core sink at 4.590 ns, the latest MAC sink at
-4.465 ns, skew 0.505 ns within each partition over its registers and SRAM
-clock pins and 0.600 ns across the block, all at slow, against the
-insertion targets of 5.1 and 4.6 ns and skews of 0.6 and 0.8 ns.
+check (``make check-clocks``) on run top-17 with chan-8, with sign-off's
+slow SPEF (maximum RC), measured the mean arrival at our core registers at
+4.239 ns in ``func_a`` and 4.343 ns in ``func_b``, the latest core sink at
+4.751 ns, the latest MAC sink at 4.591 ns, skew 0.521 ns within each
+partition over its registers and SRAM clock pins and 0.627 ns across the
+block, all at slow, against the insertion targets of 5.1 and 4.6 ns and
+skews of 0.6 and 0.8 ns. The ``func_b`` mean is outside the band, and the
+balance was set with the flow's nominal SPEF, on which it measured 4.236 ns
+(see *Timing across the hierarchy*).
 
 Partition clock pins. The top's balance brings each partition's core and
 MAC registers to one mean arrival. The partition's own tree takes longer to
@@ -437,6 +440,146 @@ launch is less than 32 clocks away at its first evaluation, or which is past or
 2\ :sup:`20` ticks or more ahead (the specification's section *Timing of a
 burst*).
 
+Timing across the hierarchy
+---------------------------
+
+``make check-flat-timing`` times ``ubm_top`` with the partition's netlist
+linked under ``u_ch0`` to ``u_ch3``, in every mode at the slow and fast
+corners. ``make check-clocks`` takes the same flat design and measures the
+clock arrival at every register and SRAM clock pin. It holds the clock
+targets in ``func_a`` and ``func_b`` at slow, and reports ``shift`` and the
+fast corner for information.
+
+On the final databases each level is read from its own sign-off folder,
+``CHECK_SIGNOFF_CHAN`` and ``CHECK_SIGNOFF_TOP`` (by default
+``build/signoff/ubm_chan`` and ``build/signoff/ubm_top``), so the checks see
+the wires that sign-off times. The slow corner reads
+``parasitics/slow_1p08V_125C.spef`` of both levels, extracted with maximum
+RC, and the fast corner reads ``parasitics/fast_1p32V_m40C.spef``, with
+minimum RC. The netlist is ``layout/final.v`` from the same folder. Sign-off
+writes its SPEF without the escaped slash that the flow's ``6_final.spef``
+keeps inside names such as ``clknet_0_g_channel[0].u_scheduler/entry_clk[0]``
+(916 names at the top and 1,500 in the partition), so each SPEF is read with
+the netlist that was written beside it. The log of each check names the SPEF
+that it read for each level and corner.
+
+The checks never fall back to the flow's nominal SPEF. They fail when:
+
+- a level's sign-off folder, its netlist or the SPEF of a corner is missing
+  or empty,
+- the folder's ``report.json`` does not list the checked ``6_final.odb``
+  (by SHA-256) among its inputs,
+- a SPEF names a net or pin that the netlist lacks,
+- a driver with a load has no parasitics, or only part of them
+  (``report_parasitic_annotation``).
+
+Drivers without a load, such as spare cells, unused SRAM outputs and the
+tree's dummy loads, are counted in the log and pass (1,844 in top-17 with
+chan-8).
+Before the final stage (``STAGE=3_place`` to ``5_route``) no sign-off
+exists, so the checks estimate or extract one set of parasitics from the
+database for both corners and say so in a note.
+
+The tables give each figure twice, first with the flow's nominal SPEF and
+then with sign-off's, on the same databases (top-17 with chan-8). TNS is 0
+in every case.
+
+.. list-table:: check-flat-timing, worst slack in ns, nominal SPEF / sign-off SPEF
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Setup across a partition pin
+     - Hold across a partition pin
+   * - ``func_a``
+     - slow
+     - 0.435 / 0.312
+     - 0.122 / 0.127
+     - 0.981 / 0.656
+     - 0.490 / 0.481
+   * - ``func_a``
+     - fast
+     - 1.454 / 1.424
+     - 0.035 / 0.010
+     - 4.533 / 4.665
+     - 0.188 / 0.191
+   * - ``func_b``
+     - slow
+     - 0.722 / 0.665
+     - 0.122 / 0.127
+     - 1.858 / 1.533
+     - 0.490 / 0.481
+   * - ``func_b``
+     - fast
+     - 1.741 / 1.711
+     - 0.035 / 0.010
+     - 5.410 / 5.542
+     - 0.188 / 0.191
+   * - ``shift``
+     - slow
+     - 0.599 / 0.177
+     - 0.122 / 0.127
+     - 0.599 / 0.177
+     - 0.490 / 0.481
+   * - ``shift``
+     - fast
+     - 3.217 / 3.220
+     - 0.035 / 0.010
+     - 4.501 / 4.682
+     - 0.188 / 0.191
+
+Setup and hold are met everywhere. The worst hold at fast moves into the
+partition, from ``u_ch0/cfg_data_in[30]`` to the data pin of
+``u_ch0/u_cfgram/u_macro`` (0.010 ns), and the worst setup in ``shift`` is
+the set_max_delay path from ``rst_core_n`` into ``u_ch2``'s reset tree
+(0.177 ns). Its 13 cells and their wires take 0.40 ns (6.5%) longer with
+maximum RC.
+
+.. list-table:: check-clocks, ns, nominal SPEF / sign-off SPEF
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``func_a`` slow
+     - ``func_b`` slow
+     - ``func_a`` fast
+   * - Mean arrival at the top's core registers
+     - 4.0 to 4.3 at slow
+     - 4.144 / 4.239
+     - 4.236 / 4.343
+     - 1.875 / 1.828
+   * - Latest core sink
+     - 5.1
+     - 4.498 / 4.647
+     - 4.590 / 4.751
+     - 2.040 / 1.966
+   * - Latest MAC sink
+     - 4.6
+     - 4.465 / 4.591
+     - 4.465 / 4.591
+     - 2.070 / 2.003
+   * - Core skew within a partition
+     - 0.6
+     - 0.505 / 0.521
+     - 0.505 / 0.521
+     - 0.200 / 0.196
+   * - Core skew across the block
+     - 0.8
+     - 0.600 / 0.627
+     - 0.600 / 0.627
+     - 0.257 / 0.246
+
+With sign-off's maximum RC the top's core registers arrive 0.10 ns later
+in both modes, and ``func_b`` misses the band by 0.043 ns, so check-clocks
+fails on top-17 with chan-8. Everything else holds, the latest MAC sink
+with 0.009 ns to spare. In ``shift``, which is reported for information,
+the latest MAC sink comes to 4.667 ns (4.535 ns with the nominal SPEF). At
+fast, ``func_b`` gives the same skews as ``func_a``. The nominal figures at
+fast come from the same clock check run with the fast libraries and the
+nominal SPEF.
+
 Timing views
 ------------
 
@@ -452,6 +595,51 @@ placed partition and drops those arcs. The flow now writes them from an SDC
 without driving cells on the clock ports. The views of chan-7, which top-11
 was built with and which are handed off, predate this and keep the driving
 cell (see *Views handed off*).
+
+RC corner. Every Liberty view of both levels is written with nominal wires,
+whatever its cell corner. The partition's session for each corner reads the
+flow's ``6_final.spef``, one file for all three. The flow's final report
+extracts it with OpenRCX as process corner 0 (``define_process_corner
+-ext_model_index 0``) of the platform's ``rcx_patterns.rules``, a link to
+``IHP_rcx_patterns.rules``. That rules file holds one density model, which
+the kit's LibreLane configuration uses as its nominal ruleset. The top's
+models are written the same way from an extraction of their own. The layer
+values of the platform's ``setRC.tcl``, which the flow's ``load_design``
+sources, serve estimated parasitics only, so they never reach a view that
+reads a SPEF. We found this by reading ``flow/scripts/abstract.tcl``,
+``views/extract.tcl``, ``views/model.tcl`` and the flow's ``load.tcl``,
+``read_liberty.tcl`` and ``final_report.tcl``, and the logs of the chan-8
+and top-17 view sessions.
+
+.. list-table:: Parasitics behind each Liberty view
+   :header-rows: 1
+
+   * - Views
+     - Written by
+     - Parasitics
+     - RC rule
+   * - ``ubm_chan_slow.lib``, ``ubm_chan_typ.lib``, ``ubm_chan_fast.lib``
+       (``build/flow/ubm_chan/abstract``)
+     - ``flow/scripts/abstract.tcl``, one corner to a session, on the
+       routed partition
+     - the flow's ``6_final.spef`` of the partition, at every corner
+     - nominal, ``IHP_rcx_patterns.rules`` at process corner 0
+   * - ``ubm_top_MODE_CORNER.lib`` (``build/views``)
+     - ``views/model.tcl``, one mode and corner to a session, with
+       ``ubm_chan_CORNER.lib`` for the partitions
+     - ``ubm_top_CORNER.spef`` from ``views/extract.tcl``, equal at every
+       corner
+     - nominal, the same rules at process corner 0 in every session
+   * - sign-off, for comparison
+     - ``signoff``
+     - ``parasitics/CORNER.spef`` in each level's sign-off folder
+     - maximum RC at slow, minimum RC at fast
+
+Sign-off therefore times both levels with other wires than the views hold,
+and chip timing with these views sees the block's wires at nominal RC in
+every corner. Across the flat hierarchy the change from nominal to
+sign-off's RC costs 0.123 ns of setup at slow in ``func_a`` and 0.025 ns of
+hold at fast (see *Timing across the hierarchy*).
 
 Views handed off
 ----------------
@@ -503,7 +691,8 @@ same corner, then the mode's SDC as the partition's views do (tree built,
 ``::ubm_view`` set, clocks propagated, no source latency), then the SPEF that
 it extracted with the kit's rules. The kit's rules have one process corner,
 so the three SPEF files are equal, and they match the flow's own
-``6_final.spef`` line for line apart from the date. The SPEF must be read
+``6_final.spef`` line for line apart from the date. Every model therefore
+holds nominal wires (see *Timing views*). The SPEF must be read
 after the SDC. OpenSTA keeps each net's reduced parasitics with the port
 load of the first timing update, and the SDC's reference registers make one,
 so the model writer, which sets the 20 fF aside, would count the load twice:
@@ -607,7 +796,9 @@ Open items
 
 Both levels are signed off (runs chan-8 and top-17, rebuilt as chan-9 and
 top-18 by one ``make signoff`` from a clean checkout), and the project's own
-checks and simulations pass on their netlists. What remains:
+simulations pass on their netlists. Of the project's own checks,
+check-clocks now fails on them, since it reads sign-off's SPEF (see the
+first item). What remains:
 
 .. list-table::
    :header-rows: 1
@@ -615,6 +806,13 @@ checks and simulations pass on their netlists. What remains:
    * - Item
      - Figure (run)
      - Cause, and what follows
+   * - Top's mean core arrival in ``func_b``
+     - 4.343 ns at slow with sign-off's maximum RC, against the band of 4.0
+       to 4.3 ns (check-clocks, top-17 with chan-8). 4.236 ns with the
+       flow's nominal SPEF
+     - The balance targets 4.15 ns on the flow's nominal extraction, and
+       maximum RC makes the tree 0.10 ns slower. Open, with the tree and
+       the band as they are.
    * - DRC deck
      - Sign-off runs without the kit's extra rules, as at a release of
        this size. With them (``make drc-extra``) both levels pass, in
@@ -637,7 +835,8 @@ checks and simulations pass on their netlists. What remains:
        (*Verification*, section *Mutants*); the ninth is proved equivalent.
    * - Hold at the fast corner
      - +0.016 ns at the top, +0.009 ns in the partition (sign-off),
-       +0.035 ns across the hierarchy (check-flat-timing, top-17 with chan-8)
+       +0.010 ns across the hierarchy with sign-off's minimum RC
+       (check-flat-timing, top-17 with chan-8)
      - Met, with little margin; the chip's own derates on our models are not
        checked here.
    * - Hand-off views
