@@ -108,36 +108,87 @@ include checks/fingerprint.mk
 SIGNOFF_CORES ?= 8
 CI = $(CURDIR)/build/ci
 
-.PHONY: ci ci-function ci-early signoff views
+.PHONY: ci ci-function ci-early ci-eco signoff views
 
 ci ci-early: ABSTRACT_SOURCE = 3_place
-ci: ci-function ci-flow check-floorplan ci-early
-	@echo "ci: function, flow through placement, floorplan and early sign-off passed"
+ci: ci-function ci-flow check-floorplan ci-early ci-eco
+	@echo "ci: function, flow through placement, floorplan, early sign-off and release 1.1's bench passed"
 
 # Coverage joined at RTL freeze
 ci-function:
 	signoff run signoff/ubm_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/ubm_top
 	signoff run signoff/ubm_chan.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/ubm_chan
 
+# Release 1.1: the patched copy's lock, design and bench
+ci-eco:
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/ubm_top_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ubm_top_eco
+
 # The top is not placed in CI, so its early run reads the synthesized netlist
 ci-early: place-chan synth-top
 	signoff run signoff/ubm_chan.toml --early $(CHAN_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(CI)/ubm_chan.early
 	signoff run signoff/ubm_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(CI)/ubm_top.early
 
-# Every level from a clean checkout to GDS, then the sign-off command on each
-# level, the project's own simulations on the final netlists and its own checks.
-# Each runs whatever the others gave, and any failure fails the target. It takes hours.
+# Every level from a clean checkout to GDS, then the sign-off command on each level, the project's own
+# simulations on the final netlists and its own checks. Release 1.1 follows once the rebuilt 1.0 matches its
+# fingerprint: the patched copy, its synthesis, the ECO on the routed top, its sign-off, and the same simulations
+# and checks on the ECO database. A difference from the fingerprint stops release 1.1. The steps run three at a
+# time where their inputs allow, each whatever the others gave; a failed step is noted in build/signoff/failed and
+# fails the target. It takes hours.
+SIGNOFF_FAILED = $(CURDIR)/build/signoff/failed
+SIGNOFF_STEPS = signoff-chan eco-database signoff-top sims-1.0 signoff-eco checks-1.0 antenna-1.1 sims-1.1 checks-1.1 \
+  paths-1.1
+.PHONY: $(SIGNOFF_STEPS)
+
 signoff: final-chan final-top
-	status=0; \
-	signoff run signoff/ubm_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_chan || status=1; \
-	signoff run signoff/ubm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top || status=1; \
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j3 -O $(SIGNOFF_STEPS)
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
+	echo "signoff: every step passed"
+
+# $(1) step name, $(2) command
+signoff_step = $(2) || echo $(1) >> $(SIGNOFF_FAILED)
+
+signoff-chan:
+	$(call signoff_step,$@,signoff run signoff/ubm_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_chan)
+
+signoff-top:
+	$(call signoff_step,$@,signoff run signoff/ubm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top)
+
+sims-1.0:
 	for target in sim-xcheck sim-aba sim-latency sim-scan; do \
-	  $(MAKE) $$target NETLIST=$(TOP_RESULTS)/6_final.odb CHAN_NETLIST=$(CHAN_RESULTS)/6_final.odb || status=1; \
-	done; \
+	  $(call signoff_step,$@ $$target,$(MAKE) --no-print-directory $$target NETLIST=$(TOP_RESULTS)/6_final.odb \
+	    CHAN_NETLIST=$(CHAN_RESULTS)/6_final.odb); \
+	done
+
+checks-1.0: signoff-chan signoff-top
 	for target in check-flat-timing check-clocks check-sizes; do \
-	  $(MAKE) $$target || status=1; \
-	done; \
-	exit $$status
+	  $(call signoff_step,$@ $$target,$(MAKE) --no-print-directory $$target); \
+	done
+
+eco-database:
+	if $(MAKE) --no-print-directory check-fingerprint; then \
+	  $(call signoff_step,$@,$(MAKE) --no-print-directory eco-synth eco-final); \
+	else \
+	  echo "signoff: the rebuilt release 1.0 differs from its fingerprint, so release 1.1 is not built"; \
+	  echo "$@ fingerprint" >> $(SIGNOFF_FAILED); \
+	fi
+
+signoff-eco: eco-database
+	$(call signoff_step,$@,signoff run signoff/ubm_top_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top_eco)
+
+sims-1.1: eco-database
+	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-sims)
+
+checks-1.1: signoff-chan signoff-eco
+	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-checks)
+
+paths-1.1: signoff-top signoff-eco
+	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-paths)
+
+antenna-1.1: eco-database
+	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-antenna-deck)
 
 # The DRC deck with the kit's extra rules, which sign-off leaves out at this size. Each level's configuration is
 # copied with extra_rules on and the time-outs six times longer, since the top takes about three hours.

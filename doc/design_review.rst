@@ -199,3 +199,64 @@ names the run that closes it and its run record.
 All five fixes are in the flow that one ``make signoff`` ran from a clean
 checkout (runs chan-9 and top-18). It rebuilt chan-8 and top-17 exactly,
 and both levels passed sign-off with the own checks and simulations.
+
+Release 1.1 review
+------------------
+
+The release 1.1 change (the driver warning, made as a metal-only ECO on the
+routed top) was read against the requirements, the plan's section on
+release 1.1 and the released project by a reviewer who had no part in it.
+The function showed no fault, since the 1.0 scheduler already keeps the
+reject term apart from the launch term of ``drop`` and from ``ctl_abort``.
+Three faults were shown, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The unread pin has no port buffer and no diode, and every spare
+       cluster is at least 650 um of route from it. A wire to one spare
+       flop's D input would have an antenna ratio of about 1,190 against
+       200, and sign-off wants a buffer at each port that switches.
+     - fatal
+     - The pin drives a spare ``buf_4`` as its port buffer, and the
+       spare inverters of the two nearest clusters join its net for gate
+       area (sign-off counts inverters as port buffers, other gates as
+       logic at the port). The ECO script checks antennas before fill.
+     - Sign-off ``antenna`` and ``electrical`` on the ECO database (run
+       eco-5). The kit's antenna deck runs in sign-off's ``drc``
+       (*Release 1.1 ECO*)
+   * - E2
+     - The core-tree net nearest each spare cluster is a partition's trunk
+       buffer, 2.3 ns ahead of the top registers' mean. A port register
+       there misses sign-off's bound around the mean and input setup; a
+       full leaf given a ninth sink breaks the fanout limit of 8.
+     - serious
+     - The warning register takes an ungated top-register leaf with at most
+       seven sinks, within 0.3 ns of the mean in ``func_a`` and ``func_b``,
+       and its reset from the synchronized core reset.
+     - Sign-off ``clocks`` and ``slack`` on the ECO database in every mode
+       at slow and fast, the input path of ``afe_drv_status[1]`` in the run
+       record, and check-clocks on the ECO database (run eco-5)
+   * - E3
+     - ``[frozen]`` compares the ECO with a rebuild of 1.0 made by the
+       installed tools, so a tool that moved or resized one cell would leave
+       every check passing while the new metal no longer fits the released
+       base layers.
+     - serious
+     - ``make signoff`` compares the rebuilt 1.0 partition and top with a
+       committed fingerprint of release 1.0 before the ECO, and stops
+       release 1.1 on a difference.
+     - ``make check-fingerprint`` passes on chan-8 and top-17 and fails on a
+       copy with one spare flop moved by one site (*Fingerprint of
+       release 1.0*)
+
+The slack of the ``fault`` paths into the far schedulers, on which the OR
+was expected to add 0.3 to 0.6 ns at slow, was timed before and after the
+change (*Release 1.1 ECO*).

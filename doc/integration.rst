@@ -440,6 +440,58 @@ launch is less than 32 clocks away at its first evaluation, or which is past or
 2\ :sup:`20` ticks or more ahead (the specification's section *Timing of a
 burst*).
 
+Driver warning (release 1.1)
+----------------------------
+
+Release 1.0 leaves ``afe_drv_status[1]``, the line driver's warning, unread.
+Release 1.1 samples it in one core-clock register, which resets to 0 with
+the synchronized core reset, and while the sample is 1 every grant that a
+scheduler evaluates is rejected as during a fault: dropped, reported on the
+channel's drop bit of ``mac_status``, and passed to the channel as a
+discard, so its payload words are skipped. A burst that is already loaded
+still launches, an open window runs to its end with the ordinary ramp, and
+``afe_en``, ``afe_gain`` and the ``mac_status`` map do not change. A
+warning together with a fault acts as the fault. The AFE should therefore
+raise the warning when the line driver can finish the bursts already
+granted but should take no new ones.
+
+The warning input has the same budget as the rest of the AFE inputs:
+4.70 ns (``func_a``) or 5.29 ns (``func_b``) after the mean arrival of our
+core registers, and held until that edge. Release 1.1 is a metal-only ECO
+on the routed 1.0 top, made from spare cells, so its input path is longer
+than those of the AFE pin registers beside the pins: the pin drives a spare
+``sg13g2_buf_4`` about 650 um away, near the middle of the strip, and the
+register sits beside it. The path's slack is in the table below, from the
+ECO's sign-off extraction.
+
+.. list-table:: ``afe_drv_status[1]`` to the warning register (run eco-5)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slack at slow
+     - Hold slack at fast
+   * - ``func_a``
+     - 0.703 ns
+     - 0.084 ns
+   * - ``func_b``
+     - 0.979 ns
+     - 0.081 ns
+   * - ``shift``
+     - 21.171 ns
+     - 0.090 ns
+
+Sign-off's slack check holds the path at all three corners in every mode.
+The register takes the ungated leaf ``clknet_leaf_72_clk_core_quarter2_clock``
+(four sinks before the ECO), 0.057 ns ahead of the top registers' mean
+arrival at slow, and a spare mux and two spare inverting gates between the
+port buffer and the register hold the path at the fast corner.
+
+The register is a plain ``sg13g2_dfrbpq_1``, not a scan flop, so it is in
+none of the 20 scan chains, and the chip's scan patterns can neither set nor
+observe it. In shift and capture its output still feeds the reject terms,
+which scan does observe. The release 1.1 views model the warning input with
+its own setup and hold arcs, where the release 1.0 views have none for it.
+
 Timing across the hierarchy
 ---------------------------
 

@@ -232,6 +232,137 @@ top-17's.
 The same four passed on top-10 with chan-7 before the waiting descriptors
 and the stopped ``clk_scan`` were added to ``sim-aba``.
 
+Driver warning (release 1.1)
+----------------------------
+
+The release 1.1 change lives as a patch (``eco/release_1_1.patch``) that
+``make eco-sources`` applies to a copy of the project in ``build/eco/src``,
+and ``signoff/ubm_top_eco.toml`` reads the copy's RTL, model, bench and
+cases. The runs below were made on such a copy.
+
+In release 1.1 the scheduler rejects every grant that it evaluates while
+the sampled ``afe_drv_status[1]`` is 1, and nothing else changes. The model
+takes the warning as a second pin sample beside the fault, stamped with the
+edge that samples it, and ``drop_reason`` gives ``warning`` where it would
+otherwise load. A warning together with a fault gives ``fault``. The
+model's own tests put the warning one clock before, at and one clock after
+an evaluation edge, as one-clock pulses on and either side of that edge,
+from the load to past the launch and into an open window (output unchanged
+against a run without it), on a grant whose payload is then skipped, and
+with faults at evaluation, launch and mid-window (output equal to the
+fault alone).
+
+The bench keeps its twelve runs. The warning phases are added to four of
+them, and every earlier phase and check stands as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and phase
+     - What it shows
+   * - ``fault``, ``driver_fault``
+     - The warning is already high 300 clocks before the fault and stays
+       200 clocks into it, so the two grants evaluated in the fault see
+       both. They are dropped as in a fault and the three open windows
+       still ramp down. The case files of this phase are the same as in
+       release 1.0, because no grant is evaluated in the warning alone.
+   * - ``fault``, ``driver_warning``
+     - ``afe_ts`` is held for 400 clocks before each of five evaluation
+       edges, so a descriptor sent in the hold is evaluated at the tick that
+       ends it. A warning from one clock before the edge and one from the
+       edge itself drop the grant. A warning from one clock after the edge
+       lets the grant load, and it launches and ends with the ordinary ramp
+       while the warning is still high. A one-clock warning at an edge
+       drops the grant, and two one-clock pulses either side of another
+       edge leave its two grants loaded. Those two are on the queues of the
+       dropped grants, so they show that the dropped payload was skipped.
+       Channel 3 is on air with a 200-symbol burst across the first two
+       warnings and must stay exact.
+   * - ``reset_core``, ``warning_at_core_release``
+     - The warning rises 20 clocks into a 40-clock core reset and stays high
+       until after the tick that evaluates the first grant sent after the
+       reset. That grant is dropped and reported, and the next grant on
+       its queue is exact.
+   * - ``reset_mac``, ``warning_at_mac_release``
+     - The same with a MAC reset alone. The core domain keeps sampling the
+       warning through it, so the first grant after the reset is dropped.
+   * - ``rate_change``, ``request_in_a`` and ``warning_in_b``
+     - The warning is high for the last 150 clocks in A, through the switch
+       and for 40 clocks in B. The grant evaluated at the first tick in B is
+       dropped, and the next one on its queue is exact in mode B.
+
+The phases add 9,400 clocks to ``fault`` and 3,600 or 2,600 to the others.
+The twelve runs took 10.5 s of simulation together in ``signoff run
+signoff/ubm_top.toml --only bench -j 4`` on a patched copy (against 9.8 s with the
+release 1.0 cases), and ``tests/make_cases.py`` writes all cases in 10 s.
+
+The bench was seen to fail on a copy of the project with the release 1.0
+RTL, in which the warning is not read. Four runs fail and the other eight
+pass. The first messages are, in ``fault``,
+``driver_warning edge 1560: afe_dac 85 afe_gain 50 afe_en 1, expected 86 50 1``
+(the dropped grant of channel 0 goes on air beside channel 3), and in
+``rate_change``, ``reset_core`` and ``reset_mac``, ``afe_en`` high where
+the model has no burst (``warning_in_b`` edge 402,
+``warning_at_core_release`` and ``warning_at_mac_release`` edge 1159).
+
+Mutants of the warning
+~~~~~~~~~~~~~~~~~~~~~~
+
+On a patched copy of the project, ``signoff run signoff/ubm_top.toml --only
+design,bench,coverage,mutants -j 4`` passes with the default draw: 27 of 30 (bar 26) and 19 of 20 (bar
+14), with 98.99% of lines and 98.47% of branches covered. The draw has
+six mutants in ``ubm_top_scheduler``, ``ubm_top_timestamp`` and
+``ubm_top``, all caught, and none of them in the warning's register or
+reject term. The survivors are the four of release 1.0 (top 3, 17, 27 and
+102).
+
+Two more draws, ``--only mutants --seed 2`` and ``--seed 3`` (11 minutes
+each), put no mutant in the warning logic either. They catch 25 and 22 of
+30 and 16 and 17 of 20, so both miss the bar of 26 for all modules, on
+survivors of release 1.0 logic. Two of those survivors sit in the changed
+modules and stay open without a test: ``ubm_top_scheduler`` line 168,
+``ta_write & ~loaded`` stuck at 0 in ``inputs_changed`` (both seeds), which
+needs a timing-advance write while a descriptor waits, and ``ubm_top`` line
+112, ``u_clk_test.clear0_n`` stuck at 1 (seed 3).
+
+Since no draw placed a mutant in the new logic, we ran the bench on
+copies of the RTL with one change each, of the kinds the check draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - Warning register stuck at 1
+     - all twelve runs fail
+   * - Warning register inverted
+     - all twelve runs fail
+   * - Warning term removed from the reject (release 1.0 RTL)
+     - ``fault``, ``rate_change``, ``reset_core`` and ``reset_mac`` fail
+   * - Warning also holds off the launch
+     - ``fault`` fails at ``driver_warning`` edge 2962, where the burst
+       loaded one clock before the warning leaves late
+   * - Warning register without its reset
+     - all twelve runs pass (see below)
+
+Test weaknesses
+~~~~~~~~~~~~~~~
+
+- The warning register is not a scan flop and stays outside the chains,
+  so ``sim-scan`` and the chip's scan patterns do not test it. A stuck
+  register or a broken path from the pin shows only in the functional
+  runs above.
+- A warning register without its reset can't be told apart at the ports.
+  After a core reset the scheduler holds no descriptor until the MAC has
+  sent one, long after the register has sampled the pin again.
+- What a MAC reset alone leaves in the toggle levels of ``mac_status`` is
+  not specified. The bench compares, after ``warning_at_mac_release``,
+  only the drop bits that were 0 before the reset, and counts the toggles.
+  The RTL clears the underrun levels at that reset.
+- The own simulations (``sim-xcheck``, ``sim-aba``, ``sim-latency``,
+  ``sim-scan``) drive the warning low throughout, so their cases and
+  expectations are the same in both releases.
+
 Mutants
 -------
 

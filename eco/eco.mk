@@ -15,9 +15,17 @@ ECO_SCRIPT = flock $(BUILD)/ubm_top.lock $(ORFS) $(TOP_SETUP) FLOW_VARIANT=$(ECO
 ECO_SYNTH = flock $(BUILD)/ubm_top_eco.lock $(ORFS) -f $(ECO_COPY)/flow/stages.mk \
   DESIGN_CONFIG=$(ECO_COPY)/flow/ubm_top/config.mk WORK_HOME=$(BUILD)/ubm_top_eco
 ECO_SYNTH_RESULTS = $(BUILD)/ubm_top_eco/results/ihp-sg13g2/ubm_top/base
-# Spare gates whose inputs join the warning pin's net beside its port buffer, for the antenna ratio
-export ECO_ANTENNA_GATES ?= sg13g2_nand2_2 sg13g2_a21oi_1
+# Spare inverters whose inputs join the warning pin's net beside its port buffer, for the antenna ratio
+export ECO_ANTENNA_GATES ?= sg13g2_inv_2 sg13g2_inv_2
+# The port register's clock leaf: within 0.3 ns of the mean register arrival, near 0.15 ns ahead of it for the
+# input's hold, and at most 400 um from the register
 export ECO_CLOCK_BAND ?= 0.3
+export ECO_CLOCK_LEAD ?= 0.15
+export ECO_CLOCK_REACH ?= 400
+# Schedulers whose reject inputs move to a spare mux beside them
+export ECO_MUX_SCHEDULERS ?= 2 3
+# Inverting spares, in pairs, that delay the warning register's input for hold at the fast corner
+export ECO_HOLD_STAGES ?= sg13g2_a21oi_1 sg13g2_o21ai_1
 export ECO_NEAR ?= 100
 export ECO_ANTENNA_ROUNDS ?= 3
 
@@ -96,3 +104,19 @@ eco-checks:
 	    CHECK_OUT=$(ECO)/checks || status=1; \
 	done; \
 	exit $$status
+
+# Release 1.1's hand-off views: the top's from the ECO database, the partition's as released
+.PHONY: eco-views
+eco-views:
+	$(MAKE) --no-print-directory views check-views VIEWS=$(ECO)/views VIEWS_TOP_RESULTS=$(ECO_RESULTS)
+
+# The kit's antenna deck on the ECO's GDS, which sign-off's DRC leaves out; any marker fails
+ECO_ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ECO_ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+.PHONY: eco-antenna-deck
+eco-antenna-deck:
+	mkdir -p $(ECO)/antenna
+	rm -f $(ECO)/antenna/antenna.lyrdb
+	klayout -b -r $(ECO_ANTENNA_DECK) -rd input=$(ECO_ANTENNA_GDS) -rd topcell=ubm_top -rd threads=4 \
+	  -rd report=$(ECO)/antenna/antenna.lyrdb > $(ECO)/antenna/antenna.log 2>&1 || { tail -n 5 $(ECO)/antenna/antenna.log; false; }
+	$(PYTHON_EXE) eco/markers.py $(ECO)/antenna/antenna.lyrdb

@@ -12,21 +12,46 @@ read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
 find_reject_gates $block
+
+# Pins that read a scheduler's reject term: the loads of its gate's output, followed through the spare gates
+# that release 1.1 puts after it
+proc reject_readers { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match spare_* [$inst getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend pins {*}[reject_readers [$output getNet]]
+        }
+      }
+    } else {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
 set delay [expr { $::env(CORNER) == "slow" ? "max" : "min" }]
 set report [open $::env(REPORT) w]
-puts $report "# [file tail $::env(SDC)] $::env(CORNER) ($delay): slack of the worst path into each reject term"
+puts $report "# [file tail $::env(SDC)] $::env(CORNER) ($delay): worst path through each scheduler's reject term"
 for { set c 0 } { $c < 4 } { incr c } {
-  set pin "[$reject_gate($c) getName]/[[$reject_pin($c) getMTerm] getName]"
+  set readers [reject_readers [[$reject_gate($c) findITerm Y] getNet]]
+  set through [get_pins [string map {\\ ""} $readers]]
   foreach start { fault warning } {
     set from [get_cells -quiet [expr { $start == "fault" ? "u_timestamp/fault*" : "spare_*" }]]
-    set paths [find_timing_paths -through [get_pins $pin] -path_delay $delay -group_path_count 1 \
-      {*}[expr { [llength $from] ? [list -from $from] : "" }]]
+    set paths {}
+    if { [llength $from] } {
+      set paths [find_timing_paths -from $from -through $through -path_delay $delay -group_path_count 1]
+    }
     foreach path $paths {
-      puts $report [format "scheduler %d %-8s through %-40s slack %7.3f ns from %s" $c $start $pin \
-        [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+      puts $report [format "scheduler %d %-8s slack %7.3f ns from %s to %s" $c $start [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
     if { ![llength $paths] } {
-      puts $report [format "scheduler %d %-8s through %-40s no path" $c $start $pin]
+      puts $report [format "scheduler %d %-8s no path" $c $start]
     }
   }
 }
@@ -40,7 +65,7 @@ if { ![llength $paths] } {
 }
 close $report
 foreach c {0 1 2 3} {
-  report_checks -through [get_pins "[$reject_gate($c) getName]/[[$reject_pin($c) getMTerm] getName]"] \
+  report_checks -through [get_pins [string map {\\ ""} [reject_readers [[$reject_gate($c) findITerm Y] getNet]]]] \
     -path_delay $delay -fields {slew cap fanout} -digits 3
 }
 report_checks -from [get_ports {afe_drv_status[1]}] -path_delay $delay -fields {slew cap fanout} -digits 3

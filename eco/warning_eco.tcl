@@ -106,8 +106,10 @@ for { set c 0 } { $c < 4 } { incr c } {
 }
 
 # Port buffer and warning register
-# The cluster nearest the pin takes both. Its spare gate inputs join the pin's net until its gate area keeps the
-# long wire from the pin within the antenna ratio, since a metal-only change can add no diode.
+# The cluster nearest the pin takes both. Spare inverters of the nearest clusters join the pin's net until their
+# gate area keeps the long wire from the pin within the antenna ratio, since a metal-only change can add no diode.
+# Sign-off counts inverters as port buffers, and other gates there as logic at the port. A spare mux2, its select
+# on the cluster's tie-low net, and pairs of inverting spares (ECO_HOLD_STAGES) delay the register's input for hold.
 set port [$block findBTerm {afe_drv_status[1]}]
 set pin_net [$port getNet]
 if { [llength [$pin_net getITerms]] != 0 } {
@@ -125,9 +127,8 @@ reconnect $port_buffer A $pin_net
 set warning_in [new_net warning_in]
 reconnect $port_buffer X $warning_in
 
-set antenna_gates [split $::env(ECO_ANTENNA_GATES)]
-foreach master $antenna_gates {
-  set gate [spare $port_cluster $master]
+foreach master $::env(ECO_ANTENNA_GATES) {
+  set gate [spare [nearest_cluster $pin_x $pin_y $master] $master]
   foreach iterm [$gate getITerms] {
     if { [$iterm isInputSignal] } {
       reconnect $gate [[$iterm getMTerm] getName] $pin_net
@@ -135,16 +136,39 @@ foreach master $antenna_gates {
   }
 }
 
+set delay [spare $port_cluster sg13g2_mux2_1]
+set warning_delayed [new_net warning_delayed]
+reconnect $delay A0 $warning_in
+reconnect $delay X $warning_delayed
+
+# Each further stage is an inverting gate with all its inputs joined; they come in pairs
+set stage 0
+foreach master $::env(ECO_HOLD_STAGES) {
+  set gate [spare $port_cluster $master]
+  foreach iterm [$gate getITerms] {
+    if { [$iterm isInputSignal] } {
+      reconnect $gate [[$iterm getMTerm] getName] $warning_delayed
+    }
+  }
+  set warning_delayed [new_net warning_delayed_[incr stage]]
+  reconnect $gate Y $warning_delayed
+}
+if { $stage % 2 } {
+  error "ECO_HOLD_STAGES must name an even number of inverting gates"
+}
+
 set register [spare $port_cluster sg13g2_dfrbpq_1]
 lassign [$register getLocation] register_x register_y
-reconnect $register D $warning_in
+reconnect $register D $warning_delayed
 set warning [new_net warning]
 reconnect $register Q $warning
 
 # Register clock
-# An ungated leaf of the core tree, reached from the clk_core net through buffers and delay cells alone, with at most seven sinks,
-# whose registers' mean arrival is within ECO_CLOCK_BAND of the mean over the top's registers at every corner, for
-# clk_a and clk_b; the nearest such leaf. The constraints' own clock-arrival helper gives the arrivals and means.
+# An ungated leaf of the core tree, reached from the clk_core net through buffers and delay cells alone, with at
+# most seven sinks, whose registers' mean arrival is within ECO_CLOCK_BAND of the mean over the top's registers at
+# every corner, for clk_a and clk_b, and whose driver is within ECO_CLOCK_REACH of the register. Of these, the leaf
+# nearest ECO_CLOCK_LEAD ahead of the mean at slow: the input's hold is held to the mean arrival, and the port path
+# from the pin is short. The constraints' own clock-arrival helper gives the arrivals and means.
 source /opt/signoff/sdc.tcl
 set arrivals [dict create]
 set means [dict create]
@@ -207,25 +231,34 @@ foreach net [$block getNets] {
       foreach sink $registers {
         set sum [expr { $sum + [dict get $arrivals $clock $sink $corner] }]
       }
-      set offset [expr { max($offset, abs($sum / [llength $registers] - $mean)) }]
+      set signed [expr { $sum / [llength $registers] - $mean }]
+      set offset [expr { max($offset, abs($signed)) }]
+      if { $clock == "clk_a" && $corner == "slow" } {
+        set lead [expr { -$signed }]
+      }
     }
   }
-  if { $offset > $band } {
+  set reach [distance $driver $register_x $register_y]
+  if { $offset > $band || $reach > $::env(ECO_CLOCK_REACH) * $dbu } {
     continue
   }
-  set reach [distance $driver $register_x $register_y]
-  if { $leaf == "" || $reach < $leaf_reach } {
+  set miss [expr { abs($lead - $::env(ECO_CLOCK_LEAD) * 1e-9) }]
+  if { $leaf == "" || $miss < $leaf_miss } {
     set leaf $net
+    set leaf_miss $miss
     set leaf_reach $reach
     set leaf_offset $offset
+    set leaf_lead $lead
     set leaf_sinks $sinks
   }
 }
 if { $leaf == "" } {
-  error "no ungated core-tree leaf with at most seven sinks within $::env(ECO_CLOCK_BAND) ns of the mean"
+  error "no ungated core-tree leaf with at most seven sinks within $::env(ECO_CLOCK_BAND) ns of the mean and\
+    $::env(ECO_CLOCK_REACH) um of the register"
 }
-puts $log "clock leaf [$leaf getName]: $leaf_sinks sinks, [format %.3f [expr { $leaf_offset * 1e9 }]] ns from the\
-  mean register arrival at worst, its driver [microns $leaf_reach] um from the register"
+puts $log "clock leaf [$leaf getName]: $leaf_sinks sinks, [format %.3f [expr { $leaf_lead * 1e9 }]] ns ahead of the mean\
+  register arrival at slow, [format %.3f [expr { $leaf_offset * 1e9 }]] ns from it at worst, its driver\
+  [microns $leaf_reach] um from the register"
 reconnect $register CLK $leaf
 
 # Register reset
@@ -272,35 +305,56 @@ puts $log "reset net [$reset getName]: [expr { [llength [$reset getITerms]] - 1 
 reconnect $register RESET_B $reset
 
 # OR into the reject terms
-# No fault net that also feeds a launch term may lose a pin, since each such net would be routed again along
-# the strip. A reject input with a fault buffer of its own keeps its long wire, and a spare mux2 takes the OR
-# ahead of that buffer (A1 on its select gives S | A0). Every other reject gate keeps its inputs, and a spare
-# inverter and nor2 beside it take the warning into its output: NOR(NOT(nor3), warning) is the 1.1 reject term's nor3.
+# A fault net that also feeds a launch term is routed again along the strip if it loses a pin, and a long run to a
+# far gate can then break the antenna ratio. So only the reject inputs of ECO_MUX_SCHEDULERS, whose fault net ends
+# near a spare cluster, move to a spare mux2 there (A1 on its select gives S | A0). A reject input with a fault
+# buffer of its own keeps its long wire, and the buffer's input takes the mux's output. Every other reject gate
+# keeps its inputs, and a spare inverter and nor2 beside it take the warning into its output:
+# NOR(NOT(nor3), warning) is the nor3 of the 1.1 reject term.
+set mux_gates {}
 set own_buffers {}
 set far_gates {}
 for { set c 0 } { $c < 4 } { incr c } {
   set fault_net [$reject_pin($c) getNet]
   set driver [driver_of $fault_net]
-  if { [llength [$fault_net getITerms]] == 2 && [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+  if { $c in $::env(ECO_MUX_SCHEDULERS) } {
+    lappend mux_gates $c
+  } elseif { [llength [$fault_net getITerms]] == 2 && [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
     lappend own_buffers $c
   } else {
     lappend far_gates $c
   }
 }
-puts $log "reject inputs on a fault buffer of their own: $own_buffers, gates taking the warning at their output: $far_gates"
+puts $log "reject inputs to a spare mux: $mux_gates, on a fault buffer of their own: $own_buffers,\
+  gates taking the warning at their output: $far_gates"
+if { [llength $own_buffers] && [llength $mux_gates] == 0 } {
+  error "a fault buffer of its own needs a spare mux beside other reject gates"
+}
 
-foreach c $own_buffers {
-  set buffer [driver_of [$reject_pin($c) getNet]]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set mux [spare [nearest_cluster $buffer_x $buffer_y sg13g2_mux2_1] sg13g2_mux2_1]
-  puts $log "scheduler $c: fault buffer [$buffer getName] [place_of $buffer], mux [$mux getName] [place_of $mux]"
-  set fault_net [[$buffer findITerm A] getNet]
+if { [llength $mux_gates] } {
+  set x 0
+  set y 0
+  foreach c $mux_gates {
+    lassign [$reject_gate($c) getLocation] gate_x gate_y
+    set x [expr { $x + $gate_x / [llength $mux_gates] }]
+    set y [expr { $y + $gate_y / [llength $mux_gates] }]
+  }
+  set mux [spare [nearest_cluster $x $y sg13g2_mux2_1] sg13g2_mux2_1]
+  puts $log "reject mux [$mux getName] [place_of $mux]"
+  set fault_net [$reject_pin([lindex $mux_gates 0]) getNet]
   reconnect $mux S $warning
   reconnect $mux A1 $warning
   reconnect $mux A0 $fault_net
-  set hold [new_net reject_hold_$c]
+  set hold [new_net reject_hold]
   reconnect $mux X $hold
-  reconnect $buffer A $hold
+  foreach c $mux_gates {
+    reconnect $reject_gate($c) [[$reject_pin($c) getMTerm] getName] $hold
+  }
+  foreach c $own_buffers {
+    set buffer [driver_of [$reject_pin($c) getNet]]
+    puts $log "scheduler $c: fault buffer [$buffer getName] [place_of $buffer]"
+    reconnect $buffer A $hold
+  }
 }
 
 # Inverter and nor2 after the other reject gates, with the warning brought by a spare buf_4 from afar

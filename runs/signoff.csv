@@ -29,3 +29,18 @@ ubm_top,setup_slack_ns,0.397912
 ubm_top,synth_cells,16629
 ubm_top,timed_endpoints,33576
 ubm_top,wire_length_um,1.94609e+06
+ubm_top_eco,bench_clocks_per_symbol,27
+ubm_top_eco,bench_samples_per_kclk,1000
+ubm_top_eco,cell_area_um2,435425
+ubm_top_eco,core_area_um2,8.21171e+06
+ubm_top_eco,die_area_um2,8.36062e+06
+ubm_top_eco,excepted_endpoints,7014
+ubm_top_eco,exceptions,42
+ubm_top_eco,hold_slack_ns,0.016037
+ubm_top_eco,max_delays_ns,18.9718
+ubm_top_eco,period_ns,7.2338
+ubm_top_eco,power_mw,149.132
+ubm_top_eco,setup_slack_ns,0.39854
+ubm_top_eco,synth_cells,16710
+ubm_top_eco,timed_endpoints,33582
+ubm_top_eco,wire_length_um,1.94929e+06

@@ -11,7 +11,6 @@ gds = "build/flow/ubm_top/results/ihp-sg13g2/ubm_top/eco/6_final.gds"
 [frozen]
 start = "build/flow/ubm_top/results/ihp-sg13g2/ubm_top/base/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 except = ["spare_6_7"]
 reason = "the spare flop spare_6_7 is the warning register, so it joins a leaf of the core clock tree as a new sink"
 
