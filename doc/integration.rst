@@ -489,8 +489,12 @@ port buffer and the register hold the path at the fast corner.
 The register is a plain ``sg13g2_dfrbpq_1``, not a scan flop, so it is in
 none of the 20 scan chains, and the chip's scan patterns can neither set nor
 observe it. In shift and capture its output still feeds the reject terms,
-which scan does observe. The release 1.1 views model the warning input with
-its own setup and hold arcs, where the release 1.0 views have none for it.
+which scan does observe. The release 1.1 views (``make eco-views``) model
+the warning input with its own setup and hold arcs, where the release 1.0
+views have none for it, and give it 0.090 pF of input capacitance at slow
+(the long wire to the port buffer and two inverters), against 0.017 pF on
+``afe_drv_status[0]``. ``make eco-views`` passed its check on the eco-5
+database, worst difference -18.7 ps against the 25 ps tolerance.
 
 Timing across the hierarchy
 ---------------------------

@@ -360,6 +360,11 @@ Where requests meet
    * - Driver fault during a burst
      - every open window ramps down, ``afe_en`` falls when the last has
        closed, and grants evaluated during the fault are dropped
+   * - Driver warning (release 1.1) at a grant's evaluation
+     - the grant is dropped and reported if the warning sampled one clock
+       before its evaluation edge is 1, exactly as the fault sample of that
+       clock would drop it; loaded bursts and open windows are not affected,
+       and a warning with a fault acts as the fault
    * - Reset of one domain alone
      - every crossing is emptied on both sides, ``mac_ready`` is low until
        both sides are clear, bursts on air stop (core reset) or ramp down as

@@ -307,6 +307,61 @@ decap and spare cells. The records below the table give the cause and fix.
      - 0 router, pass deck
      - 20,803
      - 435,425
+   * - eco-1
+     - ubm_top, release 1.1 ECO
+     - uncommitted
+     - ECO route, 2 antenna violations
+     - 
+     - 
+     - 
+     - 0
+     - 0 router
+     - 20,803
+     - 435,425
+   * - eco-2
+     - ubm_top, release 1.1 ECO
+     - uncommitted
+     - ECO route, 3 antenna violations
+     - 
+     - 
+     - 
+     - 0
+     - 0 router
+     - 20,803
+     - 435,425
+   * - eco-3
+     - ubm_top, release 1.1 ECO
+     - c55c095
+     - GDS, sign-off fails electrical and hold
+     - +0.399 (sign-off)
+     - 0
+     - -0.107
+     - 0
+     - 0 router, pass deck
+     - 20,803
+     - 435,425
+   * - eco-4
+     - ubm_top, release 1.1 ECO
+     - uncommitted
+     - ECO route, sign-off hold -0.022 at fast
+     - +0.399 (sign-off)
+     - 0
+     - -0.022
+     - 0
+     - 0 router
+     - 20,803
+     - 435,425
+   * - eco-5
+     - ubm_top, release 1.1 ECO
+     - adab677
+     - GDS, SIGNOFF PASS
+     - +0.399 (sign-off)
+     - 0
+     - +0.016
+     - 0
+     - 0 router, pass deck
+     - 20,803
+     - 435,425
 
 chan-9 and top-18 are one ``make signoff`` from a clean clone into an
 empty build folder, with the own checks and simulations after sign-off
@@ -321,7 +376,8 @@ partition views* (top-6, and the tree probes top-7a to top-7c), *First sign-off 
 (chan-5 to chan-7), *Routing and first sign-off runs of the top* (top-8 to top-12), *SRAM clock
 pins and the scan clock's two pins* (chan-8), *Long nets at the top*,
 *AFE output window*, *Hold across the hierarchy in shift* and *Clock skew
-with the SRAM clock pins* (top-13 to top-17), and *DRC with the kit's extra
-rules* (chan-8 and top-17). chan-5 placed at +0.14 ns with 45,278 cells,
+with the SRAM clock pins* (top-13 to top-17), *DRC with the kit's extra
+rules* (chan-8 and top-17), and *Release 1.1 ECO* (eco-1 to eco-5). The ECO
+runs keep every cell of top-17, so their cell count and area are top-17's. chan-5 placed at +0.14 ns with 45,278 cells,
 reached +0.015 ns after the tree and routed with no violation left after the
 sixth iteration of detailed routing.

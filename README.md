@@ -10,17 +10,18 @@ twelve in all.
 
 ![Routed top ubm_top, 4,980 x 1,679 um, run top-17: the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
 
-**Status: signed off.** One `make signoff` from a clean checkout of
-commit 890adcd, in an empty build folder, gave `SIGNOFF PASS` at both
-levels, and the project's own checks (check-flat-timing, check-clocks,
-check-sizes) and simulations (sim-xcheck, sim-aba, sim-latency, sim-scan)
-passed on its netlists, in 126.6 minutes (runs chan-9 and top-18, excerpt
-in `runs/clean_signoff.txt`). Its databases equal those of runs chan-8 and
-top-17, which were built incrementally: netlists and DEF byte for byte,
-SPEF and GDS apart from their dates. `signoff/pending` is empty.
+**Status.** Release 1.0 is signed off: one `make signoff` from a clean
+checkout of commit 890adcd gave `SIGNOFF PASS` at both levels, with the own
+checks and simulations passing on its netlists (runs chan-9 and top-18,
+`runs/clean_signoff.txt`). Release 1.1, the driver warning as a metal-only
+ECO on the routed 1.0 top, gives `SIGNOFF PASS` on its own configuration
+`ubm_top_eco` (run eco-5). CLEAN_STATUS `signoff/pending` lists one miss of
+an own check, the top's mean core arrival in `func_b` read with sign-off's
+maximum RC (4.343 ns against 4.0 to 4.3 ns), which the own checks show
+since they read sign-off's extraction of each corner.
 
-RTL freeze: the RTL of commit e1b16e2 is frozen. No RTL change has been made
-since.
+RTL freeze: the RTL of commit e1b16e2 is frozen. Release 1.1 changes it
+only through the patch in `eco/`, applied to a copy.
 
 ## Release 1.0
 
@@ -53,6 +54,55 @@ check-views` and `make runs/ubm_top_routed.png`. In the clean-checkout
 run, `make views check-views` took 6.3 minutes after `make signoff` and
 passed (worst difference -18.7 ps against 25 ps).
 
+## Release 1.1
+
+Release 1.1 acts on `afe_drv_status[1]`, the line driver's warning, which
+release 1.0 leaves unread. One core-clock register samples it, and while the
+sample is 1 every grant that a scheduler evaluates is rejected as during a
+fault (dropped, reported and its payload skipped), while loaded bursts
+launch and open windows end as usual (the specification's section *End of
+a burst, fault and underrun*).
+
+The 1.0 RTL, constraints and flow stay as they are, so make still rebuilds
+release 1.0. `eco/release_1_1.patch` carries the RTL, reference model, case
+generator and testbench change, which `make eco-sources` applies to a copy
+in `build/eco/src`. `eco/warning_eco.tcl` is the ECO: on a copy of the
+routed 1.0 top it connects spare cells found by query (a port buffer with
+two inverters for antenna gate area, delay stages, the warning register on
+an ungated leaf of the core tree, and a mux or an inverter and nor2 into
+each scheduler's reject term), routes the touched nets again, and checks
+antennas before fill. `make eco-final` runs it as the flow variant `eco`
+and writes the final report and GDS. Before that, `make signoff` compares
+the rebuilt 1.0 with the committed fingerprint `eco/fingerprint_1_0.txt.gz`
+(each cell's master, place and orientation, and a hash of each base layer)
+and stops release 1.1 on a difference. `signoff/ubm_top_eco.toml` signs the
+ECO off with the same locked limits, against the patched RTL and its
+synthesized netlist, with a `[frozen]` table whose start is the routed
+1.0 top.
+
+| Item | Result | Run, commit |
+|---|---|---|
+| Sign-off of `ubm_top_eco` | SIGNOFF PASS, 31 checks; figures recorded in `runs/signoff.csv` | eco-5, adab677 |
+| Frozen figures | 0 cells added, removed, resized or moved; 149 nets rerouted; base layers, placement, pins, pin order, outline and ports kept; one clock sink added (the register, listed under `except`) | eco-5 |
+| Setup / hold, all modes and corners | +0.399 / +0.016 ns, as in 1.0 | eco-5 |
+| `afe_drv_status[1]` to its register | setup +0.703 ns (`func_a`), +0.979 ns (`func_b`) at slow; hold +0.081 ns at worst at fast | eco-5, `make eco-paths` |
+| Fault into the reject terms, slow `func_a` | worst +1.170 ns (2.108 ns in 1.0) | eco-5 against top-17 |
+| Fingerprint of 1.0 | `make check-fingerprint` passes on chan-8 and top-17, and fails on a copy with one cell moved one site | b969c0c |
+| Testbench on the patched copy | 12 runs pass; the 1.0 RTL fails 4 of them | eco-5 sign-off bench; verification notes, section *Driver warning (release 1.1)* |
+
+The run record is *Release 1.1 ECO* (`runs/eco_warning.rst`). `make
+eco-views` writes the 1.1 hand-off views into `build/eco/views`: the top's
+from the ECO database, where the warning input now has its arcs in the
+Liberty models, and the partition's as released. They passed `make
+check-views` on eco-5 (worst difference -18.7 ps against 25 ps). The kit's
+antenna deck, which sign-off's DRC leaves out, finds no marker in the ECO's
+GDS (`make eco-antenna-deck`).
+
+To build each release: `make final-chan final-top` builds release 1.0, and
+`make eco-synth eco-final` then builds release 1.1 on its routed top;
+`make signoff` does both and signs off `ubm_chan`, `ubm_top` and
+`ubm_top_eco`.
+
 ## Targets and measured results
 
 Figures name the run (see the runs table, *Runs*) and the commit of the flow that
@@ -74,19 +124,22 @@ check-flat-timing reads both netlists with their extraction.
 | Partition utilization | 52 +- 3% | 54.6% | sign-off, chan-8 | closed |
 | Outline | partition 1,714,700 um2, top 8,360,700 um2 | 1,714,608 and 8,360,623 um2 | sign-off goals, chan-8 and top-17 | closed |
 | Channels between partitions | at most 40 um | 40.00 um | check-sizes, top-17 | closed |
-| Top's mean core register arrival, slow | 4.0 to 4.3 ns | 4.144 ns (`func_a`), 4.236 ns (`func_b`) | check-clocks, top-17, c3fb70a | closed |
-| Core insertion, every sink | at most 5.1 ns | 4.590 ns (`func_b`) | check-clocks, top-17 | closed |
-| MAC insertion | at most 4.6 ns | 4.465 ns | check-clocks, top-17 | closed |
-| Skew within a partition, registers and SRAM clock pins | at most 0.6 ns | 0.505 ns | check-clocks, top-17 | closed |
-| Skew across the block | at most 0.8 ns | 0.600 ns | check-clocks, top-17 | closed |
+| Top's mean core register arrival, slow | 4.0 to 4.3 ns | 4.239 ns (`func_a`), 4.343 ns (`func_b`) with sign-off's maximum RC; 4.144 and 4.236 ns on the flow's nominal extraction | check-clocks, top-17 with chan-8, b34c808 | open in `func_b` (43 ps), see Open items |
+| Core insertion, every sink | at most 5.1 ns | 4.751 ns (`func_b`, maximum RC) | check-clocks, top-17, b34c808 | closed |
+| MAC insertion | at most 4.6 ns | 4.591 ns (maximum RC) | check-clocks, top-17, b34c808 | closed |
+| Skew within a partition, registers and SRAM clock pins | at most 0.6 ns | 0.521 ns (maximum RC) | check-clocks, top-17, b34c808 | closed |
+| Skew across the block | at most 0.8 ns | 0.627 ns (maximum RC) | check-clocks, top-17, b34c808 | closed |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (31 with `--release`) | top-18 (`make signoff` from a clean checkout, 890adcd), equal to top-17 | closed |
 | Top setup / hold, all modes and corners | 0 ns | +0.398 / +0.016 ns | top-17 | closed |
 | AFE ports, every mode and corner | 0 ns | outputs +0.398 setup, +0.074 hold; inputs +0.468 setup, +0.181 hold | top-17 (*AFE output window*) | closed |
-| Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.435 ns, hold +0.035 ns | check-flat-timing, top-17 with chan-8 | closed |
+| Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.177 ns, hold +0.010 ns, each corner with sign-off's own extraction of both levels | check-flat-timing, top-17 with chan-8, b34c808 | closed |
 | Own simulations on routed netlists | pass | sim-xcheck, sim-aba (narrowest `clk_core` pulse 3.617 ns against 3.25), sim-latency, sim-scan (20 chains, 18,444 elements) pass | top-17 with chan-8 | closed |
 | Top IR drop | 1.0% | 0.097% | sign-off ir, top-17 | closed |
 | DRC with the kit's extra rules | no marker | pass at both levels | `make drc-extra` on chan-8 and top-17 | closed, outside sign-off |
 | Top power | | 149.1 mW, 118.4 mW of it in the partitions | sign-off power, top-17 | |
+| Release 1.1 sign-off (`ubm_top_eco`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks | eco-5, adab677 | closed |
+| Release 1.1 metal-only | no cell added, removed or moved | 0 / 0 / 0, 149 nets rerouted | sign-off frozen, eco-5 | closed |
+| Warning register's clock | leaf with at most 7 sinks, within 0.3 ns of the mean | 4 sinks before, 0.057 ns ahead at slow; sign-off clocks passes | eco-5 | closed |
 
 ## Building and testing
 
@@ -98,10 +151,13 @@ from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` calls `make -j2 ci`): bench, mutants and coverage at both levels, the partition through placement with its floorplan and constraint checks, and the early sign-off of each level |
+| `make ci` | the test command of CI (`.ci/run` calls `make -j2 ci`): bench, mutants and coverage at both levels, the partition through placement with its floorplan and constraint checks, the early sign-off of each level, and the lock, design and bench checks of release 1.1 on a patched copy |
 | `make place-chan`, `make place-top` | each level through placement |
 | `make route-chan`, `make final-chan`, `make final-top` | later stages; the top takes its partition views from the routed partition |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, the own simulations on the final netlists and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, the own simulations on the final netlists and the own checks; then release 1.1: the fingerprint comparison, the ECO, its sign-off, and the same simulations and checks on the ECO database |
+| `make eco-sources eco-synth eco-final` | release 1.1: the patched copy, its synthesis, and the ECO on the routed 1.0 top |
+| `make check-fingerprint`, `make fingerprint` | compares the built 1.0 databases with `eco/fingerprint_1_0.txt.gz`, or writes it |
+| `make eco-sims eco-checks eco-paths eco-antenna-deck eco-views` | release 1.1's own simulations and checks, its reject and input paths before and after, the kit's antenna deck on its GDS, and its hand-off views |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC), and each Liberty model against the routed block's port timing |
 | `make check-flat-timing check-clocks check-sizes` | the own checks on the flat design |
 | `make sim-xcheck sim-aba sim-latency sim-scan NETLIST=...` | the own simulations |
@@ -113,8 +169,8 @@ from `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. CI (`bash .ci/run` with an empty
-HOME) passed in a clean clone in 9.0 minutes at 365a0b4, which carries the
-release's design, constraints and flow and the bench of 4989e94.
+HOME) passed in a clean clone in 9.2 minutes at adab677, with release 1.1's
+lock, design and bench checks on a patched copy.
 
 ## Layout of the repository
 
@@ -134,6 +190,19 @@ release's design, constraints and flow and the bench of 4989e94.
 
 ## Open items
 
+- The own check check-clocks fails on the top's mean core arrival in
+  `func_b` at slow, 4.343 ns against the band of 4.0 to 4.3 ns, now that it
+  reads sign-off's maximum-RC extraction (4.236 ns on the flow's nominal
+  extraction, on which the tree was balanced). It is listed in
+  `signoff/pending`, and the frozen 1.0 tree is not changed for it.
+  Sign-off's own port budgets, which follow the measured mean, pass.
+- The warning register of release 1.1 is not a scan flop and stays outside
+  the chains, so scan does not test it. A register without its reset could
+  not be told apart at the ports.
+- No mutant of the default draw falls in the warning logic; hand-made
+  variants stand in (the verification notes, section *Driver warning
+  (release 1.1)*). Draws with seeds 2 and 3 miss the bar of 26 of 30 on
+  release 1.0 logic.
 - Sign-off runs the DRC deck without the kit's extra rules at both levels,
   as at a release of this size. `make drc-extra` runs it with them, and
   both levels pass on the GDS of chan-8 and top-17, in 36 minutes and
