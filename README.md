@@ -15,7 +15,7 @@ checkout of commit 890adcd gave `SIGNOFF PASS` at both levels, with the own
 checks and simulations passing on its netlists (runs chan-9 and top-18,
 `runs/clean_signoff.txt`). Release 1.1, the driver warning as a metal-only
 ECO on the routed 1.0 top, gives `SIGNOFF PASS` on its own configuration
-`ubm_top_eco` (run eco-5). CLEAN_STATUS `signoff/pending` lists one miss of
+`ubm_top_eco` (run eco-5). `signoff/pending` lists one miss of
 an own check, the top's mean core arrival in `func_b` read with sign-off's
 maximum RC (4.343 ns against 4.0 to 4.3 ns), which the own checks show
 since they read sign-off's extraction of each corner.
