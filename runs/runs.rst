@@ -377,7 +377,8 @@ partition views* (top-6, and the tree probes top-7a to top-7c), *First sign-off 
 pins and the scan clock's two pins* (chan-8), *Long nets at the top*,
 *AFE output window*, *Hold across the hierarchy in shift* and *Clock skew
 with the SRAM clock pins* (top-13 to top-17), *DRC with the kit's extra
-rules* (chan-8 and top-17), and *Release 1.1 ECO* (eco-1 to eco-5). The ECO
+rules* (chan-8 and top-17), *Fingerprint of release 1.0* (chan-8 and top-17), and *Release 1.1 ECO*
+(eco-1 to eco-5). The ECO
 runs keep every cell of top-17, so their cell count and area are top-17's. chan-5 placed at +0.14 ns with 45,278 cells,
 reached +0.015 ns after the tree and routed with no violation left after the
 sixth iteration of detailed routing.
