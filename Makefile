@@ -132,18 +132,18 @@ ci-early: place-chan synth-top
 # Every level from a clean checkout to GDS, then the sign-off command on each level, the project's own
 # simulations on the final netlists and its own checks. Release 1.1 follows once the rebuilt 1.0 matches its
 # fingerprint: the patched copy, its synthesis, the ECO on the routed top, its sign-off, and the same simulations
-# and checks on the ECO database. A difference from the fingerprint stops release 1.1. The steps run three at a
+# and checks on the ECO database. A difference from the fingerprint stops release 1.1. The steps run four at a
 # time where their inputs allow, each whatever the others gave; a failed step is noted in build/signoff/failed and
 # fails the target. It takes hours.
 SIGNOFF_FAILED = $(CURDIR)/build/signoff/failed
-SIGNOFF_STEPS = signoff-chan eco-database signoff-top sims-1.0 signoff-eco checks-1.0 antenna-1.1 sims-1.1 checks-1.1 \
+SIGNOFF_STEPS = signoff-chan eco-database sims-1.0 signoff-top signoff-eco checks-1.0 antenna-1.1 sims-1.1 checks-1.1 \
   paths-1.1
 .PHONY: $(SIGNOFF_STEPS)
 
 signoff: final-chan final-top
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -j3 -O $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory -j4 -O $(SIGNOFF_STEPS)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 	echo "signoff: every step passed"
 
@@ -153,7 +153,8 @@ signoff_step = $(2) || echo $(1) >> $(SIGNOFF_FAILED)
 signoff-chan:
 	$(call signoff_step,$@,signoff run signoff/ubm_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_chan)
 
-signoff-top:
+# The top's sign-off reads the partition's (its levels, LVS and power checks), so it waits for it
+signoff-top: signoff-chan
 	$(call signoff_step,$@,signoff run signoff/ubm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top)
 
 sims-1.0:
@@ -175,7 +176,7 @@ eco-database:
 	  echo "$@ fingerprint" >> $(SIGNOFF_FAILED); \
 	fi
 
-signoff-eco: eco-database
+signoff-eco: eco-database signoff-chan
 	$(call signoff_step,$@,signoff run signoff/ubm_top_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top_eco)
 
 sims-1.1: eco-database
