@@ -362,12 +362,59 @@ decap and spare cells. The records below the table give the cause and fix.
      - 0 router, pass deck
      - 20,803
      - 435,425
+   * - chan-10
+     - ubm_chan, S = 6
+     - adab677, e932c34
+     - GDS, SIGNOFF PASS (``make signoff``, clean checkout)
+     - +0.148 (sign-off)
+     - 0
+     - +0.009
+     - 0
+     - 0 router, pass deck
+     - 47,755
+     - 663,738
+   * - top-19
+     - ubm_top
+     - adab677, e932c34
+     - GDS, SIGNOFF PASS (``make signoff``, clean checkout, second pass)
+     - +0.398 (sign-off)
+     - 0
+     - +0.016
+     - 0
+     - 0 router, pass deck
+     - 20,803
+     - 435,425
+   * - eco-6
+     - ubm_top, release 1.1 ECO
+     - adab677, e932c34
+     - GDS, SIGNOFF PASS (``make signoff``, clean checkout)
+     - +0.399 (sign-off)
+     - 0
+     - +0.016
+     - 0
+     - 0 router, pass deck
+     - 20,803
+     - 435,425
 
 chan-9 and top-18 are one ``make signoff`` from a clean clone into an
 empty build folder, with the own checks and simulations after sign-off
 (``runs/clean_signoff.txt``). They rebuilt chan-8 and top-17 exactly: the
 netlists and DEF are equal byte for byte, the SPEF and GDS apart from their
 dates.
+
+chan-10, top-19 and eco-6 are ``make signoff`` from a clean clone of
+adab677 into an empty build folder, which built release 1.0 in 75 minutes
+and then ran the sign-off, release 1.1 and the own checks and simulations
+three steps at a time (four in the second pass). The top's sign-off ran
+beside the partition's and
+read its half-written folder, so it failed ``levels``, ``lvs``, ``drc``
+(2,048 off-grid Metal1 pin markers inside ``u_ch3``) and ``record`` (power
+30.7 mW, the partitions missing), while the partition and the ECO passed.
+Commit e932c34 makes both top-level sign-offs wait for the partition's, and
+a second ``make signoff`` in the same clone, pulled to e932c34, found the
+flow up to date (only the GDS merges ran again) and ran every step again
+(``runs/clean_signoff_1_1.txt``). The rebuilt databases equal chan-8, top-17
+and eco-5: netlists and DEF byte for byte.
 
 The records are *Partition size and the RRC span* (chan-1 and chan-2),
 *Global-route overflow at the queue channel* (chan-3 and chan-4), *Paths

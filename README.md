@@ -15,8 +15,14 @@ checkout of commit 890adcd gave `SIGNOFF PASS` at both levels, with the own
 checks and simulations passing on its netlists (runs chan-9 and top-18,
 `runs/clean_signoff.txt`). Release 1.1, the driver warning as a metal-only
 ECO on the routed 1.0 top, gives `SIGNOFF PASS` on its own configuration
-`ubm_top_eco` (run eco-5). `signoff/pending` lists one miss of
-an own check, the top's mean core arrival in `func_b` read with sign-off's
+`ubm_top_eco` (run eco-5). One `make signoff` from a clean clone of
+adab677 built release 1.0 from an empty build folder; its top-level sign-off
+ran beside the partition's and failed, and after the fix (e932c34) a second
+`make signoff` in that clone, with the flow up to date, gave `SIGNOFF PASS`
+for `ubm_chan`, `ubm_top` and `ubm_top_eco`, a passing fingerprint
+comparison, and passing own simulations on both releases (runs chan-10,
+top-19 and eco-6, `runs/clean_signoff_1_1.txt`). `signoff/pending` lists one
+miss of an own check, the top's mean core arrival in `func_b` read with sign-off's
 maximum RC (4.343 ns against 4.0 to 4.3 ns), which the own checks show
 since they read sign-off's extraction of each corner.
 
@@ -82,7 +88,9 @@ synthesized netlist, with a `[frozen]` table whose start is the routed
 
 | Item | Result | Run, commit |
 |---|---|---|
-| Sign-off of `ubm_top_eco` | SIGNOFF PASS, 31 checks; figures recorded in `runs/signoff.csv` | eco-5, adab677 |
+| Sign-off of `ubm_top_eco` | SIGNOFF PASS, 31 checks; figures recorded in `runs/signoff.csv` | eco-5, adab677; eco-6 (`make signoff`, clean clone), e932c34 |
+| `signoff run --release` on `ubm_top_eco` | SIGNOFF PASS, 32 checks | eco-5 at 6322388 (`runs/release_eco_signoff.txt`) |
+| Own checks and simulations on 1.1 | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains) pass; check-flat-timing (setup +0.176, hold +0.010 ns) and check-sizes pass; check-clocks misses the `func_b` band as 1.0 does | eco-6 |
 | Frozen figures | 0 cells added, removed, resized or moved; 149 nets rerouted; base layers, placement, pins, pin order, outline and ports kept; one clock sink added (the register, listed under `except`) | eco-5 |
 | Setup / hold, all modes and corners | +0.399 / +0.016 ns, as in 1.0 | eco-5 |
 | `afe_drv_status[1]` to its register | setup +0.703 ns (`func_a`), +0.979 ns (`func_b`) at slow; hold +0.081 ns at worst at fast | eco-5, `make eco-paths` |
