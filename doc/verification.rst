@@ -361,7 +361,8 @@ Test weaknesses
   The RTL clears the underrun levels at that reset.
 - The own simulations (``sim-xcheck``, ``sim-aba``, ``sim-latency``,
   ``sim-scan``) drive the warning low throughout, so their cases and
-  expectations are the same in both releases.
+  expectations are the same in both releases. They pass on the release 1.1
+  database, run from the patched copy (``make eco-sims``, run eco-6).
 
 Mutants
 -------

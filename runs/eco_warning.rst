@@ -184,7 +184,9 @@ both levels (``make eco-checks``, 18 minutes):
 - check-sizes passes.
 - ``make eco-sims`` passed sim-xcheck, sim-aba, sim-latency and sim-scan
   (20 chains, 18,444 elements) on eco-3's database, in 16 minutes. The
-  clean-checkout run below repeats them on the released database.
+  clean-checkout run eco-6 repeated them, and the three own checks above,
+  on the released database with the same results
+  (``runs/clean_signoff_1_1.txt``).
 
 ``make eco-views`` wrote the 1.1 views from eco-5 and passed its check
 (worst difference -18.7 ps against 25 ps). The warning input has setup and
