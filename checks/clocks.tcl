@@ -32,7 +32,7 @@ try {
       puts "clock arrivals in $mode at the $corner corner"
       run_tool $out/$mode.$corner.log [list sta -no_init -no_splash -threads $::env(THREADS) -exit \
         $checks_dir/clocks_run.tcl]
-      set results [read_results $::env(RESULTS) {clock core mac stray}]
+      set results [read_results $::env(RESULTS) {clock core mac stray pins}]
       foreach tree {core mac} {
         if { ![llength [dict get $results $tree]] } {
           error "$mode $corner: no sinks behind the $tree tree's root"
@@ -57,7 +57,8 @@ proc figures { sinks } {
 }
 
 set failures {}
-puts "\nubm_chan at $chan_stage, ubm_top at $top_stage; latency from the clock port in ns, midway between early and late"
+puts "\nubm_chan at $chan_stage, ubm_top at $top_stage. Latencies in ns, midway between early and late, counted from\
+  the clock's port pin (the SDC's driving cell ahead of it taken off); the mean from the clock's source is given beside."
 dict for {key results} $measured {
   lassign [split $key ,] mode corner
   set clock [dict get $results clock]
@@ -67,7 +68,33 @@ dict for {key results} $measured {
   set binding [expr { $mode != "shift" && $corner == "slow" }]
   puts "\n$mode $corner: core tree from $clock, MAC tree from $mac_clock[expr { $binding ? "" : ", for information" }]"
   set mode_failures {}
-  puts [format "%-5s %-6s %6s %6s %7s %7s %7s %7s" tree group sinks macros first last skew mean]
+
+  # Each tree's latencies less its clock's arrival at the port pin, for the same mode, corner and edge
+  set pin_arrivals [dict create core 0.0 mac 0.0]
+  foreach tree {core mac} tree_clock [list $clock $mac_clock] {
+    if { ![dict exists $results pins $tree_clock] } {
+      lappend mode_failures "$mode: no port pin arrival of $tree_clock"
+      continue
+    }
+    lassign [dict get $results pins $tree_clock] port pin_arrival
+    if { $pin_arrival == "none" } {
+      lappend mode_failures "$mode: $tree_clock does not reach its port pin $port"
+      continue
+    }
+    puts [format "%s tree: %s arrives at its port pin %s at %.4f ns" $tree $tree_clock $port $pin_arrival]
+    dict set pin_arrivals $tree $pin_arrival
+    if { $tree == "core" || $tree_clock != $clock } {
+      puts [format "  %-34s %8s %8s" "leg from the pin, stage" early late]
+      foreach stage [dict get $results legs $tree] {
+        puts [format "  %-34s %8.4f %8.4f" {*}$stage]
+      }
+    }
+    dict set results $tree [lmap sink [dict get $results $tree] {
+      if { [lindex $sink 1] == "none" } { set sink } else { lreplace $sink 1 1 [expr { [lindex $sink 1] - $pin_arrival }] }
+    }]
+  }
+  puts [format "%-5s %-6s %6s %6s %7s %7s %7s %7s %12s %12s" tree group sinks macros first last skew mean "mean(source)" \
+    "last(source)"]
 
   # Sinks that the tree's clock does not reach
   foreach tree {core mac} {
@@ -98,7 +125,10 @@ dict for {key results} $measured {
       continue
     }
     lassign [figures $sinks] count macros low high skew mean
-    puts [format "%-5s %-6s %6d %6d %7.3f %7.3f %7.3f %7.3f" $tree $name $count $macros $low $high $skew $mean]
+    set source_mean [expr { $mean + [dict get $pin_arrivals $tree] }]
+    set source_high [expr { $high + [dict get $pin_arrivals $tree] }]
+    puts [format "%-5s %-6s %6d %6d %7.3f %7.3f %7.3f %7.3f %12.3f %12.3f" $tree $name $count $macros $low $high $skew \
+      $mean $source_mean $source_high]
     switch $tree,$name {
       core,top {
         if { $corner == "slow" && ($mean < $band_low || $mean > $band_high) } {
@@ -166,7 +196,8 @@ dict for {key results} $measured {
 }
 puts "\nLimits: core insertion $::env(CORE_INSERTION_MAX), MAC insertion $::env(MAC_INSERTION_MAX),\
   skew $::env(PARTITION_SKEW_MAX) in a partition and $::env(BLOCK_SKEW_MAX) across the block,\
-  top mean $band_low to $band_high ns, in func_a and func_b at slow. Every arrival: $out/MODE.CORNER.arrivals"
+  top mean $band_low to $band_high ns, in func_a and func_b at slow, all from the port pins. Every arrival from\
+  its port pin: $out/MODE.CORNER.arrivals"
 
 if { [llength $failures] } {
   foreach failure $failures {
@@ -175,4 +206,5 @@ if { [llength $failures] } {
   puts "FAIL check-clocks: [llength $failures] of the clock targets missed"
   exit 1
 }
-puts "PASS check-clocks: skew, insertion and the top's mean arrival within their limits in func_a and func_b at slow"
+puts "PASS check-clocks: skew, insertion and the top's mean arrival from the port pins within their limits in\
+  func_a and func_b at slow"

@@ -88,18 +88,20 @@ eco-paths:
 	cat $(ECO)/paths/*.txt
 
 # The project's own simulations on the ECO database, from the patched copy, whose cases and benches are 1.1's
+ECO_SIMS ?= sim-xcheck sim-aba sim-latency sim-scan
 eco-sims:
 	status=0; \
-	for target in sim-xcheck sim-aba sim-latency sim-scan; do \
+	for target in $(ECO_SIMS); do \
 	  $(MAKE) -C $(ECO_COPY) --no-print-directory $$target NETLIST=$(ECO_RESULTS)/6_final.odb \
 	    CHAN_NETLIST=$(CHAN_RESULTS)/6_final.odb SIM_BUILD=$(ECO)/sim || status=1; \
 	done; \
 	exit $$status
 
 # The project's own checks on the ECO database, beside the released partition
+ECO_CHECKS ?= check-flat-timing check-clocks check-sizes
 eco-checks:
 	status=0; \
-	for target in check-flat-timing check-clocks check-sizes; do \
+	for target in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target TOP_RESULTS=$(ECO_RESULTS) CHECK_SIGNOFF_TOP=build/signoff/ubm_top_eco \
 	    CHECK_OUT=$(ECO)/checks || status=1; \
 	done; \
@@ -113,10 +115,12 @@ eco-views:
 # The kit's antenna deck on the ECO's GDS, which sign-off's DRC leaves out; any marker fails
 ECO_ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ECO_ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+ECO_ANTENNA_OUT ?= $(ECO)/antenna
 .PHONY: eco-antenna-deck
 eco-antenna-deck:
-	mkdir -p $(ECO)/antenna
-	rm -f $(ECO)/antenna/antenna.lyrdb
+	mkdir -p $(ECO_ANTENNA_OUT)
+	rm -f $(ECO_ANTENNA_OUT)/antenna.lyrdb
 	klayout -b -r $(ECO_ANTENNA_DECK) -rd input=$(ECO_ANTENNA_GDS) -rd topcell=ubm_top -rd threads=4 \
-	  -rd report=$(ECO)/antenna/antenna.lyrdb > $(ECO)/antenna/antenna.log 2>&1 || { tail -n 5 $(ECO)/antenna/antenna.log; false; }
-	$(PYTHON_EXE) eco/markers.py $(ECO)/antenna/antenna.lyrdb
+	  -rd report=$(ECO_ANTENNA_OUT)/antenna.lyrdb > $(ECO_ANTENNA_OUT)/antenna.log 2>&1 \
+	  || { tail -n 5 $(ECO_ANTENNA_OUT)/antenna.log; false; }
+	$(PYTHON_EXE) eco/markers.py $(ECO_ANTENNA_OUT)/antenna.lyrdb
