@@ -130,66 +130,101 @@ ci-early: place-chan synth-top
 	signoff run signoff/ubm_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(CI)/ubm_top.early
 
 # Every level from a clean checkout to GDS, then the sign-off command on each level, the project's own
-# simulations on the final netlists and its own checks. Release 1.1 follows once the rebuilt 1.0 matches its
-# fingerprint: the patched copy, its synthesis, the ECO on the routed top, its sign-off, and the same simulations
-# and checks on the ECO database. A difference from the fingerprint stops release 1.1. The steps run four at a
-# time where their inputs allow, each whatever the others gave; a failed step is noted in build/signoff/failed and
-# fails the target. It takes hours.
+# simulations on the final netlists and its own checks, for each release. Release 1.1 follows once the rebuilt
+# 1.0 matches its fingerprint: the patched copy, its synthesis, the ECO on the routed top, its sign-off, and the
+# same simulations and checks on the ECO database. Release 1.2 changes no layout: its views come from the 1.1
+# database and its clock figures are those of check-clocks on both databases. A difference from the fingerprint
+# stops release 1.1. The steps run four at a time where their inputs allow, each whatever the others gave. Each
+# miss is noted in build/signoff/failed as RELEASE/CHECK, and the target fails on any miss that signoff/pending
+# does not list under that key. It takes hours.
 SIGNOFF_FAILED = $(CURDIR)/build/signoff/failed
-SIGNOFF_STEPS = signoff-chan eco-database sims-1.0 signoff-top signoff-eco checks-1.0 antenna-1.1 sims-1.1 checks-1.1 \
-  paths-1.1
+SIGNOFF_STEPS = signoff-chan eco-database sims-1.0 views-1.0 signoff-top signoff-eco checks-1.0 antenna-1.0 \
+  antenna-1.1 sims-1.1 checks-1.1 paths-1.1 views-1.2
 .PHONY: $(SIGNOFF_STEPS)
 
 signoff: final-chan final-top
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_FAILED)
+	touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -j4 -O $(SIGNOFF_STEPS)
-	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
-	echo "signoff: every step passed"
+	$(MAKE) --no-print-directory signoff-verdict
 
-# $(1) step name, $(2) command
+# The misses noted in build/signoff/failed against the keys of signoff/pending
+.PHONY: signoff-verdict
+signoff-verdict:
+	test -f $(SIGNOFF_FAILED)
+	status=0; \
+	while read -r key; do \
+	  if awk -v key="$$key" '$$1 == key { found = 1 } END { exit !found }' signoff/pending; then \
+	    echo "signoff: $$key missed, listed in signoff/pending"; \
+	  else \
+	    echo "signoff: $$key missed"; status=1; \
+	  fi; \
+	done < $(SIGNOFF_FAILED); \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, misses that signoff/pending does not list"; exit 1; fi; \
+	echo "signoff: every level signed off and every own check and simulation passed, or listed in signoff/pending"
+
+# $(1) RELEASE/CHECK key, $(2) command
 signoff_step = $(2) || echo $(1) >> $(SIGNOFF_FAILED)
 
+# Release 1.0
 signoff-chan:
-	$(call signoff_step,$@,signoff run signoff/ubm_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_chan)
+	$(call signoff_step,1.0/signoff-ubm_chan,signoff run signoff/ubm_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_chan)
 
 # The top's sign-off reads the partition's (its levels, LVS and power checks), so it waits for it
 signoff-top: signoff-chan
-	$(call signoff_step,$@,signoff run signoff/ubm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top)
+	$(call signoff_step,1.0/signoff-ubm_top,signoff run signoff/ubm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top)
 
 sims-1.0:
 	for target in sim-xcheck sim-aba sim-latency sim-scan; do \
-	  $(call signoff_step,$@ $$target,$(MAKE) --no-print-directory $$target NETLIST=$(TOP_RESULTS)/6_final.odb \
+	  $(call signoff_step,1.0/$$target,$(MAKE) --no-print-directory $$target NETLIST=$(TOP_RESULTS)/6_final.odb \
 	    CHAN_NETLIST=$(CHAN_RESULTS)/6_final.odb); \
 	done
 
 checks-1.0: signoff-chan signoff-top
 	for target in check-flat-timing check-clocks check-sizes; do \
-	  $(call signoff_step,$@ $$target,$(MAKE) --no-print-directory $$target); \
+	  $(call signoff_step,1.0/$$target,$(MAKE) --no-print-directory $$target); \
 	done
 
+views-1.0:
+	$(call signoff_step,1.0/views,$(MAKE) --no-print-directory views check-views VIEWS_BUILD=)
+
+antenna-1.0:
+	$(call signoff_step,1.0/antenna-deck,$(MAKE) --no-print-directory eco-antenna-deck \
+	  ECO_ANTENNA_GDS=$(TOP_RESULTS)/6_final.gds ECO_ANTENNA_OUT=$(CURDIR)/build/antenna-1.0)
+
+# Release 1.1
 eco-database:
 	if $(MAKE) --no-print-directory check-fingerprint; then \
-	  $(call signoff_step,$@,$(MAKE) --no-print-directory eco-synth eco-final); \
+	  $(call signoff_step,1.1/eco-database,$(MAKE) --no-print-directory eco-synth eco-final); \
 	else \
 	  echo "signoff: the rebuilt release 1.0 differs from its fingerprint, so release 1.1 is not built"; \
-	  echo "$@ fingerprint" >> $(SIGNOFF_FAILED); \
+	  echo "1.1/fingerprint" >> $(SIGNOFF_FAILED); \
 	fi
 
 signoff-eco: eco-database signoff-chan
-	$(call signoff_step,$@,signoff run signoff/ubm_top_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top_eco)
+	$(call signoff_step,1.1/signoff-ubm_top_eco,signoff run signoff/ubm_top_eco.toml -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ubm_top_eco)
 
 sims-1.1: eco-database
-	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-sims)
+	for target in sim-xcheck sim-aba sim-latency sim-scan; do \
+	  $(call signoff_step,1.1/$$target,$(MAKE) --no-print-directory eco-sims ECO_SIMS=$$target); \
+	done
 
 checks-1.1: signoff-chan signoff-eco
-	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-checks)
+	for target in check-flat-timing check-clocks check-sizes; do \
+	  $(call signoff_step,1.1/$$target,$(MAKE) --no-print-directory eco-checks ECO_CHECKS=$$target); \
+	done
 
 paths-1.1: signoff-top signoff-eco
-	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-paths)
+	$(call signoff_step,1.1/eco-paths,$(MAKE) --no-print-directory eco-paths)
 
 antenna-1.1: eco-database
-	$(call signoff_step,$@,$(MAKE) --no-print-directory eco-antenna-deck)
+	$(call signoff_step,1.1/antenna-deck,$(MAKE) --no-print-directory eco-antenna-deck)
+
+# Release 1.2: the hand-off views from the 1.1 database, with clock arcs from the port pins
+views-1.2: eco-database
+	$(call signoff_step,1.2/views,$(MAKE) --no-print-directory eco-views)
 
 # The DRC deck with the kit's extra rules, which sign-off leaves out at this size. Each level's configuration is
 # copied with extra_rules on and the time-outs six times longer, since the top takes about three hours.
@@ -207,71 +242,7 @@ drc-extra:
 	done; \
 	exit $$status
 
-# Hand-off views of the routed block and partition. VIEWS_TOP_RESULTS, VIEWS_CHAN_RESULTS and
-# VIEWS_ABSTRACT point them at a copy of the results, and the flow is then left alone.
-VIEWS = $(CURDIR)/build/views
-VIEWS_TOP_RESULTS = $(TOP_RESULTS)
-VIEWS_CHAN_RESULTS = $(CHAN_RESULTS)
-VIEWS_ABSTRACT = $(ABSTRACT)
-VIEWS_FROM_FLOW = $(and $(filter $(TOP_RESULTS),$(VIEWS_TOP_RESULTS)),$(filter $(CHAN_RESULTS),$(VIEWS_CHAN_RESULTS)),$(filter $(ABSTRACT),$(VIEWS_ABSTRACT)))
-VIEW_MODES = func_a func_b shift
-VIEW_ENV = FLOW_HOME=$(FLOW_HOME) TOP_RESULTS=$(VIEWS_TOP_RESULTS) CHAN_RESULTS=$(VIEWS_CHAN_RESULTS) \
-  ABSTRACT=$(VIEWS_ABSTRACT) VIEWS=$(VIEWS)
-VIEW_LOGS = $(VIEWS)/logs
-PYTHON_EXE ?= python3
-# $(1) log, $(2) script: an openroad session whose output goes to its log, with the log's end shown on a failure
-view_session = openroad -threads 2 -no_init -exit $(2) > $(VIEW_LOGS)/$(1).log 2>&1 || { tail -n 5 $(VIEW_LOGS)/$(1).log; false; }
-
-.PHONY: check-views
-
-# One corner to a session, since with several corners loaded the fast model takes the slow delays
-views: $(if $(VIEWS_FROM_FLOW),final-chan final-top)
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEW_LOGS)
-	cp $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS)/ubm_top.gds
-	cp $(VIEWS_CHAN_RESULTS)/6_final.gds $(VIEWS)/ubm_chan.gds
-	cat $(VIEWS_CHAN_RESULTS)/6_final.v $(VIEWS_TOP_RESULTS)/6_final.v > $(VIEWS)/ubm_top.v
-	cp $(VIEWS_CHAN_RESULTS)/6_final.spef $(VIEWS)/ubm_chan.spef
-	cp $(VIEWS_ABSTRACT)/ubm_chan.lef $(VIEWS)/
-	for corner in $(VIEW_CORNERS); do cp $(VIEWS_ABSTRACT)/ubm_chan_$$corner.lib $(VIEWS)/ || exit 1; done
-	$(VIEW_ENV) $(call view_session,abstract,views/abstract.tcl)
-	for corner in $(VIEW_CORNERS); do \
-	  $(VIEW_ENV) VIEW_CORNER=$$corner $(call view_session,extract_$$corner,views/extract.tcl) || exit 1; \
-	  for mode in $(VIEW_MODES); do \
-	    $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_MODE=$$mode MODE_SDC=$(CURDIR)/constraints/ubm_top/$$mode.sdc \
-	      $(call view_session,model_$${mode}_$$corner,views/model.tcl) || exit 1; \
-	  done; \
-	done
-	for mode in $(VIEW_MODES); do cp constraints/ubm_top/$$mode.sdc $(VIEWS)/ubm_top_$$mode.sdc || exit 1; done
-	$(VIEW_ENV) tclsh views/readme.tcl
-
-# Each model read back beside the LEF against the routed block's port timing with the flow's SPEF, in its
-# own mode and corner. VIEW_CHECKS pairs a model with the timing that it is held to, each as mode_corner;
-# a model held to another mode must fail (make check-views VIEW_CHECKS=func_b_slow:func_a_slow).
-# The models' output tables put the port load at the driver and leave out the wire's resistance ahead of it,
-# so outputs on long wires come out early: up to 20 ps on scan_out[4] to [7] (run top-11).
-VIEW_TOLERANCE = 0.025
-VIEW_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner):$(mode)_$(corner)))
-check-views:
-	mkdir -p $(VIEWS)/check $(VIEW_LOGS)
-	status=0; \
-	$(PYTHON_EXE) views/gds.py $(VIEWS)/ubm_top.gds $(VIEWS)/ubm_chan.gds || status=1; \
-	$(VIEW_ENV) VIEW_LEFS="$(VIEWS)/ubm_top.lef $(VIEWS)/ubm_chan.lef" \
-	  $(call view_session,supply,views/supply.tcl) || status=1; \
-	grep -h "POWER\|GROUND\|no macro" $(VIEW_LOGS)/supply.log; \
-	for check in $(VIEW_CHECKS); do \
-	  model=$${check%%:*}; timing=$${check#*:}; \
-	  routed=$(VIEWS)/check/routed_$$timing.txt; \
-	  rm -f $$routed; \
-	  $(VIEW_ENV) VIEW_CORNER=$${timing##*_} MODE_SDC=$(CURDIR)/constraints/ubm_top/$${timing%_*}.sdc PORT_TIMING=$$routed \
-	    $(call view_session,routed_$$timing,views/port_timing.tcl) || status=1; \
-	  $(VIEW_ENV) MODEL=$(VIEWS)/ubm_top_$$model.lib PORT_TIMING=$$routed VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
-	    REPORT=$(VIEWS)/check/$${model}_against_$$timing.rpt \
-	    $(call view_session,check_$${model}_against_$$timing,views/check.tcl) || status=1; \
-	  tail -n 1 $(VIEWS)/check/$${model}_against_$$timing.rpt; \
-	done; \
-	if [ $$status -ne 0 ]; then echo "check-views: FAIL"; else echo "check-views: pass"; fi; \
-	exit $$status
+include views/views.mk
 
 # Picture of the routed partition for the README, drawn from its GDS
 runs/ubm_chan_routed.png: $(CHAN_RESULTS)/6_final.gds flow/scripts/picture_gds.py

@@ -639,21 +639,107 @@ nominal SPEF.
 Timing views
 ------------
 
-The partition's Liberty views are written one corner to a session, so that
-the fast view keeps its own clock-to-output. They come from the routed
-partition with its extracted parasitics and propagated clocks, so each
-clock pin carries the partition's insertion as clock-tree-path arcs (at the
-slow corner 1.97 ns to the earliest register and 2.76 ns to the latest on
-``clk_core``, and 0.83 to 1.01 ns on ``clk_mac``, run chan-7). Beside them
-the flow writes each clock's mean register insertion per corner, which the
-top's balance takes. CI, which does not route, writes the views from the
-placed partition and drops those arcs. The flow now writes them from an SDC
-without driving cells on the clock ports. The views of chan-7, which top-11
-was built with and which are handed off, predate this and keep the driving
-cell (see *Views handed off*).
+Every Liberty view that we hand off counts its clock arcs from the clock
+port pin, as the specification counts its clock figures. The chip drives
+our clock ports from its own tree, so chip timing would count a driver
+ahead of the pin twice if the views held one. The views are therefore
+written with no driving cell on a clock port. Each clock port gets instead the slew, rise and fall,
+that the constraints' ``sg13g2_buf_4`` gives it on the routed net at that
+corner. Inputs other than clocks keep the driving cell.
+
+OpenSTA can't take a driving cell off a port, and ``set_input_transition``
+changes nothing on a port that has one. The view sessions therefore read
+the SDC through ``read_view_sdc`` in ``views/load.tcl``, which keeps the
+driving cell off the clock ports, and then set the slews. A session of its
+own (``views/clock_slew.tcl``) measures them before each model, with the
+SDC as written and the same SPEF, and reads the slew at each clock port.
+The partition's slews are measured with the flow's setting, which drives
+every input. The slews come out the same in every mode of the top, since
+the driving cell and the nets are the same.
+
+.. list-table:: Slew at the clock pins in the views, ns, rise / fall (1.0 databases, chan-10/top-19)
+   :header-rows: 1
+
+   * - Level
+     - Pin
+     - slow
+     - typ
+     - fast
+   * - ``ubm_top``
+     - ``clk_a``
+     - 0.107 / 0.089
+     - 0.070 / 0.056
+     - 0.047 / 0.039
+   * - ``ubm_top``
+     - ``clk_b``
+     - 0.153 / 0.129
+     - 0.100 / 0.082
+     - 0.067 / 0.056
+   * - ``ubm_top``
+     - ``clk_mac``
+     - 0.061 / 0.051
+     - 0.039 / 0.031
+     - 0.026 / 0.021
+   * - ``ubm_top``
+     - ``clk_scan``
+     - 0.113 / 0.096
+     - 0.074 / 0.060
+     - 0.049 / 0.041
+   * - ``ubm_chan``
+     - ``clk_core``
+     - 0.197 / 0.163
+     - 0.126 / 0.098
+     - 0.078 / 0.062
+   * - ``ubm_chan``
+     - ``clk_mac``
+     - 0.233 / 0.193
+     - 0.148 / 0.114
+     - 0.089 / 0.070
+
+The 1.1 database (eco-6) gives the same slews to within 0.1 ps (at
+``clk_a``).
+
+Partition views of the flow. The flow writes its own views of the
+partition for the top's build (``flow/scripts/abstract.tcl``), one corner
+to a session, from the routed partition with its extracted parasitics and
+propagated clocks. Each clock pin carries the partition's insertion as
+clock-tree-path arcs (at slow 1.77 to 2.28 ns on ``clk_core`` and 0.61 to
+0.76 ns on ``clk_mac``, chan-10). Beside them the flow writes each clock's
+mean register insertion per corner, which the top's balance takes. CI,
+which does not route, writes them from the placed partition and drops
+those arcs. These views give the clock pins an ideal edge
+(``set_input_transition 0``) and no driving cell. The top was built and
+signed off with them, so the top's models still contain them and the flow
+keeps writing them unchanged.
+
+They hold no driver delay. Our view session, given a zero slew at both
+clock pins, wrote a slow view of chan-10 equal to the flow's line for line
+apart from the library name. The hand-off views ``ubm_chan_CORNER.lib``
+are written by ``make views`` from the same routed partition and SPEF, with
+the same constraints (``flow.sdc`` with ``::ubm_view`` and the tree built,
+propagated clocks, no source latency), but at the driver's slew. At slow
+that slew delays the partition's clock by 0.086 to 0.098 ns on
+``clk_core`` and 0.092 to 0.102 ns on ``clk_mac``, so the hand-off views'
+setup arcs are that much smaller than the flow's and their hold and
+clock-to-output arcs that much larger. In a separate session on chan-10 we
+also wrote a slow view with the driving cell left on both clock pins, as
+chan-7's views had it. It came out a further 0.115 to 0.118 ns later on
+``clk_core`` and 0.127 to 0.128 ns later on ``clk_mac``, and 0.20 to
+0.23 ns later than the flow's views. The 0.14 ns given earlier for
+``clk_core`` therefore does not hold for chan-10, whose views have no
+driver delay.
+
+Note that ``write_timing_model`` gives scalar arcs, so each view holds its
+clock arcs at the one slew it was written with. Inside the top, the top's
+own tree drives the partitions' clock pins with less slew than the driver
+would: at slow in ``func_a`` 0.066 to 0.069 ns rise at the ``clk_core``
+pins and 0.075 to 0.079 ns at the ``clk_mac`` pins (top-19, read in a
+separate session in the views' setting). A hierarchical netlist timed with
+the hand-off views therefore sees the partitions' clocks somewhat later
+than the routed top has them.
 
 RC corner. Every Liberty view of both levels is written with nominal wires,
-whatever its cell corner. The partition's session for each corner reads the
+whatever its cell corner. The partition's sessions for each corner read the
 flow's ``6_final.spef``, one file for all three. The flow's final report
 extracts it with OpenRCX as process corner 0 (``define_process_corner
 -ext_model_index 0``) of the platform's ``rcx_patterns.rules``, a link to
@@ -675,14 +761,19 @@ and top-17 view sessions.
      - Parasitics
      - RC rule
    * - ``ubm_chan_slow.lib``, ``ubm_chan_typ.lib``, ``ubm_chan_fast.lib``
-       (``build/flow/ubm_chan/abstract``)
+       of the flow (``build/flow/ubm_chan/abstract``)
      - ``flow/scripts/abstract.tcl``, one corner to a session, on the
        routed partition
      - the flow's ``6_final.spef`` of the partition, at every corner
      - nominal, ``IHP_rcx_patterns.rules`` at process corner 0
+   * - ``ubm_chan_CORNER.lib`` handed off (``build/views``)
+     - ``views/model.tcl``, one corner to a session, on the routed
+       partition
+     - the same ``6_final.spef``
+     - the same
    * - ``ubm_top_MODE_CORNER.lib`` (``build/views``)
-     - ``views/model.tcl``, one mode and corner to a session, with
-       ``ubm_chan_CORNER.lib`` for the partitions
+     - ``views/model.tcl``, one mode and corner to a session, with the
+       flow's ``ubm_chan_CORNER.lib`` for the partitions
      - ``ubm_top_CORNER.spef`` from ``views/extract.tcl``, equal at every
        corner
      - nominal, the same rules at process corner 0 in every session
@@ -702,11 +793,14 @@ Views handed off
 
 ``make views`` writes the hand-off views into ``build/views`` from the final
 databases of both levels, and ``make check-views`` checks them. Nothing in
-that folder is committed. Its ``README`` lists the files and the chip-level
-context that the constraints assume: the AFE clock pin 4.0 ns down the
-chip's tree from our clock port, our core registers' mean arrival kept
-between 4.0 and 4.3 ns, ``sg13g2_buf_4`` on every input and 20 fF on every
-output.
+that folder is committed. Its ``README`` lists the files, the reference
+point of the clock arcs with the slew set at each clock pin, and the
+chip-level context that the constraints assume: the AFE clock pin 4.0 ns
+down the chip's tree from our clock port, our core registers' mean arrival
+kept between 4.0 and 4.3 ns, ``sg13g2_buf_4`` on every input and 20 fF on
+every output. The targets are in ``views/views.mk``. ``make eco-views``
+writes the views of the 1.1 database into ``build/eco/views`` in the same
+way.
 
 .. list-table:: Views
    :header-rows: 1
@@ -725,10 +819,11 @@ output.
      - chip floorplan and routing
    * - ``ubm_top_MODE_CORNER.lib``
      - timing model of the block for ``func_a``, ``func_b`` and ``shift``
-       at slow, typ and fast
+       at slow, typ and fast, clock arcs from the port pins
      - chip timing with the block as one cell
    * - ``ubm_chan_CORNER.lib``
-     - the partition's models that the top was built with
+     - timing model of the partition at slow, typ and fast, clock arcs
+       from its clock pins
      - timing the hierarchical netlist
    * - ``ubm_top.v``
      - hierarchical netlist, the ``ubm_chan`` module ahead of ``ubm_top``
@@ -742,17 +837,21 @@ output.
 
 The models are written by OpenROAD's ``write_timing_model``, one corner to a
 session, because with several corners loaded the fast model takes the slow
-delays. Each session reads the routed top with the partition's model of the
-same corner, then the mode's SDC as the partition's views do (tree built,
-``::ubm_view`` set, clocks propagated, no source latency), then the SPEF that
-it extracted with the kit's rules. The kit's rules have one process corner,
-so the three SPEF files are equal, and they match the flow's own
-``6_final.spef`` line for line apart from the date. Every model therefore
-holds nominal wires (see *Timing views*). The SPEF must be read
-after the SDC. OpenSTA keeps each net's reduced parasitics with the port
-load of the first timing update, and the SDC's reference registers make one,
-so the model writer, which sets the 20 fF aside, would count the load twice:
-models written that way came out 56 ps late at ``afe_gain[0]`` at slow.
+delays. Each model session follows the session that measures its clock
+slews. A session of the top reads the routed top with the flow's partition
+view of the same corner, then the mode's SDC as the partition's views do
+(tree built, ``::ubm_view`` set) with the clock ports set as above, then
+the SPEF that it extracted with the kit's rules, and propagates the clocks
+with no source latency. The kit's rules have one process corner, so the
+three SPEF files are equal, and they match the flow's own ``6_final.spef``
+line for line apart from the date. Every model therefore holds nominal
+wires (see *Timing views*). The SPEF must be read after the SDC. OpenSTA
+keeps each net's reduced parasitics with the port load of the first timing
+update, and the SDC's reference registers make one, so the model writer,
+which sets the 20 fF aside, would count the load twice: models written that
+way came out 56 ps late at ``afe_gain[0]`` at slow. The partition's
+sessions read the routed partition and its ``6_final.spef`` in the same
+order.
 
 A model holds no port delays, port loads or derates, so the chip's own
 constraints add those. Each clock-to-output arc is the latest arrival. The
@@ -760,92 +859,166 @@ earliest, which a hold check at the AFE would need, is not in the model.
 The SDCs take their reference registers from ``at_mean_arrival`` in the
 sign-off command's ``sdc.tcl``, so they are read with the routed database.
 
-The check reads each model back in OpenROAD beside ``ubm_top.lef``, where
+Against the models of releases 1.0 and 1.1, which kept the driving cell on
+the clock ports, every clock arc of the top moves by the driver's delay
+less the small change that the slew makes in the first gate. Setup arcs
+grow by that much, and hold and clock-to-output arcs shrink by it, so the
+old models made input setup and output hold look better than they are.
+
+.. list-table:: Change of the top's clock arcs from the models with the driving cell, ns (1.0 databases, chan-10/top-19)
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - slow
+     - fast
+   * - ``clk_a``
+     - ``func_a``
+     - 0.064
+     - 0.025
+   * - ``clk_b``
+     - ``func_b``
+     - 0.091
+     - 0.032
+   * - ``clk_mac``
+     - ``func_a``, ``func_b``
+     - 0.028
+     - 0.012
+   * - ``clk_scan``
+     - ``shift``
+     - 0.068 to 0.069
+     - 0.026 to 0.027
+
+At ``clk_a`` at slow, for example, the setup arcs of ``afe_ts`` and
+``afe_drv_status`` are 0.064 ns larger and the clock-to-output of
+``afe_dac``, ``afe_gain`` and ``afe_en`` 0.064 ns smaller than before.
+The 1.1 database gives the same figures at slow between the failing run
+below and the 1.2 views. The figure once given for ``clk_a`` (0.12 ns) was
+not found on these databases. The partition's hand-off views move against
+the flow's by the figures in *Timing views*.
+
+The check reads each model back in OpenROAD beside its level's LEF, where
 every signal pin must be a port of the model with the same direction and
-every port a pin, and places it in a wrapper with the routed top's port
+every port a pin, and places it in a wrapper with the routed level's port
 loads. From the instance's arcs it takes the setup and hold of each input
 and the clock-to-output of each output, for every clock edge and data edge.
-The same figures are taken from the routed top with the flow's SPEF under
-the mode's SDC, in the same corner: for an input, the latest and earliest
-arrival at each capture register less the port's own arrival and the
-capture clock's latency, plus the register's setup or hold time; for an
-output, the latest arrival from each clock edge. Both sides are timed
-without derates, since the model has none. The check fails on a difference
-beyond the tolerance, on a port or figure that only one side has, on an
-unparsed line and on an arc of any other kind. It also fails when the top's
-GDS lacks the four ``ubm_chan`` placements, or an abstract lacks a ``VDD`` or
-``VSS`` pin with a shape.
+The same figures are taken from the routed level with the flow's SPEF, in
+the same mode and corner and with the same clock ports, no driving cell
+and the slews that ``make views`` measured (the top under the mode's SDC,
+the partition under ``flow.sdc`` as for its views). For an input the figure
+is the latest and earliest arrival at each capture register less the
+port's own arrival and the capture clock's latency, plus the register's
+setup or hold time. For an output it is the latest arrival from each clock
+edge. Both sides are timed without derates, since the model has none. The
+check fails on a difference beyond the tolerance, on a port or figure that
+only one side has, on an unparsed line and on an arc of any other kind. It
+also fails when the top's GDS lacks the four ``ubm_chan`` placements, or an
+abstract lacks a ``VDD`` or ``VSS`` pin with a shape.
+
+Inputs are timed from the mode's input delays. The model writer instead
+times every input from an arrival of OpenSTA's default input clock, which
+no exception between clocks matches. The partition's flow constraints make
+the hold between ``clk_core`` and ``clk_mac`` false, and ``scan_en``, timed
+on ``clk_core``, also reaches the MAC registers, so the routed side has no
+hold of ``scan_en`` at ``clk_mac`` where the model has one. The routed side
+takes such a figure from the default input clock as the model writer does.
 
 The tolerance is 25 ps, a ninth of the smallest setup uncertainty
 (0.2171 ns in ``func_a``) and half the hold uncertainty. It allows for the
 one known error of the models: their output tables put the port load at the
 driver and leave out the resistance of the wire ahead of it, so outputs on
 long wires come out early. On ``scan_out[4]`` to ``[7]``, nets of about
-280 fF, that is 20 ps. The double-counted load above
-would have failed it.
+280 fF, that is 20 ps. The double-counted load above would have failed it.
 
-.. list-table:: Models against the routed top (runs top-11 and chan-7), worst differences in ps
+``make views check-views`` passes on both databases with every model
+within 19 ps. The worst differences are the long ``scan_out`` nets of the
+top, as before. ``afe_drv_status[1]``, the warning input of release 1.1,
+keeps its setup and hold arcs in every 1.1 model (at ``clk_a``, ``clk_b``
+and ``clk_scan``), and they match the routed top to 0.1 ps.
+
+.. list-table:: Models against the routed levels, worst differences in ps, slow / typ / fast
    :header-rows: 1
 
-   * - Mode
-     - Corner
+   * - Run
+     - Models
      - Figures
      - Setup, hold
-     - AFE outputs
-     - MAC outputs
+     - AFE and MAC outputs
      - Any output
-   * - ``func_a``
-     - slow / typ / fast
+   * - 1.0 databases, chan-10/top-19
+     - ``ubm_chan``
+     - 514
+     - 0.1
+     - -0.1 / -0.1 / -0.2 (``q_room``)
+     - -2.0 / -2.2 / -2.2 (``ctl_idle``)
+   * - 1.0 databases, chan-10/top-19
+     - ``ubm_top``, ``func_a`` and ``func_b``
      - 402
      - 0.1
-     - -3.6 / -4.0 / -4.3
-     - -6.9 / -8.2 / -8.7
-     - -18.2 / -19.2 / -19.7 (``scan_out[5]``)
-   * - ``func_b``
-     - slow / typ / fast
-     - 402
-     - 0.1
-     - -3.6 / -4.0 / -4.3
-     - -6.9 / -8.2 / -8.7
-     - -18.3 / -19.2 / -19.7 (``scan_out[5]``)
-   * - ``shift``
-     - slow / typ / fast
+     - -1.6 / -1.5 / -1.3
+     - -14.2 / -17.0 / -18.7 (``scan_out``)
+   * - 1.0 databases, chan-10/top-19
+     - ``ubm_top``, ``shift``
      - 480
      - 0.1
-     - -3.6 / -3.9 / -4.3
-     - -6.8 / -8.2 / -8.7
-     - -18.3 / -19.2 / -19.7 (``scan_out[5]``)
+     - -1.5 / -1.4 / -1.3
+     - -14.2 / -17.0 / -18.7 (``scan_out``)
+   * - 1.1 database, eco-6
+     - ``ubm_chan``
+     - 514
+     - 0.1
+     - -0.1 / -0.1 / -0.2 (``q_room``)
+     - -2.0 / -2.2 / -2.2 (``ctl_idle``)
+   * - 1.1 database, eco-6
+     - ``ubm_top``, ``func_a`` and ``func_b``
+     - 406
+     - 0.1
+     - -1.8 / -1.6 / -1.5
+     - -14.2 / -17.0 / -18.7 (``scan_out``)
+   * - 1.1 database, eco-6
+     - ``ubm_top``, ``shift``
+     - 484
+     - 0.1
+     - -1.8 / -1.6 / -1.4
+     - -14.2 / -17.1 / -18.7 (``scan_out``)
 
-A negative difference is a model earlier than the routed top. Every one of
-the nine models passes. The views handed off are those of the final runs
-top-17 and chan-8 (``make views``), and ``make check-views`` passes on them
-too: 402 records in each functional mode and 480 in ``shift``, no problem,
-worst differences -14.2 ps at slow, -17.0 ps at typical and -18.7 ps at
-fast, all on ``scan_out`` clock-to-output arcs. The input figures agree to 0.1 ps because both sides
-take them from the same graph of the same database, so this part of the
-check guards against a model of the wrong mode, corner or database rather
-than against an error of the model writer.
+Both runs used the same partition (chan-10), so its three views are the
+same in both. With the two runs side by side, ``make views`` took 6.5 and
+5.6 minutes and ``make check-views`` 8.1 minutes each. The 1.0 run
+includes the GDS merges that ``final-chan`` and ``final-top`` repeat.
 
-The check was seen to fail on the wrong models. The ``func_b`` model held
-to the ``func_a`` timing at slow (``make check-views
-VIEW_CHECKS=func_b_slow:func_a_slow``) fails with 410 problems, since its
-arcs hang on ``clk_b`` where the routed top's are on ``clk_a``::
+A negative difference is a model earlier than the routed level. The input
+figures agree to 0.1 ps because both sides take them from the same graph of
+the same database, so this part of the check guards against a model of the
+wrong mode, corner, database or clock-port setting rather than against an
+error of the model writer.
 
-  ubm_top_func_b_slow.lib against routed_func_a_slow.txt: 402 records, ..., 410 problems
-    missing clock_to_out afe_en clk_a rise fall: in the routed timing, not in the model
-    missing clock_to_out afe_en clk_b rise fall: in the model, not in the routed timing
+The check was seen to fail on models that keep the driving cell.
+``make views check-views VIEW_CLOCK_DRIVER=1`` on the 1.1 database (eco-6)
+wrote the top's models as releases 1.0 and 1.1 had them, and the check
+failed all nine, while the partition's views passed. At slow in ``func_a``
+398 of the 406 figures were outside. The rest are the clock-to-output of
+four ``scan_out`` pins at ``clk_mac``, where the driver's 28 ps and the
+models' long-wire error partly cancel. At fast, where the driver is
+quicker, 145 were still outside. From the report of ``func_a`` at slow::
 
-The fast ``func_a`` model held to the slow timing fails on all 402 figures,
-by up to 6.65 ns at ``scan_out[8]``.
+  setup        afe_ts[0]          clk_a     rise  rise    -2.9574   -2.8937  -0.0637 OUTSIDE
+  hold         afe_drv_status[1]  clk_a     rise  rise     3.2796    3.2161   0.0635 OUTSIDE
+  clock_to_out afe_dac[0]         clk_a     rise  fall     5.6769    5.6138   0.0631 OUTSIDE
+  ubm_top_func_a_slow.lib against routed_ubm_top_func_a_slow.txt: 406 records, worst difference
+    -0.0777 ns (setup rst_core_n clk_b fall rise), tolerance 0.025 ns, 398 problems
 
-Two things are left open. The clock ports keep the constraints'
-``sg13g2_buf_4`` driving cell in every arc of these models and of the
-partition's views: ``set_input_transition 0`` does not override a driving
-cell in OpenSTA. At the slow corner that cell adds 0.12 ns at ``clk_a`` of
-the top and 0.14 ns at ``clk_core`` of the partition, ahead of the tree that
-actually drives the pin.
-And the comparison times both sides without derates, so the chip's derates
-on the model's arcs are not checked against the 5% derated routed top.
+It also fails on a model of the wrong mode or corner (1.0 databases). The
+``func_b`` model held to the ``func_a`` timing at slow (``make check-views
+VIEW_CHECKS=ubm_top_func_b_slow:ubm_top_func_a_slow``) fails with 410
+problems, since its arcs hang on ``clk_b`` where the routed top's are on
+``clk_a``, and the partition's fast view held to its slow timing
+(``ubm_chan_fast:ubm_chan_slow``) fails with 468, by up to 2.58 ns at
+``tx_data[15]``.
+
+The check does not compare the clock-tree-path arcs, and it times both
+sides without derates, so the chip's derates on the models' arcs are not
+checked against the 5% derated routed levels.
 
 Open items
 ----------

@@ -1,14 +1,18 @@
-# Liberty model of the top read back beside its LEF, against the routed top's port timing
+# Liberty model of a level read back beside its LEF, against the routed level's port timing
 
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $kit/lef/sg13g2_tech.lef
-read_lef $::env(VIEWS)/ubm_top.lef
+set design $::env(VIEW_DESIGN)
+read_lef $::env(VIEWS)/$design.lef
 read_liberty $::env(MODEL)
 
 # Pins of the LEF against ports of the model
 set problems {}
-set master [[ord::get_db] findMaster ubm_top]
-set model [sta::find_liberty_cell ubm_top]
+set master [[ord::get_db] findMaster $design]
+set model [sta::find_liberty_cell $design]
+if { $master eq "NULL" || $model eq "NULL" } {
+  error "no $design in $::env(VIEWS)/$design.lef or in $::env(MODEL)"
+}
 set signals {}
 set singles {}
 set buses {}
@@ -68,7 +72,7 @@ file mkdir [file dirname $wrapper]
 set file [open $wrapper w]
 puts $file "module views_wrapper ([join [concat [dict keys $buses] [dict keys $singles]] {, }]);"
 puts $file [join $declarations "\n"]
-puts $file "  ubm_top u_top ([join $connections {, }]);"
+puts $file "  $design u_model ([join $connections {, }]);"
 puts $file "endmodule"
 close $file
 read_verilog $wrapper
@@ -96,7 +100,7 @@ close $file
 # Model port timing, from the arcs of the instance
 set roles {setup setup hold hold "Reg Clk to Q" clock_to_out}
 set modelled {}
-foreach pin [get_pins u_top/*] {
+foreach pin [get_pins u_model/*] {
   foreach vertex [$pin vertices] {
     set edges [$vertex out_edge_iterator]
     while { [$edges has_next] } {
@@ -122,12 +126,12 @@ foreach pin [get_pins u_top/*] {
 set tolerance $::env(VIEW_TOLERANCE)
 dict for {name direction} $routed_ports {
   if { [$model find_liberty_port $name] eq "NULL" } {
-    lappend problems "missing $name: a port of the routed top, not in the model"
+    lappend problems "missing $name: a port of the routed $design, not in the model"
   }
 }
 foreach name [dict keys $signals] {
   if { ![dict exists $routed_ports $name] } {
-    lappend problems "missing $name: in the model, not a port of the routed top"
+    lappend problems "missing $name: in the model, not a port of the routed $design"
   }
 }
 set report [open $::env(REPORT) w]
