@@ -72,11 +72,11 @@ dict for {key results} $measured {
   # Each tree's latencies less its clock's arrival at the port pin, for the same mode, corner and edge
   set pin_arrivals [dict create core 0.0 mac 0.0]
   foreach tree {core mac} tree_clock [list $clock $mac_clock] {
-    if { ![dict exists $results pins $tree_clock] } {
+    if { ![dict exists $results pins $tree] } {
       lappend mode_failures "$mode: no port pin arrival of $tree_clock"
       continue
     }
-    lassign [dict get $results pins $tree_clock] port pin_arrival
+    lassign [dict get $results pins $tree] port pin_arrival
     if { $pin_arrival == "none" } {
       lappend mode_failures "$mode: $tree_clock does not reach its port pin $port"
       continue

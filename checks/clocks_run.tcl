@@ -123,7 +123,7 @@ foreach tree {core mac} clock [list $core_clock $mac_clock] {
   }
   set port [get_full_name [lindex $sources 0]]
   lassign [port_arrival $clock $port [dict get $registers $tree] [lindex [dict get $roots $tree] 0]] arrival leg
-  dict set pins $clock [list $port $arrival]
+  dict set pins $tree [list $port $arrival]
   dict set legs $tree $leg
 }
 dict set results pins $pins

@@ -260,3 +260,82 @@ Three faults were shown, and the plan carries each fix.
 The slack of the ``fault`` paths into the far schedulers, on which the OR
 was expected to add 0.3 to 0.6 ns at slow, was timed before and after the
 change (*Release 1.1 ECO*).
+
+Release 1.2 review
+------------------
+
+Release 1.1 and 1.0 left one listed miss of our clock check, the top's
+mean core arrival in ``func_b`` at 4.343 ns against the band of 4.0 to
+4.3 ns. The plan under review was a metal-only clock ECO that shortened
+``clk_b``'s path into the rate mux. A reviewer who had no part in the
+change read the requirements, the plan and the released records. The first
+finding changed the plan: the band is read from the clock port pins first,
+and the ECO is made only if ``func_b`` still misses from there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - check-clocks counted each latency from the clock's source, which
+       includes the ``sg13g2_buf_4`` driving cell that the mode SDCs put
+       on every input, clock ports too. The requirement counts the AFE's
+       4.0 ns from our port pin, so a mask change would have been made for
+       a measurement error. The same driver sat in the clock arcs of the
+       top's Liberty models, where chip timing would count it twice.
+     - serious
+     - check-clocks takes each sink's latency less its clock port pin's
+       arrival and prints both. The hand-off models are written with no
+       driving cell on the clock ports and the driver's slew at the pin.
+     - check-clocks on top-17 with chan-8 and on eco-5: ``func_b``
+       4.222 ns and ``func_a`` 4.160 ns from the pin (*Clock figures from
+       the port pins*). check-views on the 1.0 and 1.2 views, timed the
+       same way (integration notes, *Views handed off*)
+   * - F2
+     - A swap of the like pins of the rate mux's output gate gives each
+       clock the other's arc, moves ``func_a`` later by the arc difference
+       and would take it to 4.28 to 4.30 ns from the source.
+     - serious
+     - The swap is ruled out, and any change to a cell that both legs
+       share comes with ``func_a``'s figures before and after.
+     - Not taken: ``func_b`` is inside the band from the pin, so no ECO
+       was made
+   * - F3
+     - The router moves neighbouring wires, and the ``clk_b`` leg lies
+       within 150 um of both trunk roots and the ``clk_mac`` leg. The
+       latest MAC sink was 9 ps inside its 4.6 ns limit counted from the
+       source. The draft also left ``clock_tree`` out of the kept items.
+     - serious
+     - The leg is routed with every other net held, ``clock_tree`` is kept
+       with the leg's cells under ``except``, and ``func_a``, ``shift``,
+       MAC insertion and the AFE figures are given before and after.
+     - Not taken, as F2. From the pin the latest MAC sink is 4.556 ns
+   * - F4
+     - The fallback (one cell changed) could not pass a table that keeps
+       base layers and placement with goals of no changed cell.
+     - serious
+     - The fallback gets a table of its own, stated in the release notes.
+     - Not taken, as F2
+   * - F5
+     - ``make signoff`` took its exit status from steps that did not name
+       the release, and one pending row could not list one release's miss
+       and describe another's.
+     - serious
+     - ``make signoff`` signs off every level it builds, runs the own
+       checks and simulations on each release, notes each miss as
+       RELEASE/CHECK and fails on any that ``signoff/pending`` does not
+       list under that key.
+     - One ``make signoff`` from a clean clone with an empty build folder
+       and the locked limits beside it (runs chan-11, top-20, eco-7;
+       ``runs/clean_signoff_1_2.txt``)
+
+The reviewer also checked that the gap between the modes is the same at
+every sink's first, last and mean arrival, so it lies ahead of the tree,
+and that the rate mux's ``clk_b`` enable chain and gate hang on the same
+net with about 4 ns of gating setup. Our reading of the two legs, stage by
+stage, is in the integration notes (*Clock relations*).

@@ -243,16 +243,76 @@ therefore deliver:
   constraints assume at every input.
 
 The clocks need no phase relation to each other, because every crossing
-between them goes through a synchronizer or a Gray-coded pointer. Our clock
-check (``make check-clocks``) on run top-17 with chan-8, with sign-off's
-slow SPEF (maximum RC), measured the mean arrival at our core registers at
-4.239 ns in ``func_a`` and 4.343 ns in ``func_b``, the latest core sink at
-4.751 ns, the latest MAC sink at 4.591 ns, skew 0.521 ns within each
-partition over its registers and SRAM clock pins and 0.627 ns across the
-block, all at slow, against the insertion targets of 5.1 and 4.6 ns and
-skews of 0.6 and 0.8 ns. The ``func_b`` mean is outside the band, and the
-balance was set with the flow's nominal SPEF, on which it measured 4.236 ns
-(see *Timing across the hierarchy*).
+between them goes through a synchronizer or a Gray-coded pointer.
+
+Every clock figure of ours is counted from the clock's port pin, since the
+requirement puts the AFE clock pin 4.0 ns after that pin. The mode SDCs
+put an ``sg13g2_buf_4`` driving cell on every input, clock ports too, and
+that modelled chip driver lies ahead of the pin. Our clock check
+(``make check-clocks``) takes each sink's latency less its port pin's
+arrival, both midway between early and late, and prints the source-counted
+figures beside. With sign-off's slow SPEF (maximum RC) on top-17 with
+chan-8, the pin arrivals are 0.079 ns at ``clk_a``, 0.121 ns at ``clk_b``,
+0.035 ns at ``clk_mac`` and 0.084 ns at ``clk_scan``. From the pins, the
+mean arrival at our core registers is 4.160 ns in ``func_a`` and 4.222 ns
+in ``func_b``, the latest core sink 4.630 ns, the latest MAC sink 4.556 ns,
+and skew 0.521 ns within each partition over its registers and SRAM clock
+pins and 0.627 ns across the block, all at slow, against the band of 4.0
+to 4.3 ns, insertion targets of 5.1 and 4.6 ns and skews of 0.6 and 0.8 ns.
+Release 1.1's database (eco-5) gives the same figures. Counted from the
+source, as release 1.0 and 1.1 listed them, the means were 4.239 and
+4.343 ns (run record *Clock figures from the port pins*).
+
+Sign-off's port budgets need no correction for this. Sign-off counts its
+mean arrival from the clock's source on both sides of each port check, so
+its mean is our L plus the pin's arrival, and the AFE clock pin sits at
+that arrival plus 4.0 ns. The SDC windows were restated for the
+strictest L anywhere in the band, so they stay on the safe side for any L
+between 4.0 and 4.3 ns from the pin, and the AFE figures of ``func_b``
+stand as measured.
+
+The two legs. From the source, ``func_b`` runs 0.104 ns behind ``func_a``
+at every sink at slow, since the gap lies ahead of the tree. The ``clk_b``
+pin is further from the rate mux than the ``clk_a`` pin, and its net
+carries 0.091 pF against 0.059 pF. The modelled driver is 0.042 ns slower
+there, and its slew at the pin (0.166 ns against 0.114 ns) slows the rate
+mux's input gate by 0.050 ns. The output gate's B arc is 0.012 ns slower
+than its A arc. Every later stage is shared.
+
+.. list-table:: Leg from the port pin to the first trunk buffer, slow, maximum RC, ns from the source (top-17)
+   :header-rows: 1
+
+   * - Stage
+     - ``func_a``
+     - ``func_b``
+   * - port pin
+     - 0.079
+     - 0.121
+   * - ``u_clk_rate/u_gate0``, ``u_gate1``
+     - 0.240
+     - 0.332
+   * - ``u_clk_rate/u_merge``
+     - 0.468
+     - 0.572
+   * - ``u_clk_test/u_gate0``
+     - 0.664
+     - 0.768
+   * - ``u_clk_test/u_merge``
+     - 0.865
+     - 0.969
+   * - ``clk_core_root_0``
+     - 1.037
+     - 1.141
+
+From the pin the gap is 0.062 ns at slow and 0.018 ns at fast. The flow's
+balance step reads only ``clk_a``, from its source, on the flow's nominal
+extraction, and sets the top's mean there to 4.15 ns. A future full build
+of the top should balance on both legs with sign-off's maximum RC, counted
+from the port pins, and set the mean of the two modes at the centre of the
+band, which at today's gap puts ``func_a`` near 4.12 ns and ``func_b`` near
+4.18 ns. Placing the ``clk_b`` pin beside the rate mux, or buffering its
+net at the pin, would remove most of the gap. Release 1.0's flow stays as
+released.
 
 Partition clock pins. The top's balance brings each partition's core and
 MAC registers to one mean arrival. The partition's own tree takes longer to
@@ -593,7 +653,7 @@ the set_max_delay path from ``rst_core_n`` into ``u_ch2``'s reset tree
 (0.177 ns). Its 13 cells and their wires take 0.40 ns (6.5%) longer with
 maximum RC.
 
-.. list-table:: check-clocks, ns, nominal SPEF / sign-off SPEF
+.. list-table:: check-clocks from the clock's source, ns, nominal SPEF / sign-off SPEF
    :header-rows: 1
 
    * - Figure
@@ -627,14 +687,18 @@ maximum RC.
      - 0.600 / 0.627
      - 0.257 / 0.246
 
-With sign-off's maximum RC the top's core registers arrive 0.10 ns later
-in both modes, and ``func_b`` misses the band by 0.043 ns, so check-clocks
-fails on top-17 with chan-8. Everything else holds, the latest MAC sink
-with 0.009 ns to spare. In ``shift``, which is reported for information,
-the latest MAC sink comes to 4.667 ns (4.535 ns with the nominal SPEF). At
-fast, ``func_b`` gives the same skews as ``func_a``. The nominal figures at
-fast come from the same clock check run with the fast libraries and the
-nominal SPEF.
+The table counts from the clock's source, as release 1.0 did. With
+sign-off's maximum RC the top's core registers arrive 0.10 ns later in both
+modes, and counted that way ``func_b`` missed the band by 0.043 ns. Counted
+from the port pins, as the requirement counts and as check-clocks now
+does, the means are 4.160 and 4.222 ns, the latest core sink 4.630 ns and
+the latest MAC sink 4.556 ns, and check-clocks passes on top-17 with
+chan-8 (see *Clock relations*). In ``shift``, which is reported for
+information, the latest MAC sink comes to 4.583 ns from the pin (4.667 ns
+from the source, 4.535 ns from the source with the nominal SPEF). At fast,
+``func_b`` gives the same skews as ``func_a``. The nominal figures at fast
+come from the same clock check run with the fast libraries and the nominal
+SPEF.
 
 Timing views
 ------------
@@ -1023,11 +1087,10 @@ checked against the 5% derated routed levels.
 Open items
 ----------
 
-Both levels are signed off (runs chan-8 and top-17, rebuilt as chan-9 and
-top-18 by one ``make signoff`` from a clean checkout), and the project's own
-simulations pass on their netlists. Of the project's own checks,
-check-clocks now fails on them, since it reads sign-off's SPEF (see the
-first item). What remains:
+Both levels are signed off (runs chan-8 and top-17, rebuilt by one
+``make signoff`` from a clean checkout), and the project's own checks and
+simulations pass on their netlists, check-clocks counting from the clock
+port pins. What remains:
 
 .. list-table::
    :header-rows: 1
@@ -1035,13 +1098,12 @@ first item). What remains:
    * - Item
      - Figure (run)
      - Cause, and what follows
-   * - Top's mean core arrival in ``func_b``
-     - 4.343 ns at slow with sign-off's maximum RC, against the band of 4.0
-       to 4.3 ns (check-clocks, top-17 with chan-8). 4.236 ns with the
-       flow's nominal SPEF
-     - The balance targets 4.15 ns on the flow's nominal extraction, and
-       maximum RC makes the tree 0.10 ns slower. Open, with the tree and
-       the band as they are.
+   * - Mode gap of the core clock
+     - ``func_b`` 0.062 ns behind ``func_a`` from the pins at slow (4.222
+       against 4.160 ns, top-17 with chan-8)
+     - The ``clk_b`` pin net is longer and the balance reads ``clk_a``
+       alone. Inside the band. A future full build should balance both
+       legs (see *Clock relations*).
    * - DRC deck
      - Sign-off runs without the kit's extra rules, as at a release of
        this size. With them (``make drc-extra``) both levels pass, in
@@ -1069,6 +1131,8 @@ first item). What remains:
      - Met, with little margin; the chip's own derates on our models are not
        checked here.
    * - Hand-off views
-     - the top's clock ports keep the constraints' driving cell in the
-       models' arcs
-     - See *Views handed off*.
+     - scalar clock arcs at the driver's slew; no derates in the check
+     - The partitions' views hold their clock arcs at the slew of the
+       constraints' driver, which is larger than the top's tree gives
+       them, and check-views times both sides without derates (see
+       *Views handed off*).

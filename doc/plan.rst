@@ -528,8 +528,11 @@ AFE window
 The AFE interface is timed against the mean arrival of our core registers,
 which the chip tree and the top's balance keep between 4.0 and 4.3 ns at
 the slow corner, so that the AFE clock pin 4.0 ns down the chip tree sees
-the 65% budgets of the requirement. Each budget then leaves a window
-between an AFE register's clock and its pin, after the clock uncertainty.
+the 65% budgets of the requirement. That mean, and every other clock figure
+of ours, is counted from our clock port pin, where the requirement starts
+the chip tree's 4.0 ns, and not from a driver that the constraints put
+ahead of the pin. Each budget then leaves a window between an AFE
+register's clock and its pin, after the clock uncertainty.
 
 .. list-table::
    :header-rows: 1
