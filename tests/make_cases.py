@@ -702,7 +702,116 @@ def case_late_grants():
     assert [(e["channel"], e["reason"]) for e in drops] == [(3, "far")] and len(phase.events("launch")) == 4
     assert any(e["edge"] > wrapped for e in phase.events("launch"))
     phase.finish()
+    skips_and_cuts(case)
     case.write()
+
+
+def queue_words(case, channel, queue):
+    """Payload words sent to one queue in the finished phases of a case without resets, which is where both of its
+    pointers stand once the queue is empty."""
+    total = 0
+    for entry in case.mac:
+        header = entry & 0xFFFFFFFF
+        if entry >> BIT_START & 1 and header >> 28 == 2 and header >> 25 & 7 == 2 * channel + queue:
+            total += header & 0x7F
+    return total
+
+
+def symbols_for(profile, words):
+    """The most payload symbols that exactly fill a number of words."""
+    symbols = words * 16
+    while payload_words_needed(profile, symbols) > words:
+        symbols -= 1
+    return symbols
+
+
+def skips_and_cuts(case):
+    """Skips that overlap, a fetch that waits for a skip, and cuts at a symbol with one bit in a missing word."""
+    start = 310000
+    ts = ticks(start, 6600, "A")
+    phase = case.phase("skips_and_cuts", "A", ts)
+    past = start - 1000
+    drop_profile = profile_word(QAM64, 0, 0, 0)
+    send_profile = profile_word(QAM16, 0, 8, 200)
+    phase.config(0, PROFILE_BASE + 2, [drop_profile, send_profile])
+    send_words = payload_words_needed(send_profile, 40)
+
+    # Channel 0, queue 1: grants dropped at the first two ticks, the first with 100 words, so that the second skip is
+    # added while the first is still stepping. The grant kept at the third tick must wait for both skips.
+    phase.descriptor(0, 1, 0, 2, symbols_for(drop_profile, 100), past)
+    phase.payload(0, 1, random_words(400, 100))
+    phase.descriptor(0, 1, 0, 2, symbols_for(drop_profile, 8), past)
+    phase.payload(0, 1, random_words(401, 8))
+    phase.descriptor(0, 1, 1, 3, 40, start + 45)
+    phase.payload(0, 1, random_words(402, send_words))
+
+    # Channels 1 and 2: the first missing word holds one bit of payload symbol 10 (8-QAM) or 12 (32-QAM)
+    cuts = {1: (QAM8, 3, 1, 10), 2: (QAM32, 5, 2, 12)}
+    late = {}
+    for channel, (modulation, bits, words, symbol) in cuts.items():
+        assert (symbol + 1) * bits == 32 * words + 1
+        profile = profile_word(modulation, 0, 8, 900 * channel)
+        phase.config(channel, PROFILE_BASE + 2, profile)
+        late[channel] = random_words(410 + channel, payload_words_needed(profile, 40))
+        phase.descriptor(channel, 0, 0, 2, 40, start + 40 + channel)
+        phase.payload(channel, 0, late[channel][:words])
+    phase.run()
+    first_ticks = [k for k in range(1, phase.count) if ts[k] != ts[k - 1]][:3]
+    assert [(e["channel"], e["edge"]) for e in phase.events("drop")] == [(0, first_ticks[0]), (0, first_ticks[1])]
+    assert next(e for e in phase.events("load") if e["channel"] == 0)["edge"] == first_ticks[2]
+    assert {e["channel"]: e["symbol"] for e in phase.events("underrun")} == {1: 8 + 10, 2: 8 + 12}
+    for channel, (_, _, words, _) in cuts.items():
+        (_, last), = window_range(phase, channel)
+        phase.payload(channel, 0, late[channel][words:], at=last + 100, model=False)
+
+    # Channel 0, queue 0: the same once the first burst has ended, with the kept grant's first read in the clock after
+    # the last skip step. The three grants leave both pointers at 140, where bit 6 of the Gray code is set while the
+    # queue is empty, and a fourth burst's payload must still go.
+    (_, last), = window_range(phase, 0)
+    evaluation = next(k for k in range(idle_edge(last), phase.count) if ts[k] != ts[k - 1])
+    skipped = (140 - queue_words(case, 0, 0) - 8 - send_words) % 256
+    assert 100 <= skipped <= 160
+    phase.descriptor(0, 0, 0, 2, symbols_for(drop_profile, skipped), past, at=200)
+    phase.payload(0, 0, random_words(403, skipped), at=200)
+    phase.descriptor(0, 0, 0, 2, symbols_for(drop_profile, 8), past, at=200)
+    phase.payload(0, 0, random_words(404, 8), at=200)
+    phase.descriptor(0, 0, 1, 3, 40, ts[evaluation] + 45, at=200)
+    phase.payload(0, 0, random_words(405, send_words), at=200)
+    phase.run()
+    (_, last), = window_range(phase, 0)[1:]
+    phase.descriptor(0, 0, 0, 3, 40, ts[last + 300] + 40, at=last + 100)
+    phase.payload(0, 0, random_words(406, send_words), at=last + 100)
+    phase.run()
+    assert len(phase.events("drop")) == 4 and len(phase.events("launch")) == 5 and len(window_range(phase, 0)) == 3
+    phase.finish()
+
+
+def stale_words(case):
+    """Words left in the queues at a MAC reset are never sent: a burst on each queue after it sends its own."""
+    ts = ticks(3000, 5200, "A")
+    phase = case.phase("stale_words", "A", ts)
+    profile = profile_word(QAM16, 0, 8, 0)
+    configure(phase, profiles={channel: [profile] for channel in range(4)})
+    phase.top_config(top_gain_word(190, 21))
+    for channel in range(4):
+        for queue in range(2):
+            phase.payload(channel, queue, random_words(420 + 2 * channel + queue, 20), model=False)
+    phase.mac_reset(100, 5)
+
+    # Queue 1 on channels 0 and 2 and queue 0 on the others, then the other queue of each
+    at = 106
+    grant = ts[400] + 40
+    for turn in range(2):
+        for channel in range(4):
+            queue = (channel + turn + 1) & 1
+            phase.descriptor(channel, queue, turn, 0, 40, grant + channel, at=at)
+            phase.payload(channel, queue, random_words(430 + 2 * channel + queue, payload_words_needed(profile, 40)),
+                          at=at)
+        phase.run()
+        at = max(window_range(phase, channel)[turn][1] for channel in range(4)) + 100
+        grant = ts[at + 200] + 40
+    assert len(phase.events("launch")) == 8 and not phase.events("drop") and not phase.events("underrun")
+    phase.finish()
 
 
 def case_reset_core():
@@ -776,6 +885,7 @@ def case_reset_core():
 
 def case_reset_mac():
     case = Case("reset_mac", 107)
+    stale_words(case)
     ts = ticks(9000, 10000, "A")
     phase = case.phase("mac_reset", "A", ts)
     profiles = {channel: [profile_word(QAM64, 0, 16, 100 * channel), profile_word(QAM16, 1, 8, 7)] for channel in range(4)}
