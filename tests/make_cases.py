@@ -923,7 +923,53 @@ def case_gain_step():
         assert peak_edge_of(out, edge - 90, edge + 90) == edge
         phase.peak(edge - 90, edge + 90, edge)
     phase.finish()
+    gain_limit(case)
     case.write()
+
+
+# Taps 7 and 11 just under 2.0, so that a 64-QAM corner point and the same point four symbols earlier drive y to
+# its limit
+LIMIT_COEFFICIENTS = [0x7FFF0000 if k in (7, 11) else 0 for k in range(24)]
+
+
+def gain_limit(case):
+    """The largest channel gain on bursts near full scale, one channel at a time so that the sum never clips. The
+    corner points follow the quadrants 0, 3, 2, 1, so I and Q each take two symbols of one sign and two of the other,
+    and f reaches both limits of its 13 bits in the real and the imaginary part on every channel."""
+    from ubm_model import channel_stages, map_symbols
+
+    ts = ticks(65000, 6000, "A")
+    phase = case.phase("channel_gain_limit", "A", ts)
+    profile = profile_word(QAM64, 0, 0, 0)
+    carrier = carrier_word(23.0, "A")
+    for channel in range(4):
+        phase.config(channel, COEF_SET_BASE[0], LIMIT_COEFFICIENTS)
+        phase.config(channel, PROFILE_BASE + 3, profile)
+        phase.config(channel, CARRIER["A"], carrier)
+        phase.config(channel, CHANNEL_GAIN, 4095)
+    phase.top_config(top_gain_word(256, 37))
+
+    symbols = 40
+    bits = 0
+    for index in range(symbols):
+        bits |= (0x3C | (0, 3, 2, 1)[index % 4]) << (6 * index)
+    words = [(bits >> (32 * index)) & 0xFFFFFFFF for index in range(payload_words_needed(profile, symbols))]
+    for channel in range(4):
+        phase.descriptor(channel, 0, 0, 3, symbols, 65040 + 95 * channel)
+        phase.payload(channel, 0, words)
+    phase.run()
+
+    launches = phase.events("launch")
+    assert len(launches) == 4 and not phase.events("drop")
+    windows = [window_range(phase, channel)[0] for channel in range(4)]
+    assert all(windows[channel][1] < windows[channel + 1][0] for channel in range(3))
+    mapped = map_symbols(profile, case.preamble, words, symbols)
+    for launch in launches:
+        scaled = channel_stages("A", SPAN, LIMIT_COEFFICIENTS, mapped, launch["mu"], carrier, 4095)["f"]
+        for part in (0, 1):
+            values = [sample[part] for sample in scaled]
+            assert values.count(-4096) >= 100 and values.count(4095) >= 100, (launch["channel"], part)
+    phase.finish()
 
 
 def case_fault():
