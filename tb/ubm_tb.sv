@@ -80,6 +80,27 @@ module ubm_tb;
         end
     end
 
+    // A tester may stop the functional clocks while test_mode is high. In a phase run with
+    // functional_clocks_held_in_test, clk_a, clk_b and clk_mac stay low from the rise of test_mode to its fall, and
+    // the bench steps its core edges on a timer meanwhile.
+    bit hold_clocks_in_test = 1'b0;
+
+    initial begin : functional_clock_hold
+        forever begin
+            @(posedge test_mode);
+            if (hold_clocks_in_test) begin
+                force clk_a = 1'b0;
+                force clk_b = 1'b0;
+                force clk_mac = 1'b0;
+                $display("clk_a, clk_b and clk_mac held low in test from %0.1f ns", $realtime);
+                @(negedge test_mode);
+                release clk_a;
+                release clk_b;
+                release clk_mac;
+            end
+        end
+    end
+
     // Design under test
     logic        rst_core_n = 1'b1;
     logic        rst_mac_n = 1'b1;
@@ -469,9 +490,43 @@ module ubm_tb;
         end
     end
 
+    // mac_status is 0 from the first sample after rst_mac_n is asserted, since that reset asserts at once
+    initial begin : mac_reset_watch
+        forever begin
+            @(negedge clk_mac);
+            #(PERIOD_MAC_NS / 2.0 - 0.5);
+            if (checking && !rst_mac_n && mac_status !== 18'd0) begin
+                fail($sformatf("mac_status is %h with rst_mac_n asserted", mac_status));
+            end
+        end
+    end
+
+    // Released in test, the block runs on clk_scan alone, and mac_ready and every room bit must rise
+    localparam int TEST_SETTLE = 32;
+
+    initial begin : test_mode_watch
+        int cycles;
+        cycles = 0;
+        forever begin
+            @(negedge clk_scan);
+            cycles = (test_mode && rst_core_n && rst_mac_n) ? cycles + 1 : 0;
+            if (cycles == TEST_SETTLE) begin
+                if (mac_ready !== 1'b1 || mac_status[7:0] !== 8'hFF) begin
+                    fail($sformatf("in test mode mac_ready is %b and mac_status[7:0] %h, %0d clk_scan cycles after the reset",
+                                   mac_ready, mac_status[7:0], TEST_SETTLE));
+                end else begin
+                    $display("in test mode mac_ready and every room bit are high %0d clk_scan cycles after the reset",
+                             TEST_SETTLE);
+                end
+            end
+        end
+    end
+
     // Core side
     task automatic core_cycle();
-        if (use_b) begin
+        if (hold_clocks_in_test && test_mode) begin
+            #(use_b ? PERIOD_B_NS : 2.0 * half_a_ns);
+        end else if (use_b) begin
             @(negedge clk_b);
         end else begin
             @(negedge clk_a);
@@ -585,11 +640,56 @@ module ubm_tb;
         end
     endtask
 
+    // Stretches with two accepted outcomes. A register write that crosses from the MAC domain close to the edge
+    // that reads it may land on either side of that edge, so each stretch must match, from its first edge to its
+    // last, either the model with the write in time or the model with it late (either.hex).
+    localparam int BIT_EITHER = 63;
+
+    logic [63:0] either_mem [0:EDGE_WORDS-1];
+    bit          either_open = 1'b0;
+    int          either_from = 0;
+    int          either_miss [0:1];
+    string       either_text [0:1];
+
+    task automatic either_compare(input int choice, input logic [63:0] expected, input int k, input string name);
+        if (either_miss[choice] < 0 && (afe_dac !== expected[45:32] || afe_gain !== expected[51:46]
+                                        || afe_en !== expected[BIT_EN])) begin
+            either_miss[choice] = k;
+            either_text[choice] = $sformatf("%s edge %0d: afe_dac %0d afe_gain %0d afe_en %b, expected %0d %0d %b", name,
+                                            k, $signed(afe_dac), afe_gain, afe_en, $signed(expected[45:32]),
+                                            expected[51:46], expected[BIT_EN]);
+        end
+    endtask
+
+    task automatic check_either(input int index, input int k, input string name);
+        if (!edge_mem[index][BIT_EITHER]) begin
+            if (either_open && either_miss[0] >= 0 && either_miss[1] >= 0) begin
+                fail($sformatf("%s edges %0d to %0d match neither outcome: %s (write in time); %s (write late)", name,
+                               either_from, k - 1, either_text[0], either_text[1]));
+            end else if (either_open) begin
+                $display("%s edges %0d to %0d match the outcome with the write %0s", name, either_from, k - 1,
+                         either_miss[0] < 0 ? "in time" : "late");
+            end
+            either_open = 1'b0;
+            return;
+        end
+        if (!either_open) begin
+            either_open = 1'b1;
+            either_from = k;
+            either_miss[0] = -1;
+            either_miss[1] = -1;
+        end
+        compared_edges++;
+        either_compare(0, edge_mem[index], k, name);
+        either_compare(1, either_mem[index], k, name);
+    endtask
+
     // Checks of one phase edge
     task automatic check_edge(input int index, input int k, input string name);
         logic [63:0] word;
         logic [13:0] expected_dac;
         int          column;
+        check_either(index, k, name);
         word = edge_mem[index];
         if (word[BIT_COMPARE] || word[BIT_BY_GAIN]) begin
             compared_edges++;
@@ -873,6 +973,11 @@ module ubm_tb;
                 room_steady = values[0][7:0];
             end else if (command == "mac_gaps") begin
                 parsed = $sscanf(line, "%s %d", command, gap_period);
+            end else if (command == "functional_clocks_held_in_test") begin
+                parsed = $sscanf(line, "%s %d", command, values[0]);
+                hold_clocks_in_test = values[0][0];
+            end else if (command == "either") begin
+                $readmemh({case_folder, "either.hex"}, either_mem);
             end else if (command == "figures") begin
                 print_figures();
             end else begin

@@ -641,7 +641,94 @@ def case_ta_sweep():
     launch = next(e for e in phase.events("launch") if e["channel"] == 0)
     check_peak(phase, out, launch, 40.5 * 64, edge_of_tick(ts, 80040))
     phase.finish()
+    alternative = ta_write_at_tick(case)
     case.write()
+    write_either(case, alternative)
+
+
+# A stretch of edges with two accepted outcomes, marked in the edge word; either.hex holds the second
+BIT_EITHER = 63
+
+
+def advance_pair(distance):
+    """Two timing advances for a grant distance in mode A: with the first a grant evaluated at a tick edge is kept, just
+    over the set-up limit, and with the second it is dropped, just under it."""
+    keep = next(ta for ta in range(4000) if 2064 <= remaining(distance, 0, 0, ta, "A") < 2100)
+    drop = next(ta for ta in range(keep, 4000) if remaining(distance, 0, 0, ta, "A") < 2040)
+    return keep, drop
+
+
+def ta_write_at_tick(case, offsets=range(5, 18), spacing=240):
+    """A timing-advance write that reaches the scheduler in the last few clocks before the tick edge that evaluates a
+    waiting descriptor. The advance in place keeps the grant and the new one drops it. The crossing time is unknown, so
+    the write is released a few clocks earlier in each trial, and each trial must match the model with the write in
+    time (dropped) or the model with it after the edge (kept, on the old advance). A scheduler that evaluates with the
+    old advance but launches with the new one matches neither."""
+    trials = [(channel, offset) for offset in offsets for channel in range(4)]
+    first_tick = 400
+    count = first_tick + spacing * len(trials) + 600
+    tick_edges = [first_tick + spacing * index for index in range(len(trials))]
+
+    # afe_ts holds between trials, ticks once at each trial's edge and runs as the PHY's until after the launch
+    start = 95000
+    ts = []
+    value = start
+    for k in range(count):
+        if any(k - edge in (0, 13, 27, 40, 54) for edge in tick_edges):
+            value += 1
+        ts.append(value)
+    phase = case.phase("ta_write_at_tick", "A", ts)
+    late = Segment(phase, 0)
+    distance = 27
+    keep, drop = advance_pair(distance)
+
+    for (channel, offset), tick in zip(trials, tick_edges):
+        grant = ts[tick] + distance
+        early = tick - 170
+        phase.config(channel, TIMING_ADVANCE, keep, at=early)
+        late.block.config(early + MODEL_LAG, channel, TIMING_ADVANCE, keep)
+        pulse(phase, channel, grant, 0, at=early)
+        late.block.descriptor(early + MODEL_LAG, channel, 0, 1, 0, 1, grant)
+        late.block.payload(channel, 0, [PULSE_SYMBOL])
+
+        phase.packet([(3 << 28) | (channel << 26) | (1 << 16) | TIMING_ADVANCE, drop], tick - offset)
+        phase.block.config(tick - 1, channel, TIMING_ADVANCE, drop)
+        late.block.config(tick, channel, TIMING_ADVANCE, drop)
+        case.registers[channel][TIMING_ADVANCE] = drop
+
+    out = phase.run()
+    late.out = late.block.run(ts, count, "A")
+    assert len(phase.events("drop")) == len(trials) and not phase.events("launch")
+    assert len([e for e in late.out.events if e["type"] == "launch"]) == len(trials)
+
+    # Each stretch covers the kept burst's window with a margin, and nothing differs outside the stretches
+    either = [False] * count
+    for event in late.out.events:
+        if event["type"] == "window_open":
+            stretch = range(event["first_dac_cycle"] - 20, event["first_dac_cycle"] + event["samples"] + 20)
+            assert not any(either[stretch[0] - 1:stretch[-1] + 2]), "two stretches meet"
+            for k in stretch:
+                either[k] = True
+    for k in range(count):
+        same = (out.dac[k], out.gain[k], out.en[k]) == (late.out.dac[k], late.out.gain[k], late.out.en[k])
+        assert either[k] or same, f"the two outcomes differ at edge {k}, outside a stretch"
+    print(f"  {len(trials)} trials, advances {keep} and {drop}, writes released {offsets[0]} to {offsets[-1]} clocks "
+          f"before the tick edge")
+
+    phase.armed.append("either")
+    first = len(case.edges)
+    phase.finish(drops=[-1] * 4, levels=(0xF0, 0))
+    alternative = [0] * (first + count)
+    for k in range(count):
+        if either[k]:
+            case.edges[first + k] = (case.edges[first + k] & ~(1 << BIT_COMPARE)) | (1 << BIT_EITHER)
+            alternative[first + k] = (((late.out.dac[k] & 0x3FFF) << 32) | ((late.out.gain[k] & 0x3F) << 46)
+                                      | ((late.out.en[k] & 1) << BIT_EN))
+    return alternative
+
+
+def write_either(case, alternative):
+    (CASES / case.name / "either.hex").write_text("".join(f"{word:016x}\n" for word in alternative))
 
 
 def grant_for(low, high):
@@ -654,6 +741,22 @@ def grant_for(low, high):
             if low <= r < high:
                 found.setdefault(r, (distance, advance))
     return found[min(found)]
+
+
+def carry_tick(case):
+    """A descriptor evaluated at the tick edge where afe_ts steps from 0x0FFFFFFF to 0x10000000, a step of one tick
+    that changes bits 0 to 28. Its grant is the closest that is kept there, so an evaluation one tick later would drop
+    it."""
+    tick = 300
+    ts = hold(ticks(0x0FFFFFFF - ticks(0, 101, "A")[100], 3000, "A"), 100, tick)
+    phase = case.phase("carry_tick", "A", ts)
+    assert ts[tick - 1] == 0x0FFFFFFF and ts[tick] == 0x10000000
+    phase.config(0, TIMING_ADVANCE, 0)
+    phase.burst(0, 0, 1, 1, 30, shortest_grant(ts[tick]), at=150)
+    phase.run()
+    loads = phase.events("load")
+    assert [e["edge"] for e in loads] == [tick] and loads[0]["R"] < 2048 + 864 and len(phase.events("launch")) == 1
+    phase.finish()
 
 
 def case_late_grants():
@@ -702,7 +805,34 @@ def case_late_grants():
     assert [(e["channel"], e["reason"]) for e in drops] == [(3, "far")] and len(phase.events("launch")) == 4
     assert any(e["edge"] > wrapped for e in phase.events("launch"))
     phase.finish()
+    carry_tick(case)
     case.write()
+
+
+def test_entry_clocks_held(case):
+    """Test entry and exit with the functional clocks stopped while test_mode is high. Both trees must move to
+    clk_scan without another edge of their functional clocks, so the block leaves the first reset in test and
+    mac_ready and the room bits rise there. After the second reset the MAC resends the registers and a burst, compared
+    with the model."""
+    ts = ticks(12000, 4600, "A")
+    phase = case.phase("test_entry_clocks_held", "A", ts)
+    entry = 200
+    phase.test_entry(entry, 800, 30)
+    sent = entry + 801
+    settle = entry + 1400
+    phase.new_segment(settle)
+    phase.segments[0].hi = entry
+    for channel in range(4):
+        phase.config(channel, CARRIER["A"], carrier_word(19.0 + 5 * channel, "A"), at=sent)
+        phase.config(channel, CHANNEL_GAIN, 1200, at=sent)
+        phase.config(channel, TIMING_ADVANCE, 30 * channel, at=sent)
+    phase.top_config(top_gain_word(200, 21), at=sent)
+    phase.burst(1, 0, 0, 0, 60, ts[settle] + 10, at=sent)
+    phase.run()
+    assert len(phase.events("launch", 1)) == 1
+    phase.armed.append("functional_clocks_held_in_test 1")
+    phase.finish()
+    case.script.append("functional_clocks_held_in_test 0")
 
 
 def case_reset_core():
@@ -742,6 +872,7 @@ def case_reset_core():
     assert len(phase.events("launch", 1)) == 2
     assert min(e["first_dac_cycle"] for e in phase.events("window_open", 1)) > settle
     phase.finish()
+    test_entry_clocks_held(case)
 
     # Test entry with all four windows open. The core clock stops at once when test_mode rises, so every register
     # must be cleared by the reset alone. Released in test while clk_scan runs, the block holds no window, and afe_en
@@ -1067,7 +1198,51 @@ def case_config_during_burst():
     assert len(drops) == 16 and all(e["reason"] == "far" for e in drops)
     assert len(phase.events("launch")) == 8
     phase.finish()
+    writes_at_loads(case)
+    writes_after_mac_resets(case)
     case.write(extra=["mac_gaps 7"])
+
+
+def writes_at_loads(case):
+    """Four loads at one tick, each copying its coefficient set while a new set 1 for every channel streams in. The
+    partitions take no write in those clocks, so the writes must wait in the command FIFO, and the second burst on
+    each channel, on set 1, must use every new word."""
+    start = 160000
+    tick = 300
+    ts = hold(ticks(start, 4400, "A"), 0, tick)
+    phase = case.phase("writes_at_loads", "A", ts)
+    for channel in range(4):
+        phase.burst(channel, 0, 0, 2, 30, start + 41 + channel)
+        phase.burst(channel, 0, 1, 2, 40, start + 171 + channel)
+    for channel in range(4):
+        phase.config(channel, COEF_SET_BASE[1], stream_coefficients(20 + channel), at=tick - 40)
+    phase.run()
+    loads = phase.events("load")
+    assert [e["edge"] for e in loads[:4]] == [tick] * 4 and len(loads) == 8
+    assert len(phase.events("launch")) == 8 and not phase.events("drop")
+    phase.finish()
+
+
+def writes_after_mac_resets(case):
+    """Two MAC resets alone, each followed by a carrier write to every channel and a burst on every channel that uses
+    it. The core domain keeps its registers and the configuration path must pass every write sent after the reset,
+    and each queue, emptied on both sides, must send only the new payload."""
+    start = 180000
+    ts = ticks(start, 6400, "A")
+    phase = case.phase("writes_after_mac_resets", "A", ts)
+    for index, reset_edge in enumerate((100, 3100)):
+        phase.mac_reset(reset_edge, 5)
+        settle = reset_edge + 300
+        phase.new_segment(settle)
+        phase.segments[-2].hi = reset_edge
+        for channel in range(4):
+            phase.config(channel, CARRIER["A"], carrier_word(15.0 + 7 * channel + 3 * index, "A"), at=reset_edge + 1)
+        for channel in range(4):
+            phase.burst(channel, 0, index, 2, 40, ts[settle + 100] + 10 + channel, at=reset_edge + 1)
+    phase.run()
+    assert len(phase.events("launch", 1)) == 4 and len(phase.events("launch", 2)) == 4
+    assert max(e["last_dac_cycle"] for e in phase.events("window_close", 1)) < 3100
+    phase.finish(levels=(0x00, 0))
 
 
 def case_scan_clock_stopped():
