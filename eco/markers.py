@@ -1,7 +1,14 @@
 """Counts the markers of a KLayout report database by rule, and fails on any marker or an unreadable report."""
+import os
 import sys
 import xml.etree.ElementTree as ElementTree
 from collections import Counter
+
+
+def shown(path):
+    """The report's path from the project's root where it lies below it, so that a record carries no machine path."""
+    relative = os.path.relpath(os.path.abspath(path), os.getcwd())
+    return path if relative.startswith("..") else relative
 
 
 def main(path):
@@ -18,7 +25,7 @@ def main(path):
     for rule, count in sorted(counts.items()):
         print(f"markers: {rule}: {count}")
     total = sum(counts.values())
-    print(f"markers: {'PASS' if total == 0 else 'FAIL'}, {total} markers in {len(rules)} rules of {path}")
+    print(f"markers: {'PASS' if total == 0 else 'FAIL'}, {total} markers in {len(rules)} rules of {shown(path)}")
     return 0 if total == 0 else 1
 
 
