@@ -1263,7 +1263,38 @@ def case_fault():
     assert len(closes) == 4 and all(e["last_dac_cycle"] - DAC_AFTER_RAMP == end for e in closes)
     assert not phase.events("drop") and len(phase.events("launch")) == 8
     phase.finish()
+    fault_before_rise(case)
     case.write()
+
+
+def fault_before_rise(case):
+    """One fault sampled before or during the rise of four windows, each at its own point, then a burst on each
+    channel."""
+    ts = ticks(40000, 5000, "A")
+    phase = case.phase("fault_before_rise", "A", ts)
+    grants = {0: 40040, 1: 40045, 2: 40048, 3: 40057}
+    for channel in range(4):
+        phase.burst(channel, channel & 1, channel & 1, 0, 30, grants[channel])
+    phase.run()
+
+    # Channel 1's abort starts 20 clocks before its first sample, so the abort ramp takes over at sample 22
+    starts = {channel: window_range(phase, channel)[0][0] - DAC_AFTER_RAMP for channel in range(4)}
+    fault_first = starts[1] - 4 - 20
+    fault_last = fault_first + 300
+    phase.fault(fault_first, fault_last)
+    restart = ts[fault_last] + 40
+    for channel in range(4):
+        phase.burst(channel, channel & 1, 1 - (channel & 1), 0, 20, restart + channel, at=fault_last + 30)
+    phase.run()
+
+    # Channel 0 is in its rise, channel 2 gets one sample of weight 4 and channel 3 none
+    aborts = {e["channel"]: e["first_sample"] for e in phase.events("abort")}
+    assert aborts[1] == -20 and 20 < aborts[0] < 63 and aborts[2] == -61 and aborts[3] < -63
+    closes = [e for e in phase.events("window_close") if e["aborted"]]
+    samples = {e["channel"]: e["samples"] for e in closes}
+    assert samples[0] == 111 and samples[1] == 44 and samples[2] == 3 and samples[3] <= 0
+    assert not phase.events("drop") and len(phase.events("launch")) == 8
+    phase.finish()
 
 
 def case_config_during_burst():
