@@ -298,10 +298,10 @@ index 6ed3bef..af87493 100644
          .clk         (clk),
          .rst_n       (rst_n),
 diff --git a/tb/ubm_tb.sv b/tb/ubm_tb.sv
-index 8a90a05..f33c73f 100644
+index 9121fc8..64b1bb1 100644
 --- a/tb/ubm_tb.sv
 +++ b/tb/ubm_tb.sv
-@@ -126,6 +126,7 @@ module ubm_tb;
+@@ -147,6 +147,7 @@ module ubm_tb;
      // Case data
      string       test_name = "";
      string       case_folder = "";
@@ -309,7 +309,7 @@ index 8a90a05..f33c73f 100644
      logic [63:0] edge_mem [0:EDGE_WORDS-1];
      logic [63:0] alt_mem [0:EDGE_WORDS-1];
      logic [63:0] mac_mem [0:MAC_WORDS-1];
-@@ -193,6 +194,7 @@ module ubm_tb;
+@@ -214,6 +215,7 @@ module ubm_tb;
      longint compared_edges = 0;
      int     refill_words = 0;
      int     fault_samples = 0;
@@ -317,7 +317,7 @@ index 8a90a05..f33c73f 100644
      int     status_checks = 0;
      int     held_cycles = 0;
      int     room_watched = 0;
-@@ -621,6 +623,9 @@ module ubm_tb;
+@@ -721,6 +723,9 @@ module ubm_tb;
          if (word[BIT_WORKLOAD]) begin
              workload_clocks++;
          end
@@ -327,7 +327,7 @@ index 8a90a05..f33c73f 100644
      endtask
  
      task automatic run_phase(input int id, input string mode_text, input int first, input int count, input string name);
-@@ -897,7 +902,11 @@ module ubm_tb;
+@@ -1002,7 +1007,11 @@ module ubm_tb;
          if (!$value$plusargs("test=%s", test_name)) begin
              abandon("no +test=NAME given");
          end
@@ -340,7 +340,7 @@ index 8a90a05..f33c73f 100644
          load_case();
          power_up();
          run_script();
-@@ -909,7 +918,8 @@ module ubm_tb;
+@@ -1014,7 +1023,8 @@ module ubm_tb;
                   test_name, compared_edges, packets_sent, refill_words, status_checks);
          $display("%s: %0d samples of mac_status[16] high with the fault, %0d clk_mac cycles with a word held by mac_ready,",
                   test_name, fault_samples, held_cycles);
@@ -351,7 +351,7 @@ index 8a90a05..f33c73f 100644
              $display("BENCH PASS");
          end else begin
 diff --git a/tests/make_cases.py b/tests/make_cases.py
-index 2b2baa4..68b4397 100755
+index 4fe50da..8bf8c56 100755
 --- a/tests/make_cases.py
 +++ b/tests/make_cases.py
 @@ -117,6 +117,8 @@ class Segment:
@@ -394,7 +394,7 @@ index 2b2baa4..68b4397 100755
  
          self.write_packets()
          case.script.extend(self.armed)
-@@ -771,6 +780,27 @@ def case_reset_core():
+@@ -1012,6 +1021,27 @@ def case_reset_core():
      assert len(phase.events("launch", 1)) == 2
      assert min(e["first_dac_cycle"] for e in phase.events("window_open", 1)) > settle
      phase.finish()
@@ -422,7 +422,7 @@ index 2b2baa4..68b4397 100755
      case.write()
  
  
-@@ -842,6 +872,24 @@ def case_reset_mac():
+@@ -1084,6 +1114,24 @@ def case_reset_mac():
  
      # Whether the scheduler reports the descriptor that the MAC reset discarded is not specified
      phase.finish(levels=(0xFD, 0xF0))
@@ -447,7 +447,7 @@ index 2b2baa4..68b4397 100755
      case.write()
  
  
-@@ -862,10 +910,23 @@ def case_rate_change():
+@@ -1104,10 +1152,23 @@ def case_rate_change():
      end = last_en(out)
      phase.rate_request(end - 2000, 1)
      phase.ts = hold(phase.ts, end, end + 60)
@@ -471,7 +471,7 @@ index 2b2baa4..68b4397 100755
      phase = case.phase("bursts_in_b", "B", ticks(30000, 6000, "B"))
      phase.burst(0, 0, 1, 1, 120, 30030)
      phase.burst(2, 1, 0, 0, 150, 30032)
-@@ -951,6 +1012,7 @@ def case_fault():
+@@ -1239,6 +1300,7 @@ def case_fault():
      phase.run()
      assert sorted(e["channel"] for e in phase.events("drop")) == [0, 3]
      assert all(e["reason"] == "fault" for e in phase.events("drop")) and len(phase.events("abort")) == 3
@@ -479,13 +479,16 @@ index 2b2baa4..68b4397 100755
      phase.finish()
  
      # Four equal windows, and a fault sampled 65 clocks before their last sample is in the ramp register. The abort
-@@ -975,10 +1037,64 @@ def case_fault():
-     assert len(closes) == 4 and all(e["last_dac_cycle"] - DAC_AFTER_RAMP == end for e in closes)
+@@ -1264,6 +1326,7 @@ def case_fault():
      assert not phase.events("drop") and len(phase.events("launch")) == 8
      phase.finish()
-+
+     fault_before_rise(case)
 +    driver_warning(case)
      case.write()
+ 
+ 
+@@ -1297,6 +1360,57 @@ def fault_before_rise(case):
+     phase.finish()
  
  
 +def driver_warning(case):
@@ -540,7 +543,5 @@ index 2b2baa4..68b4397 100755
 +
 +
  def case_config_during_burst():
-+
      case = Case("config_during_burst", 111)
      ts = ticks(90000, 16000, "A")
-     phase = case.phase("writes_on_air", "A", ts)
