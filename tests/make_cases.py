@@ -1357,6 +1357,7 @@ def case_config_during_burst():
     phase.finish()
     writes_at_loads(case)
     writes_after_mac_resets(case)
+    gain_cut_at_loads(case)
     case.write(extra=["mac_gaps 7"])
 
 
@@ -1400,6 +1401,39 @@ def writes_after_mac_resets(case):
     assert len(phase.events("launch", 1)) == 4 and len(phase.events("launch", 2)) == 4
     assert max(e["last_dac_cycle"] for e in phase.events("window_close", 1)) < 3100
     phase.finish(levels=(0x00, 0))
+
+
+def gain_cut_at_loads(case):
+    """Four loads at one tick, a channel-gain write to every channel sent in the next clock, and a MAC reset 20
+    clocks after the loads, while their set-up still reads u_cfgram. No partition takes a write in those clocks, so
+    every gain word is still in the configuration path when the reset empties it, and the next burst on each channel
+    must leave at the old gain. The four packets are through the MAC port about six clocks before the reset, whose
+    clear reaches the core side about six clocks before the set-up ends. The loaded bursts launch after the reset and
+    are cut at their first symbol, which the model doesn't follow, so their edges and underrun toggles aren't
+    compared."""
+    start = 200000
+    tick = 300
+    reset_edge = tick + 20
+    ts = hold(ticks(start, 3600, "A"), 0, tick)
+    phase = case.phase("gain_cut_at_loads", "A", ts)
+    for channel in range(4):
+        phase.burst(channel, 1, 0, 2, 30, start + 41 + channel)
+
+    # The lost writes stay out of the model
+    for channel in range(4):
+        phase.packet([(3 << 28) | (channel << 26) | (1 << 16) | CHANNEL_GAIN, 2500], tick + 1)
+    phase.mac_reset(reset_edge, 5)
+    phase.run()
+    assert [e["edge"] for e in phase.events("load")] == [tick] * 4
+    settle = max(e["last_dac_cycle"] for e in phase.events("window_close", 0)) + 100
+
+    phase.new_segment(settle)
+    phase.segments[-2].hi = reset_edge
+    for channel in range(4):
+        phase.burst(channel, 0, 1, 2, 40, ts[settle + 100] + 10 + channel, at=reset_edge + 1)
+    phase.run()
+    assert len(phase.events("launch", 1)) == 4 and not phase.events("drop")
+    phase.finish(underruns=[-1] * 4, levels=(0x00, 0))
 
 
 def case_scan_clock_stopped():
