@@ -437,7 +437,9 @@ and clears the scheduler and every register of both levels. A MAC reset
 alone clears the parser, the command FIFO and the queues and discards every
 descriptor that the scheduler holds. A burst on air then meets an underrun
 and ramps down, and a burst that is loaded but not yet launched sends its
-preamble and is cut at its first payload symbol. ``mac_ready`` falls up to
+preamble and is cut at the first payload symbol whose word its set-up had
+not fetched before the reset. The set-up fetches up to two words, so a
+short burst can go out whole. ``mac_ready`` falls up to
 three ``clk_mac`` edges after ``rst_core_n`` is asserted, and a word taken
 in those edges is lost, so the MAC treats a core reset like its own and
 resends from a packet boundary.
@@ -1121,9 +1123,12 @@ port pins. What remains:
      - A closer grant is dropped and reported (see *Bursts on one
        channel*).
    * - Mutant survivors
-     - eight of nine without a test or proof
-     - Each has a written reason from reading and targeted simulations
-       (*Verification*, section *Mutants*); the ninth is proved equivalent.
+     - six of seven in the default draw and eleven in the draws with seeds
+       2 and 3, without a test or proof
+     - Each has a written reason from reading and simulations with the
+       mutant on (*Verification*, sections *Mutants* and *Survivors of these
+       draws*); one of the default draw is proved equivalent. Every draw
+       meets both bars.
    * - Hold at the fast corner
      - +0.016 ns at the top, +0.009 ns in the partition (sign-off),
        +0.010 ns across the hierarchy with sign-off's minimum RC
@@ -1131,8 +1136,12 @@ port pins. What remains:
      - Met, with little margin; the chip's own derates on our models are not
        checked here.
    * - Hand-off views
-     - scalar clock arcs at the driver's slew; no derates in the check
+     - scalar clock arcs at the driver's slew; no derates in the check;
+       the driving cell kept on data inputs
      - The partitions' views hold their clock arcs at the slew of the
        constraints' driver, which is larger than the top's tree gives
        them, and check-views times both sides without derates (see
-       *Views handed off*).
+       *Views handed off*). Every input other than a clock keeps the
+       constraints' driving cell. If a model's input arcs include its
+       delay, as the clock arcs did, chip timing counts it again and sees
+       input hold better than it is. That delay was not measured.

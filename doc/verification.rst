@@ -29,11 +29,16 @@ Runs of the testbench
        in a row, so that a replayed configuration write would show.
    * - ``test=ta_sweep``
      - Timing-advance fractions of 0, 0.25, 0.5 and 0.75 clock and an odd
-       tick count in mode A, first-peak timing and samples exact.
+       tick count in mode A, first-peak timing and samples exact. Timing-advance
+       writes that reach the scheduler 5 to 17 clocks before the tick edge
+       that evaluates a waiting grant, each accepted with the write in time
+       or late.
    * - ``test=late_grants``
      - Descriptors evaluated just below and just above the drop limit, a
        grant in the past, a grant just after a timestamp wrap, and skipping
-       of the dropped bursts' payload.
+       of the dropped bursts' payload. Skips that overlap, a fetch that waits
+       for a skip, cuts at a symbol with one bit in a missing word, and a
+       grant evaluated where ``afe_ts`` steps from 0x0FFFFFFF to 0x10000000.
    * - ``test=reset_core``
      - ``rst_core_n`` alone in mid-traffic, then a burst sent at the first
        cycle that ``mac_ready`` allows. A second phase enters test with all
@@ -41,27 +46,39 @@ Runs of the testbench
        the next core edge), runs 240 clocks in test with ``clk_scan`` and
        ``scan_en`` low, in which ``afe_en``, ``afe_dac`` and ``afe_gain``
        stay 0, and leaves test through a second reset, after which two
-       bursts are exact.
+       bursts are exact. A third phase enters and leaves test with
+       ``clk_a``, ``clk_b`` and ``clk_mac`` stopped, and ``mac_ready`` and
+       every room bit must rise in test.
    * - ``test=reset_mac``
      - ``rst_mac_n`` alone in mid-traffic: the burst on air ramps down as an
        underrun, and the next burst is exact. A second cut leaves a 64-QAM
        burst 11 words, so the underrun falls on a symbol across two words.
+       A first phase resets the MAC side while every queue holds 20 unread
+       words, and a burst on each queue then sends only its own payload.
    * - ``test=rate_change``
      - A rate request during a burst in mode A, bursts in mode B, then back
        to A, each exact with its own N and carrier word.
    * - ``test=gain_step``
      - Transmit-gain steps during bursts (``afe_gain`` changes with the first
        word at the new gain), and one burst on all four channels at once
-       with its first peak at the same edge on each.
+       with its first peak at the same edge on each. A phase drives every
+       channel's scaled sample to both 13-bit limits at the largest channel
+       gain.
    * - ``test=fault``
      - A driver fault during bursts: the ramp-down, ``afe_en``, grants
        dropped during the fault, ``mac_status[16]``. A second phase puts the
-       fault 65 clocks before the end of four ramps.
+       fault 65 clocks before the end of four ramps. A third puts one fault
+       in the rise of one window, 20 and 61 clocks before the first sample
+       of two others and in the lead of the fourth, which closes with no
+       sample.
    * - ``test=config_during_burst``
      - Configuration writes during a burst leave it unchanged, and two
        bursts on one channel at the shortest supported gap with different
        coefficient sets are both exact. A third phase rewrites both
        coefficient sets of a channel while its dropped grants are discarded.
+       Later phases stream a new coefficient set while four loads copy
+       theirs at one tick, and send carrier writes and bursts after each of
+       two MAC resets.
    * - ``test=scan_clock_stopped``
      - Power-up and bursts with ``clk_scan`` never running and
        ``test_mode`` low.
@@ -638,14 +655,254 @@ variants of their own. A variant of ``test_entry`` in which ``test_mode``
 falls 1 ns after the second reset starts passed with the ``synced``
 mutant on.
 
+Draws with seeds 2 and 3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check draws its mutants from each expression's own text, and
+``--seed 2`` and ``--seed 3`` give two other draws of 30 and 20. We ran
+both at each level and on release 1.1's patched copy, ``signoff run CONFIG
+--only mutants --seed N -j 3``, at commit 47f21ee (folders
+``build/d13/LEVEL_seedN``). On the bench of release 1.1 the same draws
+caught 24 and 22 of 30 at the top and 25 and 22 of 30 on the patched copy
+(16 and 17 of 20 in control logic), so both missed the bar of 26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seed
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - Top
+     - 2
+     - 29 of 30
+     - 17 of 20
+   * - Top
+     - 3
+     - 29 of 30
+     - 19 of 20
+   * - Partition
+     - 2
+     - 29 of 30
+     - 20 of 20
+   * - Partition
+     - 3
+     - 28 of 30
+     - 19 of 20
+   * - Release 1.1, top
+     - 2
+     - 29 of 30
+     - 17 of 20
+   * - Release 1.1, top
+     - 3
+     - 29 of 30
+     - 19 of 20
+
+The tests below were added for the survivors of these draws. Each run that
+the check names as catching a mutant is the one that holds the new phase,
+and the earlier draws had the same mutants survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run and what it checks
+   * - ``ubm_top_scheduler``: ``ta_write & ~loaded`` stuck at 0 in
+       ``inputs_changed`` (top, seed 2 number 100 and seed 3 number 1)
+     - ``ta_sweep``, phase ``ta_write_at_tick``. A timing-advance write
+       reaches the scheduler in the last clocks before the tick edge that
+       evaluates a waiting grant. The advance in place keeps the grant and
+       the new one drops it. The crossing time is not known to the bench,
+       so the write is released 5 to 17 clocks ahead in thirteen trials,
+       and each trial must match the model with the write either in time or
+       late. The mutant decides on the old advance and launches on the new
+       one.
+   * - ``ubm_top``: ``u_clk_test.clear0_n`` stuck at 1 (top, seed 3
+       number 30)
+     - ``reset_core``, phase ``test_entry_clocks_held``. Test is entered
+       and left with ``clk_a``, ``clk_b`` and ``clk_mac`` stopped, so both
+       trees must move to ``clk_scan`` without another edge of their own
+       clock, and ``mac_ready`` and every room bit must rise in test.
+   * - ``ubm_chan_queue_read``: ``skip_add[1]`` stuck at 0 (top, seed 2
+       number 5), ``rd_en`` inverted (top, seed 3 number 9) and
+       ``~skip_pending`` stuck at 1 in ``word_ready`` (partition, seed 2
+       number 100). ``ubm_chan_unpack``: ``need_next`` stuck at 0 (top,
+       seed 3 number 2) and bit 0 of ``position_after`` stuck at 0
+       (partition, seed 2 number 4). ``ubm_sync``: bit 6 of the read
+       pointer's synchronizer stuck at 0 (partition, seed 3 number 10)
+     - ``late_grants``, phase ``skips_and_cuts``. Two dropped grants on one
+       queue, the first of 100 words, so the second skip is added while the
+       first still steps, and a kept grant whose fetch waits for both skips.
+       On the other queue the three grants leave both pointers at 140,
+       where bit 6 of the Gray count is set while the queue is empty, and a
+       fourth burst must still send its payload. On two more channels the
+       first missing word holds one bit of a payload symbol (8-QAM and
+       32-QAM), so the cut must come at that symbol.
+   * - ``ubm_chan_queue_write``: the write pointer is never reset
+       (partition, seed 3 number 15)
+     - ``reset_mac``, phase ``stale_words``. Every queue holds 20 unread
+       words at a MAC reset alone, and a burst on each queue after it must
+       send only its own payload.
+   * - ``ubm_dsp_scale``: bit 0 of the negative limit stuck at 1 (top,
+       seed 3 number 28)
+     - ``gain_step``, phase ``channel_gain_limit``. At the largest channel
+       gain, every channel's scaled sample is driven to both 13-bit limits.
+   * - ``ubm_chan_config``: ``ready_taken`` stuck at 1 (partition, seed 3
+       number 109)
+     - ``config_during_burst``, phase ``gain_cut_at_loads``. Four loads are
+       taken at one tick, and in the next clock the MAC sends a channel-gain
+       write to every channel. A MAC reset follows 20 clocks after the
+       loads, while their set-up still reads ``u_cfgram``, so no partition
+       can have taken a gain word yet. The reset must empty all four, and
+       the next burst on each channel must leave at the old gain. The
+       mutant lets a partition take the word that waits at its port while
+       ``cfg_ready`` is low, and its bursts leave at the new gain
+       (``gain_cut_at_loads edge 1988: afe_dac -2 afe_gain 13 afe_en 1,
+       expected -1 13 1``).
+
+Two more phases came with these, ``carry_tick`` in ``late_grants`` and
+``writes_at_loads`` and ``writes_after_mac_resets`` in
+``config_during_burst`` (see *Runs of the testbench*), and the bench now
+checks that every MAC reset clears ``mac_status`` at its first sample.
+``fault_before_rise`` in ``fault`` was written against the ramp and
+pre-equalizer survivors below and catches neither.
+
+``gain_cut_at_loads`` depends on the configuration path's latency. With the
+MAC reset 16 to 26 clocks after the loads it passes on the RTL and fails
+with the mutant. At 14 the reset cuts the last gain packet, at 12 the
+packets leave after the reset, and at 28 the partitions have already taken
+the words. The phase uses 20, so a change of that latency by more than
+about six clocks would leave the mutant uncaught.
+
+Survivors of these draws
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ten mutants survive the draws, six at the top and four in the
+partition. The patched copy's draws hold the top's survivors of the same
+seeds. Each is a lost reset or a change that only the logic around its
+module could show, so none of them is answered by a module proof of the
+kind that ``make mutant-equiv`` makes. The reasons below rest on reading
+the RTL and on simulations of the compiled bench with the mutant on, not on
+a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``ubm_dsp_ramp``: ``rise[0]`` inverted where no sample passes (top,
+       seed 2 number 14)
+     - The ramp's clock runs from the burst's start, and the first sample
+       reaches the ramp 8N + 10 of its clocks later, 226 in mode A and 202
+       in mode B. The RRC's lead of eight symbols and the counts that the
+       start presets fix that number, so no timing advance, preamble,
+       payload or mode moves it. It is even, so bit 0 of the rise count has
+       flipped back to 0 when the first sample comes, and from then to the
+       last sample a sample passes in every clock. The flips after the last
+       sample never reach the output, because the weight's valid bit is low
+       then. We logged that count in about 450 windows of the bench and of
+       31 fault and 24 back-to-back variants, and in 34 windows that an
+       early fault closed before any sample, and found only 226 and 202.
+   * - ``ubm_dsp_preeq``: ``start`` stuck at 0 in the clear of ``y_valid``
+       (top, seed 2 number 94)
+     - A start then leaves the last window's result and its valid bit in
+       place. The pre-equalizer takes its next result seven clocks after
+       the start, and the RRC line shifts once before that, at the first of
+       its eight lead symbols. So at most one stale value enters the line,
+       which has shifted it out two symbols before the window's first
+       sample, and the window's tail count reads ``y_valid`` only from the
+       ninth symbol boundary on. With the change applied to all four
+       channels, ``y_valid`` was high at 98 starts in the bench and the
+       variants above, the line was zero at every window's start, and every
+       run passed.
+   * - ``ubm_chan_unpack``: ``next_valid`` is never reset (top, seed 2
+       number 93) and ``current_valid`` is never reset (partition, seed 2
+       number 26)
+     - A stale ``next_valid`` blocks fetches until the first core clock,
+       in which it clears itself and sets ``current_valid`` unless the
+       reset still holds that bit. Nothing reads a stale ``current_valid``.
+       A fetch needs ``words_left``, which the reset clears, the mapper reads
+       ``present`` only in a payload, and every burst's load clears both
+       bits (``buffer_clear``) before its first fetch.
+   * - ``ubm_reset_sync``: ``synced`` is never reset in the partition's MAC
+       reset synchronizer (partition, seed 3 number 3)
+     - As for the core synchronizer in the draw above, the partition's MAC
+       reset then asserts at the first ``clk_mac`` edge instead of at once,
+       and releases as before. At that edge the input register takes the
+       parser's ``q_valid``, which the top's own synchronizer has already
+       cleared, and the queue's write side can store one more word, which
+       the pointers' clear then drops. The top's registers that take the
+       partition's room bits are reset at once by the top. In test the
+       synchronizer is bypassed.
+   * - ``ubm_dsp_nco``: ``phase`` is never reset (partition, seed 3
+       number 16)
+     - The phase is set to 0 in every clock in which the window's sample
+       does not advance it, so it holds a stale value only until the first
+       core edge after the reset, and the sine and cosine registers take
+       that value for one clock. The mixer reads them only inside a window,
+       which can't open within two clocks of a reset.
+   * - ``ubm_sram_2p``: ``rd_pending`` is never reset in queue 0
+       (partition, seed 3 number 106)
+     - As for ``rd_pending`` stuck at 1 above, the read register may then
+       load the macro's output once after a core reset, and holds the last
+       word read instead of 0. No fetch takes the register before its own
+       read three clocks later. While the core clock runs during a reset,
+       the bit is cleared at its first edge.
+   * - ``ubm_chan``: ``cfg_valid_in`` of ``u_ch0`` is never reset (top,
+       seed 2 number 108)
+     - A write needs ``ready_taken`` as well, which the same reset clears
+       and which stays 0 for the first two core edges after the release. At
+       the first of those edges the input register reloads the top's
+       ``cfg_valid``, which is 0 because the same core reset has emptied the
+       top's configuration buffer. A stale valid bit therefore never meets
+       a high ``ready_taken``, also when no core edge comes during the
+       reset, as at the test entry, and at power-up from a random start.
+   * - ``ubm_chan_burst``: ``preamble_left`` of ``u_ch3`` is never reset
+       (top, seed 3 number 107)
+     - The count is read only in ``RUN`` and ``DRAIN``, by the symbol
+       advance and the last-symbol test, and through ``in_payload`` by the
+       mapper. A core reset puts burst control in ``IDLE``, and the only
+       way back to ``RUN`` is a set-up whose last step loads the count from
+       the profile, before the launch. A discard never reaches ``RUN``.
+       Until then the stale value only moves the mapper's first two stages,
+       which are refilled in the two clocks between the start and the first
+       strobe.
+   * - ``ubm_dsp_preeq``: ring word 17 (tap 6) of ``u_ch3`` is never reset
+       (top, seed 3 number 11)
+     - Every load without a discard writes taps 0 to 23 during its set-up,
+       tap 6 at about step 7, before the channel is ready. The ring is read
+       only in a window, which opens after a launch. A core reset ends any
+       burst, so the word is rewritten before a window can read it, and the
+       same holds after the test entry.
+
+Against the top's survivors we also ran case variants built from
+``tests/make_cases.py`` outside the repository, each with and without the
+mutant on the draw's compiled bench, and all passed both ways. Against
+the ramp and pre-equalizer mutants: 19 fault offsets in mode A and 12 in
+mode B around channel 1's first sample, and 24 pairs of back-to-back
+bursts on channels 0 and 1 at the shortest legal gap (preambles of 0 to
+100 symbols, payloads of 1 to 11 symbols, QPSK to 64-QAM, differential on
+and off, timing advances of 0 and 77). Against ``preamble_left``, ring
+word 17 and ``cfg_valid_in``: 8 core resets of 3 clocks at 2 to 30 clocks
+after a load, 5 core resets 100 to 5,200 clocks into a 200-symbol
+preamble, and 2 test entries in that window, each followed by a rewrite of
+coefficient set 0 and two bursts. Against ``cfg_valid_in`` alone: core
+resets and test entries 70 to 83 clocks after a 48-word coefficient write
+began. These test entries kept the functional clocks running.
+
 What is not verified
 --------------------
 
 - A timestamp that steps by anything but one tick. The scheduler then
   needs a few clocks to recompute R, and a launch that falls in them leaves
   late.
-- A loaded burst when ``rst_mac_n`` alone is asserted: it is launched,
-  sends its preamble and is cut at its first payload symbol.
+- A loaded burst when ``rst_mac_n`` alone is asserted. The specification
+  says that it is launched, sends its preamble and is cut at its first
+  payload symbol. In a variant of ``gain_cut_at_loads`` outside the
+  repository, four bursts whose set-up had fetched both of their payload
+  words before the reset ran their whole 30-symbol windows with payload,
+  and no underrun was reported. The burst is then cut only at the first
+  symbol whose word was not fetched. The bench compares neither case.
 - Writes to the channel gain or the preamble store during a burst, whose
   outcome the interface description leaves to the MAC.
 - ``test_mode`` in the top-level bench beyond the test entry and exit of
