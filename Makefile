@@ -196,7 +196,7 @@ antenna-1.0:
 # Release 1.1
 eco-database:
 	if $(MAKE) --no-print-directory check-fingerprint; then \
-	  $(call signoff_step,1.1/eco-database,$(MAKE) --no-print-directory eco-synth eco-final); \
+	  $(call signoff_step,1.1/eco-database,$(MAKE) --no-print-directory eco-synth eco-final ECO_BASE_BUILD=); \
 	else \
 	  echo "signoff: the rebuilt release 1.0 differs from its fingerprint, so release 1.1 is not built"; \
 	  echo "1.1/fingerprint" >> $(SIGNOFF_FAILED); \

@@ -42,8 +42,11 @@ eco-sources:
 	rsync -rc --delete $(ECO)/stage/ $(ECO_COPY)/
 	rm -rf $(ECO)/stage
 
-# Synthesized 1.1 top, for sign-off's equivalence check against the ECO database
-eco-synth: eco-sources abstract-chan
+# Synthesized 1.1 top, for sign-off's equivalence check against the ECO database. make signoff builds the
+# partition's views first and runs this with ECO_BASE_BUILD=, because the flow's finish step merges the partition's
+# GDS again, even when it is up to date, while the partition's sign-off reads it.
+ECO_BASE_BUILD = 1
+eco-synth: eco-sources $(if $(ECO_BASE_BUILD),abstract-chan)
 	$(ECO_SYNTH) synth
 
 # The released database, its constraints and extraction
