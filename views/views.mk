@@ -66,7 +66,8 @@ views: $(if $(VIEWS_BUILD),final-chan final-top)
 VIEW_TOLERANCE = 0.025
 VIEW_CHECKS = $(foreach corner,$(VIEW_CORNERS),ubm_chan_$(corner):ubm_chan_$(corner)) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),ubm_top_$(mode)_$(corner):ubm_top_$(mode)_$(corner)))
-check-views:
+# Named with views in one make, the check waits for it, since views empties the folder first
+check-views: | $(filter views,$(MAKECMDGOALS))
 	mkdir -p $(VIEWS)/check $(VIEW_LOGS)
 	status=0; \
 	$(PYTHON_EXE) views/gds.py $(VIEWS)/ubm_top.gds $(VIEWS)/ubm_chan.gds || status=1; \
