@@ -292,9 +292,10 @@ and the ECO is made only if ``func_b`` still misses from there.
      - check-clocks takes each sink's latency less its clock port pin's
        arrival and prints both. The hand-off models are written with no
        driving cell on the clock ports and the driver's slew at the pin.
-     - check-clocks on top-17 with chan-8 and on eco-5: ``func_b``
-       4.222 ns and ``func_a`` 4.160 ns from the pin (*Clock figures from
-       the port pins*). check-views on the 1.0 and 1.2 views, timed the
+     - check-clocks on top-17 with chan-8 and on eco-5, and in the clean
+       ``make signoff`` (top-21 with chan-12, eco-8): ``func_b`` 4.222 ns
+       and ``func_a`` 4.160 ns from the pin, and a failure on a band of 4.3
+       to 4.5 ns (*Clock figures from the port pins*). check-views on the 1.0 and 1.2 views, timed the
        same way (integration notes, *Views handed off*)
    * - F2
      - A swap of the like pins of the rate mux's output gate gives each
@@ -331,7 +332,7 @@ and the ECO is made only if ``func_b`` still misses from there.
        RELEASE/CHECK and fails on any that ``signoff/pending`` does not
        list under that key.
      - One ``make signoff`` from a clean clone with an empty build folder
-       and the locked limits beside it (runs chan-11, top-20, eco-7;
+       and the locked limits beside it (runs chan-12, top-21, eco-8;
        ``runs/clean_signoff_1_2.txt``)
 
 The reviewer also checked that the gap between the modes is the same at

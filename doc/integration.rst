@@ -723,7 +723,7 @@ The partition's slews are measured with the flow's setting, which drives
 every input. The slews come out the same in every mode of the top, since
 the driving cell and the nets are the same.
 
-.. list-table:: Slew at the clock pins in the views, ns, rise / fall (1.0 databases, chan-10/top-19)
+.. list-table:: Slew at the clock pins in the views, ns, rise / fall (1.0 databases, chan-10/top-19 and chan-12/top-21)
    :header-rows: 1
 
    * - Level
@@ -762,7 +762,7 @@ the driving cell and the nets are the same.
      - 0.148 / 0.114
      - 0.089 / 0.070
 
-The 1.1 database (eco-6) gives the same slews to within 0.1 ps (at
+The 1.1 database (eco-6 and eco-8), from which the 1.2 views are written, gives the same slews to within 0.1 ps (at
 ``clk_a``).
 
 Partition views of the flow. The flow writes its own views of the
@@ -1049,7 +1049,9 @@ and ``clk_scan``), and they match the routed top to 0.1 ps.
      - -14.2 / -17.1 / -18.7 (``scan_out``)
 
 Both runs used the same partition (chan-10), so its three views are the
-same in both. With the two runs side by side, ``make views`` took 6.5 and
+same in both. The clean ``make signoff`` of release 1.2 wrote and checked
+both sets again (views of chan-12 and top-21, and 1.2 views of eco-8), and
+every worst difference came out the same to 0.1 ps. With the two runs side by side, ``make views`` took 6.5 and
 5.6 minutes and ``make check-views`` 8.1 minutes each. The 1.0 run
 includes the GDS merges that ``final-chan`` and ``final-top`` repeat.
 

@@ -75,11 +75,19 @@ mean and latest sink beside the new figures.
      - 0.521, 0.627
 
 The release 1.1 database (eco-5) gives the same figures, bar one more top
-register in each mean (4.160 and 4.222 ns from the pin). check-clocks
+register in each mean (4.160 and 4.222 ns from the pin). The clean ``make
+signoff`` of release 1.2 (top-21 with chan-12, and eco-8) gave every figure
+above again, to the last digit printed. check-clocks
 passes on both releases, so the ``check-clocks`` row left
 ``signoff/pending`` and no clock ECO was made. With a band of 4.3 to
-4.5 ns (``make check-clocks TOP_ARRIVAL_BAND="4.3 4.5"``) the same run
-fails on both modes, as it must.
+4.5 ns (``make check-clocks TOP_ARRIVAL_BAND="4.3 4.5"``) the same check
+fails on both modes and exits non-zero, as it must. That run read the
+databases and sign-off extraction of run top-20 with chan-11, which equal
+release 1.0's fingerprint::
+
+   func_a: mean arrival at the top's core registers 4.160 ns, outside 4.3 to 4.5
+   func_b: mean arrival at the top's core registers 4.222 ns, outside 4.3 to 4.5
+   FAIL check-clocks: 2 of the clock targets missed
 
 The two legs
 ------------

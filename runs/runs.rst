@@ -395,7 +395,72 @@ decap and spare cells. The records below the table give the cause and fix.
      - 0 router, pass deck
      - 20,803
      - 435,425
-
+   * - chan-11
+     - ubm_chan, S = 6
+     - 47f21ee
+     - GDS, SIGNOFF FAIL (``make signoff``, clean clone; drc and lvs read a GDS being rewritten)
+     - +0.148 (sign-off)
+     - 0
+     - +0.009
+     - 0
+     - 0 router
+     - 47,755
+     - 663,738
+   * - top-20
+     - ubm_top
+     - 47f21ee
+     - GDS, SIGNOFF FAIL (``make signoff``, clean clone; levels, lvs, drc killed for memory)
+     - +0.398 (sign-off)
+     - 0
+     - +0.016
+     - 0
+     - 0 router
+     - 20,803
+     - 435,425
+   * - eco-7
+     - ubm_top, release 1.1 ECO
+     - 47f21ee
+     - GDS, SIGNOFF FAIL (``make signoff``, clean clone; levels, lvs, drc on a partition GDS read mid-write)
+     - +0.399 (sign-off)
+     - 0
+     - +0.016
+     - 0
+     - 0 router, 2,048 deck (off-grid pins in ``u_ch3``)
+     - 20,803
+     - 435,425
+   * - chan-12
+     - ubm_chan, S = 6
+     - d4f08fe
+     - GDS, SIGNOFF PASS (``make signoff``, clean clone, lock compared)
+     - +0.148 (sign-off)
+     - 0
+     - +0.009
+     - 0
+     - 0 router, pass deck
+     - 47,755
+     - 663,738
+   * - top-21
+     - ubm_top
+     - d4f08fe
+     - GDS, SIGNOFF PASS (``make signoff``, clean clone, lock compared)
+     - +0.398 (sign-off)
+     - 0
+     - +0.016
+     - 0
+     - 0 router, pass deck
+     - 20,803
+     - 435,425
+   * - eco-8
+     - ubm_top, release 1.1 ECO
+     - d4f08fe
+     - GDS, SIGNOFF PASS (``make signoff``, clean clone, lock compared; ``--release`` passes)
+     - +0.399 (sign-off)
+     - 0
+     - +0.016
+     - 0
+     - 0 router, pass deck
+     - 20,803
+     - 435,425
 chan-9 and top-18 are one ``make signoff`` from a clean clone into an
 empty build folder, with the own checks and simulations after sign-off
 (``runs/clean_signoff.txt``). They rebuilt chan-8 and top-17 exactly: the
@@ -415,6 +480,37 @@ a second ``make signoff`` in the same clone, pulled to e932c34, found the
 flow up to date (only the GDS merges ran again) and ran every step again
 (``runs/clean_signoff_1_1.txt``). The rebuilt databases equal chan-8, top-17
 and eco-5: netlists and DEF byte for byte.
+
+chan-11, top-20 and eco-7 are ``make signoff`` from a clean clone of
+47f21ee into an empty build folder, with the locked limits beside it. The
+flow rebuilt release 1.0 equal to its fingerprint in 87 minutes, and two
+faults of the makefile then spoilt the sign-off. The ECO's synthesis asked
+for the partition's views, and the flow's finish step, which merges the
+GDS again even when it is up to date, rewrote the partition's GDS while the
+partition's sign-off and the ECO's GDS merge read it. The partition's
+``drc`` and ``lvs`` found a truncated file, the ECO's ``drc`` found 2,048
+off-grid Metal1 pins inside ``u_ch3``, and both top-level runs failed
+``levels`` and ``lvs`` on the partition's failed sign-off. The top's
+``drc`` was killed for memory while a second clean run was building beside
+it. The 1.2 views' check also ran beside their writer, since ``make views
+check-views`` inherits the step's jobs, and found two typical models not
+yet written. The own checks passed, check-clocks among them on both
+releases. d4f08fe leaves the partition's views out of the ECO's synthesis
+in ``make signoff``, and 1637e54 makes check-views wait for views.
+
+chan-12, top-21 and eco-8 are the release 1.2 run, ``make signoff`` from
+a clean clone of d4f08fe into an empty build folder with the locked limits
+beside it (``runs/clean_signoff_1_2.txt``). It took 2 hours 47 minutes, 89
+of them for the flow, part of it beside the end of the first run. The
+rebuilt release 1.0 matched its fingerprint, every level gave SIGNOFF PASS
+with the lock compared, the own simulations and checks passed on both
+releases, the kit's antenna deck found no marker in either GDS, and both
+views checks passed, so the target exited 0 with nothing noted as missed.
+The views race of the first run was still in d4f08fe. Here both checks
+started after their views were written (the views' last files at 17:14:01
+and 17:39:38, the checks' first logs 8 and 6 seconds later), so it did not
+act. ``signoff run signoff/ubm_top_eco.toml --release`` in the same clone
+gave SIGNOFF PASS, 32 checks (``runs/release_eco_signoff.txt``).
 
 The records are *Partition size and the RRC span* (chan-1 and chan-2),
 *Global-route overflow at the queue channel* (chan-3 and chan-4), *Paths

@@ -10,21 +10,18 @@ twelve in all.
 
 ![Routed top ubm_top, 4,980 x 1,679 um, run top-17: the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
 
-**Status.** Release 1.0 is signed off: one `make signoff` from a clean
-checkout of commit 890adcd gave `SIGNOFF PASS` at both levels, with the own
-checks and simulations passing on its netlists (runs chan-9 and top-18,
-`runs/clean_signoff.txt`). Release 1.1, the driver warning as a metal-only
-ECO on the routed 1.0 top, gives `SIGNOFF PASS` on its own configuration
-`ubm_top_eco` (run eco-5). One `make signoff` from a clean clone of
-adab677 built release 1.0 from an empty build folder; its top-level sign-off
-ran beside the partition's and failed, and after the fix (e932c34) a second
-`make signoff` in that clone, with the flow up to date, gave `SIGNOFF PASS`
-for `ubm_chan`, `ubm_top` and `ubm_top_eco`, a passing fingerprint
-comparison, and passing own simulations on both releases (runs chan-10,
-top-19 and eco-6, `runs/clean_signoff_1_1.txt`). `signoff/pending` lists one
-miss of an own check, the top's mean core arrival in `func_b` read with sign-off's
-maximum RC (4.343 ns against 4.0 to 4.3 ns), which the own checks show
-since they read sign-off's extraction of each corner.
+**Status.** Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2 changes
+no layout: it counts every clock figure from the clock port pins and
+delivers hand-off views whose clock arcs start at the pins. One `make
+signoff` from a clean clone of d4f08fe with an empty build folder, the locked
+limits beside it, rebuilt release 1.0, made the 1.1 ECO on it and wrote the
+1.2 views, and exited 0: `SIGNOFF PASS` for `ubm_chan`, `ubm_top` and
+`ubm_top_eco`, and every own check and simulation passing on both
+databases (runs chan-12, top-21 and eco-8, `runs/clean_signoff_1_2.txt`).
+`signoff/pending` holds no row. Counted from the pins, the top's mean core
+register arrival at slow with sign-off's maximum RC is 4.160 ns in `func_a`
+and 4.222 ns in `func_b`, inside the 4.0 to 4.3 ns band (4.239 and
+4.343 ns from the clocks' sources, which release 1.1 listed as a miss).
 
 RTL freeze: the RTL of commit e1b16e2 is frozen. Release 1.1 changes it
 only through the patch in `eco/`, applied to a copy.
@@ -55,10 +52,8 @@ holds each model to the routed block within 25 ps. The integration notes
 list each view with its use.
 
 To rebuild every result from a clean checkout: `make signoff` (both levels
-to GDS, sign-off, the own checks and simulations), then `make views
-check-views` and `make runs/ubm_top_routed.png`. In the clean-checkout
-run, `make views check-views` took 6.3 minutes after `make signoff` and
-passed (worst difference -18.7 ps against 25 ps).
+to GDS, sign-off, the own checks and simulations, and the views of each
+release), then `make runs/ubm_top_routed.png`.
 
 ## Release 1.1
 
@@ -90,7 +85,7 @@ synthesized netlist, with a `[frozen]` table whose start is the routed
 |---|---|---|
 | Sign-off of `ubm_top_eco` | SIGNOFF PASS, 31 checks; figures recorded in `runs/signoff.csv` | eco-5, adab677; eco-6 (`make signoff`, clean clone), e932c34 |
 | `signoff run --release` on `ubm_top_eco` | SIGNOFF PASS, 32 checks | eco-5 at 6322388 (`runs/release_eco_signoff.txt`) |
-| Own checks and simulations on 1.1 | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains) pass; check-flat-timing (setup +0.176, hold +0.010 ns) and check-sizes pass; check-clocks misses the `func_b` band as 1.0 does | eco-6 |
+| Own checks and simulations on 1.1 | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains) pass; check-flat-timing (setup +0.176, hold +0.010 ns) and check-sizes pass; check-clocks, counting from the source, misses the `func_b` band as 1.0 does (from the pins, as release 1.2 counts, it passes) | eco-6 |
 | Frozen figures | 0 cells added, removed, resized or moved; 149 nets rerouted; base layers, placement, pins, pin order, outline and ports kept; one clock sink added (the register, listed under `except`) | eco-5 |
 | Setup / hold, all modes and corners | +0.399 / +0.016 ns, as in 1.0 | eco-5 |
 | `afe_drv_status[1]` to its register | setup +0.703 ns (`func_a`), +0.979 ns (`func_b`) at slow; hold +0.081 ns at worst at fast | eco-5, `make eco-paths` |
@@ -111,6 +106,53 @@ To build each release: `make final-chan final-top` builds release 1.0, and
 `make signoff` does both and signs off `ubm_chan`, `ubm_top` and
 `ubm_top_eco`.
 
+## Release 1.2
+
+Release 1.2 changes no cell, wire or RTL of release 1.1. It moves the
+reference of every clock figure to the clock port pins, as the
+specification counts the AFE clock pin's 4.0 ns from our port pin.
+
+- check-clocks takes each sink's latency less its clock port pin's arrival
+  for the same mode, corner and edge, and prints the pin arrivals, the leg
+  from each pin to the first trunk buffer, and the source-counted mean and
+  latest sink beside the pin-counted ones. Every mode SDC puts an
+  `sg13g2_buf_4` driving cell on the clock ports, whose delay (0.079 ns at
+  `clk_a` and 0.121 ns at `clk_b` at slow) the source-counted figures
+  included. The run record is *Clock figures from the port pins*
+  (`runs/clock_port_pins.rst`).
+- The hand-off views are written with no driving cell on a clock port and
+  the driver's measured slew at each clock pin instead (integration notes,
+  *Timing views*). `make views check-views` writes and checks release 1.0's
+  views, and `make eco-views` the 1.2 views from the 1.1 database, where the
+  warning input keeps its arcs. A model written with the driver left in
+  fails the check on every top model (eco-6, integration notes, *Views
+  handed off*).
+- The sign-off SDCs, the flow and the locked limits are unchanged. Sign-off
+  counts its mean from the source on both sides of each port check.
+- `make signoff` signs off every level that it builds, runs the own checks
+  and simulations on each release's database and writes the 1.2 views. It
+  notes each miss as RELEASE/CHECK and fails on any that `signoff/pending`
+  does not list.
+- A first clean run of `make signoff` (chan-11, top-20 and eco-7 at
+  47f21ee) failed on two races in the makefile. The ECO's synthesis had the
+  flow's finish step merge the partition's GDS again while the partition's
+  sign-off read it, and `make views check-views` ran the check beside the
+  writer. d4f08fe fixes the first and 1637e54 the second (runs table,
+  *Runs*). The release run at d4f08fe still held the second, which did not
+  act there, since both checks started after their views were written.
+- The bench gained tests for the survivors of the mutant draws with seeds
+  2 and 3 (verification notes, *Draws with seeds 2 and 3*), and
+  `eco/release_1_1.patch` was rebased onto it.
+
+| Item | Result | Run, commit |
+|---|---|---|
+| `make signoff`, clean clone, empty build folder, locked limits beside it | exit 0; SIGNOFF PASS for `ubm_chan` (30 checks), `ubm_top` (31) and `ubm_top_eco` (32); lock compared; fingerprint passes; own checks and simulations pass on 1.0 and 1.1; 1.0 and 1.2 views pass check-views; kit antenna deck 0 markers on both GDS | chan-12, top-21, eco-8 at d4f08fe (`runs/clean_signoff_1_2.txt`) |
+| `signoff run --release` on `ubm_top_eco` | SIGNOFF PASS, 32 checks (25 minutes, beside the run above) | d4f08fe (`runs/release_eco_signoff.txt`) |
+| Top's mean core arrival, slow, from the pin | `func_a` 4.160 ns, `func_b` 4.222 ns (4.239 and 4.343 from the source) | check-clocks, top-21 with chan-12 and eco-8 |
+| check-clocks on a band of 4.3 to 4.5 ns | fails on both modes (4.160 and 4.222 ns outside the band) and exits non-zero | top-20 with chan-11, 47f21ee |
+| check-views, worst difference against 25 ps | top -14.2 / -17.0 / -18.7 ps at slow / typical / fast, partition -2.0 to -2.2 ps, on both the 1.0 and the 1.2 views | chan-12, top-21 (1.0) and eco-8 (1.2) |
+| Mutant draws, seeds 2 and 3 | top 29 and 29 of 30, 17 and 19 of 20; partition 29 and 28, 20 and 19; release 1.1's patched copy 29 and 29, 17 and 19; ten survivors with written reasons | `signoff run --only mutants --seed 2` and `--seed 3`, 47f21ee |
+
 ## Targets and measured results
 
 Figures name the run (see the runs table, *Runs*) and the commit of the flow that
@@ -124,20 +166,20 @@ check-flat-timing reads both netlists with their extraction.
 | Throughput | 1,000 samples per 1,000 clocks | 1000 | sign-off bench, top-17 | closed |
 | Symbol rate, mode A | one symbol per 27 clocks | 27 | sign-off bench, top-17 | closed |
 | Coverage, lines / branches | 90% / 90% | top 98.99% / 98.47%, partition 99.31% / 98.84% | sign-off coverage, release runs at 4989e94 | closed |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 and 19, partition 28 and 19; one survivor proved equivalent, six listed | sign-off mutants, release runs at 4989e94; `make mutant-equiv` | bars met |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 and 19, partition 28 and 19; one survivor proved equivalent, six listed. Draws with seeds 2 and 3: top 29 and 29, 17 and 19; partition 29 and 28, 20 and 19; ten survivors listed | sign-off mutants, release runs at 4989e94; seed draws at 47f21ee; `make mutant-equiv` | bars met |
 | Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 10 on every channel, alone and all four at once | sim-latency, top-17 with chan-8 | closed |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with `--release`) | chan-9 (`make signoff` from a clean checkout, 890adcd), equal to chan-8 | closed |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock compared | chan-12 (`make signoff` from a clean clone, d4f08fe), equal to chan-8 by the fingerprint | closed |
 | Partition setup / hold, all modes and corners | 0 ns | +0.148 / +0.009 ns | chan-8 | closed |
 | Partition size (estimate) | about 18,500 instances | 43,268 synthesized, 47,755 placed at S = 6 | chan-8 | estimate not met, see Open items |
 | Partition utilization | 52 +- 3% | 54.6% | sign-off, chan-8 | closed |
 | Outline | partition 1,714,700 um2, top 8,360,700 um2 | 1,714,608 and 8,360,623 um2 | sign-off goals, chan-8 and top-17 | closed |
 | Channels between partitions | at most 40 um | 40.00 um | check-sizes, top-17 | closed |
-| Top's mean core register arrival, slow | 4.0 to 4.3 ns | 4.239 ns (`func_a`), 4.343 ns (`func_b`) with sign-off's maximum RC; 4.144 and 4.236 ns on the flow's nominal extraction | check-clocks, top-17 with chan-8, b34c808 | open in `func_b` (43 ps), see Open items |
-| Core insertion, every sink | at most 5.1 ns | 4.751 ns (`func_b`, maximum RC) | check-clocks, top-17, b34c808 | closed |
-| MAC insertion | at most 4.6 ns | 4.591 ns (maximum RC) | check-clocks, top-17, b34c808 | closed |
-| Skew within a partition, registers and SRAM clock pins | at most 0.6 ns | 0.521 ns (maximum RC) | check-clocks, top-17, b34c808 | closed |
-| Skew across the block | at most 0.8 ns | 0.627 ns (maximum RC) | check-clocks, top-17, b34c808 | closed |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (31 with `--release`) | top-18 (`make signoff` from a clean checkout, 890adcd), equal to top-17 | closed |
+| Top's mean core register arrival, slow, from the clock port pin | 4.0 to 4.3 ns | 4.160 ns (`func_a`), 4.222 ns (`func_b`) with sign-off's maximum RC; from the clocks' sources 4.239 and 4.343 ns | check-clocks, top-21 with chan-12, d4f08fe | closed |
+| Core insertion, every sink, from the pin | at most 5.1 ns | 4.630 ns (`func_b`, maximum RC; 4.751 from the source) | check-clocks, top-21 with chan-12, d4f08fe | closed |
+| MAC insertion, from the pin | at most 4.6 ns | 4.556 ns (maximum RC; 4.591 from the source) | check-clocks, top-21 with chan-12, d4f08fe | closed |
+| Skew within a partition, registers and SRAM clock pins | at most 0.6 ns | 0.521 ns (maximum RC; the same from pin and source) | check-clocks, top-21 with chan-12, d4f08fe | closed |
+| Skew across the block | at most 0.8 ns | 0.627 ns (maximum RC) | check-clocks, top-21 with chan-12, d4f08fe | closed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock compared | top-21 (`make signoff` from a clean clone, d4f08fe), equal to top-17 by the fingerprint | closed |
 | Top setup / hold, all modes and corners | 0 ns | +0.398 / +0.016 ns | top-17 | closed |
 | AFE ports, every mode and corner | 0 ns | outputs +0.398 setup, +0.074 hold; inputs +0.468 setup, +0.181 hold | top-17 (*AFE output window*) | closed |
 | Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.177 ns, hold +0.010 ns, each corner with sign-off's own extraction of both levels | check-flat-timing, top-17 with chan-8, b34c808 | closed |
@@ -145,7 +187,7 @@ check-flat-timing reads both netlists with their extraction.
 | Top IR drop | 1.0% | 0.097% | sign-off ir, top-17 | closed |
 | DRC with the kit's extra rules | no marker | pass at both levels | `make drc-extra` on chan-8 and top-17 | closed, outside sign-off |
 | Top power | | 149.1 mW, 118.4 mW of it in the partitions | sign-off power, top-17 | |
-| Release 1.1 sign-off (`ubm_top_eco`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks | eco-5, adab677 | closed |
+| Release 1.1 sign-off (`ubm_top_eco`) | SIGNOFF PASS | SIGNOFF PASS, 32 checks with the lock compared; `--release` passes | eco-8 (`make signoff` from a clean clone, d4f08fe), on the 1.0 databases that match the fingerprint | closed |
 | Release 1.1 metal-only | no cell added, removed or moved | 0 / 0 / 0, 149 nets rerouted | sign-off frozen, eco-5 | closed |
 | Warning register's clock | leaf with at most 7 sinks, within 0.3 ns of the mean | 4 sinks before, 0.057 ns ahead at slow; sign-off clocks passes | eco-5 | closed |
 
@@ -162,7 +204,7 @@ from `$PDK_ROOT`.
 | `make ci` | the test command of CI (`.ci/run` calls `make -j2 ci`): bench, mutants and coverage at both levels, the partition through placement with its floorplan and constraint checks, the early sign-off of each level, and the lock, design and bench checks of release 1.1 on a patched copy |
 | `make place-chan`, `make place-top` | each level through placement |
 | `make route-chan`, `make final-chan`, `make final-top` | later stages; the top takes its partition views from the routed partition |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, the own simulations on the final netlists and the own checks; then release 1.1: the fingerprint comparison, the ECO, its sign-off, and the same simulations and checks on the ECO database |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, the own simulations on the final netlists, the own checks, the kit's antenna deck and release 1.0's views; then release 1.1: the fingerprint comparison, the ECO, its sign-off, and the same simulations, checks and antenna deck on the ECO database; then release 1.2's views from it. Each miss is noted as RELEASE/CHECK, and the target fails on any that `signoff/pending` does not list |
 | `make eco-sources eco-synth eco-final` | release 1.1: the patched copy, its synthesis, and the ECO on the routed 1.0 top |
 | `make check-fingerprint`, `make fingerprint` | compares the built 1.0 databases with `eco/fingerprint_1_0.txt.gz`, or writes it |
 | `make eco-sims eco-checks eco-paths eco-antenna-deck eco-views` | release 1.1's own simulations and checks, its reject and input paths before and after, the kit's antenna deck on its GDS, and its hand-off views |
@@ -177,7 +219,7 @@ from `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. CI (`bash .ci/run` with an empty
-HOME) passed in a clean clone in 9.2 minutes at adab677, with release 1.1's
+HOME) passed in a clean clone in 9.5 minutes at 47f21ee, with release 1.1's
 lock, design and bench checks on a patched copy.
 
 ## Layout of the repository
@@ -198,19 +240,30 @@ lock, design and bench checks on a patched copy.
 
 ## Open items
 
-- The own check check-clocks fails on the top's mean core arrival in
-  `func_b` at slow, 4.343 ns against the band of 4.0 to 4.3 ns, now that it
-  reads sign-off's maximum-RC extraction (4.236 ns on the flow's nominal
-  extraction, on which the tree was balanced). It is listed in
-  `signoff/pending`, and the frozen 1.0 tree is not changed for it.
-  Sign-off's own port budgets, which follow the measured mean, pass.
+- The fix that makes check-views wait for views (1637e54) came after the
+  release run and has not been through a clean `make signoff`. In
+  `make signoff` the steps also start in list order as job slots free, so
+  the antenna decks and simulations ran before the top-level sign-offs and
+  the run took about 45 minutes longer than its critical path.
+- `func_b` runs 0.062 ns behind `func_a` at every core sink from the pins
+  at slow (0.104 ns from the sources), inside the band. The `clk_b` port
+  net is longer and the flow's balance step reads `clk_a` alone. A future
+  full build of the top should balance both legs from the pins at
+  sign-off's maximum RC (integration notes, *Clock relations*). Release
+  1.0's tree stays as released.
+- The hand-off views keep the constraints' driving cell on every input
+  other than a clock. If a model's input arcs include that cell's delay, as
+  its clock arcs did before release 1.2, chip timing counts it again, so
+  input setup looks worse and input hold better than they are. This was
+  not measured. The partition's views hold their clock arcs at the
+  driver's slew, larger than the top's tree gives them, and check-views
+  times both sides without derates.
 - The warning register of release 1.1 is not a scan flop and stays outside
   the chains, so scan does not test it. A register without its reset could
   not be told apart at the ports.
 - No mutant of the default draw falls in the warning logic; hand-made
   variants stand in (the verification notes, section *Driver warning
-  (release 1.1)*). Draws with seeds 2 and 3 miss the bar of 26 of 30 on
-  release 1.0 logic.
+  (release 1.1)*).
 - Sign-off runs the DRC deck without the kit's extra rules at both levels,
   as at a release of this size. `make drc-extra` runs it with them, and
   both levels pass on the GDS of chan-8 and top-17, in 36 minutes and
@@ -226,12 +279,20 @@ lock, design and bench checks on a patched copy.
   larger than planned (partition 1,200 x 1,429 um, top 4,980 x 1,679 um).
   The locked partition limit of 37,000 cells and the requirement's estimate
   disagree, and sign-off's size check passes.
+- A burst that is loaded but not yet launched at a MAC reset alone sends
+  the payload of the words that its set-up had already fetched (up to two)
+  before it is cut, where the specification cuts it at its first payload
+  symbol. Four 30-symbol bursts went out whole in a variant of the bench
+  outside the repository. The RTL is frozen, and the bench does not compare
+  this case (verification notes, *What is not verified*).
 - Back-to-back bursts on one channel need a gap of about 16 symbols at
   S = 6; a closer grant is dropped and reported.
-- Six mutant survivors have written reasons from reading and targeted
-  simulations, and no test or proof (the verification notes, section
-  *Mutants*). A seventh is proved equivalent, and two more are caught by
-  the test entry added to `reset_core`.
+- Six survivors of the default draw and eleven of the draws with seeds 2
+  and 3 have written reasons from reading and simulations, and no test or
+  proof (the verification notes, sections *Mutants* and *Survivors of these
+  draws*). Most are registers that lose their reset, which no port shows
+  because the register is cleared or rewritten before anything reads it.
+  One survivor of the default draw is proved equivalent.
 - The partition's flow leaves 0.83 ns of hold on `scan_en` to its MAC-side
   scan enables, which the flow times and every sign-off mode holds constant
   (run record *SRAM clock pins and the scan clock's two pins*).
