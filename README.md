@@ -219,7 +219,7 @@ from `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. CI (`bash .ci/run` with an empty
-HOME) passed in a clean clone in 8.5 minutes at 22268ff, with release 1.1's
+HOME) passed in a clean clone in 8.3 minutes at 22268ff, with release 1.1's
 lock, design and bench checks on a patched copy.
 
 ## Layout of the repository
