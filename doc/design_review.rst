@@ -140,7 +140,8 @@ The fix for S5 limits back-to-back bursts on one channel to a gap of
 the last symbol of
 one burst and the first of the next. A burst profile with a shorter guard
 time therefore loses every second grant on that channel. This is listed as
-an open weakness in the README.
+an open weakness in the README. Release 2.0 brings the gap down to 8
+symbols (section *Release 2.0 review*).
 
 Closure items
 -------------
@@ -340,3 +341,129 @@ every sink's first, last and mean arrival, so it lies ahead of the tree,
 and that the rate mux's ``clk_b`` enable chain and gate hang on the same
 net with about 4 ns of gating setup. Our reading of the two legs, stage by
 stage, is in the integration notes (*Clock relations*).
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0, the specification's section *Release 2.0* in its
+first form, was read before any 2.0 design work by a reviewer who had no
+part in it, together with the requirements, the rest of the specification,
+the integration notes and the 1.x RTL of burst control, queue read, DSP
+stages, configuration and scheduler. The reviewer hunted faults in ordinary
+operation, at limits, errors and mode changes, and against the budgets, and
+showed six. The specification now carries each fix. Unless a row says
+otherwise, a case runs in mode A at S = 6 (N = 27) with g = 8, A being the
+earlier burst on a channel and B the later one. The cases named are those of
+the release 2.0 testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The scheduler cannot apply the g\ :sub:`min` drop, since the
+       preamble length P (0 to 768 symbols) is in the profile word in
+       ``u_cfgram`` and the top holds only the payload count. With
+       P\ :sub:`A` = 768, a top that assumes P = 0 loads B at g = 2 and the
+       windows overlap by 81 samples, and one that assumes 768 drops every
+       g = 8 pair with a short preamble.
+     - serious
+     - The partition pulses ``ctl_last`` after each end E, a cut or abort
+       end included, and raises ``ctl_free`` only after it and after the
+       copy. The scheduler counts e = t\ :sub:`E` - E from ``ctl_last`` and
+       drops a grant with R + 64 e < 64 T, T = 9N - 6.
+     - ``g1_end_strobe``: P\ :sub:`A` of 0 and 768 with B at g = 7 and 8,
+       both modes, and once with A cut by an underrun (drop, then send)
+   * - G2
+     - A dropped later burst corrupts the earlier one's payload, since the
+       skip count acts ahead of any read and 1.x sends a discard only to an
+       idle channel. A on queue 0 (64-QAM, 188 words) is on air when the
+       warning rises, and B (queue 1) and C (queue 0, 38 words) are dropped
+       at the next two tick edges. C's 38 skips take A's words 3 to 40, A
+       sends C's words at its end, and the count balances, so nothing is
+       reported.
+     - serious
+     - A discard is accepted at any time through its own path. Its count
+       waits in a deferred register of its queue while a burst on that
+       queue holds the front end, and is added to the skip count when that
+       burst stops, after the burst's own remaining words.
+     - ``g2_skips``: A on air on queue 0, later bursts on both queues
+       dropped by warning, past grant and the gap rule at A's first, middle
+       and last word, A exact with no underrun, and the next queue-0 burst
+       sending its own words. Also ``warning_pair``
+   * - G3
+     - A fault misses a burst that is launched but has not reached the ramp
+       register, which for 231 clocks after its launch is neither the open
+       window nor the loaded burst. A fault from t\ :sub:`LB` + 40 to
+       t\ :sub:`LB` + 140 closes A and leaves B to go on air in full. One
+       lasting past t\ :sub:`LB` + 231 opens B under a fresh limit and sends
+       64 samples at weights up to 124/256 with ``afe_en`` high during the
+       fault.
+     - serious
+     - The abort limit starts at the fault edge in every launched window. B
+       keeps a limit counter of its own until its ramp restart takes it
+       over. A burst whose limit runs out before its first sample never
+       opens, its front end stops at the abort end, and its words are
+       skipped.
+     - ``g3_fault_sweep``: fault start from t\ :sub:`LB` - 20 to
+       t\ :sub:`LB` + 240 in steps of 10 clocks, lengths 50 and 300 clocks,
+       both modes, against the model
+   * - G4
+     - The added logic does not fit the 1.x outline at the required
+       utilization. 1.x places the partition at 54.6% against 52% with a
+       tolerance of 3 points, and the 0.4 points left are 6,600 um2, about
+       137 flops with no logic, so the first plan's 55 to 56% fails the
+       requirement and the project's size check.
+     - serious
+     - The floorplan script derives the 2.0 partition outline at 52% of
+       2.0's own synthesized cells, the top follows, and the die-area goals
+       of the locked limits move to the 2.0 outlines at its RTL freeze. They
+       stand as pending for 2.0 until then.
+     - check-sizes on the placed 2.0 partition and top, and both
+       ``die_area_um2`` goals at 2.0's sign-off
+   * - G5
+     - The plan aborted a loaded burst when a fault started, while the 1.x
+       model and RTL drop it only when its launch edge falls within the
+       fault. With a 100-clock fault 5,000 clocks before B's launch, 1.x
+       sends B, so the 1.x specification disagreed with its own model.
+     - minor
+     - One rule, the model's, in the specification (corrected for 1.x as
+       well) and in the 2.0 model.
+     - ``g5_loaded_fault``: faults ending one clock before, at and one clock
+       after B's launch edge
+   * - G6
+     - g\ :sub:`min` = S - 1 is not safe. A timing advance raised by half a
+       clock between A and B launches B one clock earlier, and at g = 5 B's
+       first sample then shares a clock with A's last.
+     - minor
+     - g\ :sub:`min` is at least S, and is 8 at S = 6.
+     - ``pairs``: timing-advance steps of +0.5 and -0.5 clock at g = 7 and 8
+
+The target itself is covered by ``back_to_back`` (g = 7, 8, 9 and 16 in
+both modes), ``chains`` (four or more bursts at g\ :sub:`min` with P = 0 and
+768, the shortest payloads, both queues) and ``pairs`` (bursts that differ
+in modulation, differential encoding, preamble, coefficient set with a
+write between the two loads, timing advance, gain and carrier word). Ends
+and errors with two bursts in a channel are covered by ``underrun_pair``,
+``warning_pair`` and ``reset_mac_pair``. ``reset_mac_pair`` is also a test
+of the specification's MAC reset rule, which release 2.0 must pass and the
+1.x RTL fails by its erratum. The workload run prints
+``FIGURE min_gap_symbols``.
+
+None of these cases or checks has run yet. The runs that close each row are
+added to this table as they are made.
+
+The reviewer also checked these points and found them to hold. At g = 8 the
+two bursts' pre-equalizer work does not meet, since B's first
+multiply-accumulate comes after A's last, so mode B needs no spare clock.
+The coefficient copy has g N + 1 = 193 clocks in mode B for its 24 reads. In
+a chain of one-symbol bursts each evaluation still comes at least 60 clocks
+(mode B) or 70 (mode A) before its launch. The fixed latency, the 10
+registers from the ramp register to ``afe_dac`` and the rate switch's wait
+on ``ctl_idle`` are unchanged. The reviewer did not read the unpack, mapper,
+parser, dispatch, rate or summer units, the testbench or the constraints.

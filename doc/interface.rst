@@ -230,7 +230,9 @@ by a register before any logic.
      - in
      - 1
      - core
-     - load a descriptor, only while ``ctl_idle`` is high
+     - load a descriptor, only while ``ctl_idle`` is high. Release 2.0:
+       without ``ctl_discard`` only while ``ctl_free`` is high, with
+       ``ctl_discard`` at any time
    * - ``ctl_discard``
      - in
      - 1
@@ -286,6 +288,17 @@ by a register before any logic.
      - 1
      - core
      - one-clock pulse when a burst is cut by an underrun
+   * - ``ctl_last``
+     - out
+     - 1
+     - core
+     - release 2.0: one-clock pulse after the end E of each burst, whether
+       it finished, was cut or was closed by a fault
+   * - ``ctl_free``
+     - out
+     - 1
+     - core
+     - release 2.0: the partition can take a load without discard
    * - ``tx_data``
      - out
      - 16
@@ -304,6 +317,18 @@ t\ :sub:`L`, so the partition sees it at its input register one clock later
 again. The latency figures of the specification are counted from
 t\ :sub:`L`.
 
+Release 2.0 adds two outputs, both driven by registers. A load without
+discard is accepted in the clock in which it is high while ``ctl_free`` is
+high, and ``ctl_free`` falls in the next clock. A discard is accepted in any
+clock. ``ctl_last`` is high for exactly one clock, ``LAST_DELAY`` clocks
+after every end E, and never for a discard or for a burst cancelled at its
+launch. ``ctl_free`` rises once the front end is back in IDLE and the
+coefficient copy has read its last tap, early enough that the scheduler can
+load at a tick edge from cycle max(E, t\ :sub:`L` + ``COPY_END``) +
+``FREE_DELAY`` on. The specification's section *Release 2.0* defines E and
+gives these constants. The scheduler takes the gap count e from
+``ctl_last``, and ``ctl_idle`` keeps its 1.x meaning.
+
 Transfer rules
 --------------
 
@@ -320,7 +345,10 @@ whole segment.
 Configuration port. ``cfg_ready`` is low in the clocks in which burst
 control reads ``u_cfgram`` (profile and coefficient reads at a load, and
 preamble reads during a burst), so a write waits and burst control keeps a
-fixed schedule.
+fixed schedule. In release 2.0 a load reads no coefficients, and
+``cfg_ready`` is also low from the start, as the partition sees it, until
+the coefficient copy has read its last tap, and in the clock of a
+discard's profile read.
 
 Where requests meet
 -------------------
@@ -372,3 +400,69 @@ Where requests meet
    * - Gain write during a burst
      - takes effect in the next sample that passes the gain stage, and
        ``afe_gain`` changes with the first ``afe_dac`` word at the new gain
+
+The table above holds for releases 1.0 to 1.2, and for release 2.0 except
+where the table below gives another outcome. The table below also adds the
+cases that two bursts in one channel bring.
+
+.. list-table:: Release 2.0
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Descriptor for a channel whose front end is busy
+     - evaluated at every tick edge. While ``ctl_free`` is low it is dropped
+       and reported only by the 1.x rules or by the gap rule (with e = 0
+       until the front end's burst has ended), and otherwise waits for the
+       next tick edge
+   * - Grant closer than g\ :sub:`min` to the burst before it
+     - dropped and reported at its evaluation by the gap rule, its words
+       skipped. The burst before it is not affected
+   * - Launch and evaluation on one channel at one tick edge
+     - the next descriptor waits for the following tick edge, since the
+       loaded burst leaves the head only at its launch
+   * - Evaluations of several channels at one tick edge
+     - each channel's scheduler evaluates its own head, and each partition
+       gets at most one load or discard per tick edge. The channels are
+       independent, and their copies run at the same time, each from its
+       own ``u_cfgram``
+   * - Discard while a burst on the same queue is loaded or being sent by
+       the front end
+     - the discard's word count waits and is added to the skip count when
+       that burst stops, after the burst's own remaining words. Several
+       such counts add up. Each burst sends exactly its own payload
+   * - Discard on the other queue, or with no burst of its queue in the
+       front end
+     - skipped at once, ahead of any later read
+   * - Discard's profile read and the coefficient copy in the same clock
+     - the profile read goes first and the copy pauses for it
+   * - Write to a coefficient set after the load of a burst that uses it,
+       before its launch
+     - the burst uses the new values (1.x: the values read at its load)
+   * - Coefficient write that reaches the partition during a copy
+     - waits for ``cfg_ready``, lands after the copy and applies to later
+       launches
+   * - Write to a profile or carrier word after a load
+     - as in 1.x, the loaded burst keeps the values read at its load
+   * - Driver fault with two bursts in a channel
+     - every launched window gets the abort limit from the first fault edge
+       after its own launch. The open window ramps down, and the later one
+       opens under what is left of the limit or closes with no sample, its
+       remaining words skipped. A loaded burst is dropped and reported when its
+       launch edge falls within the fault, and sent when the fault has
+       ended by then
+   * - Driver warning while a burst is on air
+     - as in release 1.1, only evaluations are rejected. The dropped
+       grants' words are skipped behind the burst on air
+   * - MAC reset with a burst loaded
+     - the loaded burst launches at its time, sends its preamble and is cut
+       at its first payload symbol as an underrun, with no payload word on
+       air (releases 1.0 to 1.2 send the up to two words that the set-up
+       fetched, their erratum). A burst in its payload is cut at its next
+       payload symbol, a window whose burst has ended runs to its end, and
+       deferred counts are cleared
+   * - Underrun in a burst with the next descriptor waiting
+     - the burst is cut as in 1.x, and its end is the slot of the cut
+       symbol. The next grant is evaluated against that end, so one that was
+       g\ :sub:`min` or more after the burst's planned last symbol is sent
+       with its own window

@@ -12,7 +12,10 @@ one symbol every N clocks, with N = 27 in mode A and N = 24 in mode B.
 
 This page is the specification that the RTL, the reference model
 (``model/ubm_model.py``) and the testbench are written from. Port and
-register details are in the *Vashkari-UBM interface* description.
+register details are in the *Vashkari-UBM interface* description. Release
+2.0, a derivative that sends bursts on one channel at the CMTS guard time,
+holds to every section here except where its own section, *Release 2.0*,
+says otherwise.
 
 Levels
 ------
@@ -212,9 +215,10 @@ for the real and imaginary parts, with complex products (c\ :sub:`re`
 x\ :sub:`re` - c\ :sub:`im` x\ :sub:`im`, c\ :sub:`re` x\ :sub:`im` +
 c\ :sub:`im` x\ :sub:`re`). The sum is exact before the shift. c is the
 coefficient set named by the descriptor, as it was in ``u_cfgram`` at the
-burst's load. A unit main tap (0x40000000 at tap 7, zeros elsewhere) passes
-the symbols unchanged. The hardware makes one complex multiply-accumulate
-per clock, 24 per symbol, so mode B has no idle clock.
+burst's load (at its launch in release 2.0). A unit main tap (0x40000000 at
+tap 7, zeros elsewhere) passes the symbols unchanged. The hardware makes
+one complex multiply-accumulate per clock, 24 per symbol, so mode B has no
+idle clock.
 
 RRC interpolator. A polyphase interpolator by N with span S symbols
 (S = 6, set by ``RrcSpan`` in ``ubm_params``, even, 6 to 12 allowed) and
@@ -410,20 +414,31 @@ one burst and the first symbol of the next there must therefore be at least
 (S + 8) N + 47 clocks plus the wait for a tick edge, 15.7 to 16.3 symbols in
 mode A and 16.0 to 16.5 in mode B at S = 6. A closer grant is dropped and
 reported. Coefficients are copied only while the channel is idle, so a
-later burst never changes the set that an earlier one is using.
+later burst never changes the set that an earlier one is using. Release 2.0
+replaces this rule with the gap rule of section *Release 2.0*.
 
 End of a burst, fault and underrun
 ----------------------------------
 
-A fault on ``afe_drv_status[0]`` is sampled at the pin. Every channel whose
-window is open then ramps down: the sample that reaches the ramp register
-four clocks after the sampling edge has weight min(w(c), 4 x 63) and each
-following sample 4 less, and the window closes when the weight reaches 0.
-While the fault stays, no descriptor is loaded or launched, and descriptors
-whose evaluation falls in that time are dropped and reported. A burst that
-is loaded but not yet launched when the fault starts is unloaded by
-``ctl_abort``: the channel skips its payload words, returns to idle, and the
-grant is reported as dropped.
+A fault on ``afe_drv_status[0]`` is sampled at the pin. At the first edge k
+after a window's launch edge t\ :sub:`L` at which the fault is sampled as 1,
+the window gets an abort limit from sample a = k + 4 - (t\ :sub:`L` + 8N + 15)
+on, the sample that is in the ramp register four clocks after that edge.
+Sample c >= a then has weight min(w(c), 4 x 63 - 4 (c - a)), and the window
+closes after sample a + 63, or at its own end if that comes first. An open
+window therefore ramps down within 64 clocks. A window that is launched but
+not yet open opens under what is left of the limit, and one with
+a + 63 < 0 closes with no sample. While the fault stays, no descriptor is
+loaded or launched, and descriptors whose evaluation falls in that time are
+dropped and reported. A burst that
+is loaded but not yet launched is dropped and reported when its launch edge
+t\ :sub:`L` falls within the fault, that is, when the fault is sampled as 1
+at that edge. The scheduler then sends ``ctl_start`` together with
+``ctl_abort``, and the channel skips the burst's payload words and returns
+to idle instead of starting it. A loaded burst whose launch edge comes after
+the fault has ended is sent as usual, however close to it the fault ended.
+An earlier text of this section unloaded the burst when the fault started.
+The RTL and the model of every release follow the rule given here.
 ``mac_status`` shows the fault as a level.
 
 Release 1.1 also acts on the driver warning, ``afe_drv_status[1]``. It is
@@ -519,8 +534,16 @@ FIFO and the queues, and discards every descriptor that the scheduler
 holds, since their payload is gone. A burst on air then meets an underrun
 and ramps down. A burst that is already loaded in its channel but not yet
 launched is launched at its time, sends its preamble and is cut at its
-first payload symbol. In ``test_mode`` every reset synchronizer is bypassed so
-that scan controls every flop in the chains.
+first payload symbol.
+
+Releases 1.0 to 1.2 do not meet this rule, which is their listed erratum.
+The set-up of a loaded burst has already fetched up to two payload words
+before the reset, and the burst sends the symbols of those words before it
+is cut, so a short burst can go out whole with no underrun reported.
+Release 2.0 meets the rule.
+
+In ``test_mode`` every reset synchronizer is bypassed so that scan controls
+every flop in the chains.
 
 AFE window
 ----------
@@ -910,3 +933,422 @@ configuration only 4,072. Three things make the datapath large:
 The RRC span moves the size most. Run chan-1 at S = 8 placed 8,676 cells
 more than run chan-2 at S = 6, about 4,300 per symbol of span, which is why
 we use the smallest span that the requirement allows.
+
+Release 2.0
+-----------
+
+Release 2.0 lets a channel take its next burst while the window of the
+previous one is still being shaped, so that two bursts on one channel can
+follow each other at the guard time that a CMTS leaves between grants. It is
+a derivative with new RTL in the partition's control and DSP and in the
+top's scheduler, and it must be built and signed off in full with the same
+floorplan scripts, flow and locked limits as 1.x. It carries release 1.1's
+driver warning. Every rule of the sections above holds for 2.0 unless this
+section changes it.
+
+Purpose and target
+~~~~~~~~~~~~~~~~~~
+
+In 1.x a channel is busy from a load until the last sample of its window
+has passed the ramp register, so two bursts on one channel need a gap of
+about 16 symbols at S = 6 (section *Timing of a burst*, channel occupancy).
+CMTS burst profiles commonly set a guard time of 8 symbols for data grants,
+and a 1.x channel would then lose every second grant that the CMTS places
+back to back.
+
+The gap g of two bursts A and B on one channel is the number of symbol
+positions strictly between the last symbol of A and the first symbol of B.
+A symbol takes two ticks, so with equal timing advances
+
+  G\ :sub:`B` = G\ :sub:`A` + 2 (K\ :sub:`A` + g) ticks
+
+where K\ :sub:`A` = P\ :sub:`A` + K\ :sub:`p,A` counts the preamble. The
+release's target (its own, not a locked limit) is that whenever g is at
+least g\ :sub:`min` = 8, both bursts are sent exactly as the arithmetic of
+section *Arithmetic* defines each one alone, with its own window, ramp,
+delay mu, coefficient set, carrier word and NCO phase restart. This holds in
+both modes at S = 6, for any two profiles, coefficient sets, timing
+advances, gains and carrier words, and for chains of such bursts. A grant
+closer than g\ :sub:`min` is dropped and reported, and its payload words are
+skipped.
+
+g\ :sub:`min` must be at least S. A window starts (S/2) N samples ahead of
+its first peak and ends (S/2) N - 1 after its last, so between A's last
+sample and B's first there are (g + 1 - S) N clocks at the ramp register.
+At g = S - 1 the two windows touch, and a timing advance raised by half a
+clock between A and B launches B one clock earlier, which puts B's first
+sample in the clock of A's last. At g = 8 and S = 6 there are 3N clocks
+between the windows (81 in mode A, 72 in mode B), and every stage of the
+DSP changes from A to B inside them. The release is built and verified at
+S = 6 only.
+
+Two contexts
+~~~~~~~~~~~~
+
+The front end of a channel (burst control, queue read, unpack and mapper)
+serves one burst at a time, from its load to its end E. The DSP
+(pre-equalizer, RRC, resampler, ramp, scale, NCO and mixer) holds up to two
+windows, the earlier burst's, which is still being shaped, and the later
+burst's, which was launched behind it. So the front end can load, launch
+and send B while A's window is still in the DSP. A third burst can never
+join them, since it launches at least 9N - 7 clocks after B's end, when A's
+window has long closed.
+
+Burst control has the states IDLE, SETUP, READY and RUN. 1.x's DRAIN, in
+which burst control waited for its window to close, is gone: at the end E
+the front end returns straight to IDLE, and the words that the burst leaves
+unread go to its queue's skip count as in 1.x. The end E of a burst is the
+first of these cycles:
+
+- the slot of its last symbol
+- the slot of the symbol at which an underrun cuts it
+- ``ABORT_END_DELAY`` clocks after the last sample of its window was in the
+  ramp register, when a fault closes the window before the last symbol, or
+  for a window that never opens, after the clock in which its abort limit
+  runs out
+
+The slot of symbol j is the cycle in which burst control strobes it,
+t\ :sub:`L` + ``SLOT_OFFSET`` + jN, as in 1.x. A burst that is cancelled at
+its launch (a launch edge within a fault) has no end E, and its front end
+returns to IDLE at once.
+
+Two partition outputs tell the top about the front end (details in the
+interface description):
+
+- ``ctl_last`` is a one-clock pulse, ``LAST_DELAY`` clocks after every end
+  E, whether the burst finished, was cut or was closed by a fault.
+- ``ctl_free`` is high while the partition can take a load without discard,
+  which is while the front end is IDLE and no coefficient copy is running.
+
+``ctl_idle`` keeps its 1.x meaning: nothing loaded, no copy or discard in
+progress, and no window launched or open.
+
+.. list-table:: Timing constants of release 2.0
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - T
+     - 9N - 6 clocks (237 in mode A, 210 in mode B)
+     - the gap rule's limit on R/64 + e
+   * - ``SLOT_OFFSET``
+     - 2
+     - slot of symbol j is cycle t\ :sub:`L` + 2 + jN
+   * - ``LAST_DELAY``
+     - 1
+     - ``ctl_last`` is high in cycle E + 1 at the partition pin
+   * - ``COPY_END``
+     - 30
+     - the coefficient copy has read its last tap in cycle
+       t\ :sub:`L` + 30, when no discard delays it
+   * - ``FREE_DELAY``
+     - 3
+     - the scheduler can load at a tick edge from cycle
+       max(E, t\ :sub:`L` + ``COPY_END``) + 3 on
+   * - ``ABORT_END_DELAY``
+     - 3
+     - E of a burst that a fault closes, after its window's last sample
+
+``SLOT_OFFSET`` and ``LAST_DELAY`` follow from 1.x's burst control, and
+``COPY_END``, ``FREE_DELAY`` and ``ABORT_END_DELAY`` are design values. The
+2.0 model uses the same names, and the RTL confirms all five at its freeze.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler evaluates a channel's head descriptor at every tick edge
+t\ :sub:`E` at which 1.x would evaluate it, whether or not the channel is
+idle. That is a tick edge at which ts steps by one, with the R pipeline
+ready, evaluation enabled by the rate logic, and a head descriptor waiting
+with none loaded. As in 1.x, reject\ :sub:`1x` holds when there is a fault
+or a warning, D is 2\ :sup:`20` or more, or R < 64 x 32. For the gap rule
+the scheduler keeps
+
+  e = t\ :sub:`E` - E
+
+in clocks, where E is the end of the channel's most recent burst. It counts
+from ``ctl_last`` and takes that pulse's delay off, so e is exact. When the
+scheduler loads a burst, e is set to 0 and stays there until that burst's
+``ctl_last``, since its end is still to come. e stops at a limit of at least
+T, and it starts at that limit after a core reset, so a channel that has
+sent no burst yet is never held by the gap rule.
+
+.. list-table:: Evaluation of a head descriptor at a tick edge
+   :header-rows: 1
+
+   * - ``ctl_free``
+     - Dropped and reported when
+     - Otherwise
+   * - high
+     - reject\ :sub:`1x`, or R + 64 e < 64 T
+     - loaded
+   * - low
+     - reject\ :sub:`1x`, or R + 64 e < 64 T
+     - waits for the next tick edge
+
+A drop is passed to the channel as a discard, as in 1.x. While the burst
+in the front end has not reached its end, e is 0 and the rule reads
+R < 64 T. The early drop then loses nothing, since at any tick edge after
+that end R + 64 e is below the R of now, and a grant with R < 64 T now
+could never pass the gap rule later. Once the end has passed, e counts from
+it whether or not ``ctl_free`` has risen, so a grant behind a burst of one
+or two symbols, whose end comes before its coefficient copy has finished,
+is judged exactly as at a free channel.
+
+A loaded burst launches at the first edge with R < 64, with 1.x's fault
+rule, and stays at the head of the queue until then, so the next descriptor
+is evaluated only after that launch. The rate switch still waits for
+``quiet``, which is ~loaded & ``ctl_idle`` as in 1.x.
+
+R/64 + e is the time from A's end to B's start time, the launch edge plus
+mu/64 of a clock. For an A that is not cut and equal timing advances it is
+(g + 1) N - 2 + mu\ :sub:`A`/64 clocks. So g = 8 gives at least 9N - 2 and
+g = 7 at most 8N - 1, and T = 9N - 6 lies between them. At g = 8 a timing
+advance raised by half a clock between A and B and the 13- and 14-clock
+ticks of mode A still leave B at least 9N - 3 after A's end, which the rule
+accepts. At g = 7, R/64 + e is at most 8N even with those steps, and B is
+dropped. A grant that passes the rule launches at
+t\ :sub:`LB` >= E\ :sub:`A` + 9N - 7, that is
+t\ :sub:`LB` >= t\ :sub:`LA` + (K\ :sub:`A` + 8) N - 5, which is the closest
+spacing that the DSP must handle.
+
+.. list-table:: A pair at g = 8 in mode A (K\ :sub:`A` = 10, equal advances, t\ :sub:`LA` = 0)
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - A's last symbol slot, E\ :sub:`A`
+     - 2 + 9 x 27 = 245
+   * - B may be loaded from the first tick edge at or after
+     - 245 + 3 = 248
+   * - R/64 + e at that evaluation
+     - about 241, against T = 237
+   * - B's launch t\ :sub:`LB`
+     - 245 + 241 = 486
+   * - A's last window sample in the ramp register
+     - 8 x 27 + 15 + 404 = 635
+   * - B's first window sample in the ramp register
+     - 486 + 231 = 717
+
+At g = 7, B's start would be 27 clocks earlier, R/64 + e would be about
+214, and B is dropped.
+
+Set-up and ``u_cfgram``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A load without discard runs 1.x's set-up schedule without its coefficient
+reads: it reads the profile word and the first preamble word and fetches
+the first payload words. The coefficient copy, 24 reads of ``u_cfgram``
+into the pre-equalizer's ring, starts a fixed number of clocks after the
+start reaches the partition and has read its last tap in cycle
+t\ :sub:`L` + ``COPY_END``. It may pause for a discard's profile read, which
+ranks above the copy and below every other read. ``cfg_ready`` is low from
+the start until the copy has read its last tap, so a configuration write
+that arrives in that time lands after the copy. The copy begins after A's
+last multiply-accumulate, which the gap rule guarantees, and ends long
+before B's first valid pre-equalizer output at about t\ :sub:`L` + 7N - 20.
+
+A burst therefore takes its coefficient set from ``u_cfgram`` as it is at
+its launch, and everything else as in 1.x:
+
+.. list-table:: When a burst takes its settings
+   :header-rows: 1
+
+   * - Setting
+     - Taken at
+   * - Profile word (modulation, differential encoding, P, preamble offset)
+       and the payload word count
+     - the load
+   * - Carrier word of the burst's mode
+     - the load
+   * - Preamble store
+     - the first word at the load, the others as the preamble is sent
+   * - Coefficient set named by the descriptor
+     - the launch (1.x: the load)
+   * - Timing advance
+     - the evaluation
+   * - Channel gain and the top's transmit gain
+     - as each sample passes
+
+Discards
+~~~~~~~~
+
+In 1.x a discard (``ctl_load`` with ``ctl_discard``) arrives only while the
+channel is idle, and its skip count acts ahead of any read. In 2.0 the top
+drops grants while a burst is on air, and a discard's skips would then take
+that burst's words. So a discard is accepted at any time, free or not,
+through a path of its own. It reads the profile word and counts
+ceil(K\ :sub:`p` b / 32) words. If the front end holds a burst on the same
+queue that has not reached its end (SETUP, READY or RUN), the count waits in
+that queue's deferred register and is added to the skip count when that
+burst stops, after the burst's own remaining words. Otherwise it is added
+at once. Several deferred discards on one queue add up. The skip count still
+acts ahead of any read, so each burst sends exactly its own payload, and a
+discard on the other queue is skipped at once. At most one load or discard
+reaches a channel per tick edge, 12 clocks or more apart.
+
+Faults
+~~~~~~
+
+A fault acts on every launched window of a channel by the 1.x rule of
+section *End of a burst, fault and underrun*: at the first fault edge k
+after its launch, each window gets the abort limit from sample
+a = k + 4 - (t\ :sub:`L` + 8N + 15) on. The open window ramps down as in
+1.x. A launched window whose ramp restart is still to come opens under what
+is left of the limit, or, if the limit has run out, closes with no sample.
+If its front end is still serving that burst, it sees the window closed and
+stops (the abort end), and the burst's remaining words are skipped. A fault
+that has ended before B's launch does not touch B. With two faults, one
+while A ramps down and a new one after B's launch, B gets the limit of the
+first fault edge after its own launch.
+
+The ramp's abort limit is one counter per channel, and 1.x clears it at the
+start. In 2.0 a burst between its start and its ramp restart has a small
+limit counter of its own, started at the first fault edge after its start
+and kept expired once it runs out. The ramp restart takes that count over,
+or clears the limit when no fault edge came. The result then equals the
+rule above for any fault time, wherever between A's last sample and B's
+first the restart falls.
+
+A loaded burst follows the rule of section *End of a burst, fault and
+underrun*: it is dropped and reported when its launch edge falls within the
+fault, and sent when the fault has ended by then.
+
+Underrun and resets
+~~~~~~~~~~~~~~~~~~~
+
+An underrun cuts a burst as in 1.x, and its end E is the slot of the cut
+symbol. A burst behind it still launches at its time, and its own window
+starts from zero.
+
+A MAC reset clears the queues as in 1.x, and with them every deferred
+count. The front end's burst then drops every payload word that it holds
+and fetches no more, so the rule of section *Clocks, modes and resets* is
+met. A burst that has not reached its payload is cut at its first payload
+symbol, so a loaded burst still launches at its time and sends only its
+preamble. A burst in its payload is cut at its next payload symbol. Either
+cut is reported as an underrun. A window whose burst has already ended runs
+to its end.
+
+A core reset stops both bursts at once, as in 1.x. The driver warning
+rejects evaluations only, and a rate change waits for every channel to be
+idle.
+
+DSP stage switches
+~~~~~~~~~~~~~~~~~~
+
+Each stage switches to B's context when B's data reaches it, and no stage
+mixes the two bursts. The edges of the RRC and ramp switches below are
+approximate, and the RTL fixes them exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Switches to B
+     - What switches
+   * - Pre-equalizer
+     - at B's start, as in 1.x
+     - its slot count and the valid bits of its symbol line, so that A's
+       symbols count as zero for B. A's last multiply-accumulate is over by
+       then, and the copy rewrites the ring after the start. The module is
+       unchanged.
+   * - RRC
+     - about t\ :sub:`LB` + 6N
+     - phase, lead, tail, window flags and control delay line. The restart
+       moves from B's start to an edge after A's window has left the RRC
+       and before B's lead boundaries, and the lead is shortened so that
+       B's y[0] enters at the same boundary as in 1.x. The symbol line must
+       hold zeros ahead of y[0], which takes at least S zero shifts between
+       A's end and B's y[0], counting A's own tail shifts, for an aborted A
+       too.
+   * - Resampler, ramp, NCO
+     - about t\ :sub:`LB` + 7N
+     - mu, the ramp's rise, fall, finish and abort limit, the carrier word
+       and the phase restart. mu and F are taken at B's start into pending
+       registers and used from this edge on, after A's last sample has
+       passed the ramp, NCO and mixer and before B's first. The
+       resampler's r(-1) is 0 for B's first sample.
+   * - Scale and mixer
+     - no context
+     - the gain is read as each sample passes
+
+At the closest spacing A's last sample is in the ramp register no later
+than t\ :sub:`LB` + 5N + 19 and B's first follows after t\ :sub:`LB` + 8N + 15.
+``window_open``, which the idle and clock gating logic uses, is high while
+any launched burst's window is pending or open. The DSP also tells burst
+control when its latest burst's window has closed or was killed by a fault,
+so that the abort end works as in 1.x.
+
+The datapath and its pipeline stay, so the fixed latency L, the 10
+registers from the ramp register to ``afe_dac``, the throughput and the AFE
+window are those of 1.x.
+
+What changes from 1.x
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Releases 1.0 to 1.2
+     - Release 2.0
+   * - Bursts in a channel
+     - one, from its load until its window has closed
+     - one in the front end from load to end E, and up to two windows
+   * - Evaluation
+     - at a tick edge while the channel is idle
+     - at every tick edge, with one rule while ``ctl_free`` is high and
+       another while it is low
+   * - Shortest gap on one channel
+     - (S + 8) N + 47 clocks plus a tick, about 16 symbols
+     - g\ :sub:`min` = 8 symbols, by the gap rule with T = 9N - 6
+   * - Coefficient set
+     - copied at the load
+     - copied after the launch, ``cfg_ready`` low until the last tap
+   * - Burst control states
+     - IDLE, SETUP, READY, RUN, DRAIN
+     - IDLE, SETUP, READY, RUN
+   * - Partition outputs
+     - 1.x ports
+     - 1.x ports and ``ctl_last``, ``ctl_free``
+   * - Load without discard
+     - only while ``ctl_idle`` is high
+     - only while ``ctl_free`` is high
+   * - Discard
+     - only while idle, skips added at once
+     - at any time, skips deferred behind a burst on the same queue
+   * - Fault
+     - the channel's one launched or open window
+     - every launched window, with the limit kept across the ramp restart
+   * - MAC reset with a loaded burst
+     - sends up to two fetched words (erratum)
+     - cut at its first payload symbol
+   * - Partition outline
+     - 1,200 x 1,428.84 um
+     - derived again at 52% of 2.0's synthesized cells
+
+Size, sources and verification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second context and its tags cost about 100 to 200 flops per channel,
+with their select logic. The 1.x partition places at 54.6%, and the 0.4
+points left below the project's 55% hold about 137 flops with no logic, so
+2.0 cannot keep the 1.x outline. The floorplan script derives the 2.0
+partition outline at 52% of 2.0's own synthesized cells, as it did for 1.x,
+and the top's floorplan follows. The die-area goals of the locked limits
+move to the 2.0 outlines at 2.0's RTL freeze, and until then they stand as
+pending for 2.0.
+
+Release 1.2 stays buildable from the same checkout, and its files keep
+their bytes. The units that 2.0 changes live in ``rtl2/chan`` and
+``rtl2/top`` under the module names of the units that they replace, and
+2.0's file lists take 1.x's with each changed file swapped for its twin.
+The 2.0 reference model is ``model/ubm_model_2.py``, which takes the
+arithmetic from the 1.x model, and the 2.0 testbench is ``tb/ubm_tb_2.sv``
+with cases generated into ``tests/cases_2``. The sign-off configurations
+``signoff/ubm_chan_2.toml`` and ``signoff/ubm_top_2.toml`` include the same
+locked limits. The workload run of the 2.0 testbench prints
+``FIGURE min_gap_symbols``, the smallest gap at which both bursts of a pair
+were sent (8 expected), beside 1.x's figures.
