@@ -104,15 +104,20 @@ include checks/fingerprint.mk
 
 # Continuous integration, the command that .ci/run calls: sources and bench with
 # mutants and coverage at both levels, the partition through placement with its checks, and
-# the early sign-off of each level. signoff returns non-zero on a failure.
+# the early sign-off of each level. signoff returns non-zero on a failure. Release 2.0 gets the
+# same less the placed partition's own checks (flow/release_2.mk), and release 1.x's sources are held to their
+# hashes.
 SIGNOFF_CORES ?= 8
 CI = $(CURDIR)/build/ci
 
 .PHONY: ci ci-function ci-early ci-eco signoff views
 
+# Under make -j2 the two releases' flows start first, each a chain of steps in one job slot. 2.0's function runs,
+# the longest single step, then follow its shorter flow, and 1.x's follow its own.
 ci ci-early: ABSTRACT_SOURCE = 3_place
-ci: ci-function ci-flow check-floorplan ci-early ci-eco
+ci: check-release-1 check-designs-2 ci-early-2 ci-flow check-floorplan ci-early ci-function-2 ci-function ci-eco
 	@echo "ci: function, flow through placement, floorplan, early sign-off and release 1.1's bench passed"
+	@echo "ci: release 2.0's function and early sign-off passed, and release 1.x's sources are unchanged"
 
 # Coverage joined at RTL freeze
 ci-function:
@@ -139,7 +144,7 @@ ci-early: place-chan synth-top
 # does not list under that key. It takes hours.
 SIGNOFF_FAILED = $(CURDIR)/build/signoff/failed
 SIGNOFF_STEPS = signoff-chan eco-database sims-1.0 views-1.0 signoff-top signoff-eco checks-1.0 antenna-1.0 \
-  antenna-1.1 sims-1.1 checks-1.1 paths-1.1 views-1.2
+  antenna-1.1 sims-1.1 checks-1.1 paths-1.1 views-1.2 spec-1.2
 .PHONY: $(SIGNOFF_STEPS)
 
 signoff: final-chan final-top
@@ -226,6 +231,10 @@ antenna-1.1: eco-database
 views-1.2: eco-database
 	$(call signoff_step,1.2/views,$(MAKE) --no-print-directory eco-views)
 
+# Release 2.0's MAC reset case on 1.x's RTL, a test of the specification that 1.x fails (its erratum)
+spec-1.2:
+	$(call signoff_step,1.2/sim-reset-mac-1x,$(MAKE) --no-print-directory sim-reset-mac-1x)
+
 # The DRC deck with the kit's extra rules, which sign-off leaves out at this size. Each level's configuration is
 # copied with extra_rules on and the time-outs six times longer, since the top takes about three hours.
 DRC_EXTRA_LEVELS = ubm_chan ubm_top
@@ -253,3 +262,5 @@ runs/ubm_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/scripts/picture_top.py
 	klayout -zz -r flow/scripts/picture_top.py -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$@
 include tests/mutant_equiv/mutant_equiv.mk
 include eco/eco.mk
+include flow/release_2.mk
+include sim/release_2.mk
