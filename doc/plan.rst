@@ -1033,26 +1033,30 @@ progress, and no window launched or open.
      - 9N - 6 clocks (237 in mode A, 210 in mode B)
      - the gap rule's limit on R/64 + e
    * - ``SLOT_OFFSET``
-     - 2
-     - slot of symbol j is cycle t\ :sub:`L` + 2 + jN
+     - 3
+     - slot of symbol j is cycle t\ :sub:`L` + 3 + jN
    * - ``LAST_DELAY``
      - 1
      - ``ctl_last`` is high in cycle E + 1 at the partition pin
    * - ``COPY_END``
-     - 30
+     - 25
      - the coefficient copy has read its last tap in cycle
-       t\ :sub:`L` + 30, when no discard delays it
+       t\ :sub:`L` + 25, when no discard delays it
    * - ``FREE_DELAY``
-     - 3
+     - 2
      - the scheduler can load at a tick edge from cycle
-       max(E, t\ :sub:`L` + ``COPY_END``) + 3 on
+       max(E, t\ :sub:`L` + ``COPY_END``) + 2 on
    * - ``ABORT_END_DELAY``
-     - 3
+     - 1
      - E of a burst that a fault closes, after its window's last sample
+   * - ``ENDED_DELAY``
+     - 2
+     - the scheduler counts a burst as ended from cycle E + 2 on
 
-``SLOT_OFFSET`` and ``LAST_DELAY`` follow from 1.x's burst control, and
-``COPY_END``, ``FREE_DELAY`` and ``ABORT_END_DELAY`` are design values. The
-2.0 model uses the same names, and the RTL confirms all five at its freeze.
+``SLOT_OFFSET`` follows from 1.x's burst control: ``ctl_start`` is high at
+the scheduler's register in cycle t\ :sub:`L` + 1 and at the partition's
+input register in cycle t\ :sub:`L` + 2. The other constants are design
+values of the 2.0 RTL. The 2.0 model uses the same names.
 
 Scheduler
 ~~~~~~~~~
@@ -1103,14 +1107,14 @@ is evaluated only after that launch. The rate switch still waits for
 
 R/64 + e is the time from A's end to B's start time, the launch edge plus
 mu/64 of a clock. For an A that is not cut and equal timing advances it is
-(g + 1) N - 2 + mu\ :sub:`A`/64 clocks. So g = 8 gives at least 9N - 2 and
-g = 7 at most 8N - 1, and T = 9N - 6 lies between them. At g = 8 a timing
+(g + 1) N - 3 + mu\ :sub:`A`/64 clocks. So g = 8 gives at least 9N - 3 and
+g = 7 at most 8N - 2, and T = 9N - 6 lies between them. At g = 8 a timing
 advance raised by half a clock between A and B and the 13- and 14-clock
-ticks of mode A still leave B at least 9N - 3 after A's end, which the rule
+ticks of mode A still leave B at least 9N - 4 after A's end, which the rule
 accepts. At g = 7, R/64 + e is at most 8N even with those steps, and B is
 dropped. A grant that passes the rule launches at
 t\ :sub:`LB` >= E\ :sub:`A` + 9N - 7, that is
-t\ :sub:`LB` >= t\ :sub:`LA` + (K\ :sub:`A` + 8) N - 5, which is the closest
+t\ :sub:`LB` >= t\ :sub:`LA` + (K\ :sub:`A` + 8) N - 4, which is the closest
 spacing that the DSP must handle.
 
 .. list-table:: A pair at g = 8 in mode A (K\ :sub:`A` = 10, equal advances, t\ :sub:`LA` = 0)
@@ -1119,35 +1123,37 @@ spacing that the DSP must handle.
    * - Event
      - Cycle
    * - A's last symbol slot, E\ :sub:`A`
-     - 2 + 9 x 27 = 245
+     - 3 + 9 x 27 = 246
    * - B may be loaded from the first tick edge at or after
-     - 245 + 3 = 248
+     - 246 + 2 = 248
    * - R/64 + e at that evaluation
-     - about 241, against T = 237
+     - about 240, against T = 237
    * - B's launch t\ :sub:`LB`
-     - 245 + 241 = 486
+     - 246 + 240 = 486
    * - A's last window sample in the ramp register
      - 8 x 27 + 15 + 404 = 635
    * - B's first window sample in the ramp register
      - 486 + 231 = 717
 
 At g = 7, B's start would be 27 clocks earlier, R/64 + e would be about
-214, and B is dropped.
+213, and B is dropped.
 
 Set-up and ``u_cfgram``
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A load without discard runs 1.x's set-up schedule without its coefficient
-reads: it reads the profile word and the first preamble word and fetches
-the first payload words. The coefficient copy, 24 reads of ``u_cfgram``
-into the pre-equalizer's ring, starts a fixed number of clocks after the
-start reaches the partition and has read its last tap in cycle
-t\ :sub:`L` + ``COPY_END``. It may pause for a discard's profile read, which
-ranks above the copy and below every other read. ``cfg_ready`` is low from
-the start until the copy has read its last tap, so a configuration write
-that arrives in that time lands after the copy. The copy begins after A's
-last multiply-accumulate, which the gap rule guarantees, and ends long
-before B's first valid pre-equalizer output at about t\ :sub:`L` + 7N - 20.
+reads: it reads the profile word and the first preamble word and fetches the
+first payload words. The coefficient copy, 24 reads of ``u_cfgram`` into the
+pre-equalizer's ring, issues one read a clock from cycle t\ :sub:`L` + 2 and
+has read its last tap in cycle t\ :sub:`L` + ``COPY_END``. It may pause for
+a discard's profile read, which ranks above the copy and below every other
+read. ``cfg_ready`` is low from cycle t\ :sub:`L` + 3 to t\ :sub:`L` + 26,
+so a write taken at the partition's configuration port in cycle
+t\ :sub:`L` + 3 or earlier is seen by the copy, and a later one lands after
+it. The copy
+begins after A's last multiply-accumulate, which the gap rule guarantees,
+and ends long before the pre-equalizer reads its first tap for B's y[0], in
+cycle t\ :sub:`L` + 6N + 9 in mode A and t\ :sub:`L` + 6N + 6 in mode B.
 
 A burst therefore takes its coefficient set from ``u_cfgram`` as it is at
 its launch, and everything else as in 1.x:
@@ -1239,8 +1245,8 @@ DSP stage switches
 ~~~~~~~~~~~~~~~~~~
 
 Each stage switches to B's context when B's data reaches it, and no stage
-mixes the two bursts. The edges of the RRC and ramp switches below are
-approximate, and the RTL fixes them exactly.
+mixes the two bursts. One counter in the DSP, loaded with 7N + 6 at the
+start, strobes both later restarts.
 
 .. list-table::
    :header-rows: 1
@@ -1255,7 +1261,7 @@ approximate, and the RTL fixes them exactly.
        then, and the copy rewrites the ring after the start. The module is
        unchanged.
    * - RRC
-     - about t\ :sub:`LB` + 6N
+     - edge t\ :sub:`LB` + 6N + 9
      - phase, lead, tail, window flags and control delay line. The restart
        moves from B's start to an edge after A's window has left the RRC
        and before B's lead boundaries, and the lead is shortened so that
@@ -1264,7 +1270,7 @@ approximate, and the RTL fixes them exactly.
        A's end and B's y[0], counting A's own tail shifts, for an aborted A
        too.
    * - Resampler, ramp, NCO
-     - about t\ :sub:`LB` + 7N
+     - edge t\ :sub:`LB` + 7N + 9
      - mu, the ramp's rise, fall, finish and abort limit, the carrier word
        and the phase restart. mu and F are taken at B's start into pending
        registers and used from this edge on, after A's last sample has
@@ -1275,7 +1281,7 @@ approximate, and the RTL fixes them exactly.
      - the gain is read as each sample passes
 
 At the closest spacing A's last sample is in the ramp register no later
-than t\ :sub:`LB` + 5N + 19 and B's first follows after t\ :sub:`LB` + 8N + 15.
+than t\ :sub:`LB` + 5N + 18 and B's first follows after t\ :sub:`LB` + 8N + 15.
 ``window_open``, which the idle and clock gating logic uses, is high while
 any launched burst's window is pending or open. The DSP also tells burst
 control when its latest burst's window has closed or was killed by a fault,
