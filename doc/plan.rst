@@ -1043,15 +1043,16 @@ progress, and no window launched or open.
      - the coefficient copy has read its last tap in cycle
        t\ :sub:`L` + 25, when no discard delays it
    * - ``FREE_DELAY``
-     - 2
+     - 3
      - the scheduler can load at a tick edge from cycle
-       max(E, t\ :sub:`L` + ``COPY_END``) + 2 on
+       max(E, t\ :sub:`L` + ``COPY_END``) + 3 on
    * - ``ABORT_END_DELAY``
      - 1
      - E of a burst that a fault closes, after its window's last sample
    * - ``ENDED_DELAY``
-     - 2
-     - the scheduler counts a burst as ended from cycle E + 2 on
+     - 3
+     - the scheduler counts a burst as ended from cycle E + 3 on, and a
+       burst cancelled at its launch from cycle t\ :sub:`L` + 1 on
 
 ``SLOT_OFFSET`` follows from 1.x's burst control: ``ctl_start`` is high at
 the scheduler's register in cycle t\ :sub:`L` + 1 and at the partition's
@@ -1125,7 +1126,7 @@ spacing that the DSP must handle.
    * - A's last symbol slot, E\ :sub:`A`
      - 3 + 9 x 27 = 246
    * - B may be loaded from the first tick edge at or after
-     - 246 + 2 = 248
+     - 246 + 3 = 249
    * - R/64 + e at that evaluation
      - about 240, against T = 237
    * - B's launch t\ :sub:`LB`

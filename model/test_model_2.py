@@ -8,7 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import ubm_model as release_1  # noqa: E402
-from ubm_model_2 import (ABORT_END_DELAY, CANCEL_END, COPY_END, END_COUNT_OFFSET, ENDED_DELAY, FREE_DELAY, G_MIN,  # noqa: E402
+from ubm_model_2 import (ABORT_END_DELAY, CANCEL_END, CANCEL_ENDED, COPY_END, END_COUNT_OFFSET,  # noqa: E402
+                         ENDED_DELAY, FREE_DELAY, G_MIN,
                          MODE_N, SLOT_OFFSET, Block, channel_window, evaluation_outcome, fixed_latency, gap_clocks, map_symbols,
                          min_gap_symbols, mode_bit, payload_words_needed, tick_schedule, typical_coefficients,
                          unit_coefficients)
@@ -309,7 +310,8 @@ def expected_remaining(plan, grant, ts, advance):
 
 
 def test_constants_of_the_specification():
-    assert (SLOT_OFFSET, COPY_END, FREE_DELAY, ABORT_END_DELAY, CANCEL_END, END_COUNT_OFFSET, ENDED_DELAY) == (3, 25, 2, 1, 2, 0, 2)
+    assert (SLOT_OFFSET, COPY_END, FREE_DELAY, ABORT_END_DELAY, CANCEL_END, END_COUNT_OFFSET, ENDED_DELAY,
+            CANCEL_ENDED) == (3, 25, 3, 1, 2, 0, 3, 1)
     assert G_MIN == 8 and gap_clocks(27) == 237 and gap_clocks(24) == 210
 
 

@@ -14,11 +14,12 @@ from ubm_model import (ABORT_DELAY, BITS_PER_SYMBOL, COEF_SET_BASE, DAC_AFTER_RA
 # Partition and scheduler timing in clocks, as the RTL pins it
 SLOT_OFFSET = 3
 COPY_END = 25
-FREE_DELAY = 2
+FREE_DELAY = 3
 ABORT_END_DELAY = 1
 CANCEL_END = 2
 END_COUNT_OFFSET = 0
-ENDED_DELAY = 2
+ENDED_DELAY = 3
+CANCEL_ENDED = 1
 
 # Gap rule
 G_MIN = 8
@@ -177,8 +178,13 @@ class Block(release_1.Block):
         last_end = channel.last_end(edge)
         e = None if last_end is None else edge - last_end + END_COUNT_OFFSET
         front = channel.front
-        # The scheduler learns of an end from ctl_last, a clock after E, and a cancelled burst has none
-        ended = front is None or (front["end"] is not None and front["end"] + ENDED_DELAY <= edge)
+        # The scheduler learns of an end from ctl_last, a clock after E, and of a cancel at the launch itself
+        if front is None:
+            ended = True
+        elif front["end"] is None:
+            ended = front["t_L"] + CANCEL_ENDED <= edge
+        else:
+            ended = front["end"] + ENDED_DELAY <= edge
         outcome = evaluation_outcome(distance, r, fault, warning, channel.free(edge), e, n, ended)
         if outcome == "wait":
             return False

@@ -82,6 +82,10 @@ module ubm_top_scheduler (
     logic        base_in_range;
     logic [7:0]  since_end;
     logic        ended;
+    logic        ended_next;
+    logic        cancel;
+    logic        free_seen;
+    logic        last_seen;
     logic [7:0]  since_end_step;
     logic [7:0]  gap;
     logic [8:0]  reach_step;
@@ -277,25 +281,42 @@ module ubm_top_scheduler (
         end
     end
 
-    // Clocks since the channel's last end, e = t - E, counted from the strobe one
-    // clock after E. The count stops at 255, which also stands for no end since reset.
+    // The partition's free context and end strobe, registered here since the
+    // partitions lie up to 2.4 mm away and both feed the evaluation
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_seen <= 1'b0;
+            last_seen <= 1'b0;
+        end else begin
+            free_seen <= ctl_free;
+            last_seen <= ctl_last;
+        end
+    end
+
+    // Clocks since the channel's last end, e = t - E, counted from the strobe seen
+    // two clocks after E. The count stops at 255, which also stands for no end since reset.
     assign since_end_step = (since_end == 8'hFF) ? since_end : since_end + 8'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             since_end <= 8'hFF;
-        end else if (ctl_last) begin
-            since_end <= 8'd2;
+        end else if (last_seen) begin
+            since_end <= 8'd3;
         end else begin
             since_end <= since_end_step;
         end
     end
 
-    // The burst last loaded has ended, or none was loaded since reset
+    // The burst last loaded has ended or was cancelled at its launch, or none was
+    // loaded since reset. The channel is free only then, so the gap test needs no
+    // copy of ctl_free.
+    assign cancel     = launch & fault;
+    assign ended_next = last_seen | cancel | ended;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ended <= 1'b1;
-        end else if (ctl_last) begin
+        end else if (last_seen | cancel) begin
             ended <= 1'b1;
         end else if (take) begin
             ended <= 1'b0;
@@ -304,23 +325,23 @@ module ubm_top_scheduler (
 
     // Gap test on floor(R / 64) + e < T, registered from the same base as the
     // limits above. Until the loaded burst has ended e counts as 0, since its end
-    // is still to come, and a head closer than T can never be sent.
+    // is still to come, and a head closer than T can never be sent. The choice
+    // between the two is registered too, so that the evaluation sees one flag;
+    // a load clears ended only where no evaluation follows in the next clock.
     assign gap            = mode_local ? GapB : GapA;
     assign base_in_range  = ~base[30] & (base[29:14] == 16'd0);
     assign reach_step     = {1'b0, base[13:6]} + {1'b0, since_end_step};
-    assign reach_end      = {1'b0, base[13:6]} + 9'd2;
+    assign reach_end      = {1'b0, base[13:6]} + 9'd3;
+    assign gap_after_end  = base_in_range & (last_seen ? (reach_end < {1'b0, gap}) : (reach_step < {1'b0, gap}));
+    assign gap_before_end = base_in_range & (base[13:6] < gap);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            gap_after_end  <= 1'b0;
-            gap_before_end <= 1'b0;
+            gap_short <= 1'b0;
         end else begin
-            gap_after_end  <= base_in_range & (ctl_last ? (reach_end < {1'b0, gap}) : (reach_step < {1'b0, gap}));
-            gap_before_end <= base_in_range & (base[13:6] < gap);
+            gap_short <= ended_next ? gap_after_end : gap_before_end;
         end
     end
-
-    assign gap_short = (ctl_free | ended) ? gap_after_end : gap_before_end;
 
     assign r_valid        = tick_change ? (tick_step & base_ready) : tick_valid;
     assign r_below_launch = tick_change ? base_below_64 : (tick_near & (fine_ahead >= tick_steps));
@@ -338,7 +359,7 @@ module ubm_top_scheduler (
     assign evaluate = tick_change & tick_step & base_ready & head_valid & ~loaded & evaluate_enable_local;
     // A driver warning rejects a grant as a fault does, and leaves the launch of a loaded burst alone
     assign reject   = far3 | base_below_2048 | fault | warning | gap_short;
-    assign take     = evaluate & ~reject & ctl_free;
+    assign take     = evaluate & ~reject & free_seen;
     assign discard  = evaluate & reject;
     assign launch   = loaded & r_valid & r_below_launch;
 
