@@ -59,6 +59,7 @@ module ubm_top_scheduler (
     logic [2:0]  count;
     logic [1:0]  tail;
     logic [52:0] head_entry;
+    logic [3:0]  head_select;
     logic        head_valid;
     logic        ta_clk;
     logic [23:0] ta_stored;
@@ -113,7 +114,15 @@ module ubm_top_scheduler (
     // The dispatch sees this a clock late and sends one more, so three count as full
     assign full       = count >= 3'd3;
     assign head_valid = count != 3'd0;
-    assign head_entry = entries[head];
+
+    // The entry mux takes a one-hot copy of head, since its select drives every
+    // bit of the 53-bit entries on the way to the R pipeline
+    always_comb begin
+        head_entry = '0;
+        for (int i = 0; i < 4; i++) begin
+            head_entry = head_entry | (entries[i] & {53{head_select[i]}});
+        end
+    end
 
     for (genvar i = 0; i < 4; i++) begin : g_entry
         ubm_clock_gate u_entry_gate (
@@ -134,6 +143,14 @@ module ubm_top_scheduler (
         end
 
         assign entries[i] = stored;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_select <= 4'b0001;
+        end else if (pop) begin
+            head_select <= {head_select[2:0], head_select[3]};
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
