@@ -461,6 +461,51 @@ decap and spare cells. The records below the table give the cause and fix.
      - 0 router, pass deck
      - 20,803
      - 435,425
+   * - chan2-1
+     - ubm_chan, release 2.0
+     - c7e94d4 (flow a4dbebf)
+     - placement
+     - +0.171 (``func_a``), +1.048 (``func_b``)
+     - 0
+     -
+     -
+     -
+     - 46,790
+     - 879,899
+   * - top2-1
+     - ubm_top, release 2.0
+     - a4dbebf
+     - placement
+     - -1.254 (``func_a``), -0.377 (``func_b``)
+     - -9.087
+     -
+     -
+     -
+     -
+     -
+   * - top2-2
+     - ubm_top, release 2.0
+     - 577b1df
+     - placement
+     - -0.603 (``func_a``), +0.274 (``func_b``)
+     - -2.797
+     -
+     -
+     -
+     -
+     -
+   * - top2-3
+     - ubm_top, release 2.0
+     - 58c3eb7
+     - placement
+     - -0.009 (``func_a``), +0.869 (``func_b``)
+     - -0.009
+     -
+     -
+     -
+     - 19,257
+     -
+
 chan-9 and top-18 are one ``make signoff`` from a clean clone into an
 empty build folder, with the own checks and simulations after sign-off
 (``runs/clean_signoff.txt``). They rebuilt chan-8 and top-17 exactly: the
@@ -520,8 +565,9 @@ partition views* (top-6, and the tree probes top-7a to top-7c), *First sign-off 
 pins and the scan clock's two pins* (chan-8), *Long nets at the top*,
 *AFE output window*, *Hold across the hierarchy in shift* and *Clock skew
 with the SRAM clock pins* (top-13 to top-17), *DRC with the kit's extra
-rules* (chan-8 and top-17), *Fingerprint of release 1.0* (chan-8 and top-17), and *Release 1.1 ECO*
-(eco-1 to eco-5). The ECO
+rules* (chan-8 and top-17), *Fingerprint of release 1.0* (chan-8 and top-17), *Release 1.1 ECO*
+(eco-1 to eco-5) and *Release 2.0 through placement* (chan2-1, top2-1 to
+top2-3). The ECO
 runs keep every cell of top-17, so their cell count and area are top-17's. chan-5 placed at +0.14 ns with 45,278 cells,
 reached +0.015 ns after the tree and routed with no violation left after the
 sixth iteration of detailed routing.
