@@ -890,6 +890,177 @@ coefficient set 0 and two bursts. Against ``cfg_valid_in`` alone: core
 resets and test entries 70 to 83 clocks after a 48-word coefficient write
 began. These test entries kept the functional clocks running.
 
+Release 2.0
+-----------
+
+Release 2.0 has its own model (``model/ubm_model_2.py``), which computes
+every burst with the arithmetic of 1.x and adds the two contexts, the gap
+rule, the early drops, the coefficient copy at the launch, the fault rule
+for every launched window and the MAC reset cut. Its 23 tests
+(``model/test_model_2.py``) compare single bursts with the 1.x model sample
+for sample, pairs at g = 8 with each burst alone, and the rules at their
+limits. Each test was seen to fail on a wrong model (33 wrong models, 32
+caught; the one not caught was the rule that the model now uses).
+
+The bench ``tb/ubm_tb_2.sv`` was written from the specification's 2.0
+section and the interface description, not from the 2.0 RTL. It runs the
+cases that ``tests/make_cases_2.py`` writes into ``tests/cases_2`` in
+twelve runs, each a list of cases that one simulation takes in turn. The
+1.x cases come back regenerated from the 2.0 model, and these are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it shows
+   * - ``back_to_back``
+     - Pairs at g = 7 (dropped), 8, 9 and 16 in both modes.
+   * - ``chains``, ``chains_shortest``
+     - Chains of four or more bursts at g_min: three-symbol bursts with no
+       preamble, one-symbol payloads behind the longest preamble of 768,
+       and one-symbol bursts whose channel is free only after the
+       coefficient copy has ended, on both queues.
+   * - ``pairs``
+     - Pairs that differ in modulation, differential encoding, preamble,
+       coefficient set (with a write to B's set between the two loads),
+       timing advance (+-0.5 clock at g_min - 1 and g_min), gain and
+       carrier word.
+   * - ``g1_end_strobe``
+     - P\ :sub:`A` of 0 and 768 with B at g_min - 1, g_min and 8 in both
+       modes, and once with A cut by an underrun (G1).
+   * - ``g2_skips``
+     - A long burst on air on queue 0 and on queue 1, later grants dropped
+       by past grants, by the gap rule and by the warning at its first,
+       middle and last payload word; A exact with no underrun, and the next
+       burst on each queue sends its own words (G2).
+   * - ``g3_fault_sweep_a``, ``g3_fault_sweep_b``
+     - Fault starts from t\ :sub:`LB` - 20 to t\ :sub:`LB` + 240 in steps of
+       10 clocks (and +245), lengths 50 and 300, in both modes (G3).
+   * - ``g5_loaded_fault``
+     - Faults ending one clock before, at and one clock after B's launch
+       edge (G5).
+   * - ``underrun_pair``, ``warning_pair``
+     - An underrun in A with B behind it on either queue, and the warning
+       with two bursts in a channel.
+   * - ``reset_mac_pair``, ``reset_core_pair``
+     - A MAC reset with one burst on air and one loaded (the loaded burst
+       sends its preamble and is cut at its first payload symbol), one in
+       its payload and one in its preamble, and a core reset with two
+       bursts in a channel followed by a pair sent in the first cycle that
+       ``mac_ready`` allows.
+   * - ``rate_request``, ``ts_wrap``
+     - A rate request while B is loaded behind A, and pairs whose grants
+       lie either side of the timestamp's wrap.
+
+``workload`` also prints ``FIGURE min_gap_symbols``, the smallest gap at
+which both bursts of a pair were sent, measured from ``afe_en``. Each case
+was seen to fail on a flipped expected bit in every phase and a wrong
+status count. The generator refuses to write a case whose model outcome
+contradicts what the case states.
+
+The ``reset_mac_pair`` case is a test of the specification: on 1.x's RTL
+(``make sim-reset-mac-1x``, under ``make signoff``) it fails, since 1.x
+sends the words that the loaded burst had fetched, and on 2.0's it passes.
+It stays as 1.x's listed miss.
+
+The RTL's own directed checks (outside the repository) covered what the
+cases do not place exactly: every clock phase of the timing advance with
+half-clock steps at g = 7 and 8 (168 pairs), a discard in the clock of a
+stop, coefficient writes swept 120 clocks either side of a launch, and
+tick edges on the cycle at which a free context or an end reaches the
+scheduler. The DSP's stage switches were checked at DSP level against
+``channel_window`` in 464 cases, with the closest spacing that the gap
+rule allows.
+
+Mutants and coverage of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check ran on both 2.0 configurations with its default draw and
+with seeds 2 and 3, at 58c3eb7 with the cases of 403ba19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Default draw, all / control
+     - Seed 2
+     - Seed 3
+   * - ``ubm_top_2``
+     - 24 of 30 (bar 26, missed) / 17 of 20
+     - 29 / 17
+     - 29 / 19
+   * - ``ubm_chan_2``
+     - 26 / 20
+     - 29 / 20
+     - 27 / 17
+
+The top's default draw misses its bar, and ``signoff/pending`` lists it.
+Its six survivors in the draw over all modules change nothing that a port
+can show, and the command left each undecided:
+
+- ``ubm_dsp_preeq``: ``line`` of ``u_ch2`` never reset. A line word reaches
+  the products only through its valid bit, which resets, and it is shifted
+  out before a valid symbol reaches its place (1.x proved the same of
+  ``line[3]`` with ``make mutant-equiv``).
+- ``ubm_chan_dsp``: the ramp restart at a count of 0 instead of 1, one clock
+  later. The ramp, delay and carrier word switch N + 4 clocks before the
+  later burst's first sample and 2N - 11 after the earlier one's last, and
+  the pending abort limit is handed over one clock later in the same state.
+- ``ubm_chan_mapper``: ``magnitude_a`` never reset. It is written in every
+  clock from the symbol value, and the symbol registers take it only at a
+  strobe, which never comes in the first clocks after a reset.
+- ``ubm_top_rate``: ``mode == rate_select`` stuck at 1 in the switch. It
+  would let a second switch start before the mode flag shows the first, but
+  with both clocks running the flag follows the select within about seven
+  clocks, less than a tick, so every tick edge sees them equal (1.x lists
+  the same survivor).
+- ``ubm_top_tick``: ``seen_expected`` never reset. It is written at the
+  first edge after a reset from ``seen``, which resets, and tick edges are
+  not acted on during the reset.
+- ``ubm_chan``: ``q_valid_in`` never reset. It samples ``q_valid`` at every
+  MAC edge, and the top drives ``q_valid`` from a register that the same
+  MAC reset clears (1.x lists the same survivor).
+
+The other survivors, in draws that meet their bars, with reasons from
+reading the RTL and the mutation, not from a proof:
+
+- Top, default control draw: burst control's ``~symbol_cut`` stuck at 1 in
+  ``advance`` (a cut slot also advances, after which the burst stops and
+  the next load clears the unpack), ``discard_take`` stuck at 1 where the
+  discard's profile register loads, and ``plan_front`` stuck at 0 in the
+  discard's read plan. The last two act only when a discard's profile read
+  meets a read of the front end; see below.
+- Top, seed 2: ``fine_ahead`` never reset (rewritten at the first edge),
+  the dispatch's credit test stuck at 1 in its done term (a partition's
+  configuration buffer would overflow only under a long run of writes while
+  ``cfg_ready`` stays low, as during a coefficient copy, which no case
+  sends), the unpack's
+  ``next_valid`` never reset (cleared at every load), and the start net
+  stuck at 0 where the pre-equalizer clears ``y_valid``, whose stale value
+  is shifted out of the RRC line by the zero shifts ahead of the next
+  burst's first symbol.
+- Top, seed 3: ring word 17 never reset (the copy writes every tap before a
+  burst uses it) and burst control's ``preamble_left`` never reset (loaded
+  at every set-up).
+- Partition, default draw: burst control's ``skip_defer`` never reset, the
+  queue wrapper's ``rd_pending`` stuck at 1, the ramp's ``finished`` stuck
+  at 0 in its last-sample term (a repeated last sample after the window
+  closed, which nothing reads), and bit 4 of the copy's tap index stuck at
+  1 for ring word 2 (tap 5's value is written there first and tap 21's own
+  write follows it in the copy).
+- Partition, seed 2: the unpack's ``current_valid`` never reset.
+- Partition, seed 3: the ramp's ``pending_limit == -1`` term stuck at 1 and
+  ``restart_last`` stuck at 0, both in the hand-over of a pending abort
+  limit that runs out in the clock of the ramp restart, which the fault
+  sweep's 10-clock steps do not hit; the reset synchronizer's ``synced``
+  and the NCO's ``phase`` never reset (1.x lists both); ``copy_busy`` never
+  reset; the queue wrapper's ``rd_pending`` never reset.
+
+Coverage of the 2.0 RTL, by ``signoff run --only coverage`` at 58c3eb7:
+lines 99.45% and branches 99.22% at the top, 99.87% and 99.69% in the
+partition. The one 2.0 branch not reached is burst control's clamp of a
+preamble length above 768.
+
 What is not verified
 --------------------
 

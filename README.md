@@ -26,6 +26,12 @@ and 4.222 ns in `func_b`, inside the 4.0 to 4.3 ns band (4.239 and
 RTL freeze: the RTL of commit e1b16e2 is frozen. Release 1.1 changes it
 only through the patch in `eco/`, applied to a copy.
 
+Release 2.0, a derivative that sends two bursts on one channel at a gap of
+8 symbols, is in progress: its specification, model, RTL, bench and flow
+variant have landed and both levels are placed; its closure, sign-off and
+release follow (section *Release 2.0*). `make signoff` still signs off
+release 1.2.
+
 ## Release 1.0
 
 Release 1.0 is the design, constraints and flow of commit c3fb70a, which
@@ -153,6 +159,74 @@ specification counts the AFE clock pin's 4.0 ns from our port pin.
 | check-views, worst difference against 25 ps | top -14.2 / -17.0 / -18.7 ps at slow / typical / fast, partition -2.0 to -2.2 ps, on both the 1.0 and the 1.2 views | chan-12, top-21 (1.0) and eco-8 (1.2) |
 | Mutant draws, seeds 2 and 3 | top 29 and 29 of 30, 17 and 19 of 20; partition 29 and 28, 20 and 19; release 1.1's patched copy 29 and 29, 17 and 19; ten survivors with written reasons | `signoff run --only mutants --seed 2` and `--seed 3`, 47f21ee |
 
+## Release 2.0 (in progress)
+
+Release 1.x takes a channel's next burst only when the channel is idle, so
+two bursts on one channel need about 16 symbols between them, and a CMTS
+that leaves the usual guard time of 8 symbols loses every second grant on
+a channel. Release 2.0 holds two bursts in a channel, the later one in the
+front end while the earlier one's window is still in the DSP, so that a
+grant 8 or more symbols after the burst before it is sent exactly, and a
+closer one is dropped and reported (g_min = 8). The specification's
+section *Release 2.0* gives the rules, the timing constants and every
+point where 2.0 differs from 1.x, and the design review's *Release 2.0
+review* the six findings G1 to G6 with their tests.
+
+2.0's changed units are in `rtl2/` and `constraints2/` under the 1.x
+module names, and its file lists take the 1.x lists with those twins
+swapped in; release 1.x keeps its bytes, which `make check-release-1`
+compares with `checks/release_1_hashes.txt`. The model is
+`model/ubm_model_2.py`, the bench `tb/ubm_tb_2.sv` with the cases of
+`tests/make_cases_2.py` in `tests/cases_2/`, the sign-off configurations
+`signoff/ubm_chan_2.toml` and `signoff/ubm_top_2.toml` on the same locked
+limits, and the flow variant builds into `build/flow2`.
+
+| Item | Result | Run, commit |
+|---|---|---|
+| Bench on the 2.0 RTL (12 runs, 27 cases) | 18 of 18 items pass at the top and in the partition; `min_gap_symbols` 8, 1,000 samples per kclk, 27 clocks per symbol; 33 s of simulation | `signoff run --only lock,design,bench` on both 2.0 configurations, 58c3eb7 |
+| Reference model tests | 23 pass, each seen failing on a wrong model | `python3 model/test_model_2.py`, 58c3eb7 |
+| The MAC reset case on 1.x's RTL | fails with 1,876 mismatches (1.x sends the words it had fetched, its erratum); passes on 2.0 | `make sim-reset-mac-1x`, a4dbebf; a listed miss of 1.2 in `signoff/pending` |
+| 1.x's bench on 1.x's RTL | 18 of 18 items pass at the top, 16 of 16 in the partition; 1.x's 85 files equal their hash list | `signoff run --only bench` on `ubm_top` and `ubm_chan`, `make check-release-1`, 58c3eb7 |
+| Mutants, default draw | top 24 of 30 (bar 26, missed) and 17 of 20; partition 26 of 30 and 20 of 20 | `signoff run --only mutants` on both 2.0 configurations, 58c3eb7 with the cases of 403ba19 |
+| Mutants, seeds 2 and 3 | top 29 and 29 of 30, 17 and 19 of 20; partition 29 and 27 of 30, 20 and 17 of 20 | `--only mutants --seed 2` and `--seed 3`, the same commit |
+| Coverage of the 2.0 RTL, lines / branches | top 99.45% / 99.22%, partition 99.87% / 99.69% (bars 90%); the one 2.0 branch left is burst control's clamp of a preamble length above 768 | `signoff run --only coverage` on both 2.0 configurations, 58c3eb7 |
+| Synthesized partition | 44,808 cells and 3,849 flops against 1.x's 43,268 and 3,697 (by unit in *Release 2.0 through placement*) | chan2-1, c7e94d4 |
+| Partition outline at 52% of its own cells | 1,200 x 1,466.64 um (1.x 1,200 x 1,428.84), 46,790 placed cells, 51.6% | chan2-1, c7e94d4 |
+| Top outline | 4,980 x 1,716.64 um | top2-3, 58c3eb7 |
+| Placed timing, slow, OCV, uncertainty, scan and clock gates | partition `func_a` +0.171, `func_b` +1.048, `shift` +16.670 ns; top `func_a` -0.009 (-0.1%), `func_b` +0.869, `shift` +0.797 ns | chan2-1, top2-3 (`runs/release_2_placement.rst`) |
+| `signoff run --early` on both placed levels | SIGNOFF PARTIAL, the best verdict of an early run (lock, sdc, constrained, exceptions pass) | chan2-1, top2-3 |
+| check-sizes on both placed levels | pass: 51.6%, channels 40 um, north margin 30 um | chan2-1, top2-3 |
+
+![Placed top of release 2.0, run top2-3](runs/ubm_top_2_placed.png)
+
+Open in 2.0:
+- Closure, routing, sign-off and release: none of it has run.
+- The die-area goals in the locked limits are 1.x's outlines. 2.0's are
+  larger (partition 1,759,968 um2, top 8,548,867 um2), and the goals move
+  to them at 2.0's RTL freeze; until then both rows stand in
+  `signoff/pending`.
+- The top's default mutant draw catches 24 of 30 against the bar of 26
+  (`ubm_top_2:mutants:all` in `signoff/pending`). Its six survivors change
+  nothing that a port shows: four registers that lose their reset but are
+  rewritten before anything reads them, the DSP's ramp restart moved one
+  clock inside its margin, and the rate switch's mode test, which the mode
+  flag always meets within a tick (verification notes, section *Release
+  2.0*). The other five draws meet both bars; their survivors have written
+  reasons, and three control survivors of 2.0's own logic are answered by
+  tests added after these runs (same section).
+- The placed top fails the project's keep-out check (65 cells inside the
+  partitions' 20 um halo: scan-out buffers in the north rows and repeaters
+  in the channels). The released 1.x top fails it the same way (73 cells);
+  CI does not place the top, so the check had not run on a placed top
+  since top-3.
+- Weaknesses known: the scheduler holds three descriptors per channel when
+  they arrive spaced out, not the interface's four, in 1.x and 2.0 alike
+  (the bench keeps to three); no case places a tick edge exactly on the
+  cycle at which a free context or an end becomes visible to the scheduler,
+  which the RTL's own directed checks covered; the generator's MAC reset
+  and crossing times are estimates that the cases leave a few clocks of
+  room around.
+
 ## Targets and measured results
 
 Figures name the run (see the runs table, *Runs*) and the commit of the flow that
@@ -216,6 +290,10 @@ from `$PDK_ROOT`.
 | `make runs/ubm_top_routed.png` | the picture of the routed top |
 | `python3 model/ubm_model.py --budget` | the quantization budget |
 | `python3 tests/make_cases.py` | regenerates the bench's cases from the model |
+| `make place-chan-2`, `make abstract-chan-2`, `make place-top-2` | release 2.0 through placement in `build/flow2` (the top on the placed partition's views); `make files-2` prints 2.0's file lists |
+| `make designs-2`, `make check-release-1` | writes 2.0's design files from the 1.x ones and the bench's runs; compares 1.x's RTL, bench, cases, model and constraints with their hash list |
+| `make sim-reset-mac-1x` | 2.0's MAC reset case on 1.x's RTL, which fails there (1.x's erratum); `SPEC_DESIGN=design_2.json` runs it on 2.0 |
+| `python3 tests/make_cases_2.py`, `python3 model/test_model_2.py` | regenerates 2.0's cases from the 2.0 model, and runs the model's tests |
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. CI (`bash .ci/run` with an empty
@@ -228,6 +306,7 @@ lock, design and bench checks on a patched copy.
 |---|---|
 | `doc/` | specification, interface description, integration notes, design review, verification |
 | `rtl/` | SystemVerilog: `lib/` wrappers and constants, `chan/` the partition, `top/` the top |
+| `rtl2/`, `constraints2/` | release 2.0's changed units and partition SDCs, which take the place of their 1.x namesakes |
 | `model/` | bit-exact reference model and its table generator |
 | `tb/`, `tests/` | top-level testbench, its case generator and generated cases, and the mutant equivalence runs |
 | `sim/` | own simulations (X check, A-B-A, latency, scan shift) |
@@ -282,11 +361,14 @@ lock, design and bench checks on a patched copy.
 - A burst that is loaded but not yet launched at a MAC reset alone sends
   the payload of the words that its set-up had already fetched (up to two)
   before it is cut, where the specification cuts it at its first payload
-  symbol. Four 30-symbol bursts went out whole in a variant of the bench
-  outside the repository. The RTL is frozen, and the bench does not compare
-  this case (verification notes, *What is not verified*).
+  symbol. This is release 1.x's erratum, which 2.0 fixes. 2.0's
+  `reset_mac_pair` case runs on 1.x's RTL as `make sim-reset-mac-1x` under
+  `make signoff` and fails there with 1,876 mismatches; it is listed as
+  `1.2/sim-reset-mac-1x` in `signoff/pending`. 1.x's own bench stays as
+  released and does not compare this case.
 - Back-to-back bursts on one channel need a gap of about 16 symbols at
-  S = 6; a closer grant is dropped and reported.
+  S = 6 in 1.x; a closer grant is dropped and reported. Release 2.0 takes
+  them at 8 symbols.
 - Six survivors of the default draw and eleven of the draws with seeds 2
   and 3 have written reasons from reading and simulations, and no test or
   proof (the verification notes, sections *Mutants* and *Survivors of these
