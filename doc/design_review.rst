@@ -410,7 +410,7 @@ the release 2.0 testbench.
        over. A burst whose limit runs out before its first sample never
        opens, its front end stops at the abort end, and its words are
        skipped.
-     - ``g3_fault_sweep``: fault start from t\ :sub:`LB` - 20 to
+     - ``g3_fault_sweep_a`` and ``_b``: fault start from t\ :sub:`LB` - 20 to
        t\ :sub:`LB` + 240 in steps of 10 clocks, lengths 50 and 300 clocks,
        both modes, against the model
    * - G4
@@ -455,8 +455,11 @@ of the specification's MAC reset rule, which release 2.0 must pass and the
 1.x RTL fails by its erratum. The workload run prints
 ``FIGURE min_gap_symbols``.
 
-None of these cases or checks has run yet. The runs that close each row are
-added to this table as they are made.
+Every case named here passes in the 2.0 bench (``signoff run --only bench``
+on both 2.0 configurations at 58c3eb7, 18 of 18 items), and check-sizes
+passes on the placed 2.0 partition and top (runs chan2-1 and top2-3). The
+die-area goals of G4 wait for 2.0's sign-off, and ``reset_mac_pair`` fails
+on the 1.x RTL as expected (``make sim-reset-mac-1x``).
 
 The reviewer also checked these points and found them to hold. At g = 8 the
 two bursts' pre-equalizer work does not meet, since B's first
