@@ -2008,7 +2008,81 @@ def case_g2_skips():
         assert launch_gaps(phase, channel) == [G_MIN, G_MIN]
     assert not phase.events("underrun")
     phase.finish()
+    discards_at_refills(case)
     case.write()
+
+
+def discards_at_refills(case):
+    """Drops whose discard reaches burst control in the clock before a preamble refill of the burst on air, so that the
+    discard's profile read waits a clock for the refill's read of u_cfgram. On every channel A sends 72 preamble
+    symbols from a word boundary, with refills after symbols 15, 31, 47 and 63. A discard from the tick edge
+    t_L + 1 + jN reaches burst control with the slot of symbol j, so A is launched where those edges are tick edges.
+    Four descriptors wait behind A, and a one-edge warning at each of those edges drops the head, whose modulation
+    differs from that of the descriptor behind it. Two drops are on A's queue and two on the other, and B and C, one on
+    each queue, must then send their own words."""
+    start = 340000
+    n = N["A"]
+    ts = ticks(start, 7400, "A")
+    fines = fine_counts(ts)
+    phase = case.phase("discards_at_refills", "A", ts)
+    preamble = 72
+    refills = (15, 31, 47, 63)
+    drop_symbols = 64
+    drop_profiles = (profile_word(QPSK, 0, 0, 0), profile_word(QAM64, 0, 0, 0))
+    send_profile = profile_word(QAM32, 1, 8, 2400)
+
+    # Channels 0 and 1 drop QPSK first and channels 2 and 3 64-QAM first, then the modulations alternate
+    orders = {}
+    for channel in range(4):
+        first = channel >> 1
+        orders[channel] = (first, 1 - first, first, 1 - first)
+
+    # A's preamble starts at a word whose next four words, taken as a profile word, would count other words than the
+    # profile of the drop at each refill, so that a discard that read the refill's word would skip the wrong count
+    offsets = {}
+    for channel in range(4):
+        word = next(index for index in range(8 * channel + 1, 180)
+                    if all(payload_words_needed(case.preamble[index + 1 + i], drop_symbols)
+                           != payload_words_needed(drop_profiles[orders[channel][i]], drop_symbols) for i in range(4)))
+        offsets[channel] = 16 * word
+
+    # A's launch, so that the slots before the four refills follow tick edges by two clocks
+    first_hit = 620
+    while ts[first_hit] == ts[first_hit - 1]:
+        first_hit += 1
+    launch_a = first_hit - 1 - refills[0] * n
+    hits = [launch_a + 1 + symbol * n for symbol in refills]
+    assert all(ts[k] != ts[k - 1] for k in hits)
+    grant_a, advance = aim(ts, fines, launch_a, "A")
+    for channel in range(4):
+        phase.config(channel, PROFILE_BASE + 4, [profile_word(QAM16, channel & 1, preamble, offsets[channel]),
+                                                 *drop_profiles, send_profile])
+        phase.config(channel, TIMING_ADVANCE, advance)
+
+    # A, the four drops, B on A's queue and C on the other, in scheduler order. The scheduler holds three a channel,
+    # so the later ones follow the drops.
+    payload_a = 24
+    payload_b = 40
+    grant_b = gap_grant(grant_a, preamble + payload_a, G_MIN)
+    grant_c = gap_grant(grant_b, 8 + payload_b, G_MIN)
+    for channel in range(4):
+        queue = channel & 1
+        phase.burst(channel, queue, channel & 1, 4, payload_a, grant_a)
+        for index, profile in enumerate(orders[channel]):
+            at = None if index < 2 else hits[index - 2] + 40
+            phase.burst(channel, queue ^ (index & 1), index & 1, 5 + profile, drop_symbols, grant_b, at=at)
+        phase.burst(channel, queue, 1 - (channel & 1), 7, payload_b, grant_b, at=hits[2] + 40)
+        phase.burst(channel, 1 - queue, channel & 1, 7, payload_b, grant_c, at=hits[3] + 40)
+    for hit in hits:
+        phase.warning(hit, hit)
+    phase.run()
+    assert [e["t_L"] for e in phase.events("launch")][:4] == [launch_a] * 4
+    drops = sorted((e["edge"], e["reason"]) for e in drops_of(phase))
+    assert drops == sorted((hit, "warning") for hit in hits for _ in range(4)), drops
+    for channel in range(4):
+        assert launch_gaps(phase, channel) == [G_MIN, G_MIN], launch_gaps(phase, channel)
+    assert not phase.events("underrun")
+    phase.finish()
 
 
 def sweep_phase(case, name, mode, length, offsets, start, first):
