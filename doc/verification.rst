@@ -1025,11 +1025,21 @@ The other survivors, in draws that meet their bars, with reasons from
 reading the RTL and the mutation, not from a proof:
 
 - Top, default control draw: burst control's ``~symbol_cut`` stuck at 1 in
-  ``advance`` (a cut slot also advances, after which the burst stops and
-  the next load clears the unpack), ``discard_take`` stuck at 1 where the
-  discard's profile register loads, and ``plan_front`` stuck at 0 in the
-  discard's read plan. The last two act only when a discard's profile read
-  meets a read of the front end; see below.
+  ``advance``. The extra advance at a cut slot only moves the unpack's bit
+  position and valid bits: fetching stops at the edge after the cut, the
+  word count, skip count and queue pointers do not depend on it, and the
+  next load clears the unpack and mapper. A scratch case with 64 cuts at
+  every bit position of a word, outside the repository, passed with the
+  mutant on every channel. The draw's two other survivors, ``discard_take``
+  stuck at 1 where a discard's profile register loads and ``plan_front``
+  stuck at 0 in the discard's read plan, act only when a discard's profile
+  read meets a preamble refill of the front end. ``g2_skips`` gained a phase
+  for that (``discards_at_refills``: drops at the tick edges that meet four
+  refills on all channels, each dropped descriptor's modulation unlike the
+  next one's, kept bursts after), which catches both on every channel, and
+  the control draw then catches 19 of 20 on a scratch copy. The phase
+  relies on the RTL's timing to the clock to meet the refills; if that moves
+  by a clock the phase still passes but no longer tests the meeting.
 - Top, seed 2: ``fine_ahead`` never reset (rewritten at the first edge),
   the dispatch's credit test stuck at 1 in its done term (a partition's
   configuration buffer would overflow only under a long run of writes while

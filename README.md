@@ -212,8 +212,8 @@ Open in 2.0:
   clock inside its margin, and the rate switch's mode test, which the mode
   flag always meets within a tick (verification notes, section *Release
   2.0*). The other five draws meet both bars; their survivors have written
-  reasons, and three control survivors of 2.0's own logic are answered by
-  tests added after these runs (same section).
+  reasons, and two control survivors of 2.0's discard path are caught by
+  a phase added to `g2_skips` after these runs (same section).
 - The placed top fails the project's keep-out check (65 cells inside the
   partitions' 20 um halo: scan-out buffers in the north rows and repeaters
   in the channels). The released 1.x top fails it the same way (73 cells);
