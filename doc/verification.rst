@@ -963,6 +963,26 @@ The ``reset_mac_pair`` case is a test of the specification: on 1.x's RTL
 sends the words that the loaded burst had fetched, and on 2.0's it passes.
 It stays as 1.x's listed miss.
 
+Two own checks came with 2.0 and were seen failing on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``make check-release-1`` (1.x's files against
+       ``checks/release_1_hashes.txt``)
+     - A copy of the tree with ``rtl/chan/ubm_chan_burst.sv`` edited,
+       ``tests/cases/fault/script.txt`` deleted and a new
+       ``constraints/ubm_top/extra.sdc``
+     - ``release 1.x: FAIL, 1 changed, 1 missing and 1 new of 85 files``,
+       naming each, and exit 1; on the tree ``pass, 85 files as listed``
+   * - ``make sim-reset-mac-1x``
+     - 1.x's RTL, which this case is written to fail
+     - ``BENCH FAIL: reset_mac_pair, 1876 errors``; on 2.0's RTL
+       (``SPEC_DESIGN=design_2.json``) ``BENCH PASS``
+
 The RTL's own directed checks (outside the repository) covered what the
 cases do not place exactly: every clock phase of the timing advance with
 half-clock steps at g = 7 and 8 (168 pairs), a discard in the clock of a
