@@ -183,7 +183,7 @@ limits, and the flow variant builds into `build/flow2`.
 
 | Item | Result | Run, commit |
 |---|---|---|
-| Bench on the 2.0 RTL (12 runs, 27 cases) | 18 of 18 items pass at the top and in the partition; `min_gap_symbols` 8, 1,000 samples per kclk, 27 clocks per symbol; 33 s of simulation | `signoff run --only lock,design,bench` on both 2.0 configurations, 58c3eb7 |
+| Bench on the 2.0 RTL (12 runs, 27 cases) | 18 of 18 items pass at the top and 16 of 16 in the partition; `min_gap_symbols` 8, 1,000 samples per kclk, 27 clocks per symbol; 33 s of simulation | `signoff run --only lock,design,bench` on both 2.0 configurations, 58c3eb7 |
 | Reference model tests | 23 pass, each seen failing on a wrong model | `python3 model/test_model_2.py`, 58c3eb7 |
 | The MAC reset case on 1.x's RTL | fails with 1,876 mismatches (1.x sends the words it had fetched, its erratum); passes on 2.0 | `make sim-reset-mac-1x`, a4dbebf; a listed miss of 1.2 in `signoff/pending` |
 | 1.x's bench on 1.x's RTL | 18 of 18 items pass at the top, 16 of 16 in the partition; 1.x's 85 files equal their hash list | `signoff run --only bench` on `ubm_top` and `ubm_chan`, `make check-release-1`, 58c3eb7 |
