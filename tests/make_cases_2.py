@@ -4,6 +4,7 @@ rerun 'python3 tests/make_cases_2.py' (or name some cases) after a change to the
 output with it."""
 
 import argparse
+import copy
 import random
 import shutil
 import sys
@@ -13,7 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from ubm_model_2 import (DAC_AFTER_RAMP, G_MIN, Block, fixed_latency, min_gap_symbols,  # noqa: E402
+from ubm_model_2 import (DAC_AFTER_RAMP, G_MIN, Block, fixed_latency, gap_clocks, min_gap_symbols,  # noqa: E402
                          payload_words_needed, tick_schedule, typical_coefficients, unit_coefficients)
 
 CASES = ROOT / "tests" / "cases_2"
@@ -1520,6 +1521,7 @@ def case_config_during_burst():
     phase.finish()
     writes_at_loads(case)
     writes_after_mac_resets(case)
+    writes_at_launches(case)
     alternative = gain_cut_at_loads(case)
     case.write(extra=["mac_gaps 7"])
     write_either(case, alternative)
@@ -1564,6 +1566,49 @@ def writes_after_mac_resets(case):
     assert len(phase.events("launch", 1)) == 4 and len(phase.events("launch", 2)) == 4
     assert max(e["last_dac_cycle"] for e in phase.events("window_close", 1)) < 3100
     phase.finish(levels=(0x00, 0))
+
+
+def writes_at_launches(case, offsets=(-60, -40, -20, 0, 20, 40, 60, 80)):
+    """A new coefficient set 1 and eight preamble words for one channel, released around the launch of a burst on set
+    0 with no preamble, so that the words reach the partition while its coefficient copy holds cfg_ready low. The
+    partition's buffer takes four words, and the dispatch must wait for credit rather than pass on the rest. A later
+    burst on the same channel uses set 1 and a preamble of exactly the written words. The crossing time of a packet
+    is not known to the cases, so the release is swept from 60 clocks before the model's lag to 80 after it, two
+    launches on each channel."""
+    n = N["A"]
+    start = 200000
+    spacing = 200
+    round_length = 5600
+    ts = ticks(start, 400 + round_length * 2, "A")
+    fines = fine_counts(ts)
+    phase = case.phase("writes_at_launches", "A", ts)
+    for channel in range(4):
+        phase.config(channel, PROFILE_BASE + 4, profile_word(QPSK, 0, 0, 0))
+        phase.config(channel, PROFILE_BASE + 5, profile_word(QAM16, 1, 128, 0))
+
+    # X on set 0 launched at edge launch, the writes released around it, then Y on the new words
+    targets = []
+    for index, offset in enumerate(offsets):
+        channel = index % 4
+        launch = 300 + round_length * (index // 4) + spacing * channel
+        grant_x, advance = aim(ts, fines, launch, "A")
+        phase.config(channel, TIMING_ADVANCE, advance, at=launch - 250)
+        phase.burst(channel, 0, 0, 4, 4, grant_x, at=launch - 250)
+        release = launch - MODEL_LAG + offset
+        phase.config(channel, COEF_SET_BASE[1], stream_coefficients(40 + index), at=release)
+        phase.config(channel, PREAMBLE_BASE, random_words(140 + index, 8), at=release)
+        phase.burst(channel, 1, 1, 5, 8, gap_grant(grant_x, 4, 30), at=launch + 250)
+        targets.append((channel, launch))
+    phase.run()
+    launches = {(e["channel"], e["t_L"]) for e in phase.events("launch")}
+    assert all(target in launches for target in targets)
+    assert len(launches) == 2 * len(offsets) and not phase.events("drop") and not phase.events("underrun")
+    assert max(e["last_dac_cycle"] for e in phase.events("window_close")) < phase.count - 100
+
+    # The MAC resets before this phase leave the toggle levels unspecified, so only the bits that were 0 are compared
+    mask = sum(1 << c for c in range(4) if case.drop_level[c] == 0) | sum(
+        1 << (4 + c) for c in range(4) if case.underrun_level[c] == 0)
+    phase.finish(levels=(mask, None))
 
 
 def gain_cut_at_loads(case):
@@ -2131,6 +2176,104 @@ def sweep_phase(case, name, mode, length, offsets, start, first):
     phase.finish()
 
 
+def end_grant(ts, end, mode, low, high):
+    """A grant and timing advance for a burst that reaches the scheduler from edge end + 8 on, with R + 64 e between
+    low and high at every tick edge of the 150 clocks after that, e counted from end."""
+    edges = [k for k in range(end + 8, end + 158) if ts[k] != ts[k - 1]]
+    for grant in range(ts[end] + 1, ts[end] + 200):
+        for advance in range(0, 400):
+            advance_q = (27 * advance) // 8 if mode == "A" else 3 * advance
+            values = [remaining(grant, ts[k], 0, 0, mode) - advance_q + 64 * (k - end) for k in edges]
+            if max(values) < low:
+                break
+            if min(values) >= low and max(values) <= high:
+                return grant, advance
+    raise ValueError(f"no grant after the end at edge {end}")
+
+
+def fine_sweep_phase(case, name, mode, start, offsets):
+    """Faults of 50 clocks in one-clock steps around the one whose abort limit runs out in the clock of B's ramp
+    restart, so that B never opens and ends on its closed window. C on the same channel and on A's queue then reaches
+    the scheduler after B's end with R + 64 e just under 64 T (dropped) or just over it (kept), so a clock's error in
+    B's end shows as a wrong drop. C's grant depends on B's end, so a first model run finds the ends, and the phase is
+    then built again with every payload in the order that the MAC sends it."""
+    n = N[mode]
+    t_gap = 64 * gap_clocks(n)
+    profile = profile_word(QAM16, 0, 4, 900)
+    payload_a = 2
+    payload_b = 8
+    symbols_a = 4 + payload_a
+    items = [(offset, keep) for offset in offsets for keep in (False, True)]
+    events = [items[index:index + 4] for index in range(0, len(items), 4)]
+    fault_at = 150 + (symbols_a + G_MIN) * n + max(offsets) + 40
+    period = fault_at + 2 * gap_clocks(n) + 6 * n
+    count = 400 + period * len(events)
+    ts = ticks(start, count, mode)
+    fines = fine_counts(ts)
+
+    def build(owner, ends):
+        phase = owner.phase(name, mode, ts)
+        for channel in range(4):
+            phase.config(channel, PROFILE_BASE, profile)
+        targets = []
+        for index, event in enumerate(events):
+            at = 100 + period * index
+            fault_first = at + fault_at
+            phase.fault(fault_first, fault_first + 49)
+            chosen = []
+            for channel, (offset, keep) in enumerate(event):
+                grant_b, advance = aim(ts, fines, fault_first - offset, mode)
+                grant_a = (grant_b - 2 * (symbols_a + G_MIN)) & 0xFFFFFFFF
+                phase.config(channel, TIMING_ADVANCE, advance, at=at)
+                phase.burst(channel, 0, channel & 1, 0, payload_a, grant_a, at=at)
+                phase.burst(channel, 1, 1 - (channel & 1), 0, payload_b, grant_b, at=at)
+                chosen.append((channel, fault_first - offset, grant_b, keep))
+            targets.extend(chosen)
+            if ends is None:
+                continue
+
+            # C behind B's end, with its own timing advance written after B's launch
+            for channel, launch_b, grant_b, keep in chosen:
+                end = ends[(channel, grant_b)]
+                low, high = (t_gap + 12, t_gap + 56) if keep else (t_gap - 100, t_gap - 28)
+                grant_c, advance = end_grant(ts, end, mode, low, high)
+                assert end + 8 < at + period
+                phase.config(channel, TIMING_ADVANCE, advance, at=launch_b + 20)
+                phase.burst(channel, 0, 1, 0, payload_a, grant_c, at=end + 8)
+        phase.run()
+        return phase, targets
+
+    # B's ends from a scratch copy of the case
+    scratch = Case(case.name, 0)
+    for field in ("cfgram", "registers", "top_gain", "rate_sel"):
+        setattr(scratch, field, copy.deepcopy(getattr(case, field)))
+    trial, targets = build(scratch, None)
+    found = {(e["channel"], e["grant"]): e for e in trial.events("end")}
+    ends = {}
+    for channel, _, grant_b, _ in targets:
+        end = found[(channel, grant_b)]
+        assert end["kind"] == "abort", end
+        ends[(channel, grant_b)] = end["edge"]
+    phase, targets = build(case, ends)
+
+    # B never opens, and C is dropped by the gap rule or kept as planned
+    assert {(e["channel"], e["grant"]): e["edge"] for e in phase.events("end") if (e["channel"], e["grant"]) in ends} \
+        == ends
+    launched = {(e["channel"], e["grant"]) for e in phase.events("launch")}
+    dropped = {(e["channel"], e["grant"]) for e in drops_of(phase) if e["reason"] == "gap"}
+    closes = {e["burst"]: e for e in phase.events("window_close")}
+    for channel, launch_b, grant_b, keep in targets:
+        b = next(e for e in launches_of(phase, channel) if e["t_L"] == launch_b)
+        assert closes[b["burst"]]["samples"] == 0
+        c = min((e for e in phase.events("load") + drops_of(phase)
+                 if e["channel"] == channel and e["edge"] > launch_b), key=lambda e: e["edge"])
+        assert ((channel, c["grant"]) in launched) == keep and ((channel, c["grant"]) in dropped) == (not keep), c
+    assert len(drops_of(phase)) == sum(1 for item in targets if not item[3])
+    assert not phase.events("underrun")
+    print(f"  {name}: {len(targets)} pairs, C kept behind {sum(1 for item in targets if item[3])}")
+    phase.finish()
+
+
 def sweep_case(name, mode, seed, start):
     case = Case(name, seed)
     offsets = list(range(-20, 241, 10)) + [245]
@@ -2138,6 +2281,12 @@ def sweep_case(name, mode, seed, start):
         case.rate(1)
     sweep_phase(case, f"fault_50_{mode.lower()}", mode, 50, offsets, start, True)
     sweep_phase(case, f"fault_300_{mode.lower()}", mode, 300, offsets, start + 2000, False)
+
+    # One-clock steps where B's pending limit runs out next to its ramp restart, 7N + 9 clocks after t_LB
+    restart = 7 * N[mode] + 9 - 67
+    fine = list(range(restart - 8, restart + 8))
+    fine_sweep_phase(case, f"fault_50_fine_{mode.lower()}", mode, start + 4000, fine)
+    sweep_phase(case, f"fault_300_fine_{mode.lower()}", mode, 300, fine, start + 6000, False)
     if mode == "B":
         case.rate(0)
     case.write()
