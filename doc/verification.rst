@@ -1063,8 +1063,11 @@ reading the RTL and the mutation, not from a proof:
 - Top, seed 2: ``fine_ahead`` never reset (rewritten at the first edge),
   the dispatch's credit test stuck at 1 in its done term (a partition's
   configuration buffer would overflow only under a long run of writes while
-  ``cfg_ready`` stays low, as during a coefficient copy, which no case
-  sends), the unpack's
+  ``cfg_ready`` stays low, as during a coefficient copy; the phase
+  ``writes_at_launches`` of ``config_during_burst``, added after these runs,
+  sends a coefficient set and preamble words for a channel around its
+  launches and then bursts that use every word, and catches it), the
+  unpack's
   ``next_valid`` never reset (cleared at every load), and the start net
   stuck at 0 where the pre-equalizer clears ``y_valid``, whose stale value
   is shifted out of the RRC line by the zero shifts ahead of the next
@@ -1081,8 +1084,13 @@ reading the RTL and the mutation, not from a proof:
 - Partition, seed 2: the unpack's ``current_valid`` never reset.
 - Partition, seed 3: the ramp's ``pending_limit == -1`` term stuck at 1 and
   ``restart_last`` stuck at 0, both in the hand-over of a pending abort
-  limit that runs out in the clock of the ramp restart, which the fault
-  sweep's 10-clock steps do not hit; the reset synchronizer's ``synced``
+  limit that runs out in the clock of the ramp restart. They move only the
+  abort end of a burst that never opens, by one or two clocks, which the
+  gap rule of the next grant shows. The G3 cases gained a fine sweep for
+  them after these runs (fault starts in one-clock steps around that point,
+  with a later burst on the same channel just under and just over the gap
+  rule's limit), which catches both (282 and 279 mismatches in mode A).
+  Also the reset synchronizer's ``synced``
   and the NCO's ``phase`` never reset (1.x lists both); ``copy_busy`` never
   reset; the queue wrapper's ``rd_pending`` never reset.
 
