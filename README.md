@@ -275,7 +275,7 @@ from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` calls `make -j2 ci`): bench, mutants and coverage at both levels, the partition through placement with its floorplan and constraint checks, the early sign-off of each level, and the lock, design and bench checks of release 1.1 on a patched copy |
+| `make ci` | the test command of CI (`.ci/run` calls `make -j2 ci`): bench, mutants and coverage at both levels, the partition through placement with its floorplan and constraint checks, the early sign-off of each level, and the lock, design and bench checks of release 1.1 on a patched copy; for release 2.0 the lock, design, bench, mutants and coverage at both levels, the partition through placement and the early sign-off of the placed partition and of the top's netlist; and the hash check of 1.x's files |
 | `make place-chan`, `make place-top` | each level through placement |
 | `make route-chan`, `make final-chan`, `make final-top` | later stages; the top takes its partition views from the routed partition |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, the own simulations on the final netlists, the own checks, the kit's antenna deck and release 1.0's views; then release 1.1: the fingerprint comparison, the ECO, its sign-off, and the same simulations, checks and antenna deck on the ECO database; then release 1.2's views from it. Each miss is noted as RELEASE/CHECK, and the target fails on any that `signoff/pending` does not list |
@@ -297,8 +297,10 @@ from `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. CI (`bash .ci/run` with an empty
-HOME) passed in a clean clone in 8.3 minutes at 22268ff, with release 1.1's
-lock, design and bench checks on a patched copy.
+HOME) passed in a clean clone in 14.4 minutes at f0fcd67, with release
+1.1's lock, design and bench checks on a patched copy and release 2.0's
+function runs, placed partition and early sign-off; the 2.0 top's default
+mutant draw reads OPEN there, as `signoff/pending` lists it.
 
 ## Layout of the repository
 
