@@ -996,23 +996,33 @@ Mutants and coverage of 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant check ran on both 2.0 configurations with its default draw and
-with seeds 2 and 3, at 58c3eb7 with the cases of 403ba19:
+with seeds 2 and 3, first at 58c3eb7 with the cases of 403ba19 and again at
+3f3c88a, after the phases below were added for survivors of the first
+round:
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Level, commit
      - Default draw, all / control
      - Seed 2
      - Seed 3
-   * - ``ubm_top_2``
+   * - ``ubm_top_2``, 58c3eb7
      - 24 of 30 (bar 26, missed) / 17 of 20
      - 29 / 17
      - 29 / 19
-   * - ``ubm_chan_2``
+   * - ``ubm_chan_2``, 58c3eb7
      - 26 / 20
      - 29 / 20
      - 27 / 17
+   * - ``ubm_top_2``, 3f3c88a
+     - 24 of 30 (bar 26, missed) / 19 of 20
+     - 29 / 18
+     - 29 / 19
+   * - ``ubm_chan_2``, 3f3c88a
+     - 26 / 20
+     - 29 / 20
+     - 28 / 18
 
 The top's default draw misses its bar, and ``signoff/pending`` lists it.
 Its six survivors in the draw over all modules change nothing that a port
@@ -1041,8 +1051,10 @@ can show, and the command left each undecided:
   MAC edge, and the top drives ``q_valid`` from a register that the same
   MAC reset clears (1.x lists the same survivor).
 
-The other survivors, in draws that meet their bars, with reasons from
-reading the RTL and the mutation, not from a proof:
+The other survivors of the first round, in draws that meet their bars,
+with reasons from reading the RTL and the mutation, not from a proof (the
+second round left the same survivors less the five that the new phases
+catch):
 
 - Top, default control draw: burst control's ``~symbol_cut`` stuck at 1 in
   ``advance``. The extra advance at a cut slot only moves the unpack's bit

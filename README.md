@@ -187,8 +187,8 @@ limits, and the flow variant builds into `build/flow2`.
 | Reference model tests | 23 pass, each seen failing on a wrong model | `python3 model/test_model_2.py`, 58c3eb7 |
 | The MAC reset case on 1.x's RTL | fails with 1,876 mismatches (1.x sends the words it had fetched, its erratum); passes on 2.0 | `make sim-reset-mac-1x`, a4dbebf; a listed miss of 1.2 in `signoff/pending` |
 | 1.x's bench on 1.x's RTL | 18 of 18 items pass at the top, 16 of 16 in the partition; 1.x's 85 files equal their hash list | `signoff run --only bench` on `ubm_top` and `ubm_chan`, `make check-release-1`, 58c3eb7 |
-| Mutants, default draw | top 24 of 30 (bar 26, missed) and 17 of 20; partition 26 of 30 and 20 of 20 | `signoff run --only mutants` on both 2.0 configurations, 58c3eb7 with the cases of 403ba19 |
-| Mutants, seeds 2 and 3 | top 29 and 29 of 30, 17 and 19 of 20; partition 29 and 27 of 30, 20 and 17 of 20 | `--only mutants --seed 2` and `--seed 3`, the same commit |
+| Mutants, default draw | top 24 of 30 (bar 26, missed) and 19 of 20; partition 26 of 30 and 20 of 20 | `signoff run --only mutants` on both 2.0 configurations, 3f3c88a |
+| Mutants, seeds 2 and 3 | top 29 and 29 of 30, 18 and 19 of 20; partition 29 and 28 of 30, 20 and 18 of 20 | `--only mutants --seed 2` and `--seed 3`, 3f3c88a |
 | Coverage of the 2.0 RTL, lines / branches | top 99.45% / 99.22%, partition 99.87% / 99.69% (bars 90%); the one 2.0 branch left is burst control's clamp of a preamble length above 768 | `signoff run --only coverage` on both 2.0 configurations, 58c3eb7 |
 | Synthesized partition | 44,808 cells and 3,849 flops against 1.x's 43,268 and 3,697 (by unit in *Release 2.0 through placement*) | chan2-1, c7e94d4 |
 | Partition outline at 52% of its own cells | 1,200 x 1,466.64 um (1.x 1,200 x 1,428.84), 46,790 placed cells, 51.6% | chan2-1, c7e94d4 |
@@ -211,9 +211,9 @@ Open in 2.0:
   rewritten before anything reads them, the DSP's ramp restart moved one
   clock inside its margin, and the rate switch's mode test, which the mode
   flag always meets within a tick (verification notes, section *Release
-  2.0*). The other five draws meet both bars; their survivors have written
-  reasons, and two control survivors of 2.0's discard path are caught by
-  a phase added to `g2_skips` after these runs (same section).
+  2.0*). The other five draws meet both bars, and their survivors have
+  written reasons. Phases added for survivors of a first round of draws
+  catch five of them (same section).
 - The placed top fails the project's keep-out check (65 cells inside the
   partitions' 20 um halo: scan-out buffers in the north rows and repeaters
   in the channels). The released 1.x top fails it the same way (73 cells);
