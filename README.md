@@ -297,7 +297,7 @@ from `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. CI (`bash .ci/run` with an empty
-HOME) passed in a clean clone in 14.4 minutes at f0fcd67, with release
+HOME) passed in a clean clone in 15.5 minutes at 9014305, with release
 1.1's lock, design and bench checks on a patched copy and release 2.0's
 function runs, placed partition and early sign-off; the 2.0 top's default
 mutant draw reads OPEN there, as `signoff/pending` lists it.
