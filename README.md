@@ -321,6 +321,9 @@ mutant draw reads OPEN there, as `signoff/pending` lists it.
 
 ## Open items
 
+- Release 2.0 is placed but not closed, routed or signed off; its own open
+  items, among them the top's default mutant draw and the die-area goals,
+  are listed in section *Release 2.0*.
 - The fix that makes check-views wait for views (1637e54) came after the
   release run and has not been through a clean `make signoff`. In
   `make signoff` the steps also start in list order as job slots free, so
