@@ -23,7 +23,7 @@ def boundary_edge(ts, value):
 
 
 def single_burst(timing_advance, grant, carriers=(0, 0), profile=QPSK, payload_symbols=1, payload=None,
-                 descriptor_edge=0, faults=()):
+                 descriptor_edge=0, faults=(), warnings=()):
     block = Block(span=SPAN)
     for k in range(24):
         block.config(-1, 0, k, UNIT[k])
@@ -37,6 +37,8 @@ def single_burst(timing_advance, grant, carriers=(0, 0), profile=QPSK, payload_s
     block.payload(0, 0, payload or [0] * payload_words_needed(profile, payload_symbols))
     for first, last in faults:
         block.fault(first, last)
+    for first, last in warnings:
+        block.warning(first, last)
     return block
 
 
@@ -124,6 +126,9 @@ def test_drop_rule_at_limit():
                                                ((1 << 20) - 1, 64 * 32 + 64, False, None),
                                                (100, 64 * 32 + 64, True, "fault")):
         assert drop_reason(distance, remaining, fault) == reason, f"D {distance}, R {remaining}, fault {fault}"
+    for distance, remaining, fault, reason in ((100, 64 * 32 + 64, False, "warning"), (100, 64 * 32 + 64, True, "fault"),
+                                               (1 << 20, 64 * 32 + 64, False, "warning")):
+        assert drop_reason(distance, remaining, fault, True) == reason, f"D {distance}, R {remaining}, with the warning"
 
 
 def test_drop_rule_through_scheduler():
@@ -196,6 +201,75 @@ def test_abort_ramp():
     closed = events_of(out, "window_close")[0]
     assert closed["samples"] == abort_index + 64 and closed["aborted"], f"window closed after {closed['samples']} samples"
     assert [event["reason"] for event in events_of(out, "drop")] == ["fault"], "grant in the fault was not dropped"
+
+
+# driver warning
+
+
+def warning_burst(warnings=(), faults=()):
+    generator = random.Random(11)
+    words = [generator.getrandbits(32) for _ in range(10)]
+    return single_burst(0, 7000 + 60, profile=4, payload_symbols=50, payload=words, warnings=warnings, faults=faults)
+
+
+def test_warning_at_evaluation_edge():
+    ts = tick_schedule(7000, 2500, "B")
+    evaluation = boundary_edge(ts, 7001)
+    for warnings, dropped in ((((evaluation - 1, evaluation + 40),), True), (((evaluation, evaluation + 40),), True),
+                              (((evaluation + 1, evaluation + 40),), False), (((evaluation, evaluation),), True),
+                              (((evaluation - 1, evaluation - 1), (evaluation + 1, evaluation + 1)), False)):
+        out = warning_burst(warnings).run(ts, 2500, "B")
+        drops = events_of(out, "drop")
+        loads = events_of(out, "load")
+        if dropped:
+            assert [(e["reason"], e["edge"]) for e in drops] == [("warning", evaluation)] and not loads, \
+                f"warnings {warnings}: not dropped at edge {evaluation}"
+            assert not any(out.dac) and not any(out.en), f"warnings {warnings}: a dropped grant went on air"
+        else:
+            assert not drops and [e["edge"] for e in loads] == [evaluation], f"warnings {warnings}: not loaded"
+
+
+def test_warning_leaves_loaded_burst_and_window():
+    ts = tick_schedule(7000, 2500, "B")
+    evaluation = boundary_edge(ts, 7001)
+    plain = warning_burst().run(ts, 2500, "B")
+    launch = events_of(plain, "launch")[0]["t_L"]
+    opened = events_of(plain, "window_open")[0]["first_dac_cycle"]
+    for first in (evaluation + 1, launch - 1, launch, opened + 200):
+        out = warning_burst(((first, 2499),)).run(ts, 2500, "B")
+        assert not events_of(out, "drop") and not events_of(out, "abort"), f"warning from {first} stopped the burst"
+        assert out.dac == plain.dac and out.en == plain.en, f"warning from {first} changed the burst"
+
+
+def test_warning_skips_payload():
+    # The dropped grant's words leave the queue, so the next grant on it sends its own payload
+    ts = tick_schedule(7000, 4000, "B")
+    generator = random.Random(13)
+    dropped_words = [generator.getrandbits(32) for _ in range(10)]
+    kept_words = [generator.getrandbits(32) for _ in range(10)]
+    later = boundary_edge(ts, 7040)
+    block = single_burst(0, 7000 + 30, profile=4, payload_symbols=50, payload=dropped_words,
+                         warnings=((0, later - 100),))
+    block.descriptor(later, 0, 0, 0, 0, 50, 7000 + 120)
+    block.payload(0, 0, kept_words)
+    out = block.run(ts, 4000, "B")
+    alone = single_burst(0, 7000 + 120, profile=4, payload_symbols=50, payload=kept_words).run(ts, 4000, "B")
+    assert [e["reason"] for e in events_of(out, "drop")] == ["warning"], "the first grant was not dropped"
+    assert out.dac == alone.dac, "the grant after the warning did not send its own payload"
+
+
+def test_warning_with_fault_is_fault():
+    ts = tick_schedule(7000, 2500, "B")
+    evaluation = boundary_edge(ts, 7001)
+    launch = events_of(warning_burst().run(ts, 2500, "B"), "launch")[0]["t_L"]
+    for first, last in ((evaluation - 5, evaluation + 5), (launch - 3, launch + 3), (launch + 600, launch + 700)):
+        fault = warning_burst(faults=((first, last),)).run(ts, 2500, "B")
+        both = warning_burst(warnings=((first - 20, last + 20),), faults=((first, last),)).run(ts, 2500, "B")
+        assert both.dac == fault.dac and both.en == fault.en, f"fault {first} to {last}: the warning changed it"
+        assert [e["reason"] for e in events_of(both, "drop")] == [e["reason"] for e in events_of(fault, "drop")]
+        assert len(events_of(both, "abort")) == len(events_of(fault, "abort"))
+    assert [e["reason"] for e in events_of(warning_burst(faults=((evaluation, evaluation),)).run(ts, 2500, "B"),
+                                           "drop")] == ["fault"]
 
 
 if __name__ == "__main__":

@@ -323,13 +323,15 @@ class Channel:
 
 
 class Block:
-    """The whole block, driven by edge-stamped configuration, descriptors and faults.
+    """The whole block, driven by edge-stamped configuration, descriptors, faults and warnings.
 
     A write, top_config or descriptor stamped with edge e is in its register
     in cycle e, so the scheduler and the burst loads see it from edge e + 1.
     The channel gain is taken in the cycle in which a sample is in the ramp
     register, and the top's register three cycles before the afe_dac word. A
-    fault stamped e is the afe_drv_status[0] sample of edge e.
+    fault stamped e is the afe_drv_status[0] sample of edge e, and a warning
+    stamped e the afe_drv_status[1] sample. A warning only rejects the
+    descriptors evaluated at its edges, and loads, launches and windows go on.
 
     A channel is idle for evaluation from the edge after the cycle in which its
     last window sample is in the ramp register. A loaded burst whose launch
@@ -350,6 +352,7 @@ class Block:
         self.writes = []
         self.descriptors = []
         self.faults = []
+        self.warnings = []
 
     def config(self, edge, channel, address, data):
         self.writes.append((edge, len(self.writes), channel, address, data & 0xFFFFFFFF))
@@ -369,6 +372,9 @@ class Block:
     def fault(self, first_edge, last_edge):
         self.faults.append((first_edge, last_edge))
 
+    def warning(self, first_edge, last_edge):
+        self.warnings.append((first_edge, last_edge))
+
     # configuration writes
     def apply_write(self, channel_index, address, data):
         channel = self.channels[channel_index]
@@ -385,14 +391,14 @@ class Block:
         ticks = 864 * distance if burst["mode"] == 0 else 768 * distance
         return ticks - 64 * fine - burst["advance"] - 64 * burst["latency"], distance
 
-    def evaluate(self, edge, index, descriptor, ts, fine, mode, fault, out):
+    def evaluate(self, edge, index, descriptor, ts, fine, mode, fault, warning, out):
         channel = self.channels[index]
         n = MODE_N[mode]
         advance = (27 * channel.timing_advance) // 8 if mode == 0 else 3 * channel.timing_advance
         burst = {"grant": descriptor["grant"], "mode": mode, "advance": advance,
                  "latency": fixed_latency(self.span, n)}
         r, distance = self.remaining(burst, ts, fine)
-        reason = drop_reason(distance, r, fault)
+        reason = drop_reason(distance, r, fault, warning)
 
         # every descriptor takes its words out of the queue, a dropped one as a discard
         profile = channel.read(PROFILE_BASE + descriptor["profile"])
@@ -450,10 +456,8 @@ class Block:
             if len(mode) < n_edges:
                 raise ValueError("mode needs one flag per edge")
             modes = [mode_bit(flag) for flag in mode[:n_edges]]
-        fault = [False] * n_edges
-        for first, last in self.faults:
-            for k in range(max(first, 0), min(last + 1, n_edges)):
-                fault[k] = True
+        fault = levels(self.faults, n_edges)
+        warning = levels(self.warnings, n_edges)
 
         out = Output(n_edges)
         self.channels = [Channel(queues) for queues in self.payloads]
@@ -501,7 +505,8 @@ class Block:
                                            "first_sample": abort_index})
 
                 if was_idle and changed and channel.pending and channel.pending[0]["edge"] < k:
-                    self.evaluate(k, index, channel.pending.pop(0), ts[k], fine, modes[k], fault[k], out)
+                    self.evaluate(k, index, channel.pending.pop(0), ts[k], fine, modes[k], fault[k],
+                                  warning[k], out)
 
             # configuration written at this edge
             while write_index < len(writes) and writes[write_index][0] <= k:
@@ -547,10 +552,21 @@ class Block:
         return out
 
 
-def drop_reason(distance, r, fault):
+def levels(spans, n_edges):
+    """Per-edge level of a pin sample from (first, last) edge spans."""
+    high = [False] * n_edges
+    for first, last in spans:
+        for k in range(max(first, 0), min(last + 1, n_edges)):
+            high[k] = True
+    return high
+
+
+def drop_reason(distance, r, fault, warning=False):
     """Why a descriptor evaluated with D = distance and R = r is dropped, or None."""
     if fault:
         return "fault"
+    if warning:
+        return "warning"
     if distance >= FAR_LIMIT:
         return "far"
     if r < SETUP_LIMIT:

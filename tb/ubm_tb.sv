@@ -147,6 +147,7 @@ module ubm_tb;
     // Case data
     string       test_name = "";
     string       case_folder = "";
+    string       case_root = "tests/cases/";
     logic [63:0] edge_mem [0:EDGE_WORDS-1];
     logic [63:0] alt_mem [0:EDGE_WORDS-1];
     logic [63:0] mac_mem [0:MAC_WORDS-1];
@@ -214,6 +215,7 @@ module ubm_tb;
     longint compared_edges = 0;
     int     refill_words = 0;
     int     fault_samples = 0;
+    int     warning_edges = 0;
     int     status_checks = 0;
     int     held_cycles = 0;
     int     room_watched = 0;
@@ -721,6 +723,9 @@ module ubm_tb;
         if (word[BIT_WORKLOAD]) begin
             workload_clocks++;
         end
+        if (word[BIT_WARNING]) begin
+            warning_edges++;
+        end
     endtask
 
     task automatic run_phase(input int id, input string mode_text, input int first, input int count, input string name);
@@ -1002,7 +1007,11 @@ module ubm_tb;
         if (!$value$plusargs("test=%s", test_name)) begin
             abandon("no +test=NAME given");
         end
-        case_folder = {"tests/cases/", test_name, "/"};
+        // A patched copy of the project keeps its own cases
+        if ($value$plusargs("cases=%s", case_root)) begin
+            $display("cases from %s", case_root);
+        end
+        case_folder = {case_root, test_name, "/"};
         load_case();
         power_up();
         run_script();
@@ -1014,7 +1023,8 @@ module ubm_tb;
                  test_name, compared_edges, packets_sent, refill_words, status_checks);
         $display("%s: %0d samples of mac_status[16] high with the fault, %0d clk_mac cycles with a word held by mac_ready,",
                  test_name, fault_samples, held_cycles);
-        $display("%s: %0d clk_mac cycles with a room bit held to never rise", test_name, room_watched);
+        $display("%s: %0d clk_mac cycles with a room bit held to never rise, %0d edges with afe_drv_status[1] high",
+                 test_name, room_watched, warning_edges);
         if (error_count == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -117,6 +117,8 @@ class Segment:
             for address, data in case.registers[channel].items():
                 self.block.config(-1, channel, address, data)
         self.block.top_config(-1, case.top_gain)
+        for first, last in phase.warnings:
+            self.block.warning(first, last)
 
 
 class Phase:
@@ -133,6 +135,7 @@ class Phase:
 
         # The model's gain stages start empty, so afe_gain is compared from the fourth edge on
         self.no_compare = [k < 3 for k in range(self.count)]
+        self.warnings = []
         self.segments = [Segment(self, 0)]
         self.packets = []
         self.armed = []
@@ -220,7 +223,11 @@ class Phase:
             segment.block.fault(first, last)
 
     def warning(self, first, last):
+        """afe_drv_status[1] high in the samples of edges first to last, for every model of the phase."""
         self.set_bit(BIT_WARNING, first, last + 1)
+        self.warnings.append((first, last))
+        for segment in self.segments:
+            segment.block.warning(first, last)
 
     def core_reset(self, first, length):
         self.set_bit(BIT_RST_CORE, first, first + length, 0)
@@ -323,7 +330,9 @@ class Phase:
                 case.drop_level[channel] ^= drops[channel] & 1
             if underruns[channel] > 0:
                 case.underrun_level[channel] ^= underruns[channel] & 1
-        mask, value = levels or (0xFF, sum(case.drop_level[c] << c | case.underrun_level[c] << (4 + c) for c in range(4)))
+        mask, value = levels or (0xFF, None)
+        if value is None:
+            value = sum(case.drop_level[c] << c | case.underrun_level[c] << (4 + c) for c in range(4))
 
         self.write_packets()
         case.script.extend(self.armed)
@@ -1012,6 +1021,27 @@ def case_reset_core():
     assert len(phase.events("launch", 1)) == 2
     assert min(e["first_dac_cycle"] for e in phase.events("window_open", 1)) > settle
     phase.finish()
+
+    # The warning is high when the core reset ends, and held until after the tick that evaluates the first grant
+    # sent after the reset. That grant is dropped, and the next one on its queue sends its own payload.
+    evaluation = 700
+    ts = hold(ticks(25000, 3600, "A"), 250, evaluation)
+    phase = case.phase("warning_at_core_release", "A", ts)
+    phase.core_reset(300, 40)
+    phase.warning(320, evaluation + 20)
+    sent = 310
+    phase.new_segment(evaluation - 50)
+    phase.segments[0].hi = 300
+    phase.config(0, CARRIER["A"], carrier_word(19.0, "A"), at=sent)
+    phase.config(0, CHANNEL_GAIN, 1200, at=sent)
+    phase.config(0, TIMING_ADVANCE, 0, at=sent)
+    phase.top_config(top_gain_word(200, 14), at=sent)
+    phase.burst(0, 0, 0, 0, 40, ts[evaluation] + 40, at=sent)
+    phase.burst(0, 0, 1, 1, 60, ts[evaluation + 100] + 40, at=evaluation + 60)
+    phase.run()
+    assert [(e["edge"], e["reason"]) for e in phase.events("drop")] == [(evaluation, "warning")]
+    assert len(phase.events("launch")) == 1
+    phase.finish()
     case.write()
 
 
@@ -1084,6 +1114,24 @@ def case_reset_mac():
 
     # Whether the scheduler reports the descriptor that the MAC reset discarded is not specified
     phase.finish(levels=(0xFD, 0xF0))
+
+    # The warning is high when the MAC reset ends. It is sampled in the core domain, which the reset leaves alone, so
+    # the first grant after the reset is dropped and the next one on its queue sends its own payload.
+    evaluation = 700
+    ts = hold(ticks(27000, 3600, "A"), 250, evaluation)
+    phase = case.phase("warning_at_mac_release", "A", ts)
+    phase.mac_reset(300, 5)
+    phase.warning(290, evaluation + 20)
+    phase.burst(2, 0, 0, 0, 40, ts[evaluation] + 40, at=301)
+    phase.burst(2, 0, 1, 1, 60, ts[evaluation + 100] + 40, at=evaluation + 60)
+    phase.run()
+    assert [(e["channel"], e["edge"], e["reason"]) for e in phase.events("drop")] == [(2, evaluation, "warning")]
+    assert len(phase.events("launch")) == 1
+
+    # What a MAC reset alone leaves in the toggle levels is not specified, so only the drop bits that were 0 before
+    # it are compared
+    assert case.drop_level[0] == case.drop_level[2] == case.drop_level[3] == 0
+    phase.finish(levels=(0x0D, None))
     case.write()
 
 
@@ -1104,10 +1152,23 @@ def case_rate_change():
     end = last_en(out)
     phase.rate_request(end - 2000, 1)
     phase.ts = hold(phase.ts, end, end + 60)
+    phase.warning(phase.count - 150, phase.count - 1)
     phase.run()
     phase.finish()
 
+    # The warning stays high through the switch to B and for 40 clocks after it, so the grant evaluated at the first
+    # tick in B is dropped. The next grant on its queue sends its own payload.
     case.rate(1)
+    ts = ticks(25000, 2600, "B")
+    phase = case.phase("warning_in_b", "B", ts)
+    phase.warning(0, 40)
+    phase.burst(3, 0, 0, 1, 40, 25040)
+    phase.burst(3, 0, 1, 0, 40, ts[120] + 40, at=100)
+    phase.run()
+    assert [(e["edge"], e["reason"]) for e in phase.events("drop")] == [(6, "warning")]
+    assert len(phase.events("launch")) == 1
+    phase.finish()
+
     phase = case.phase("bursts_in_b", "B", ticks(30000, 6000, "B"))
     phase.burst(0, 0, 1, 1, 120, 30030)
     phase.burst(2, 1, 0, 0, 150, 30032)
@@ -1239,6 +1300,7 @@ def case_fault():
     phase.run()
     assert sorted(e["channel"] for e in phase.events("drop")) == [0, 3]
     assert all(e["reason"] == "fault" for e in phase.events("drop")) and len(phase.events("abort")) == 3
+    assert all(fault_first < e["edge"] <= fault_first + 200 for e in phase.events("drop"))
     phase.finish()
 
     # Four equal windows, and a fault sampled 65 clocks before their last sample is in the ramp register. The abort
@@ -1264,6 +1326,7 @@ def case_fault():
     assert not phase.events("drop") and len(phase.events("launch")) == 8
     phase.finish()
     fault_before_rise(case)
+    driver_warning(case)
     case.write()
 
 
@@ -1294,6 +1357,57 @@ def fault_before_rise(case):
     samples = {e["channel"]: e["samples"] for e in closes}
     assert samples[0] == 111 and samples[1] == 44 and samples[2] == 3 and samples[3] <= 0
     assert not phase.events("drop") and len(phase.events("launch")) == 8
+    phase.finish()
+
+
+def driver_warning(case):
+    """Grants evaluated while the warning sample is 1 are dropped, and nothing else changes."""
+
+    # afe_ts is held for 400 clocks before each evaluation, so that a descriptor sent in the hold is evaluated at the
+    # tick edge that ends it, whatever the MAC crossing takes
+    evaluations = {"before": 1100, "at": 1800, "after": 2500, "pulse": 5700, "between": 6300}
+    ts = ticks(50000, 9400, "A")
+    for edge in evaluations.values():
+        ts = hold(ts, edge - 400, edge)
+    phase = case.phase("driver_warning", "A", ts)
+
+    # Channel 3 is on air across the first two warnings
+    phase.burst(3, 0, 0, 0, 200, 50040)
+
+    # The warning sample is 1 from one clock before an evaluation edge, and from that edge
+    before = evaluations["before"]
+    phase.warning(before - 1, before + 100)
+    phase.burst(0, 0, 0, 0, 40, ts[before] + 40, at=before - 380)
+    at = evaluations["at"]
+    phase.warning(at, at + 100)
+    phase.burst(1, 1, 0, 0, 40, ts[at] + 40, at=at - 380)
+
+    # From one clock after: the grant is loaded, launches and ends with the ordinary ramp under the warning
+    after = evaluations["after"]
+    warning_end = evaluations["pulse"] - 400
+    phase.warning(after + 1, warning_end)
+    phase.burst(2, 1, 1, 0, 40, ts[after] + 40, at=after - 380)
+
+    # A one-clock warning at an evaluation edge, then one clock either side of another
+    pulse = evaluations["pulse"]
+    phase.warning(pulse, pulse)
+    phase.burst(1, 1, 1, 0, 30, ts[pulse] + 40, at=pulse - 380)
+    between = evaluations["between"]
+    phase.warning(between - 1, between - 1)
+    phase.warning(between + 1, between + 1)
+    phase.burst(0, 0, 1, 0, 50, ts[between] + 40, at=between - 380)
+    phase.burst(1, 1, 0, 0, 50, ts[between] + 41, at=between - 380)
+    phase.run()
+
+    drops = [(e["channel"], e["edge"], e["reason"]) for e in phase.events("drop")]
+    assert drops == [(0, before, "warning"), (1, at, "warning"), (1, pulse, "warning")], drops
+    loads = [(e["channel"], e["edge"]) for e in phase.events("load")]
+    assert loads == [(3, 6), (2, after), (0, between), (1, between)], loads
+    (first, last), = window_range(phase, 3)
+    assert first < before - 1 and at + 100 < last and not phase.events("abort")
+    launch = next(e["edge"] for e in phase.events("launch") if e["channel"] == 2)
+    (_, last), = window_range(phase, 2)
+    assert after + 1 < launch and last + 20 < warning_end
     phase.finish()
 
 

@@ -67,6 +67,7 @@ module ubm_top (
     logic [5:0]       gain_code;
     logic [31:0]      ts;
     logic             fault;
+    logic             warning;
     logic             tick_change;
     logic             tick_step;
     logic [7:0]       fine_ahead;
@@ -216,8 +217,10 @@ module ubm_top (
         .rst_n       (core_rst_n),
         .afe_ts      (afe_ts),
         .afe_fault   (afe_drv_status[0]),
+        .afe_warning (afe_drv_status[1]),
         .ts          (ts),
         .fault       (fault),
+        .warning     (warning),
         .tick_change (tick_change),
         .tick_step   (tick_step),
         .fine_ahead  (fine_ahead)
@@ -255,6 +258,7 @@ module ubm_top (
             .mode            (mode),
             .mode_change     (mode_change),
             .fault           (fault),
+            .warning         (warning),
             .evaluate_enable (evaluate_enable),
             .ctl_idle        (ctl_idle[c]),
             .quiet           (quiet[c]),

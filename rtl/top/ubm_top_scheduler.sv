@@ -21,6 +21,7 @@ module ubm_top_scheduler (
     input  logic        mode,
     input  logic        mode_change,
     input  logic        fault,
+    input  logic        warning,
     input  logic        evaluate_enable,
     input  logic        ctl_idle,
     output logic        quiet,
@@ -268,7 +269,8 @@ module ubm_top_scheduler (
 
     // Evaluation and launch
     assign evaluate = tick_change & tick_step & base_ready & head_valid & ~loaded & ctl_idle & evaluate_enable_local;
-    assign reject   = far3 | base_below_2048 | fault;
+    // A driver warning rejects a grant as a fault does, and leaves the launch of a loaded burst alone
+    assign reject   = far3 | base_below_2048 | fault | warning;
     assign launch   = loaded & r_valid & r_below_launch;
 
     assign pop         = (evaluate & reject) | launch;

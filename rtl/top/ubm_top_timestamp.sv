@@ -4,8 +4,10 @@ module ubm_top_timestamp (
     input  logic        rst_n,
     input  logic [31:0] afe_ts,
     input  logic        afe_fault,
+    input  logic        afe_warning,
     output logic [31:0] ts,
     output logic        fault,
+    output logic        warning,
     output logic        tick_change,
     output logic        tick_step,
     output logic [7:0]  fine_ahead
@@ -19,6 +21,15 @@ module ubm_top_timestamp (
         end else begin
             ts    <= afe_ts;
             fault <= afe_fault;
+        end
+    end
+
+    // Driver warning pin register. It is kept apart from the scan chains.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            warning <= 1'b0;
+        end else begin
+            warning <= afe_warning;
         end
     end
 
