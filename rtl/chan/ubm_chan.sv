@@ -94,6 +94,7 @@ module ubm_chan (
     logic [13:0] skip_words;
     logic [5:0]  payload_value;
     logic        payload_present;
+    logic        payload_dropped;
     logic        in_payload;
     logic [2:0]  modulation;
     logic        differential;
@@ -173,8 +174,6 @@ module ubm_chan (
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             cfg_valid_in    <= 1'b0;
-            cfg_addr_in     <= '0;
-            cfg_data_in     <= '0;
             ctl_load_in     <= 1'b0;
             ctl_discard_in  <= 1'b0;
             ctl_queue_in    <= 1'b0;
@@ -187,8 +186,6 @@ module ubm_chan (
             ctl_abort_in    <= 1'b0;
         end else begin
             cfg_valid_in    <= cfg_valid;
-            cfg_addr_in     <= cfg_addr;
-            cfg_data_in     <= cfg_data;
             ctl_load_in     <= ctl_load;
             ctl_discard_in  <= ctl_discard;
             ctl_queue_in    <= ctl_queue;
@@ -199,6 +196,19 @@ module ubm_chan (
             ctl_start_in    <= ctl_start;
             ctl_mu_in       <= ctl_mu;
             ctl_abort_in    <= ctl_abort;
+        end
+    end
+
+    // Configuration address and data go straight to u_cfgram's pins, so they clear on a
+    // clock edge, never at once. A core reset then only lowers the macro's enable, and a
+    // write in flight lands whole or not at all.
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            cfg_addr_in <= '0;
+            cfg_data_in <= '0;
+        end else begin
+            cfg_addr_in <= cfg_addr;
+            cfg_data_in <= cfg_data;
         end
     end
 
@@ -354,6 +364,7 @@ module ubm_chan (
         .fetch_enable    (fetch_enable),
         .bits_per_symbol (bits_per_symbol),
         .words_left      (words_left),
+        .payload_dropped (payload_dropped),
         .skip_add        (skip_add),
         .skip_words      (skip_words),
         .in_payload      (in_payload),
@@ -395,7 +406,7 @@ module ubm_chan (
         .differential    (differential),
         .in_payload      (in_payload),
         .payload_value   (payload_value),
-        .payload_present (payload_present),
+        .payload_present (payload_present & ~payload_dropped),
         .preamble_word   (preamble_word),
         .preamble_index  (preamble_index),
         .strobe          (strobe),

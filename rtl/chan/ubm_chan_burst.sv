@@ -43,6 +43,7 @@ module ubm_chan_burst (
     output logic        fetch_enable,
     output logic [2:0]  bits_per_symbol,
     input  logic [13:0] words_left,
+    output logic        payload_dropped,
     output logic [1:0]  skip_add,
     output logic [13:0] skip_words,
     output logic        in_payload,
@@ -265,6 +266,18 @@ module ubm_chan_burst (
         end
     end
 
+    // A queue reset before the launch also takes the words that the set-up fetched, so the
+    // burst sends its preamble and is cut at its first payload symbol
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            payload_dropped <= 1'b0;
+        end else if (accept) begin
+            payload_dropped <= queue_clear;
+        end else if ((state == SETUP) | (state == READY)) begin
+            payload_dropped <= payload_dropped | queue_clear;
+        end
+    end
+
     // Skip requests wait one clock so that a read issued at the stop is counted
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -371,8 +384,6 @@ module ubm_chan_burst (
             plan_kind    <= '0;
             plan_addr    <= '0;
             plan_tap     <= '0;
-            read_request <= 1'b0;
-            read_addr    <= '0;
             request_kind <= '0;
             request_tap  <= '0;
             access_kind  <= '0;
@@ -385,8 +396,6 @@ module ubm_chan_burst (
             plan_kind    <= {plan_preamble, plan_coef, plan_profile};
             plan_addr    <= plan_addr_next;
             plan_tap     <= tap_count;
-            read_request <= |plan_kind;
-            read_addr    <= plan_addr;
             request_kind <= plan_kind;
             request_tap  <= plan_tap;
             access_kind  <= request_kind;
@@ -395,6 +404,18 @@ module ubm_chan_burst (
             data_tap     <= access_tap;
             word_kind    <= data_kind;
             coef_index   <= data_tap;
+        end
+    end
+
+    // The u_cfgram read request and address clear on a clock edge, never at once, so
+    // that a core reset cannot turn a read into a write or move the address under it
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_request <= 1'b0;
+            read_addr    <= '0;
+        end else begin
+            read_request <= |plan_kind;
+            read_addr    <= plan_addr;
         end
     end
 

@@ -20,16 +20,19 @@ module ubm_chan_queue_write (
     logic [8:0] read_pointer;
     logic [8:0] read_binary;
     logic [8:0] used;
+    logic       ring_full;
 
-    assign wr_en   = write & ~clear;
-    assign wr_addr = write_pointer[7:0];
+    // A word that finds all 256 places taken is dropped
+    assign ring_full = used[8];
+    assign wr_en     = write & ~clear & ~ring_full;
+    assign wr_addr   = write_pointer[7:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= '0;
         end else if (clear) begin
             write_pointer <= '0;
-        end else if (write) begin
+        end else if (wr_en) begin
             write_pointer <= write_pointer + 9'd1;
         end
     end

@@ -4,8 +4,12 @@
 // output switches during a low phase of both clocks and never carries a pulse
 // shorter than half a period of the faster input. Every chain has its own reset
 // synchronizer on its own clock, so the mux comes out of reset with the selected
-// input running and never waits for its own output.
-module ubm_clock_mux_gf (
+// input running and never waits for its own output. With STOPPED_CLEAR1 set, a reset
+// that clk0 has seen for five falling edges also clears the clk1 chain, so a clk1 that
+// is stopped cannot hold its enable, and with it the output, from power-up on.
+module ubm_clock_mux_gf #(
+    parameter bit STOPPED_CLEAR1 = 1'b0
+) (
     input  logic clk0,
     input  logic clk1,
     input  logic rst_n,
@@ -37,6 +41,7 @@ module ubm_clock_mux_gf (
     logic unused_reset_meta1_n;
     logic unused_reset_sync0_n;
     logic unused_reset_sync1_n;
+    logic chain_clear1_n;
 
     // Falling-edge clocks
     sg13g2_inv_1 u_clock_invert0 (
@@ -70,7 +75,7 @@ module ubm_clock_mux_gf (
     sg13g2_dfrbp_1 u_reset_meta1 (
         .CLK     (clk1_n),
         .D       (rst_n),
-        .RESET_B (clear1_n),
+        .RESET_B (chain_clear1_n),
         .Q       (reset_meta1),
         .Q_N     (unused_reset_meta1_n)
     );
@@ -78,10 +83,67 @@ module ubm_clock_mux_gf (
     sg13g2_dfrbp_1 u_reset_sync1 (
         .CLK     (clk1_n),
         .D       (reset_meta1),
-        .RESET_B (clear1_n),
+        .RESET_B (chain_clear1_n),
         .Q       (chain_rst1_n),
         .Q_N     (unused_reset_sync1_n)
     );
+
+    // Clear of the clk1 chain for a stopped clk1
+    // A running clk1 has cleared its own chain at its second falling edge, well before
+    // the clk0 chain's reset has lasted four more clk0 edges, so this clear never cuts a
+    // clk1 high phase. A shorter reset does not reach it.
+    if (STOPPED_CLEAR1) begin : g_stopped_clear1
+        logic [4:0] reset_age;
+        logic [4:1] unused_reset_age_n;
+        logic       seen_low12;
+        logic       seen_low34;
+        logic       seen_low;
+        logic       reset_held_n;
+
+        assign reset_age[0] = chain_rst0_n;
+
+        for (genvar i = 1; i < 5; i++) begin : g_age
+            sg13g2_dfrbp_1 u_reset_age (
+                .CLK     (clk0_n),
+                .D       (reset_age[i - 1]),
+                .RESET_B (1'b1),
+                .Q       (reset_age[i]),
+                .Q_N     (unused_reset_age_n[i])
+            );
+        end
+
+        sg13g2_or2_1 u_seen_low12 (
+            .A (reset_age[1]),
+            .B (reset_age[2]),
+            .X (seen_low12)
+        );
+
+        sg13g2_or2_1 u_seen_low34 (
+            .A (reset_age[3]),
+            .B (reset_age[4]),
+            .X (seen_low34)
+        );
+
+        sg13g2_or2_1 u_seen_low (
+            .A (seen_low12),
+            .B (seen_low34),
+            .X (seen_low)
+        );
+
+        sg13g2_or2_1 u_reset_held (
+            .A (seen_low),
+            .B (reset_age[0]),
+            .X (reset_held_n)
+        );
+
+        sg13g2_and2_1 u_chain_clear1 (
+            .A (clear1_n),
+            .B (reset_held_n),
+            .X (chain_clear1_n)
+        );
+    end else begin : g_clear1
+        assign chain_clear1_n = clear1_n;
+    end
 
     // Chain requests: own select and the other enable low
     sg13g2_nor2_1 u_request0 (

@@ -4,7 +4,7 @@
 // Everything that goes to a channel leaves from a register here and arrives in
 // a register beside that channel, because the channels lie up to 2.5 mm away:
 // partition writes go through a buffer of four beside each partition, paid for
-// by credits, and descriptors count as room only while three are queued.
+// by credits, and descriptors go to a scheduler while it holds fewer than four.
 module ubm_top_dispatch (
     input  logic        clk,
     input  logic        rst_n,
@@ -57,8 +57,10 @@ module ubm_top_dispatch (
     assign act = held_valid & ~clear;
 
     always_comb begin
+        // A scheduler counts a push a clock after it is sent, so a descriptor waits a
+        // clock behind one to the same channel
         if (is_descriptor) begin
-            done = act & ~descriptor_full[channel];
+            done = act & ~descriptor_full[channel] & ~descriptor_push[channel];
         end else if (is_partition) begin
             done = act & (credits[channel] != 3'd0);
         end else begin

@@ -84,8 +84,7 @@ module ubm_top_scheduler (
 
     // Descriptor queue
     assign tail       = head + count[1:0];
-    // The dispatch sees this a clock late and sends one more, so three count as full
-    assign full       = count >= 3'd3;
+    assign full       = count[2];
     assign head_valid = count != 3'd0;
     assign head_entry = entries[head];
 

@@ -181,8 +181,6 @@ module ubm_chan (
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             cfg_valid_in    <= 1'b0;
-            cfg_addr_in     <= '0;
-            cfg_data_in     <= '0;
             ctl_load_in     <= 1'b0;
             ctl_discard_in  <= 1'b0;
             ctl_queue_in    <= 1'b0;
@@ -195,8 +193,6 @@ module ubm_chan (
             ctl_abort_in    <= 1'b0;
         end else begin
             cfg_valid_in    <= cfg_valid;
-            cfg_addr_in     <= cfg_addr;
-            cfg_data_in     <= cfg_data;
             ctl_load_in     <= ctl_load;
             ctl_discard_in  <= ctl_discard;
             ctl_queue_in    <= ctl_queue;
@@ -207,6 +203,19 @@ module ubm_chan (
             ctl_start_in    <= ctl_start;
             ctl_mu_in       <= ctl_mu;
             ctl_abort_in    <= ctl_abort;
+        end
+    end
+
+    // Configuration address and data go straight to u_cfgram's pins, so they clear on a
+    // clock edge, never at once. A core reset then only lowers the macro's enable, and a
+    // write in flight lands whole or not at all.
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            cfg_addr_in <= '0;
+            cfg_data_in <= '0;
+        end else begin
+            cfg_addr_in <= cfg_addr;
+            cfg_data_in <= cfg_data;
         end
     end
 

@@ -451,8 +451,6 @@ module ubm_chan_burst (
             plan_kind    <= '0;
             plan_addr    <= '0;
             plan_tap     <= '0;
-            read_request <= 1'b0;
-            read_addr    <= '0;
             request_kind <= '0;
             request_tap  <= '0;
             access_kind  <= '0;
@@ -465,8 +463,6 @@ module ubm_chan_burst (
             plan_kind    <= {plan_discard, plan_preamble, plan_coef, plan_profile};
             plan_addr    <= plan_addr_next;
             plan_tap     <= tap_count;
-            read_request <= |plan_kind;
-            read_addr    <= plan_addr;
             request_kind <= plan_kind;
             request_tap  <= plan_tap;
             access_kind  <= request_kind;
@@ -475,6 +471,18 @@ module ubm_chan_burst (
             data_tap     <= access_tap;
             word_kind    <= data_kind;
             coef_index   <= data_tap;
+        end
+    end
+
+    // The u_cfgram read request and address clear on a clock edge, never at once, so
+    // that a core reset cannot turn a read into a write or move the address under it
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_request <= 1'b0;
+            read_addr    <= '0;
+        end else begin
+            read_request <= |plan_kind;
+            read_addr    <= plan_addr;
         end
     end
 

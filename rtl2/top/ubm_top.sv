@@ -36,6 +36,7 @@ module ubm_top (
     logic             unused_scan_clock_enable;
     logic             core_rst_n;
     logic             mac_rst_n;
+    logic             mac_port_rst_n;
     logic             mac_alive;
     logic             link_alive;
     logic             core_clear;
@@ -95,8 +96,11 @@ module ubm_top (
     logic [3:0][15:0] tx_data;
     logic [3:0]       tx_active;
 
-    // Core clock tree root
-    ubm_clock_mux_gf u_clk_rate (
+    // Core clock tree root. clk_b may be stopped from power-up, so its chain is also
+    // cleared by a long enough core reset.
+    ubm_clock_mux_gf #(
+        .STOPPED_CLEAR1 (1'b1)
+    ) u_clk_rate (
         .clk0     (clk_a),
         .clk1     (clk_b),
         .rst_n    (rst_core_n),
@@ -142,6 +146,16 @@ module ubm_top (
         .rst_out_n (mac_rst_n)
     );
 
+    // Reset of the MAC port's parser and status: either reset asserts it at once, so
+    // nothing is taken while the core is in reset. Release still waits for the round
+    // trip below.
+    ubm_reset_sync u_reset_mac_port (
+        .clk       (clk_mac_tree),
+        .rst_in_n  (rst_mac_n & rst_core_n),
+        .test_mode (test_mode),
+        .rst_out_n (mac_port_rst_n)
+    );
+
     // The MAC domain's reset seen in the core domain, then sent back, so the
     // MAC side waits until the core side has finished its own clear
     ubm_sync u_mac_reset_in_core (
@@ -164,7 +178,7 @@ module ubm_top (
     // MAC interface
     ubm_top_parser u_parser (
         .clk           (clk_mac_tree),
-        .rst_n         (mac_rst_n),
+        .rst_n         (mac_port_rst_n),
         .clear         (mac_clear),
         .test_enable   (scan_en),
         .mac_data      (mac_data),
@@ -329,7 +343,7 @@ module ubm_top (
         .fault      (fault),
         .mode       (mode),
         .mac_clk    (clk_mac_tree),
-        .mac_rst_n  (mac_rst_n),
+        .mac_rst_n  (mac_port_rst_n),
         .mac_clear  (mac_clear),
         .room       (q_room),
         .mac_status (mac_status)
