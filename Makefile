@@ -100,7 +100,6 @@ pictures: sources
 
 include sim/sim.mk
 include checks/checks.mk
-include checks/fingerprint.mk
 
 # Continuous integration, the command that .ci/run calls: sources and bench with
 # mutants and coverage at both levels, the partition through placement with its checks, and
@@ -110,13 +109,13 @@ include checks/fingerprint.mk
 SIGNOFF_CORES ?= 8
 CI = $(CURDIR)/build/ci
 
-.PHONY: ci ci-function ci-early ci-eco signoff views
+.PHONY: ci ci-function ci-early signoff views
 
 # Under make -j2 the two releases' flows start first, each a chain of steps in one job slot. 2.0's function runs,
 # the longest single step, then follow its shorter flow, and 1.x's follow its own.
 ci ci-early: ABSTRACT_SOURCE = 3_place
-ci: check-release-1 check-designs-2 ci-early-2 ci-flow check-floorplan ci-early ci-function-2 ci-function ci-eco
-	@echo "ci: function, flow through placement, floorplan, early sign-off and release 1.1's bench passed"
+ci: check-release-1 check-designs-2 ci-early-2 ci-flow check-floorplan ci-early ci-function-2 ci-function
+	@echo "ci: function, flow through placement, floorplan and early sign-off passed"
 	@echo "ci: release 2.0's function and early sign-off passed, and release 1.x's sources are unchanged"
 
 # Coverage joined at RTL freeze
@@ -124,27 +123,18 @@ ci-function:
 	signoff run signoff/ubm_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/ubm_top
 	signoff run signoff/ubm_chan.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/ubm_chan
 
-# Release 1.1: the patched copy's lock, design and bench
-ci-eco:
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/ubm_top_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ubm_top_eco
-
 # The top is not placed in CI, so its early run reads the synthesized netlist
 ci-early: place-chan synth-top
 	signoff run signoff/ubm_chan.toml --early $(CHAN_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(CI)/ubm_chan.early
 	signoff run signoff/ubm_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(CI)/ubm_top.early
 
 # Every level from a clean checkout to GDS, then the sign-off command on each level, the project's own
-# simulations on the final netlists and its own checks, for each release. Release 1.1 follows once the rebuilt
-# 1.0 matches its fingerprint: the patched copy, its synthesis, the ECO on the routed top, its sign-off, and the
-# same simulations and checks on the ECO database. Release 1.2 changes no layout: its views come from the 1.1
-# database and its clock figures are those of check-clocks on both databases. A difference from the fingerprint
-# stops release 1.1. The steps run four at a time where their inputs allow, each whatever the others gave. Each
-# miss is noted in build/signoff/failed as RELEASE/CHECK, and the target fails on any miss that signoff/pending
-# does not list under that key. It takes hours.
+# simulations on the final netlists, its own checks, the hand-off views and the kit's antenna deck, for release
+# 1.3. The steps run four at a time where their inputs allow, each whatever the others gave. Each miss is noted
+# in build/signoff/failed as RELEASE/CHECK, and the target fails on any miss that signoff/pending does not list
+# under that key. It takes hours.
 SIGNOFF_FAILED = $(CURDIR)/build/signoff/failed
-SIGNOFF_STEPS = signoff-chan eco-database sims-1.0 views-1.0 signoff-top signoff-eco checks-1.0 antenna-1.0 \
-  antenna-1.1 sims-1.1 checks-1.1 paths-1.1 views-1.2 spec-1.2
+SIGNOFF_STEPS = signoff-chan sims-1.3 cfgram-1.3 views-1.3 signoff-top checks-1.3 antenna-1.3
 .PHONY: $(SIGNOFF_STEPS)
 
 signoff: final-chan final-top
@@ -172,68 +162,32 @@ signoff-verdict:
 # $(1) RELEASE/CHECK key, $(2) command
 signoff_step = $(2) || echo $(1) >> $(SIGNOFF_FAILED)
 
-# Release 1.0
 signoff-chan:
-	$(call signoff_step,1.0/signoff-ubm_chan,signoff run signoff/ubm_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_chan)
+	$(call signoff_step,1.3/signoff-ubm_chan,signoff run signoff/ubm_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_chan)
 
 # The top's sign-off reads the partition's (its levels, LVS and power checks), so it waits for it
 signoff-top: signoff-chan
-	$(call signoff_step,1.0/signoff-ubm_top,signoff run signoff/ubm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top)
+	$(call signoff_step,1.3/signoff-ubm_top,signoff run signoff/ubm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top)
 
-sims-1.0:
+sims-1.3:
 	for target in sim-xcheck sim-aba sim-latency sim-scan; do \
-	  $(call signoff_step,1.0/$$target,$(MAKE) --no-print-directory $$target NETLIST=$(TOP_RESULTS)/6_final.odb \
+	  $(call signoff_step,1.3/$$target,$(MAKE) --no-print-directory $$target NETLIST=$(TOP_RESULTS)/6_final.odb \
 	    CHAN_NETLIST=$(CHAN_RESULTS)/6_final.odb); \
 	done
 
-checks-1.0: signoff-chan signoff-top
+cfgram-1.3:
+	$(call signoff_step,1.3/sim-cfgram-reset,$(MAKE) --no-print-directory sim-cfgram-reset)
+
+checks-1.3: signoff-chan signoff-top
 	for target in check-flat-timing check-clocks check-sizes; do \
-	  $(call signoff_step,1.0/$$target,$(MAKE) --no-print-directory $$target); \
+	  $(call signoff_step,1.3/$$target,$(MAKE) --no-print-directory $$target); \
 	done
 
-views-1.0:
-	$(call signoff_step,1.0/views,$(MAKE) --no-print-directory views check-views VIEWS_BUILD=)
+views-1.3:
+	$(call signoff_step,1.3/views,$(MAKE) --no-print-directory views check-views VIEWS_BUILD=)
 
-antenna-1.0:
-	$(call signoff_step,1.0/antenna-deck,$(MAKE) --no-print-directory eco-antenna-deck \
-	  ECO_ANTENNA_GDS=$(TOP_RESULTS)/6_final.gds ECO_ANTENNA_OUT=$(CURDIR)/build/antenna-1.0)
-
-# Release 1.1
-eco-database:
-	if $(MAKE) --no-print-directory check-fingerprint; then \
-	  $(call signoff_step,1.1/eco-database,$(MAKE) --no-print-directory eco-synth eco-final ECO_BASE_BUILD=); \
-	else \
-	  echo "signoff: the rebuilt release 1.0 differs from its fingerprint, so release 1.1 is not built"; \
-	  echo "1.1/fingerprint" >> $(SIGNOFF_FAILED); \
-	fi
-
-signoff-eco: eco-database signoff-chan
-	$(call signoff_step,1.1/signoff-ubm_top_eco,signoff run signoff/ubm_top_eco.toml -j $(SIGNOFF_CORES) \
-	  --out build/signoff/ubm_top_eco)
-
-sims-1.1: eco-database
-	for target in sim-xcheck sim-aba sim-latency sim-scan; do \
-	  $(call signoff_step,1.1/$$target,$(MAKE) --no-print-directory eco-sims ECO_SIMS=$$target); \
-	done
-
-checks-1.1: signoff-chan signoff-eco
-	for target in check-flat-timing check-clocks check-sizes; do \
-	  $(call signoff_step,1.1/$$target,$(MAKE) --no-print-directory eco-checks ECO_CHECKS=$$target); \
-	done
-
-paths-1.1: signoff-top signoff-eco
-	$(call signoff_step,1.1/eco-paths,$(MAKE) --no-print-directory eco-paths)
-
-antenna-1.1: eco-database
-	$(call signoff_step,1.1/antenna-deck,$(MAKE) --no-print-directory eco-antenna-deck)
-
-# Release 1.2: the hand-off views from the 1.1 database, with clock arcs from the port pins
-views-1.2: eco-database
-	$(call signoff_step,1.2/views,$(MAKE) --no-print-directory eco-views)
-
-# Release 2.0's MAC reset case on 1.x's RTL, a test of the specification that 1.x fails (its erratum)
-spec-1.2:
-	$(call signoff_step,1.2/sim-reset-mac-1x,$(MAKE) --no-print-directory sim-reset-mac-1x)
+antenna-1.3:
+	$(call signoff_step,1.3/antenna-deck,$(MAKE) --no-print-directory antenna-deck)
 
 # The DRC deck with the kit's extra rules, which sign-off leaves out at this size. Each level's configuration is
 # copied with extra_rules on and the time-outs six times longer, since the top takes about three hours.
@@ -261,6 +215,5 @@ runs/ubm_chan_routed.png: $(CHAN_RESULTS)/6_final.gds flow/scripts/picture_gds.p
 runs/ubm_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/scripts/picture_top.py
 	klayout -zz -r flow/scripts/picture_top.py -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$@
 include tests/mutant_equiv/mutant_equiv.mk
-include eco/eco.mk
 include flow/release_2.mk
 include sim/release_2.mk

@@ -55,3 +55,16 @@ check-clocks:
 check-sizes:
 	@env $(CHECK_ENV) UTILIZATION="$(PARTITION_UTILIZATION_BAND)" CHANNEL_MAX=$(CHANNEL_MAX) \
 	  NORTH_MARGIN=$(PLANNED_NORTH_MARGIN) openroad -no_init -no_splash -exit checks/sizes.tcl
+
+# The kit's antenna deck on the top's GDS, which sign-off's DRC leaves out; any marker fails
+ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_GDS ?= $(TOP_RESULTS)/6_final.gds
+ANTENNA_OUT ?= $(CURDIR)/build/antenna
+.PHONY: antenna-deck
+antenna-deck:
+	mkdir -p $(ANTENNA_OUT)
+	rm -f $(ANTENNA_OUT)/antenna.lyrdb
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_GDS) -rd topcell=ubm_top -rd threads=4 \
+	  -rd report=$(ANTENNA_OUT)/antenna.lyrdb > $(ANTENNA_OUT)/antenna.log 2>&1 \
+	  || { tail -n 5 $(ANTENNA_OUT)/antenna.log; false; }
+	$(PYTHON_EXE) checks/markers.py $(ANTENNA_OUT)/antenna.lyrdb
