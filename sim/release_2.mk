@@ -21,3 +21,8 @@ sim-reset-mac-1x:
 	grep -m 3 "ERROR" $(SPEC_1X_BUILD)/run.log || true
 	grep -E "^BENCH (PASS|FAIL)" $(SPEC_1X_BUILD)/run.log | tail -1
 	test "$$(grep -E '^BENCH (PASS|FAIL)' $(SPEC_1X_BUILD)/run.log | tail -1)" = "BENCH PASS"
+
+# The u_cfgram core reset case on 2.0's RTL
+.PHONY: sim-cfgram-reset-2
+sim-cfgram-reset-2:
+	$(MAKE) --no-print-directory sim-cfgram-reset CFGRAM_DESIGN=design_2.json CFGRAM_BUILD=$(CURDIR)/build/sim/cfgram_reset_2
