@@ -414,8 +414,12 @@ own domain at each level, and every clock mux flop has a reset synchronizer
 of its own on that flop's input clock. A power-up therefore runs as
 follows:
 
-1. With ``test_mode`` low, start ``clk_a`` and ``clk_mac`` (and ``clk_b``,
-   if mode B will be used) and assert both resets.
+1. With ``test_mode`` low, start ``clk_a`` and ``clk_mac`` and assert both
+   resets. ``clk_b`` is needed only for mode B. In a block for 5-65 MHz
+   plants it may stay stopped from power-up, and it may also stop while the
+   core reset is asserted. Hold ``rst_core_n`` low for at least 8 ``clk_a``
+   cycles with ``clk_a`` running. The rate mux then also clears its
+   ``clk_b`` chain, so a stopped ``clk_b`` cannot keep the core clock off.
 2. Release both resets. Each domain also sees the other's reset, so either
    may be released first.
 3. ``mac_ready`` rises once both domains are out of reset and every
@@ -423,7 +427,9 @@ follows:
    that.
 4. The MAC writes every profile, coefficient set and preamble that it will
    use. Every register resets to 0, but ``u_cfgram`` is not reset, and its
-   contents are undefined at power-up.
+   contents are undefined at power-up. Later resets keep its contents,
+   whatever the moment at which they assert, and only a word that is being
+   written at that moment may be lost.
 
 The rate logic resets to mode A, so the core tree comes out of a core reset
 on ``clk_a`` whatever ``rate_sel`` says. If ``rate_sel`` is high, the switch
@@ -435,14 +441,15 @@ running domain sees the clear only on its own clock edges. A core reset
 alone stops every burst at once (``afe_dac`` goes to 0 and ``afe_en`` low)
 and clears the scheduler and every register of both levels. A MAC reset
 alone clears the parser, the command FIFO and the queues and discards every
-descriptor that the scheduler holds. A burst on air then meets an underrun
-and ramps down, and a burst that is loaded but not yet launched sends its
-preamble and is cut at the first payload symbol whose word its set-up had
-not fetched before the reset. The set-up fetches up to two words, so a
-short burst can go out whole. ``mac_ready`` falls up to
-three ``clk_mac`` edges after ``rst_core_n`` is asserted, and a word taken
-in those edges is lost, so the MAC treats a core reset like its own and
-resends from a packet boundary.
+descriptor that the scheduler holds. A burst on air still sends the symbols
+of the words that its read side had fetched before the reset, and is cut as
+an underrun at the first payload symbol that takes bits from a word not yet
+fetched. A burst that is loaded but not yet launched is launched at its
+time, sends its preamble and is cut at its first payload symbol, with an
+underrun reported. ``mac_ready`` is low from the first ``clk_mac`` edge
+after either reset asserts, so no word is taken during a reset, but the
+packet that a reset cuts is lost. The MAC therefore treats a core reset
+like its own and resends from a packet boundary.
 
 Test entry. Assert both resets with ``test_mode`` high while ``clk_scan``
 runs, then release them. ``test_mode`` changes only while both resets are
@@ -488,19 +495,19 @@ Bursts on one channel
 ---------------------
 
 A channel is busy from the load of a burst until the last sample of its
-window has passed the ramp register, and a descriptor for a busy channel
-waits in the scheduler. It is evaluated at the next tick edge after the
-channel turns idle, and its launch must then be at least 32 clocks away.
-Between the last symbol of one burst and the first symbol of the next on
-the same channel there must therefore be at least (S + 8) N + 47 clocks
-plus the wait for a tick edge. At S = 6 that is 425 clocks in mode A and
-383 in mode B before the wait, or with it 15.7 to 16.3 symbols in mode A
-and 16.0 to 16.5 in mode B. A closer grant is dropped at its evaluation and
-reported on its channel's drop bit of ``mac_status``, and its payload
-words are skipped in the queue. The scheduler also drops a grant whose
-launch is less than 32 clocks away at its first evaluation, or which is past or
-2\ :sup:`20` ticks or more ahead (the specification's section *Timing of a
-burst*).
+window has passed the ramp register, and turns idle at the third edge after
+that sample was in the register. A descriptor for a busy channel waits in
+the scheduler. It is evaluated at the first tick edge at which the channel
+is idle, and its launch must then be at least 32 clocks away. Between the
+last symbol of one burst and the first symbol of the next on the same
+channel there must therefore be at least (S + 8) N + 49 clocks plus the wait
+for a tick edge. At S = 6 that is 427 clocks in mode A and 385 in mode B
+before the wait, or with it 15.8 to 16.3 symbols in mode A and 16.0 to 16.5
+in mode B. A closer grant is dropped at its evaluation and reported on its
+channel's drop bit of ``mac_status``, and its payload words are skipped in
+the queue. The scheduler also drops a grant whose launch is less than 32
+clocks away at its first evaluation, or which is past or 2\ :sup:`20` ticks
+or more ahead (the specification's section *Timing of a burst*).
 
 Driver warning (release 1.1)
 ----------------------------

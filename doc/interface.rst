@@ -129,8 +129,10 @@ Top-level ports (``ubm_top``)
    * - Bits
      - Meaning
    * - [7:0]
-     - room: bit 2c + q is high when queue q of channel c can take a full
-       64-word segment
+     - room: bit 2c + q is high while queue q of channel c holds at most
+       176 words (80 free). The 16 words beyond a full 64-word segment are
+       kept for words of an earlier segment that are still in the top's
+       registers
    * - [11:8]
      - drop: bit 8 + c toggles when a grant of channel c is dropped
    * - [15:12]
@@ -142,10 +144,13 @@ Top-level ports (``ubm_top``)
      - mode flag, 1 while mode B runs
 
 All ``mac_status`` bits are synchronized into ``clk_mac``. A toggle bit
-changes at most once per event, and two events on one channel less than
-four ``clk_mac`` cycles apart can show as one. Room is conservative: it may
-show low for a few cycles after space was freed, never high without space.
-All of ``mac_status`` is 0 while either domain is in reset.
+changes at most once per event, and two events on one channel less than four
+``clk_mac`` cycles apart can show as one. Room is conservative. It may show
+low for a few cycles after space was freed, never high without space. All of
+``mac_status`` is 0 from the first ``clk_mac`` edge after either reset
+asserts until both domains are out of reset and every crossing is clear. A
+reset of either domain clears the drop and underrun toggles, so they restart
+at 0.
 
 Partition ports (``ubm_chan``)
 ------------------------------
@@ -205,7 +210,7 @@ by a register before any logic.
      - out
      - 2
      - ``clk_mac``
-     - per queue, room for 64 words
+     - per queue, high while at most 176 words are stored
    * - ``cfg_valid``
      - in
      - 1
@@ -333,14 +338,16 @@ Transfer rules
 --------------
 
 MAC stream. A word moves at each ``clk_mac`` edge with ``mac_valid`` and
-``mac_ready`` high. ``mac_ready`` is low while either domain is in reset
-or being cleared, and while the command FIFO is full and the current word
-would go to it. A core reset reaches the MAC domain through a synchronizer,
-so ``mac_ready`` falls up to three ``clk_mac`` edges after ``rst_core_n``
-is asserted, and a word taken in those edges is lost. The MAC treats a core
-reset like its own and resends from a packet boundary. Payload words never wait for queue space: the MAC sends a
-segment only to a queue whose room bit is high, and it has room for the
-whole segment.
+``mac_ready`` high. ``mac_ready`` is low from the first ``clk_mac`` edge
+after either reset asserts, so no word is taken while either domain is in
+reset, and it rises only after both domains are out of reset and every
+crossing is clear. A packet cut by a reset is lost, so the MAC treats a
+core reset like its own and resends from a packet boundary. While the
+command FIFO is full, ``mac_ready`` is low for the words that go into it,
+which are the grant word of a descriptor and the data words of a
+configuration packet. Headers and payload words still pass. Payload words
+never wait for queue space. The MAC sends a segment only to a queue whose
+room bit is high, which leaves room for the whole segment.
 
 Configuration port. ``cfg_ready`` is low in the clocks in which burst
 control reads ``u_cfgram`` (profile and coefficient reads at a load, and
@@ -349,6 +356,22 @@ fixed schedule. In release 2.0 a load reads no coefficients, and
 ``cfg_ready`` is also low from the start, as the partition sees it, until
 the coefficient copy has read its last tap, and in the clock of a
 discard's profile read.
+
+Latencies that a testbench can rely on are bounded as follows.
+
+.. list-table:: Latencies
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound
+   * - ``clk_mac`` edge that takes the data word of a transmit gain
+       write, with no descriptor waiting at the head of the command FIFO
+     - the new code on ``afe_gain``
+     - 8 to 13 core clocks
+   * - A drop or an underrun
+     - its toggle on ``mac_status``
+     - 3 to 6 ``clk_mac`` cycles
 
 Where requests meet
 -------------------
@@ -374,14 +397,15 @@ Where requests meet
      - the descriptor sees the new values, because configuration is applied
        when it leaves the command FIFO and descriptors wait in the scheduler
    * - Descriptor for a busy channel
-     - waits in the scheduler (four per channel, the command FIFO holds the
-       rest), and is evaluated at the first tick edge after the channel is
-       idle
+     - waits in the scheduler (four per channel, counting a loaded burst
+       until its launch, and the command FIFO holds the rest), and is
+       evaluated at the first tick edge after the channel is idle
    * - Segment to a queue that a burst is sending from
      - the ring refills behind the read pointer, and the burst reads only
        words whose write pointer has crossed
    * - Segment to a queue without room
-     - words that do not fit are dropped (a MAC fault)
+     - words that find all 256 places of the queue taken are dropped (a MAC
+       fault), and the stored words and later bursts are not affected
    * - Rate request during a burst
      - no new descriptor is loaded, the switch is made once every channel
        is idle, and descriptors are evaluated again once the new rate runs
@@ -389,13 +413,14 @@ Where requests meet
      - every open window ramps down, ``afe_en`` falls when the last has
        closed, and grants evaluated during the fault are dropped
    * - Driver warning (release 1.1) at a grant's evaluation
-     - the grant is dropped and reported if the warning sampled one clock
-       before its evaluation edge is 1, exactly as the fault sample of that
-       clock would drop it; loaded bursts and open windows are not affected,
-       and a warning with a fault acts as the fault
+     - the grant is dropped and reported if the warning sampled at its
+       evaluation edge is 1, as the fault sample of that edge would drop
+       it. Loaded bursts and open windows are not affected, and a warning
+       with a fault acts as the fault
    * - Reset of one domain alone
-     - every crossing is emptied on both sides, ``mac_ready`` is low until
-       both sides are clear, bursts on air stop (core reset) or ramp down as
+     - every crossing is emptied on both sides, ``mac_ready`` is low from
+       the first ``clk_mac`` edge after the reset asserts until both sides
+       are clear, and bursts on air stop (core reset) or are cut as
        underruns (MAC reset), see the specification
    * - Gain write during a burst
      - takes effect in the next sample that passes the gain stage, and
@@ -457,10 +482,9 @@ cases that two bursts in one channel bring.
    * - MAC reset with a burst loaded
      - the loaded burst launches at its time, sends its preamble and is cut
        at its first payload symbol as an underrun, with no payload word on
-       air (releases 1.0 to 1.2 send the up to two words that the set-up
-       fetched, their erratum). A burst in its payload is cut at its next
-       payload symbol, a window whose burst has ended runs to its end, and
-       deferred counts are cleared
+       air. A burst in its payload is cut at its next payload symbol, a
+       window whose burst has ended runs to its end, and deferred counts
+       are cleared
    * - Underrun in a burst with the next descriptor waiting
      - the burst is cut as in 1.x, and its end is the slot of the cut
        symbol. The next grant is evaluated against that end, so one that was

@@ -89,12 +89,14 @@ final word. Bits [31:28] of the header give the type.
      - 3
      - [27:26] channel, [24] top register, [22:16] word count n (1 to 64),
        [8:0] start address
-     - n data words, written to consecutive addresses
+     - n data words, written to consecutive addresses, which wrap from
+       0x1FF to 0x000 (40 words from 0x1F0 write their 17th word to tap 0
+       of coefficient set 0)
 
-A header of any other type, or a count of 0, is ignored together with the
-rest of its packet up to ``mac_last``. The MAC sends a packet only as a
-whole, and starts a new packet with the first word after ``mac_ready``
-rises from a reset.
+Header bits outside these fields are ignored. A header of any other type, or
+a count of 0, is ignored together with the rest of its packet up to
+``mac_last``. The MAC sends a packet only as a whole, and starts a new
+packet with the first word after ``mac_ready`` rises from a reset.
 
 Payload bits are taken from each word LSB first, and a symbol of b bits
 takes the next b bits, crossing into the next word where needed. The last
@@ -150,8 +152,10 @@ transmit gain: [9:0] digital gain (256 = 1.0) and [21:16] the line-driver
 gain code for ``afe_gain``.
 
 All registers reset to 0. ``u_cfgram`` is not reset and keeps its contents
-through both resets. Its contents are undefined at power-up, so the MAC
-writes every profile, coefficient set and preamble that it uses.
+through both resets, whatever the moment at which a reset asserts. Only a
+word that is being written at that moment may be lost. Its contents are
+undefined at power-up, so the MAC writes every profile, coefficient set and
+preamble that it uses.
 
 Symbol stream
 -------------
@@ -343,8 +347,10 @@ Timestamp. ``afe_ts`` is sampled at every core-clock edge. The tick boundary
 of value G is the first edge at which the sampled timestamp equals G. The
 timestamp unit keeps ts, the last sampled value, and fine, the number of
 edges since ts last changed (0 at the edge where it changed, saturating at
-255). In mode A a tick is 13.5 clocks, so the PHY alternates 13 and 14; in
-mode B it is 12.
+255). In mode A a tick is 13.5 clocks, so the PHY alternates 13 and 14. In
+mode B it is 12. Only an edge at which ts steps up by one is a tick edge. If
+``afe_ts`` changes by any other amount, the scheduler evaluates and launches
+nothing until the next tick edge.
 
 Timing advance. The channel's TA register holds the advance in 1/256 of a
 tick. At evaluation it is converted with the mode flag into
@@ -360,15 +366,15 @@ timestamp ts and fine count fine,
 which is, in 1/64 of a clock, the time from this edge to the edge at which
 the burst's ``ctl_start`` is due, with L the fixed latency below.
 
-Evaluation and drop. The scheduler looks at the head descriptor of a
-channel only at an edge where ts changes (fine = 0) while the channel is
-idle. It drops the descriptor, and reports it on ``mac_status``, when D is
-2\ :sup:`20` or more (the grant is past, or improbably far ahead) or
-R < 64 x 32 (the launch would be less than the 32-clock set-up time away).
-Otherwise it loads the descriptor into the channel, which reads the profile
-and copies the coefficient set within 30 clocks. A dropped descriptor is
-still passed to the channel as a discard, so that the channel skips the
-burst's payload words in its queue.
+Evaluation and drop. The scheduler looks at the head descriptor of a channel
+only at a tick edge (fine = 0) while the channel is idle. It drops the
+descriptor, and reports it on ``mac_status``, when D is 2\ :sup:`20` or more
+(the grant is past, or improbably far ahead) or R < 64 x 32 (the launch
+would be less than the 32-clock set-up time away). Otherwise it loads the
+descriptor into the channel, which reads the profile and copies the
+coefficient set within 30 clocks. A dropped descriptor is still passed to
+the channel as a discard, so that the channel skips the burst's payload
+words in its queue.
 
 Launch. A loaded burst launches at the first edge t\ :sub:`L` at which
 R < 64. Its delay is mu = R at that edge, or 0 where R is negative. R falls
@@ -404,18 +410,22 @@ clock as the first ``afe_dac`` word computed with the new digital gain.
 ``afe_en`` is high in every clock in which ``afe_dac`` carries a window
 sample of any channel, and low otherwise.
 
-Channel occupancy. A channel is busy from its load until the last sample
-of its window has been in the ramp register, and idle from the next edge.
-A descriptor for a busy channel waits in the scheduler. The earlier burst's
-last sample is in the ramp register after edge t\ :sub:`L` + (K + S + 7) N
-+ 14, the next evaluation edge follows within one tick, and the later
-launch must be at least 32 clocks after that. Between the last symbol of
-one burst and the first symbol of the next there must therefore be at least
-(S + 8) N + 47 clocks plus the wait for a tick edge, 15.7 to 16.3 symbols in
-mode A and 16.0 to 16.5 in mode B at S = 6. A closer grant is dropped and
-reported. Coefficients are copied only while the channel is idle, so a
-later burst never changes the set that an earlier one is using. Release 2.0
-replaces this rule with the gap rule of section *Release 2.0*.
+Channel occupancy. A channel is busy from its load until the last sample of
+its window has been in the ramp register, and idle from the third edge after
+it. This holds in both modes, whether the window finished, was cut or was
+closed by a fault. A descriptor for a busy channel waits in the scheduler.
+The earlier burst's last sample is in the ramp register after edge
+t\ :sub:`L` + (K + S + 7) N + 14, so its channel is idle from edge
+t\ :sub:`L` + (K + S + 7) N + 17, and a tick edge at + 15 or + 16 still finds
+it busy. The next evaluation edge follows within one tick, and the later
+launch must be at least 32 clocks after that. Between the last symbol of one
+burst and the first symbol of the next there must therefore be at least
+(S + 8) N + 49 clocks plus the wait for a tick edge. At S = 6 that is 427
+clocks in mode A and 385 in mode B, or with the wait 15.8 to 16.3 symbols in
+mode A and 16.0 to 16.5 in mode B. A closer grant is dropped and reported.
+Coefficients are copied only while the channel is idle, so a later burst
+never changes the set that an earlier one is using. Release 2.0 replaces
+this rule with the gap rule of section *Release 2.0*.
 
 End of a burst, fault and underrun
 ----------------------------------
@@ -428,15 +438,18 @@ Sample c >= a then has weight min(w(c), 4 x 63 - 4 (c - a)), and the window
 closes after sample a + 63, or at its own end if that comes first. An open
 window therefore ramps down within 64 clocks. A window that is launched but
 not yet open opens under what is left of the limit, and one with
-a + 63 < 0 closes with no sample. While the fault stays, no descriptor is
+a + 63 < 0 closes with no sample. Such a window counts sample a + 63 as its
+last for the occupancy of its channel, as if it were in the ramp register
+after edge t\ :sub:`L` + 8N + 15 + a + 63 (edge k + 67), so the channel is
+idle from the third edge after that. While the fault stays, no descriptor is
 loaded or launched, and descriptors whose evaluation falls in that time are
-dropped and reported. A burst that
-is loaded but not yet launched is dropped and reported when its launch edge
-t\ :sub:`L` falls within the fault, that is, when the fault is sampled as 1
-at that edge. The scheduler then sends ``ctl_start`` together with
-``ctl_abort``, and the channel skips the burst's payload words and returns
-to idle instead of starting it. A loaded burst whose launch edge comes after
-the fault has ended is sent as usual, however close to it the fault ended.
+dropped and reported. A burst that is loaded but not yet launched is
+dropped and reported when its launch edge t\ :sub:`L` falls within the
+fault, that is, when the fault is sampled as 1 at that edge. The scheduler
+then sends ``ctl_start`` together with ``ctl_abort``, and the channel skips
+the burst's payload words and returns to idle instead of starting it. A
+loaded burst whose launch edge comes after the fault has ended is sent as
+usual, however close to it the fault ended.
 An earlier text of this section unloaded the burst when the fault started.
 The RTL and the model of every release follow the rule given here.
 ``mac_status`` shows the fault as a level.
@@ -457,8 +470,16 @@ the fault. In release 1.0 the warning is not read.
 A payload symbol whose word has not crossed into the core domain when it is
 needed is an underrun. The burst is then cut at that symbol, as if K had
 ended there, and the window closes with the ordinary ramp. The underrun is
-reported. Words of a dropped, cut or aborted burst are skipped in the queue
-as they arrive, so each burst only ever sends its own payload.
+reported. Symbol j of a burst (counting the preamble) is strobed in its
+slot, cycle t\ :sub:`L` + 3 + jN, and a word is needed by the slot of the
+first symbol that takes bits from it. To be sent, a word must be taken at
+the MAC port at least 36 core clocks before that slot. Between 36 and 12
+clocks before it either outcome can happen, depending on the phase of
+``clk_mac`` against the core clock, and a word taken later always meets an
+underrun. Once a fault's limit has closed the window, the later payload
+symbols are no longer needed, and no underrun is reported for them. Words
+of a dropped, cut or aborted burst are skipped in the queue as they arrive,
+so each burst only ever sends its own payload.
 
 Clocks, modes and resets
 ------------------------
@@ -504,18 +525,31 @@ chain is also cleared asynchronously while ``test_mode`` is low, and the
 functional chain while it is high, so each mode starts with only its own
 clocks running. ``test_mode`` changes only while both resets are asserted.
 
+A block for 5-65 MHz plants can run on ``clk_a`` and ``clk_mac`` alone, with
+``clk_b`` stopped from power-up. ``clk_b`` may also stop while the core
+reset is asserted, and it must run whenever ``rate_sel`` may change. The
+rate mux therefore also clears its ``clk_b`` chain once its ``clk_a`` chain
+has seen the core reset for five falling edges, so a stopped ``clk_b``
+cannot keep the core clock off. The core reset must be held low for at least
+8 ``clk_a`` cycles with ``clk_a`` running. A running ``clk_b`` has cleared
+its own chain well before that, so this clear never cuts a ``clk_b`` high
+phase. The rate logic resets to mode A, and the core tree comes out of a
+core reset on ``clk_a`` whatever ``rate_sel`` says.
+
 Rate change. ``rate_sel`` (1 = mode B) is synchronized into the core domain.
 A change stops the evaluation of descriptors within two clocks of reaching
 the core domain, and is released at the first tick edge at which every
 channel is idle and nothing is loaded. Bursts already loaded run to their
 end, and descriptors wait in the scheduler, where the drop rule applies to
-them as usual once evaluation resumes. The scheduler evaluates no
-descriptor until the mode flag shows the new rate. Because a waiting change
-stops new loads, a steady stream of grants cannot hold it off. The mode flag is the
-``clk_b`` enable of ``u_clk_rate``, synchronized into the core domain, so it
-changes after the clock has and never ahead of it. All conversions into
-clocks (TA, the fixed latency, the channel's N and carrier word) are made
-at evaluation with that flag. ``mac_status`` shows the flag.
+them as usual once evaluation resumes. The scheduler evaluates no descriptor
+until the mode flag shows the new rate. Because a waiting change stops new
+loads, a steady stream of grants cannot hold it off. If ``rate_sel`` returns
+to the running rate before the switch is made, no switch is made and
+evaluation resumes. The mode flag is the ``clk_b`` enable of ``u_clk_rate``,
+synchronized into the core domain, so it changes after the clock has and
+never ahead of it. All conversions into clocks (TA, the fixed latency, the
+channel's N and carrier word) are made at evaluation with that flag.
+``mac_status`` shows the flag.
 
 Resets. ``rst_core_n`` resets the core domain and ``rst_mac_n`` the MAC
 domain. Each asserts asynchronously and releases through a two-flop
@@ -524,23 +558,23 @@ other domain's reset through a synchronizer of its own, for assertion and
 release, and uses it as a synchronous clear of its side of every crossing:
 the command FIFO, the payload queues and ``mac_ready``. So a reset of one
 domain alone empties every crossing on both sides, and the running domain
-sees the clear only on its own clock edges. ``mac_ready`` is low while
-either domain is in reset or being cleared.
+sees the clear only on its own clock edges. Either reset also resets the
+MAC port's parser and ``mac_status`` at once, so ``mac_ready`` is low and
+``mac_status`` is 0 from the first ``clk_mac`` edge after either reset
+asserts, and no word is taken while either domain is in reset.
+``mac_ready`` rises only after both domains are out of reset and every
+crossing is clear.
 
 A core reset alone stops every burst at once (``tx_data`` and ``afe_dac`` go
 to 0 and ``afe_en`` low), and clears the scheduler, the top's registers and
 the partitions' registers. A MAC reset alone clears the parser, the command
 FIFO and the queues, and discards every descriptor that the scheduler
-holds, since their payload is gone. A burst on air then meets an underrun
-and ramps down. A burst that is already loaded in its channel but not yet
-launched is launched at its time, sends its preamble and is cut at its
-first payload symbol.
-
-Releases 1.0 to 1.2 do not meet this rule, which is their listed erratum.
-The set-up of a loaded burst has already fetched up to two payload words
-before the reset, and the burst sends the symbols of those words before it
-is cut, so a short burst can go out whole with no underrun reported.
-Release 2.0 meets the rule.
+holds, since their payload is gone. A burst on air still sends the symbols
+of the words that its read side had fetched before the reset. It is cut at
+the first payload symbol that takes bits from a word not yet fetched, as an
+underrun, and ramps down. A burst that is already loaded in its channel but
+not yet launched is launched at its time, sends its preamble and is cut at
+its first payload symbol, and the underrun is reported.
 
 In ``test_mode`` every reset synchronizer is bypassed so that scan controls
 every flop in the chains.
@@ -1229,14 +1263,14 @@ An underrun cuts a burst as in 1.x, and its end E is the slot of the cut
 symbol. A burst behind it still launches at its time, and its own window
 starts from zero.
 
-A MAC reset clears the queues as in 1.x, and with them every deferred
-count. The front end's burst then drops every payload word that it holds
-and fetches no more, so the rule of section *Clocks, modes and resets* is
-met. A burst that has not reached its payload is cut at its first payload
-symbol, so a loaded burst still launches at its time and sends only its
-preamble. A burst in its payload is cut at its next payload symbol. Either
-cut is reported as an underrun. A window whose burst has already ended runs
-to its end.
+A MAC reset clears the queues as in 1.x, and with them every deferred count.
+The front end's burst then drops every payload word that it holds and
+fetches no more. A burst that has not reached its payload is cut at its
+first payload symbol, as in 1.x, so a loaded burst still launches at its
+time and sends only its preamble. A burst in its payload is cut at its next
+payload symbol, without the symbols of the words that 1.x's read side has
+fetched. Either cut is reported as an underrun. A window whose burst has
+already ended runs to its end.
 
 A core reset stops both bursts at once, as in 1.x. The driver warning
 rejects evaluations only, and a rate change waits for every channel to be
@@ -1309,7 +1343,7 @@ What changes from 1.x
      - at every tick edge, with one rule while ``ctl_free`` is high and
        another while it is low
    * - Shortest gap on one channel
-     - (S + 8) N + 47 clocks plus a tick, about 16 symbols
+     - (S + 8) N + 49 clocks plus a tick, about 16 symbols
      - g\ :sub:`min` = 8 symbols, by the gap rule with T = 9N - 6
    * - Coefficient set
      - copied at the load
@@ -1329,9 +1363,6 @@ What changes from 1.x
    * - Fault
      - the channel's one launched or open window
      - every launched window, with the limit kept across the ramp restart
-   * - MAC reset with a loaded burst
-     - sends up to two fetched words (erratum)
-     - cut at its first payload symbol
    * - Partition outline
      - 1,200 x 1,428.84 um
      - derived again at 52% of 2.0's synthesized cells
