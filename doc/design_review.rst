@@ -136,9 +136,8 @@ named ``test=...`` is a run of the top-level testbench.
      - ``test=config_during_burst``
 
 The fix for S5 limits back-to-back bursts on one channel to a gap of
-(S + 8) N + 47 clocks plus up to one tick, about 16 symbols at S = 6, between
-the last symbol of
-one burst and the first of the next. A burst profile with a shorter guard
+(S + 8) N + 49 clocks plus up to one tick, about 16 symbols at S = 6, between
+the last symbol of one burst and the first of the next. A burst profile with a shorter guard
 time therefore loses every second grant on that channel. This is listed as
 an open weakness in the README. Release 2.0 brings the gap down to 8
 symbols (section *Release 2.0 review*).
@@ -450,9 +449,7 @@ both modes), ``chains`` (four or more bursts at g\ :sub:`min` with P = 0 and
 in modulation, differential encoding, preamble, coefficient set with a
 write between the two loads, timing advance, gain and carrier word). Ends
 and errors with two bursts in a channel are covered by ``underrun_pair``,
-``warning_pair`` and ``reset_mac_pair``. ``reset_mac_pair`` is also a test
-of the specification's MAC reset rule, which release 2.0 must pass and the
-1.x RTL fails by its erratum. The workload run prints
+``warning_pair`` and ``reset_mac_pair``. The workload run prints
 ``FIGURE min_gap_symbols``.
 
 Every case named here passes in the 2.0 bench (``signoff run --only bench``

@@ -426,7 +426,7 @@ Where requests meet
      - takes effect in the next sample that passes the gain stage, and
        ``afe_gain`` changes with the first ``afe_dac`` word at the new gain
 
-The table above holds for releases 1.0 to 1.2, and for release 2.0 except
+The table above holds for release 1.3, and for release 2.0 except
 where the table below gives another outcome. The table below also adds the
 cases that two bursts in one channel bring.
 

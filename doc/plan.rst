@@ -450,8 +450,6 @@ then sends ``ctl_start`` together with ``ctl_abort``, and the channel skips
 the burst's payload words and returns to idle instead of starting it. A
 loaded burst whose launch edge comes after the fault has ended is sent as
 usual, however close to it the fault ended.
-An earlier text of this section unloaded the burst when the fault started.
-The RTL and the model of every release follow the rule given here.
 ``mac_status`` shows the fault as a level.
 
 Release 1.1 also acts on the driver warning, ``afe_drv_status[1]``. It is
@@ -1333,7 +1331,7 @@ What changes from 1.x
    :header-rows: 1
 
    * - Point
-     - Releases 1.0 to 1.2
+     - Release 1.3
      - Release 2.0
    * - Bursts in a channel
      - one, from its load until its window has closed
@@ -1363,6 +1361,9 @@ What changes from 1.x
    * - Fault
      - the channel's one launched or open window
      - every launched window, with the limit kept across the ramp restart
+   * - MAC reset with a burst in its payload
+     - sends the symbols of the words already fetched, then cut
+     - cut at its next payload symbol
    * - Partition outline
      - 1,200 x 1,428.84 um
      - derived again at 52% of 2.0's synthesized cells
@@ -1379,8 +1380,8 @@ and the top's floorplan follows. The die-area goals of the locked limits
 move to the 2.0 outlines at 2.0's RTL freeze, and until then they stand as
 pending for 2.0.
 
-Release 1.2 stays buildable from the same checkout, and its files keep
-their bytes. The units that 2.0 changes live in ``rtl2/chan`` and
+Release 1.3 stays buildable from the same checkout, and 2.0 changes none
+of its files. The units that 2.0 changes live in ``rtl2/chan`` and
 ``rtl2/top`` under the module names of the units that they replace, and
 2.0's file lists take 1.x's with each changed file swapped for its twin.
 The 2.0 reference model is ``model/ubm_model_2.py``, which takes the
