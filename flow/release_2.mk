@@ -17,7 +17,8 @@ TOP_FILES_1 = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 CHAN_FILES_2 = $(call release_2_files,$(CHAN_FILES_1))
 TOP_FILES_2 = $(call release_2_files,$(TOP_FILES_1))
 
-CHAN_SETUP_2 = DESIGN_CONFIG=$(SOURCES_2)/flow/ubm_chan/config.mk WORK_HOME=$(BUILD_2)/ubm_chan \
+# 2.0 derives its partition outline again from its own cells
+CHAN_SETUP_2 = DESIGN_CONFIG=$(SOURCES_2)/flow/ubm_chan/config.mk WORK_HOME=$(BUILD_2)/ubm_chan PARTITION_CORE_HEIGHT= \
   VERILOG_FILES="$(addprefix $(SOURCES_2)/,$(CHAN_FILES_2))" \
   SDC_FILE=$(SOURCES_2)/$(call release_2_twin,constraints/ubm_chan/flow.sdc)
 TOP_SETUP_2 = DESIGN_CONFIG=$(SOURCES_2)/flow/ubm_top/config.mk WORK_HOME=$(BUILD_2)/ubm_top \

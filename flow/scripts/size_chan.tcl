@@ -56,6 +56,19 @@ set core_width [expr { ceil($core_width / $site_width) * $site_width }]
 set placed_area [expr { $cell_area * $::env(PLACED_AREA_GROWTH) + $macro_area }]
 set core_height [expr { $placed_area / ($::env(PARTITION_UTILIZATION) / 100.0) / $core_width }]
 set core_height [expr { ceil($core_height / $row_height) * $row_height }]
+
+# A fixed height keeps the outline of the locked limits, as long as the cells still fit within the
+# utilization band
+if { [info exists ::env(PARTITION_CORE_HEIGHT)] && $::env(PARTITION_CORE_HEIGHT) ne "" } {
+  set derived_height $core_height
+  set core_height $::env(PARTITION_CORE_HEIGHT)
+  set utilization [expr { 100.0 * $placed_area / ($core_width * $core_height) }]
+  utl::info FLW 902 [format "Core height %.2f um fixed, %.2f um derived, %.1f%% utilization" \
+    $core_height $derived_height $utilization]
+  if { $utilization > $::env(PARTITION_UTILIZATION) + $::env(PARTITION_UTILIZATION_BAND) } {
+    utl::error FLW 903 [format "Utilization %.1f%% at the fixed core height is above the band." $utilization]
+  }
+}
 set stack_height [expr { double([$queue0 getHeight] + [$queue1 getHeight]) / $dbu \
   + $::env(MACRO_CHANNEL) + 2 * [lindex $::env(MACRO_HALO) 1] }]
 if { $core_height < $stack_height } {

@@ -19,6 +19,9 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 # integration notes, section Floorplan).
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/size_chan.tcl
 export PARTITION_UTILIZATION = 52
+export PARTITION_UTILIZATION_BAND = 3
+# Release 1.x keeps the outline of its RTL freeze (1,200 x 1,428.84 um), which the locked die area holds
+export PARTITION_CORE_HEIGHT = 1406.16
 export PLACED_AREA_GROWTH = 1.06
 export PARTITION_MARGIN = 10
 export MACRO_CHANNEL = 100
