@@ -24,17 +24,19 @@ module ubm_tb;
     localparam int BIT_WORKLOAD = 61;
     localparam int BIT_TEST = 62;
 
-    // Fields of a MAC stream word
+    // Fields of a MAC stream word. The release fields sit on a packet's first word, and BIT_WITHOUT_ROOM on the word
+    // after it marks a segment that goes whatever its room bit shows.
     localparam int BIT_START = 63;
     localparam int BIT_LAST = 62;
     localparam int BIT_PROLOGUE = 61;
+    localparam int BIT_WITHOUT_ROOM = 61;
 
     localparam real PERIOD_B_NS = 8.1380;
     localparam real PERIOD_MAC_NS = 10.0;
     localparam real PERIOD_SCAN_NS = 40.0;
 
-    // MAC-side margins, in clk_mac cycles. The MAC domain takes the core reset through a two-flop synchronizer for
-    // assertion too, and clears mac_ready on the edge after, so mac_ready may stay high for three edges.
+    // MAC-side margins, in clk_mac cycles. A reset in a case is judged from the first clk_mac edge after it is
+    // asserted. The power-up resets get a few edges, since a gate-level run starts from random flops.
     localparam int RESET_GRACE = 3;
     localparam int STATUS_BLIND = 8;
     localparam int FAULT_SETTLE = 8;
@@ -48,6 +50,7 @@ module ubm_tb;
     logic clk_scan = 1'b0;
     real  half_a_ns = 3.6169;
     bit   scan_clock_on = 1'b1;
+    bit   clock_b_on = 1'b1;
 
     initial begin : clock_a
         real period_ns;
@@ -59,10 +62,11 @@ module ubm_tb;
         end
     end
 
+    // clk_b stays low while clock_b_on is 0, as in a chip that starts it only for mode B
     initial begin : clock_b
         #1.3;
         forever begin
-            #(PERIOD_B_NS / 2.0) clk_b = ~clk_b;
+            #(PERIOD_B_NS / 2.0) clk_b = ~clk_b & clock_b_on;
         end
     end
 
@@ -181,6 +185,7 @@ module ubm_tb;
     logic [17:0] status_seen = 18'd0;
     logic [17:0] status_before = 18'd0;
     int          reset_samples = 0;
+    real         reset_asserted_ns = 0.0;
     int          blind = STATUS_BLIND;
     int          fault_stable = 0;
     logic        fault_before = 1'b0;
@@ -217,6 +222,10 @@ module ubm_tb;
     int gap_symbol_clocks = 0;
     int gap_span = 0;
     int gap_expected = 0;
+    int gain_window_count = 0;
+    int gain_window_from [0:ARMED-1];
+    int gain_window_to [0:ARMED-1];
+    int gain_window_seen [0:ARMED-1];
 
     // Counts for the run's summary
     longint compared_edges = 0;
@@ -287,11 +296,15 @@ module ubm_tb;
                 continue;
             end else if (command == "watchdog") begin
                 void'($sscanf(line, "%s %f", command, watchdog_us));
-            end else if (command == "scan_clock_stopped") begin
+            end else if (command == "scan_clock_stopped" || command == "clock_b_stopped") begin
                 if ($realtime > 0.0) begin
-                    abandon("case error: a case with scan_clock_stopped must come first in its run");
+                    abandon({"case error: a case with ", command, " must come first in its run"});
                 end
-                scan_clock_on = 1'b0;
+                if (command == "scan_clock_stopped") begin
+                    scan_clock_on = 1'b0;
+                end else begin
+                    clock_b_on = 1'b0;
+                end
             end else if (command != "") begin
                 script_lines.push_back(line);
             end
@@ -325,6 +338,11 @@ module ubm_tb;
                 end
                 packet_first[packet_count] = index;
                 packet_lane[packet_count] = lane_of(mac_mem[index][31:0]);
+
+                // A segment sent without room keeps its place in the command stream, which never waits for room
+                if (packet_lane[packet_count] < 8 && mac_mem[index + 1][BIT_WITHOUT_ROOM]) begin
+                    packet_lane[packet_count] = 8;
+                end
                 packet_phase[packet_count] = int'(mac_mem[index][60:52]);
                 packet_edge[packet_count] = int'(mac_mem[index][51:32]);
                 packet_prologue[packet_count] = mac_mem[index][BIT_PROLOGUE];
@@ -402,13 +420,15 @@ module ubm_tb;
             held_cycles++;
         end
 
-        // Quiet while either domain is in reset
-        if (reset_samples > RESET_GRACE) begin
+        // Quiet while either domain is in reset, so that no word is taken at an edge after the assertion
+        if (in_reset && (checking ? reset_asserted_ns < $realtime : reset_samples > RESET_GRACE)) begin
             if (mac_ready !== 1'b0) begin
-                fail("mac_ready is high while a domain is in reset");
+                fail($sformatf("mac_ready is high while a domain is in reset, %0.1f ns after the assertion",
+                               $realtime - reset_asserted_ns));
             end
             if (mac_status !== 18'd0) begin
-                fail($sformatf("mac_status is %h while a domain is in reset", mac_status));
+                fail($sformatf("mac_status is %h while a domain is in reset, %0.1f ns after the assertion", mac_status,
+                               $realtime - reset_asserted_ns));
             end
         end
         if (in_reset) begin
@@ -508,17 +528,6 @@ module ubm_tb;
         end
     end
 
-    // mac_status is 0 from the first sample after rst_mac_n is asserted, since that reset asserts at once
-    initial begin : mac_reset_watch
-        forever begin
-            @(negedge clk_mac);
-            #(PERIOD_MAC_NS / 2.0 - 0.5);
-            if (checking && !rst_mac_n && mac_status !== 18'd0) begin
-                fail($sformatf("mac_status is %h with rst_mac_n asserted", mac_status));
-            end
-        end
-    end
-
     // Released in test, the block runs on clk_scan alone, and mac_ready and every room bit must rise
     localparam int TEST_SETTLE = 32;
 
@@ -578,6 +587,13 @@ module ubm_tb;
         if (core_level && mac_level && (!rst_core_n || !rst_mac_n) && stream_on) begin
             after_reset = 1'b1;
             ready_delay = 0;
+        end
+        if ((!core_level && rst_core_n) || (!mac_level && rst_mac_n)) begin
+            reset_asserted_ns = $realtime;
+            if (mac_valid && mac_level) begin
+                $display("rst_core_n falls at %0.1f ns while the MAC presents word %0d of packet %0d", $realtime,
+                         packet_words, packet_now);
+            end
         end
         rst_core_n = core_level;
         rst_mac_n = mac_level;
@@ -702,10 +718,29 @@ module ubm_tb;
         either_compare(1, either_mem[index], k, name);
     endtask
 
+    // A transmit-gain write released at the start of a gain window may reach afe_gain at any edge of the window,
+    // since its crossing time is not known to the case. Once the new code shows, it must stay.
+    function automatic logic [5:0] gain_expected(input int index, input int k);
+        logic [5:0] code;
+        logic [5:0] after;
+        code = edge_mem[index][51:46];
+        for (int i = 0; i < gain_window_count; i++) begin
+            if (k >= gain_window_from[i] && k < gain_window_to[i]) begin
+                after = edge_mem[index - k + gain_window_to[i]][51:46];
+                if (gain_window_seen[i] < 0 && afe_gain === after) begin
+                    gain_window_seen[i] = k;
+                end
+                code = gain_window_seen[i] >= 0 ? after : edge_mem[index - k + gain_window_from[i]][51:46];
+            end
+        end
+        return code;
+    endfunction
+
     // Checks of one phase edge
     task automatic check_edge(input int index, input int k, input string name);
         logic [63:0] word;
         logic [13:0] expected_dac;
+        logic [5:0]  expected_gain;
         int          column;
         check_either(index, k, name);
         word = edge_mem[index];
@@ -713,9 +748,10 @@ module ubm_tb;
             compared_edges++;
         end
         if (word[BIT_COMPARE]) begin
-            if (afe_dac !== word[45:32] || afe_gain !== word[51:46] || afe_en !== word[BIT_EN]) begin
+            expected_gain = gain_expected(index, k);
+            if (afe_dac !== word[45:32] || afe_gain !== expected_gain || afe_en !== word[BIT_EN]) begin
                 fail($sformatf("%s edge %0d: afe_dac %0d afe_gain %0d afe_en %b, expected %0d %0d %b", name, k,
-                               $signed(afe_dac), afe_gain, afe_en, $signed(word[45:32]), word[51:46], word[BIT_EN]));
+                               $signed(afe_dac), afe_gain, afe_en, $signed(word[45:32]), expected_gain, word[BIT_EN]));
             end else if (word[BIT_WORKLOAD] && afe_en) begin
                 workload_samples++;
             end
@@ -797,6 +833,7 @@ module ubm_tb;
             measured[i] = 0;
             peak_edge[i] = -1;
             peak_value[i] = -1;
+            gain_window_seen[i] = -1;
         end
         run_edge = 0;
         current_phase = id;
@@ -879,11 +916,19 @@ module ubm_tb;
                 gap_smallest = (gap_smallest < 0 || gap_found < gap_smallest) ? gap_found : gap_smallest;
             end
         end
+        for (int i = 0; i < gain_window_count; i++) begin
+            if (gain_window_seen[i] >= 0) begin
+                $display("%s: afe_gain shows code %0d from edge %0d, in the window from edge %0d to %0d", name,
+                         edge_mem[first + gain_window_to[i]][51:46], gain_window_seen[i], gain_window_from[i],
+                         gain_window_to[i]);
+            end
+        end
         if (alt_columns > 0 && edge_mem[first][BIT_BY_GAIN] && column_now != alt_columns - 1) begin
             fail($sformatf("%s: afe_gain reached only the gain step %0d of %0d", name, column_now, alt_columns - 1));
         end
         measure_count = 0;
         peak_count = 0;
+        gain_window_count = 0;
         tail_from = -1;
         tail_to = -1;
         gap_from = -1;
@@ -951,6 +996,29 @@ module ubm_tb;
         repeat (64) idle_cycle();
     endtask
 
+    // Both resets and the stop of clk_b at one instant, 1 ns into the low phase of clk_b, so that clk_b makes no
+    // edge after the assertion. rate_sel falls with them, and the block must come out of reset on clk_a.
+    task automatic stop_clock_b_in_reset(input int cycles);
+        if (!use_b) begin
+            abandon("case error: clock_b_stop_in_reset outside mode B");
+        end
+        @(negedge clk_b);
+        #1.0;
+        set_reset(1'b0, 1'b0);
+        clock_b_on = 1'b0;
+        rate_sel = 1'b0;
+        use_b = 1'b0;
+        mode_expect = 0;
+        $display("both resets asserted and clk_b stopped at %0.1f ns", $realtime);
+        repeat (cycles) idle_cycle();
+        set_reset(1'b1, 1'b1);
+        wait_ready(READY_SETTLE, "the resets that stopped clk_b");
+        repeat (16) idle_cycle();
+        if (afe_gain !== 6'd0) begin
+            fail($sformatf("afe_gain is %0d after the resets that stopped clk_b", afe_gain));
+        end
+    endtask
+
     // Status toggles counted since the last check, and the toggle levels
     task automatic check_status(input int expected [0:7], input logic [7:0] mask, input logic [7:0] levels,
                                 input string name);
@@ -1003,6 +1071,18 @@ module ubm_tb;
                                  gap_expected);
             end else if (command == "tail") begin
                 parsed = $sscanf(line, "%s %d %d %d", command, tail_from, tail_to, tail_limit);
+            end else if (command == "gain_window") begin
+                parsed = $sscanf(line, "%s %d %d", command, values[0], values[1]);
+                gain_window_from[gain_window_count] = values[0];
+                gain_window_to[gain_window_count] = values[1];
+                gain_window_count++;
+            end else if (command == "clock_b_start") begin
+                clock_b_on = 1'b1;
+                $display("clk_b starts at %0.1f ns", $realtime);
+                repeat (16) idle_cycle();
+            end else if (command == "clock_b_stop_in_reset") begin
+                parsed = $sscanf(line, "%s %d", command, values[0]);
+                stop_clock_b_in_reset(values[0]);
             end else if (command == "peak") begin
                 parsed = $sscanf(line, "%s %d %d %d", command, values[0], values[1], values[2]);
                 peak_from[peak_count] = values[0];
@@ -1064,6 +1144,7 @@ module ubm_tb;
         use_b = 1'b0;
         mode_expect = 0;
         scan_clock_on = 1'b1;
+        clock_b_on = 1'b1;
         hold_clocks_in_test = 1'b0;
         script_lines.delete();
         watchdog_us = 0.0;
@@ -1079,6 +1160,7 @@ module ubm_tb;
         either_open = 1'b0;
         measure_count = 0;
         peak_count = 0;
+        gain_window_count = 0;
         tail_from = -1;
         tail_to = -1;
         gap_from = -1;

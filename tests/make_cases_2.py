@@ -37,10 +37,11 @@ BIT_BY_GAIN = 60
 BIT_WORKLOAD = 61
 BIT_TEST = 62
 
-# MAC stream word fields
+# MAC stream word fields; BIT_WITHOUT_ROOM is on the word after the header
 BIT_START = 63
 BIT_LAST = 62
 BIT_PROLOGUE = 61
+BIT_WITHOUT_ROOM = 61
 
 # The partitions see a MAC reset through a synchronizer some clocks after the pin. Cases keep their outcome the same
 # for any lag within a few clocks of this one.
@@ -156,25 +157,30 @@ class Phase:
 
     # MAC packets, written out at finish with the prologue first and then by release edge, since the bench never lets
     # a packet overtake an earlier one of its own queue or of the command stream
-    def packet(self, words, at):
+    def packet(self, words, at, without_room=False):
+        """A packet released at edge at, or in the prologue. A segment without_room goes whatever its queue's room bit
+        shows, in order with the descriptors and configuration."""
         assert at is None or 0 <= at < self.count
-        self.packets.append((at is not None, at or 0, len(self.packets), words))
+        assert not without_room or (words[0] >> 28 == 2 and len(words) > 1)
+        self.packets.append((at is not None, at or 0, len(self.packets), words, without_room))
 
     def write_packets(self):
-        # The scheduler is sure to take three descriptors a channel while afe_ts holds, and a fourth may wait in the
-        # command FIFO and hold every packet behind it, so the prologue sends no more than three
+        # The scheduler holds four descriptors a channel. The prologue sends no more than three, so that only the
+        # phases made for it rely on the fourth place.
         ahead = [0] * 4
-        for timed, _, _, words in self.packets:
+        for timed, _, _, words, _ in self.packets:
             if not timed and words[0] >> 28 == 1:
                 ahead[words[0] >> 26 & 3] += 1
         assert max(ahead) <= 3, f"{self.name}: {ahead} descriptors in the prologue"
-        for timed, at, _, words in sorted(self.packets):
+        for timed, at, _, words, without_room in sorted(self.packets):
             for index, word in enumerate(words):
                 entry = word & 0xFFFFFFFF
                 if index == 0:
                     entry |= 1 << BIT_START
                     entry |= (self.id & 0x1FF) << 52
                     entry |= (at & 0xFFFFF) << 32 if timed else 1 << BIT_PROLOGUE
+                if index == 1 and without_room:
+                    entry |= 1 << BIT_WITHOUT_ROOM
                 if index == len(words) - 1:
                     entry |= 1 << BIT_LAST
                 self.case.mac.append(entry)
@@ -208,10 +214,10 @@ class Phase:
         if model:
             self.block.descriptor(self.model_edge(at, True), channel, queue, coef_set, profile, symbols, grant)
 
-    def payload(self, channel, queue, words, at=None, model=True):
+    def payload(self, channel, queue, words, at=None, model=True, without_room=False):
         for start in range(0, len(words), 64):
             chunk = words[start:start + 64]
-            self.packet([(2 << 28) | (channel << 26) | (queue << 25) | len(chunk)] + chunk, at)
+            self.packet([(2 << 28) | (channel << 26) | (queue << 25) | len(chunk)] + chunk, at, without_room)
         if model:
             self.block.payload(channel, queue, words)
 
@@ -395,6 +401,17 @@ class Case:
     def rate(self, value):
         self.rate_sel = value
         self.script.append(f"rate {value} 20000")
+
+    def clock_b_start(self):
+        self.script.append("clock_b_start")
+
+    def stop_clock_b_in_reset(self, cycles):
+        """Both resets and the stop of clk_b at one instant in mode B, released after cycles of clk_a with rate_sel
+        at A."""
+        assert self.rate_sel == 1 and cycles >= 8
+        self.script.append(f"clock_b_stop_in_reset {cycles}")
+        self.core_reset()
+        self.rate_sel = 0
 
     def write(self, extra=()):
         folder = CASES / self.name
@@ -838,7 +855,51 @@ def case_late_grants():
     phase.finish()
     skips_and_cuts(case)
     carry_tick(case)
+    segment_to_full_queue(case)
     case.write()
+
+
+def segment_to_full_queue(case):
+    """A segment to a queue that holds 256 words, sent whatever its room bit shows: a MAC fault, whose words must be
+    dropped. On every channel one queue is filled with the payload of three bursts whose descriptors follow the extra
+    segment of 1, 64, 2 or 37 words. X sends the first 6 words, Y is a grant in the past whose 244 words are skipped
+    behind X, and W sends the last 6, so both ends of the stored words go on air. A later burst Z on the same queue
+    must then send its own words. Room shows low from 177 words on, so the last 64 of the 256 also go without room,
+    and they must all be stored."""
+    start = 320000
+    ts = ticks(start, 6400, "A")
+    phase = case.phase("segment_to_full_queue", "A", ts)
+    send_profile = profile_word(QAM64, 0, 8, 500)
+    skip_profile = profile_word(QAM64, 0, 0, 0)
+    for channel in range(4):
+        phase.config(channel, PROFILE_BASE + 4, [send_profile, skip_profile])
+        phase.config(channel, TIMING_ADVANCE, 0)
+    sent = 32
+    skipped = symbols_for(skip_profile, 244)
+    assert payload_words_needed(send_profile, sent) == 6 and payload_words_needed(skip_profile, skipped) == 244
+
+    # The 368 words sent without room take some 500 clocks on the MAC stream, and the descriptors follow them
+    plans = ((0, 0, 1), (1, 1, 64), (2, 1, 2), (3, 0, 37))
+    for channel, queue, extra in plans:
+        stored = random_words(950 + channel, 256)
+        phase.payload(channel, queue, stored[:192])
+        phase.payload(channel, queue, stored[192:], at=5, without_room=True)
+        phase.payload(channel, queue, random_words(960 + channel, extra), at=5, model=False, without_room=True)
+    for channel, queue, _ in plans:
+        grant_x = start + 100 + channel
+        grant_w = gap_grant(grant_x, 8 + sent, 16)
+        phase.descriptor(channel, queue, 0, 4, sent, grant_x, at=5)
+        phase.descriptor(channel, queue, 1, 5, skipped, start - 1000, at=5)
+        phase.descriptor(channel, queue, 1, 4, sent, grant_w, at=5)
+        phase.run()
+        (launch_w,) = [e["t_L"] for e in launches_of(phase, channel)][1:]
+        phase.burst(channel, queue, 0, 4, 40, gap_grant(grant_w, 8 + sent, 16), at=launch_w + 100)
+    phase.run()
+    assert [e["reason"] for e in drops_of(phase)] == ["far"] * 4
+    for channel in range(4):
+        assert launch_gaps(phase, channel) == [16, 16], launch_gaps(phase, channel)
+    assert not phase.events("underrun")
+    phase.finish()
 
 
 def queue_words(case, channel, queue):
@@ -1068,7 +1129,74 @@ def case_reset_core():
     assert [(e["edge"], e["reason"]) for e in phase.events("drop")] == [(evaluation, "warning")]
     assert len(phase.events("launch")) == 1
     phase.finish()
-    case.write()
+    core_reset_in_stream(case)
+    clock_b_stopped_in_reset(case)
+
+    # clk_b never runs before clock_b_stopped_in_reset starts it, as in a chip that uses mode A alone
+    case.write(extra=["clock_b_stopped"])
+
+
+def core_reset_in_stream(case):
+    """A core reset alone while the MAC presents a word in every clk_mac cycle. The words are one-word packets of a
+    type that the parser ignores, so that the reset falls between packets. From the first clk_mac edge after the
+    assertion mac_ready must be low and mac_status 0, and after the reset the registers and a burst are sent again."""
+    ts = ticks(30000, 4000, "A")
+    phase = case.phase("core_reset_in_stream", "A", ts)
+    phase.config(1, CARRIER["A"], carrier_word(23.0, "A"))
+    phase.config(1, CHANNEL_GAIN, 1500)
+    phase.config(1, TIMING_ADVANCE, 0)
+    phase.top_config(top_gain_word(200, 27))
+    phase.burst(1, 1, 0, 0, 80, 30040)
+    phase.run()
+    (first, last), = window_range(phase, 1)
+    reset_edge = first + 600
+    assert reset_edge + 300 < last
+
+    # About 20 words go before the reset and 20 wait through it
+    for _ in range(40):
+        phase.packet([0x00000000], reset_edge - 30)
+    phase.core_reset(reset_edge, 40)
+    settle = reset_edge + 600
+    sent = reset_edge + 10
+    phase.new_segment(settle)
+    phase.segments[0].hi = reset_edge
+    phase.config(1, CARRIER["A"], carrier_word(27.0, "A"), at=sent)
+    phase.config(1, CHANNEL_GAIN, 1200, at=sent)
+    phase.config(1, TIMING_ADVANCE, 20, at=sent)
+    phase.top_config(top_gain_word(215, 19), at=sent)
+    phase.burst(1, 0, 1, 1, 60, ts[settle] + 10, at=sent)
+    phase.run()
+    assert len(phase.events("launch", 1)) == 1
+    assert min(e["first_dac_cycle"] for e in phase.events("window_open", 1)) > settle
+    phase.finish()
+
+
+def clock_b_stopped_in_reset(case):
+    """clk_b starts, and mode B runs a burst. Then both resets are asserted and clk_b stops at the same instant, with
+    rate_sel back at A, as at a power-up without clk_b. The core must come out of the reset on clk_a, mac_ready must
+    rise, and the registers and a burst sent after it must be exact."""
+    case.clock_b_start()
+    case.rate(1)
+    phase = case.phase("mode_b_before_clock_b_stops", "B", ticks(32000, 2800, "B"))
+    phase.config(2, CARRIER["B"], carrier_word(13.0, "B"))
+    phase.config(2, CHANNEL_GAIN, 1300)
+    phase.config(2, TIMING_ADVANCE, 0)
+    phase.top_config(top_gain_word(205, 33))
+    phase.burst(2, 0, 0, 0, 40, 32040)
+    phase.run()
+    assert len(phase.events("launch")) == 1
+    phase.finish()
+
+    case.stop_clock_b_in_reset(40)
+    phase = case.phase("mode_a_after_clock_b_stops", "A", ticks(34000, 2800, "A"))
+    phase.config(2, CARRIER["A"], carrier_word(31.0, "A"))
+    phase.config(2, CHANNEL_GAIN, 1700)
+    phase.config(2, TIMING_ADVANCE, 0)
+    phase.top_config(top_gain_word(225, 6))
+    phase.burst(2, 1, 1, 1, 40, 34040)
+    phase.run()
+    assert len(phase.events("launch")) == 1
+    phase.finish()
 
 
 def case_reset_mac():
@@ -1523,6 +1651,7 @@ def case_config_during_burst():
     writes_after_mac_resets(case)
     writes_at_launches(case)
     alternative = gain_cut_at_loads(case)
+    scheduler_places(case)
     case.write(extra=["mac_gaps 7"])
     write_either(case, alternative)
 
@@ -1667,6 +1796,76 @@ def gain_cut_at_loads(case):
             alternative[first + k] = (((other.dac[k] & 0x3FFF) << 32) | ((other.gain[k] & 0x3F) << 46)
                                       | ((other.en[k] & 1) << BIT_EN))
     return alternative
+
+
+# Edges in which a transmit-gain write released at the first may reach afe_gain
+GAIN_WINDOW = 250
+
+
+def scheduler_places(case):
+    """Four descriptors wait for a channel whose front end is busy with a burst on air. The scheduler holds all four,
+    so a descriptor for another channel and a transmit-gain write sent behind them pass at once: the descriptor
+    launches 600 clocks after it is sent, and the gain code reaches afe_gain within GAIN_WINDOW edges. Channel 2 gets
+    its four back to back during a 120-symbol burst, with channel 3's descriptor behind them. Once channel 2's first
+    waiting burst has launched, channel 0 gets its four 300 clocks apart during a 300-symbol burst, with channel 1's
+    behind them. Only the gain code changes, so afe_dac does not depend on when the write lands."""
+    n = N["A"]
+    start = 225000
+    count = 15400
+    ts = ticks(start, count, "A")
+    phase = case.phase("scheduler_places", "A", ts)
+    long_profile = profile_word(QAM16, 0, 0, 0)
+    short_profile = profile_word(QPSK, 1, 0, 0)
+
+    # The channel gain of channel 0 is one of two values after gain_cut_at_loads, so every gain is written again
+    for channel in range(4):
+        phase.config(channel, PROFILE_BASE + 6, [long_profile, short_profile])
+        phase.config(channel, CHANNEL_GAIN, 1400)
+        phase.config(channel, TIMING_ADVANCE, 0)
+    digital = case.top_gain & 0x3FF
+    latency = fixed_latency(SPAN, n)
+
+    # Channel on air, the channel behind, symbols on air, launch edge, spacing of the four and the new gain code
+    rounds = ((2, 3, 120, 400, 0, 47), (0, 1, 300, 4300, 300, 5))
+    grants = {}
+    for channel, _, symbols, launch, _, _ in rounds:
+        grants[channel] = ts[launch + latency]
+        phase.burst(channel, 0, 0, 6, symbols, grants[channel])
+    phase.run()
+
+    behind = {}
+    first_sent = {}
+    for channel, other, symbols, _, spacing, code in rounds:
+        launch = launches_of(phase, channel)[0]["t_L"]
+        sent = [launch + 300 + spacing * index for index in range(4)]
+        grant = gap_grant(grants[channel], symbols, 16)
+        for index, at in enumerate(sent):
+            phase.burst(channel, index & 1, index & 1, 7, 10, grant, at=at)
+            grant = gap_grant(grant, 10, G_MIN)
+        behind[other] = sent[-1] + spacing
+        first_sent[channel] = sent[0]
+        phase.burst(other, 1, 1, 6, 40, ts[behind[other] + 600 + latency], at=behind[other])
+        phase.top_config(top_gain_word(digital, code), at=behind[other])
+        phase.armed.append(f"gain_window {behind[other]} {behind[other] + GAIN_WINDOW}")
+    out = phase.run()
+
+    # The four wait until the burst on air has ended, and the descriptor behind them launches before the first of
+    # them, so a scheduler that held only three would leave it in the command FIFO until it is too late
+    for channel, other, _, _, _, code in rounds:
+        end = next(e["edge"] for e in phase.events("end") if e["channel"] == channel)
+        waited = [e["edge"] for e in phase.events("load") if e["channel"] == channel][1:]
+        assert len(waited) == 4 and min(waited) > end
+        assert launch_gaps(phase, channel) == [16, G_MIN, G_MIN, G_MIN], launch_gaps(phase, channel)
+        (launch,) = launches_of(phase, other)
+        assert abs(launch["t_L"] - behind[other] - 600) <= 14
+        assert launch["t_L"] < launches_of(phase, channel)[1]["t_L"]
+        changed = next(k for k in range(count) if out.gain[k] == code)
+        assert behind[other] < changed < behind[other] + GAIN_WINDOW
+    assert first_sent[0] > launches_of(phase, 2)[1]["t_L"] + 300
+    assert not drops_of(phase) and not phase.events("underrun")
+
+    # The MAC resets of the phases before leave the toggle levels unspecified, so only the counts are compared
+    phase.finish(levels=(0x00, 0))
 
 
 def case_scan_clock_stopped():
