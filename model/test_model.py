@@ -7,8 +7,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ubm_model import (MODE_N, Block, channel_stages, channel_window, drop_reason, fixed_latency,  # noqa: E402
-                       interpolate, map_symbols, payload_words_needed, pre_equalize, tick_schedule,
+from ubm_model import (DAC_AFTER_RAMP, MODE_N, Block, channel_stages, channel_window, drop_reason,  # noqa: E402
+                       fixed_latency, interpolate, map_symbols, payload_words_needed, pre_equalize, tick_schedule,
                        unit_coefficients)
 
 SPAN = 8
@@ -272,6 +272,158 @@ def test_warning_with_fault_is_fault():
                                            "drop")] == ["fault"]
 
 
+# payload queues and the MAC reset
+
+
+QAM64 = 4
+
+
+def queue_burst(grant, symbols, profile=QAM64, edge=0):
+    """A burst on channel 0, queue 0, whose payload the caller gives."""
+    block = single_burst(0, grant, profile=profile, payload_symbols=symbols, payload=[], descriptor_edge=edge)
+    block.payloads[0][0] = []
+    return block
+
+
+def test_segment_to_full_queue_is_dropped():
+    # 256 words wait for a 40-symbol burst (8 words) and a discard of 248; a segment that finds them all there
+    # leaves no word, and the burst and the one after the discard send their own payload
+    ts = tick_schedule(7000, 4500, "B")
+    generator = random.Random(17)
+    first = [generator.getrandbits(32) for _ in range(8)]
+    skipped = [generator.getrandbits(32) for _ in range(248)]
+    last = [generator.getrandbits(32) for _ in range(8)]
+    later = boundary_edge(ts, 7030)
+    for count in (1, 2, 63, 64):
+        block = queue_burst(7000 + 40, 40, edge=200)
+        block.payload(0, 0, first + skipped)
+        block.payload(0, 0, [generator.getrandbits(32) for _ in range(count)], edge=100)
+        block.descriptor(200, 0, 0, 0, 0, 1322, 7000 - 10)
+        block.descriptor(later, 0, 0, 0, 0, 40, 7000 + 200)
+        block.payload(0, 0, last)
+        out = block.run(ts, 4500, "B")
+        assert [(e["edge"], e["dropped"]) for e in events_of(out, "queue_full")] == [(100, count)], \
+            f"{count} words to a full queue: {events_of(out, 'queue_full')}"
+        alone = queue_burst(7000 + 40, 40, edge=200)
+        alone.payload(0, 0, first)
+        alone.descriptor(later, 0, 0, 0, 0, 40, 7000 + 200)
+        alone.payload(0, 0, last)
+        assert out.dac == alone.run(ts, 4500, "B").dac, f"{count} words to a full queue changed the bursts"
+
+
+def test_segment_to_nearly_full_queue_keeps_what_fits():
+    ts = tick_schedule(7000, 2500, "B")
+    generator = random.Random(19)
+    skipped = [generator.getrandbits(32) for _ in range(250)]
+    extra = [generator.getrandbits(32) for _ in range(10)]
+    after = [generator.getrandbits(32) for _ in range(2)]
+    block = queue_burst(7000 - 10, 1333, edge=200)
+    block.payload(0, 0, skipped)
+    block.payload(0, 0, extra, edge=100)
+    block.payload(0, 0, after)
+    block.descriptor(200, 0, 0, 0, 0, 40, 7000 + 60)
+    out = block.run(ts, 2500, "B")
+    assert [e["dropped"] for e in events_of(out, "queue_full")] == [4], "6 of 10 words fit after 250"
+    alone = queue_burst(7000 + 60, 40)
+    alone.payload(0, 0, extra[:6] + after)
+    assert out.dac == alone.run(ts, 2500, "B").dac, "the burst after the discard did not get the words that fit"
+
+
+def preamble_burst(grant, preamble, payload):
+    block = queue_burst(grant, 40, profile=QAM64 | (preamble << 4))
+    for address in range(0x40, 0x100):
+        block.config(-1, 0, address, 0x9C63_5A1E ^ (address * 0x0101_0101))
+    block.payload(0, 0, payload)
+    return block
+
+
+def test_mac_reset_cuts_loaded_burst_at_payload():
+    ts = tick_schedule(7000, 3000, "B")
+    generator = random.Random(23)
+    words = [generator.getrandbits(32) for _ in range(8)]
+    for preamble in (8, 40):
+        plain = preamble_burst(7000 + 60, preamble, words).run(ts, 3000, "B")
+        load = events_of(plain, "load")[0]["edge"]
+        launch = events_of(plain, "launch")[0]
+        assert launch["t_L"] > load + 150, "the launch must come well after the reset"
+        block = preamble_burst(7000 + 60, preamble, words)
+        block.descriptor(load + 20, 0, 0, 0, 0, 40, 7000 + 200)
+        block.mac_reset(load + 100)
+        out = block.run(ts, 3000, "B")
+        assert [(e["edge"], e["symbol"]) for e in events_of(out, "underrun")] == [(launch["t_L"], preamble)], \
+            f"P {preamble}: underrun {events_of(out, 'underrun')}"
+        assert len(events_of(out, "launch")) == 1, f"P {preamble}: the waiting descriptor was not discarded"
+        closed = events_of(out, "window_close")[0]
+        assert closed["samples"] == (preamble + SPAN - 1) * 24, f"P {preamble}: {closed['samples']} samples"
+        symbols = map_symbols(QAM64 | (preamble << 4), block.channels[0].cfgram[0x40:], [], 0)
+        expected = channel_window("B", SPAN, UNIT, symbols, launch["mu"], 0, 2048)
+        first = events_of(out, "window_open")[0]["first_dac_cycle"]
+        assert out.channel_samples[0][first:first + len(expected)] == expected, f"P {preamble}: window differs"
+
+
+def test_mac_reset_and_burst_on_air():
+    ts = tick_schedule(7000, 3000, "B")
+    words = [0x1234_5678] * 8
+    plain = preamble_burst(7000 + 60, 8, words).run(ts, 3000, "B")
+    launch = events_of(plain, "launch")[0]["t_L"]
+    last_slot = launch + 3 + 47 * 24
+    late = preamble_burst(7000 + 60, 8, words)
+    late.mac_reset(last_slot + 1)
+    assert late.run(ts, 3000, "B").dac == plain.dac, "a reset after the last symbol changed the window"
+    early = preamble_burst(7000 + 60, 8, words)
+    early.mac_reset(last_slot - 24)
+    try:
+        early.run(ts, 3000, "B")
+    except ValueError:
+        return
+    raise AssertionError("a MAC reset in the payload of a burst on air was taken as exact")
+
+
+# channel occupancy
+
+
+def occupancy_block(kind, mode, grant):
+    generator = random.Random(29)
+    words = [generator.getrandbits(32) for _ in range(10)]
+    block = single_burst(0, grant, profile=QAM64, payload_symbols=50, payload=words[:4] if kind == "cut" else words)
+    block.descriptor(0, 0, 0, 0, 0, 1, grant + 400)
+    block.payload(0, 0, [0])
+    return block
+
+
+def test_idle_from_third_edge_after_last_sample():
+    for mode in ("A", "B"):
+        n = MODE_N[mode == "B"]
+        ts = tick_schedule(7000, 4000, mode)
+        grant = 7000 + 40
+        launch = events_of(occupancy_block("finished", mode, grant).run(ts, 4000, mode), "launch")[0]["t_L"]
+        ramp_start = launch + 8 * n + 15
+        faults = {"finished": (), "cut": (), "aborted": ((ramp_start + 300, ramp_start + 310),),
+                  "aborted_before_opening": ((launch + 1, launch + 6),)}
+        for kind, fault in faults.items():
+            block = occupancy_block(kind, mode, grant)
+            for first, last in fault:
+                block.fault(first, last)
+            closed = events_of(block.run(ts, 4000, mode), "window_close")[0]
+            last_sample = closed["last_dac_cycle"] - DAC_AFTER_RAMP
+            if kind == "aborted_before_opening":
+                assert closed["samples"] <= 0 and last_sample == launch + 1 + 4 + 63, f"mode {mode}: {closed}"
+            for offset in (1, 2, 3):
+                # afe_ts holds from the launch and ticks at last_sample + offset, then 40 clocks later
+                tick = last_sample + offset
+                held = ts[:launch + 1] + [ts[launch]] * (tick - launch - 1)
+                held += [ts[launch] + 1] * 40 + tick_schedule(ts[launch] + 2, 4000 - tick - 40, mode)
+                block = occupancy_block(kind, mode, grant)
+                for first, last in fault:
+                    block.fault(first, last)
+                out = block.run(held, 4000, mode)
+                second = (events_of(out, "load") + events_of(out, "drop"))[-1]
+                expected = tick if offset == 3 else tick + 40
+                assert second["edge"] == expected, \
+                    f"mode {mode}, {kind}: last sample after edge {last_sample}, tick at +{offset}, " \
+                    f"evaluated at {second['edge']} instead of {expected}"
+
+
 if __name__ == "__main__":
     failures = 0
     for name, check in list(globals().items()):
@@ -279,7 +431,7 @@ if __name__ == "__main__":
             try:
                 check()
                 print(f"PASS {name}")
-            except AssertionError as error:
+            except Exception as error:
                 failures += 1
-                print(f"FAIL {name}: {error}")
+                print(f"FAIL {name}: {type(error).__name__}: {error}")
     sys.exit(1 if failures else 0)

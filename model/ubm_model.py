@@ -34,6 +34,13 @@ FAR_LIMIT = 1 << 20
 FINE_MAX = 255
 ABORT_START_WEIGHT = 4 * 63
 ABORT_DELAY = 4
+IDLE_AFTER_RAMP = 3
+
+# Burst control strobes symbol j in cycle t_L + SYMBOL_SLOT_OFFSET + jN
+SYMBOL_SLOT_OFFSET = 3
+
+# Payload queue depth in words
+QUEUE_WORDS = 256
 
 COEF_SET_BASE = (0x00, 0x18)
 PROFILE_BASE = 0x30
@@ -311,9 +318,11 @@ class Channel:
         self.queues = [list(words) for words in queues]
         self.loaded = None
         self.window = None
+        self.idle_from = 0
+        self.settled_from = [0, 0]
 
-    def idle(self):
-        return self.loaded is None and self.window is None
+    def idle(self, edge):
+        return self.loaded is None and self.window is None and edge >= self.idle_from
 
     def read(self, address):
         word = self.cfgram[address]
@@ -333,15 +342,25 @@ class Block:
     stamped e the afe_drv_status[1] sample. A warning only rejects the
     descriptors evaluated at its edges, and loads, launches and windows go on.
 
-    A channel is idle for evaluation from the edge after the cycle in which its
-    last window sample is in the ramp register. A loaded burst whose launch
+    A channel is idle for evaluation from the third edge after the cycle in
+    which its last window sample is in the ramp register, whether the window
+    finished, was cut or was closed by a fault. A loaded burst whose launch
     edge falls in a fault is dropped there, and its channel is idle from the
     next edge. Payload words that are missing when a burst is loaded cut it at
     the first symbol that needs one.
 
-    Not modelled: resets, the MAC-side parser and crossing, the scheduler's
-    queue depth, and the release of a rate change (the mode list is the mode
-    flag itself).
+    Payload segments are taken in the order given, as the MAC sends them when
+    the queue has room. A segment given with an edge was sent at that edge
+    without room, and the words that find 256 in the queue are dropped.
+
+    A MAC reset at edge e empties the queues and discards every descriptor
+    stamped before e. Every word given to payload() without an edge counts as
+    sent before it. A burst loaded but not launched then keeps its launch and
+    is cut at its first payload symbol.
+
+    Not modelled: the core reset, the MAC-side parser and crossing, the
+    scheduler's queue depth, and the release of a rate change (the mode list
+    is the mode flag itself).
     """
 
     def __init__(self, span=6):
@@ -353,6 +372,8 @@ class Block:
         self.descriptors = []
         self.faults = []
         self.warnings = []
+        self.unwaited = []
+        self.mac_resets = []
 
     def config(self, edge, channel, address, data):
         self.writes.append((edge, len(self.writes), channel, address, data & 0xFFFFFFFF))
@@ -366,8 +387,16 @@ class Block:
         self.descriptors.append({"edge": edge, "channel": channel, "queue": queue, "coef_set": coef_set,
                                  "profile": profile, "symbols": symbols, "grant": grant & 0xFFFFFFFF})
 
-    def payload(self, channel, queue, words):
-        self.payloads[channel][queue].extend(word & 0xFFFFFFFF for word in words)
+    def payload(self, channel, queue, words, edge=None):
+        words = [word & 0xFFFFFFFF for word in words]
+        if edge is None:
+            self.payloads[channel][queue].extend(words)
+        else:
+            self.unwaited.append({"edge": edge, "channel": channel, "queue": queue, "words": words,
+                                  "position": len(self.payloads[channel][queue])})
+
+    def mac_reset(self, edge):
+        self.mac_resets.append(edge)
 
     def fault(self, first_edge, last_edge):
         self.faults.append((first_edge, last_edge))
@@ -405,9 +434,13 @@ class Block:
         queue = channel.queues[descriptor["queue"]]
         needed = payload_words_needed(profile, descriptor["symbols"])
         words = queue[:needed]
+        if any(isinstance(word, dict) for word in words):
+            raise ValueError(f"channel {index} evaluates a descriptor at edge {edge} ahead of a segment sent "
+                             f"without room that has not reached queue {descriptor['queue']}")
         del queue[:needed]
 
         if reason is not None:
+            channel.settled_from[descriptor["queue"]] = skip_settled(edge, needed)
             out.events.append({"type": "drop", "edge": edge, "channel": index, "reason": reason,
                                "grant": descriptor["grant"], "R": r, "D": distance})
             return
@@ -420,8 +453,12 @@ class Block:
             "carrier": channel.carrier[mode],
             "symbols_iq": map_symbols(profile, channel.cfgram[PREAMBLE_BASE:], words, arrived),
             "cut": arrived < descriptor["symbols"],
+            "preamble": profile_fields(profile)[2],
+            "queue": descriptor["queue"],
+            "words": needed,
         })
         channel.loaded = burst
+        channel.settled_from[descriptor["queue"]] = None
         out.events.append({"type": "load", "edge": edge, "channel": index, "queue": descriptor["queue"],
                            "coef_set": descriptor["coef_set"], "profile": descriptor["profile"],
                            "symbols": descriptor["symbols"], "grant": descriptor["grant"],
@@ -437,7 +474,9 @@ class Block:
         resampled = resample(interpolate(burst["mode"], self.span, equalized), mu)
         ramp_start = edge + 8 * n + RAMP_OFFSET
         channel.window = {"ramp_start": ramp_start, "resampled": resampled, "length": len(resampled),
-                          "abort_index": None, "carrier": burst["carrier"], "t_L": edge}
+                          "abort_index": None, "carrier": burst["carrier"], "t_L": edge, "queue": burst["queue"],
+                          "last_slot": edge + SYMBOL_SLOT_OFFSET + (len(burst["symbols_iq"]) - 1) * n,
+                          "payload": len(burst["symbols_iq"]) > burst["preamble"]}
         out.events.append({"type": "launch", "edge": edge, "t_L": edge, "mu": mu, "channel": index, "R": r,
                            "peak_dac_cycle": edge + burst["latency"]})
         out.events.append({"type": "window_open", "edge": edge + 2, "channel": index,
@@ -445,6 +484,48 @@ class Block:
         if burst["cut"]:
             out.events.append({"type": "underrun", "edge": edge, "channel": index,
                                "symbol": len(burst["symbols_iq"])})
+
+    def arrive(self, edge, segment, out):
+        """A segment sent without room reaches its queue, and keeps only the words that fit."""
+        channel = self.channels[segment["channel"]]
+        queue = channel.queues[segment["queue"]]
+        place = next(index for index, entry in enumerate(queue) if entry is segment)
+        if any(isinstance(entry, dict) for entry in queue[:place]):
+            raise ValueError(f"segments sent without room to channel {segment['channel']} queue {segment['queue']} "
+                             f"arrive out of the order given")
+
+        # the words ahead are exactly the queue's fill only while nothing reads or skips there
+        settled = channel.settled_from[segment["queue"]]
+        if settled is None or edge < settled:
+            raise ValueError(f"a segment reaches channel {segment['channel']} queue {segment['queue']} at edge {edge} "
+                             f"while a burst or skip frees its words at a pace that the model does not follow")
+        kept = segment["words"][:max(0, QUEUE_WORDS - place)]
+        queue[place:place + 1] = kept
+        if len(kept) < len(segment["words"]):
+            out.events.append({"type": "queue_full", "edge": edge, "channel": segment["channel"],
+                               "queue": segment["queue"], "dropped": len(segment["words"]) - len(kept)})
+
+    def clear_queues(self, edge, out):
+        """MAC reset alone: the queues and the scheduler's descriptors go, and a loaded burst keeps only its
+        preamble."""
+        for index, channel in enumerate(self.channels):
+            for queue in range(2):
+                channel.queues[queue] = [entry for entry in channel.queues[queue]
+                                         if isinstance(entry, dict) and entry["edge"] > edge]
+                channel.settled_from[queue] = edge
+            channel.pending = [descriptor for descriptor in channel.pending if descriptor["edge"] >= edge]
+            loaded = channel.loaded
+            if loaded is not None:
+                channel.settled_from[loaded["queue"]] = None
+                if len(loaded["symbols_iq"]) > loaded["preamble"]:
+                    loaded["symbols_iq"] = loaded["symbols_iq"][:loaded["preamble"]]
+                    loaded["cut"] = True
+            window = channel.window
+            if window is not None:
+                channel.settled_from[window["queue"]] = None
+                if window["payload"] and edge <= window["last_slot"]:
+                    raise ValueError(f"a MAC reset at edge {edge} meets the payload of channel {index}'s burst on air, "
+                                     f"whose cut depends on the words its read side holds")
 
     def run(self, ts, n_edges, mode=None):
         """Run n_edges core-clock edges; ts[k] is afe_ts sampled at edge k."""
@@ -469,6 +550,18 @@ class Block:
         channel_gain = [timeline.per_cycle(n_edges) for timeline in gain_timelines]
         for descriptor in sorted(self.descriptors, key=lambda item: item["edge"]):
             self.channels[descriptor["channel"]].pending.append(descriptor)
+        arrivals = {}
+        for segment in self.unwaited:
+            channel = self.channels[segment["channel"]]
+            queue = channel.queues[segment["queue"]]
+            words_ahead = 0
+            place = 0
+            while place < len(queue) and (isinstance(queue[place], dict) or words_ahead < segment["position"]):
+                words_ahead += not isinstance(queue[place], dict)
+                place += 1
+            queue.insert(place, segment)
+            arrivals.setdefault(segment["edge"], []).append(segment)
+        resets = set(self.mac_resets)
         tx_data = [[0] * n_edges for _ in range(4)]
         tx_active = [[0] * n_edges for _ in range(4)]
 
@@ -483,15 +576,22 @@ class Block:
             changed = k > 0 and ts[k] != ts[k - 1]
             fine = 0 if changed or k == 0 else min(fine + 1, FINE_MAX)
 
+            # MAC side
+            if k in resets:
+                self.clear_queues(k, out)
+            for segment in arrivals.get(k, []):
+                self.arrive(k, segment, out)
+
             # scheduler and abort
             for index, channel in enumerate(self.channels):
-                was_idle = channel.idle()
+                was_idle = channel.idle(k)
                 if channel.loaded is not None:
                     r, _ = self.remaining(channel.loaded, ts[k], fine)
                     if r < LAUNCH_LIMIT:
                         if fault[k]:
                             out.events.append({"type": "drop", "edge": k, "channel": index, "reason": "fault",
                                                "grant": channel.loaded["grant"], "R": r})
+                            channel.settled_from[channel.loaded["queue"]] = skip_settled(k, channel.loaded["words"])
                             channel.loaded = None
                         else:
                             self.launch(k, index, r, out)
@@ -529,6 +629,8 @@ class Block:
                         tx_active[index][k + TX_DATA_AFTER_RAMP] = 1
                 if c == last:
                     channel.window = None
+                    channel.idle_from = k + IDLE_AFTER_RAMP
+                    channel.settled_from[window["queue"]] = k + IDLE_AFTER_RAMP
                     out.events.append({"type": "window_close", "edge": k + 1, "channel": index,
                                        "samples": last + 1, "aborted": window["abort_index"] is not None,
                                        "last_dac_cycle": k + DAC_AFTER_RAMP})
@@ -572,6 +674,12 @@ def drop_reason(distance, r, fault, warning=False):
     if r < SETUP_LIMIT:
         return "late"
     return None
+
+
+def skip_settled(edge, words):
+    """First edge by which a skip of words from edge has surely ended. The specification gives no pace for the
+    skip, so two clocks a word and a margin are allowed."""
+    return edge + 2 * words + 32
 
 
 def launch_delay(r):

@@ -27,13 +27,14 @@ module ubm_tb;
     localparam int BIT_START = 63;
     localparam int BIT_LAST = 62;
     localparam int BIT_PROLOGUE = 61;
+    localparam int BIT_WITHOUT_ROOM = 60;
 
     localparam real PERIOD_B_NS = 8.1380;
     localparam real PERIOD_MAC_NS = 10.0;
     localparam real PERIOD_SCAN_NS = 40.0;
 
-    // MAC-side margins, in clk_mac cycles. The MAC domain takes the core reset through a two-flop synchronizer for
-    // assertion too, and clears mac_ready on the edge after, so mac_ready may stay high for three edges.
+    // MAC-side margins, in clk_mac cycles. From a random power-up state the MAC side may need a few edges of the
+    // first reset before mac_ready and mac_status are known, so the grace applies only before checking starts.
     localparam int RESET_GRACE = 3;
     localparam int STATUS_BLIND = 8;
     localparam int FAULT_SETTLE = 8;
@@ -47,6 +48,7 @@ module ubm_tb;
     logic clk_scan = 1'b0;
     real  half_a_ns = 3.6169;
     bit   scan_clock_on = 1'b1;
+    bit   clock_b_on = 1'b1;
 
     initial begin : clock_a
         real period_ns;
@@ -58,10 +60,14 @@ module ubm_tb;
         end
     end
 
+    // clk_b never starts in a case whose script says clock_b_stopped, and stop_clock_b_in_reset holds it low
     initial begin : clock_b
         #1.3;
         forever begin
-            #(PERIOD_B_NS / 2.0) clk_b = ~clk_b;
+            #(PERIOD_B_NS / 2.0);
+            if (clock_b_on) begin
+                clk_b = ~clk_b;
+            end
         end
     end
 
@@ -161,6 +167,7 @@ module ubm_tb;
     int packet_phase [0:PACKETS-1];
     int packet_edge [0:PACKETS-1];
     bit packet_prologue [0:PACKETS-1];
+    bit packet_without_room [0:PACKETS-1];
     bit packet_sent [0:PACKETS-1];
     int packets_sent = 0;
 
@@ -188,6 +195,7 @@ module ubm_tb;
     int          packet_now = 0;
     int          word_now = 0;
     int          mac_cycle = 0;
+    bit          release_apart = 1'b0;
     int          gap_period = 0;
     int          packet_words = 0;
     bit          stream_on = 1'b0;
@@ -226,11 +234,15 @@ module ubm_tb;
     int  symbol_clocks_worst = 0;
     bit  symbol_clocks_seen = 1'b0;
 
+    // The first error of every phase is shown, beyond the first ERRORS_SHOWN of the run
+    bit phase_error_shown = 1'b0;
+
     task automatic fail(input string text);
         error_count++;
-        if (error_count <= ERRORS_SHOWN) begin
+        if (error_count <= ERRORS_SHOWN || !phase_error_shown) begin
             $display("ERROR at %0.1f ns: %s", $realtime, text);
         end
+        phase_error_shown = 1'b1;
     endtask
 
     // Stops the run at once, for a stimulus that can no longer go on
@@ -280,6 +292,10 @@ module ubm_tb;
                 void'($sscanf(line, "%s %f", command, watchdog_us));
             end else if (command == "scan_clock_stopped") begin
                 scan_clock_on = 1'b0;
+            end else if (command == "clock_b_stopped") begin
+                clock_b_on = 1'b0;
+            end else if (command == "resets_released_apart") begin
+                release_apart = 1'b1;
             end else if (command != "") begin
                 script_lines.push_back(line);
             end
@@ -309,9 +325,10 @@ module ubm_tb;
                 end
                 packet_first[packet_count] = index;
                 packet_lane[packet_count] = lane_of(mac_mem[index][31:0]);
-                packet_phase[packet_count] = int'(mac_mem[index][60:52]);
+                packet_phase[packet_count] = int'(mac_mem[index][59:52]);
                 packet_edge[packet_count] = int'(mac_mem[index][51:32]);
                 packet_prologue[packet_count] = mac_mem[index][BIT_PROLOGUE];
+                packet_without_room[packet_count] = mac_mem[index][BIT_WITHOUT_ROOM];
                 packet_sent[packet_count] = 1'b0;
                 packet_count++;
             end
@@ -327,8 +344,9 @@ module ubm_tb;
             || (current_phase == packet_phase[packet] && run_edge >= packet_edge[packet]);
     endfunction
 
-    // The first packet in file order that may go: payload waits for room in its queue, and nothing overtakes an
-    // earlier packet of its own lane (one lane per queue, one for descriptors and configuration)
+    // The first packet in file order that may go: payload waits for room in its queue unless the case sends it
+    // without room, and nothing overtakes an earlier packet of its own lane (one lane per queue, one for descriptors
+    // and configuration)
     function automatic int next_packet();
         bit [8:0] blocked;
         int       lane;
@@ -337,7 +355,8 @@ module ubm_tb;
             if (!packet_sent[packet]) begin
                 lane = packet_lane[packet];
                 if (!blocked[lane]) begin
-                    if (released(packet) && (lane == 8 || (status_seen[lane] && cooldown[lane] == 0))) begin
+                    if (released(packet) && (lane == 8 || packet_without_room[packet]
+                                             || (status_seen[lane] && cooldown[lane] == 0))) begin
                         return packet;
                     end
                     blocked[lane] = 1'b1;
@@ -386,8 +405,8 @@ module ubm_tb;
             held_cycles++;
         end
 
-        // Quiet while either domain is in reset
-        if (reset_samples > RESET_GRACE) begin
+        // Quiet while either domain is in reset: no word is taken at the first clk_mac edge after a reset asserts
+        if (reset_samples > (checking ? 0 : RESET_GRACE)) begin
             if (mac_ready !== 1'b0) begin
                 fail("mac_ready is high while a domain is in reset");
             end
@@ -558,6 +577,8 @@ module ubm_tb;
             mac_last = 1'b0;
         end else if (!core_level && rst_core_n && in_packet && packet_words > 0) begin
             abandon("case error: a core reset while a packet is partly sent");
+        end else if (!core_level && rst_core_n && mac_valid) begin
+            $display("rst_core_n falls at %0.1f ns while the MAC holds a word valid", $realtime);
         end
         if (core_level && mac_level && (!rst_core_n || !rst_mac_n) && stream_on) begin
             after_reset = 1'b1;
@@ -607,6 +628,25 @@ module ubm_tb;
         $display("mac_ready rose %0d clk_mac cycles after %s", cycles - settle, text);
     endtask
 
+    // Both resets released together, or with resets_released_apart the first named domain five clk_mac cycles
+    // ahead of the other
+    task automatic release_resets(input bit core_first);
+        @(negedge clk_a);
+        if (!release_apart) begin
+            rst_core_n = 1'b1;
+            rst_mac_n = 1'b1;
+        end else if (core_first) begin
+            rst_core_n = 1'b1;
+            repeat (5) @(negedge clk_mac);
+            rst_mac_n = 1'b1;
+        end else begin
+            rst_mac_n = 1'b1;
+            repeat (5) @(negedge clk_mac);
+            @(negedge clk_a);
+            rst_core_n = 1'b1;
+        end
+    endtask
+
     // Two resets at power-up. In an RTL run from a random start the synchronized resets may start low and so make
     // no edge, while clk_core stops during reset; the second reset, with every clock running, clears everything.
     task automatic power_up();
@@ -614,9 +654,7 @@ module ubm_tb;
         rst_core_n = 1'b0;
         rst_mac_n = 1'b0;
         repeat (24) @(negedge clk_mac);
-        @(negedge clk_a);
-        rst_core_n = 1'b1;
-        rst_mac_n = 1'b1;
+        release_resets(1'b1);
         wait_ready(1, "the first power-up reset");
         repeat (16) @(negedge clk_mac);
 
@@ -627,9 +665,7 @@ module ubm_tb;
         if (mac_ready !== 1'b0 || mac_status !== 18'd0 || $isunknown({mac_ready, mac_status})) begin
             fail($sformatf("in reset mac_ready is %b and mac_status %h", mac_ready, mac_status));
         end
-        @(negedge clk_a);
-        rst_core_n = 1'b1;
-        rst_mac_n = 1'b1;
+        release_resets(1'b0);
         wait_ready(READY_SETTLE, "the power-up reset");
         for (int i = 0; i < 8; i++) begin
             toggle_count[i] = 0;
@@ -765,6 +801,7 @@ module ubm_tb;
         room_steady = 8'd0;
 
         errors_before = error_count;
+        phase_error_shown = 1'b0;
         tail_seen = 0;
         column_now = 0;
         for (int i = 0; i < 8; i++) begin
@@ -880,6 +917,27 @@ module ubm_tb;
         return 1'b1;
     endfunction
 
+    // Both resets asserted in mode B at a falling edge of clk_b, which then stops low, and rate_sel taken to A in
+    // the same instant. clk_a runs on, and after cycles clk_a cycles the resets are released. The core must come
+    // out of reset on clk_a, as at a power-up with clk_b never started.
+    task automatic stop_clock_b_in_reset(input int cycles);
+        if (!use_b) begin
+            abandon("case error: clk_b is stopped while mode A runs");
+        end
+        @(negedge clk_b);
+        clock_b_on = 1'b0;
+        set_reset(1'b0, 1'b0);
+        rate_sel = 1'b0;
+        mode_expect = -1;
+        $display("both resets asserted and clk_b stopped at %0.1f ns", $realtime);
+        repeat (cycles) @(negedge clk_a);
+        set_reset(1'b1, 1'b1);
+        use_b = 1'b0;
+        wait_ready(READY_SETTLE, "the reset that stopped clk_b");
+        mode_expect = 0;
+        repeat (64) idle_cycle();
+    endtask
+
     // Rate change between phases: the timestamp keeps ticking so that the scheduler can release the switch
     task automatic change_rate(input int value, input int limit);
         int waited;
@@ -944,6 +1002,9 @@ module ubm_tb;
             end else if (command == "rate") begin
                 parsed = $sscanf(line, "%s %d %d", command, values[0], values[1]);
                 change_rate(values[0], values[1]);
+            end else if (command == "stop_clock_b_in_reset") begin
+                parsed = $sscanf(line, "%s %d", command, values[0]);
+                stop_clock_b_in_reset(values[0]);
             end else if (command == "measure") begin
                 parsed = $sscanf(line, "%s %d %d %d %d %d", command, values[0], values[1], values[2], values[3],
                                  values[4]);

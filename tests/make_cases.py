@@ -11,8 +11,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from ubm_model import (DAC_AFTER_RAMP, Block, fixed_latency, payload_words_needed, tick_schedule,  # noqa: E402
-                       typical_coefficients, unit_coefficients)
+from ubm_model import (DAC_AFTER_RAMP, IDLE_AFTER_RAMP, Block, fixed_latency, payload_words_needed,  # noqa: E402
+                       tick_schedule, typical_coefficients, unit_coefficients)
 
 CASES = ROOT / "tests" / "cases"
 
@@ -38,6 +38,7 @@ BIT_TEST = 62
 BIT_START = 63
 BIT_LAST = 62
 BIT_PROLOGUE = 61
+BIT_WITHOUT_ROOM = 60
 
 # A packet released at edge e reaches the model at e + MODEL_LAG. The bench's own crossing time is unknown, so cases
 # keep every outcome independent of it.
@@ -149,18 +150,19 @@ class Phase:
 
     # MAC packets, written out at finish with the prologue first and then by release edge, since the bench never lets
     # a packet overtake an earlier one of its own queue or of the command stream
-    def packet(self, words, at):
+    def packet(self, words, at, without_room=False):
         assert at is None or 0 <= at < self.count
-        self.packets.append((at is not None, at or 0, len(self.packets), words))
+        self.packets.append((at is not None, at or 0, len(self.packets), words, without_room))
 
     def write_packets(self):
-        for timed, at, _, words in sorted(self.packets):
+        for timed, at, _, words, without_room in sorted(self.packets):
             for index, word in enumerate(words):
                 entry = word & 0xFFFFFFFF
                 if index == 0:
                     entry |= 1 << BIT_START
-                    entry |= (self.id & 0x1FF) << 52
+                    entry |= (self.id & 0xFF) << 52
                     entry |= (at & 0xFFFFF) << 32 if timed else 1 << BIT_PROLOGUE
+                    entry |= int(without_room) << BIT_WITHOUT_ROOM
                 if index == len(words) - 1:
                     entry |= 1 << BIT_LAST
                 self.case.mac.append(entry)
@@ -194,12 +196,14 @@ class Phase:
         if model:
             self.block.descriptor(self.model_edge(at, True), channel, queue, coef_set, profile, symbols, grant)
 
-    def payload(self, channel, queue, words, at=None, model=True):
+    def payload(self, channel, queue, words, at=None, model=True, without_room=False):
+        """A segment that waits for room in its queue, or one sent at edge at without room (a MAC fault)."""
+        assert not without_room or (at is not None and len(words) <= 64)
         for start in range(0, len(words), 64):
             chunk = words[start:start + 64]
-            self.packet([(2 << 28) | (channel << 26) | (queue << 25) | len(chunk)] + chunk, at)
+            self.packet([(2 << 28) | (channel << 26) | (queue << 25) | len(chunk)] + chunk, at, without_room)
         if model:
-            self.block.payload(channel, queue, words)
+            self.block.payload(channel, queue, words, self.model_edge(at) if without_room else None)
 
     def burst(self, channel, queue, coef_set, profile, symbols, grant, at=None):
         """A descriptor and random payload for it, sized by the profile now in u_cfgram."""
@@ -234,8 +238,12 @@ class Phase:
         self.set_bit(BIT_QUIET, first + 2, first + length)
         self.case.core_reset()
 
-    def mac_reset(self, first, length):
+    def mac_reset(self, first, length, model=False):
+        """rst_mac_n low for edges first to first + length - 1, and in the phase's last model if it follows the
+        reset."""
         self.set_bit(BIT_RST_MAC, first, first + length, 0)
+        if model:
+            self.block.mac_reset(first)
 
     def test_entry(self, first, length, reset_length):
         """Both resets from edge first with test_mode high, released in test, and a second reset of both domains
@@ -288,7 +296,9 @@ class Phase:
     def tail(self, first, last, limit):
         self.armed.append(f"tail {first} {last} {limit}")
 
-    def finish(self, drops=None, underruns=None, levels=None, workload=False, gain_columns=None):
+    def finish(self, drops=None, underruns=None, levels=None, workload=False, gain_columns=None, gain_edges=None):
+        """Writes the phase. With gain_columns, edges are compared against the column that afe_gain selects,
+        every edge or only those in gain_edges."""
         if self.segments[-1].out is None:
             self.run()
         assert self.segments[-1].out.en[-1] == 0, f"{self.name} ends with a burst on air"
@@ -303,7 +313,8 @@ class Phase:
                 word |= (out.gain[k] & 0x3F) << 46
                 word |= (out.en[k] & 1) << BIT_EN
                 if not self.no_compare[k]:
-                    word |= 1 << (BIT_BY_GAIN if gain_columns else BIT_COMPARE)
+                    by_gain = gain_columns and (gain_edges is None or k in gain_edges)
+                    word |= 1 << (BIT_BY_GAIN if by_gain else BIT_COMPARE)
                 if workload and out.en[k]:
                     word |= 1 << BIT_WORKLOAD
             case.edges.append(word)
@@ -377,6 +388,14 @@ class Case:
         self.rate_sel = value
         self.script.append(f"rate {value} 20000")
 
+    def stop_clock_b_in_reset(self, cycles):
+        """In mode B, both resets and rate_sel 0 at a falling edge of clk_b, which stops there, and the resets
+        released after cycles clk_a cycles."""
+        assert self.rate_sel == 1 and cycles >= 8
+        self.script.append(f"stop_clock_b_in_reset {cycles}")
+        self.rate_sel = 0
+        self.core_reset()
+
     def write(self, extra=()):
         folder = CASES / self.name
         if folder.exists():
@@ -436,8 +455,8 @@ def window_range(phase, channel, segment=None):
 
 
 def idle_edge(last_dac_cycle):
-    """First edge at which the channel is idle again: its last sample has left the ramp register."""
-    return last_dac_cycle - 9 + 1
+    """First edge at which the channel is idle again for evaluation."""
+    return last_dac_cycle - DAC_AFTER_RAMP + IDLE_AFTER_RAMP
 
 
 def shortest_grant(value, advance=0):
@@ -456,6 +475,14 @@ def first_launch(grant, ts, advance, mode):
         if r < 64:
             return k, max(r, 0)
     raise ValueError("no launch")
+
+
+def grant_launching_at(ts, edge, advance=0, mode="A"):
+    """The first grant whose burst, once loaded, launches at edge or later."""
+    grant = ts[edge]
+    while first_launch(grant, ts, advance, mode)[0] < edge:
+        grant += 1
+    return grant
 
 
 def last_en(out):
@@ -540,7 +567,26 @@ def case_mode_b():
         phase.payload(channel, queue, words[192:], at=0)
     out = phase.finish()
     assert out.en.count(1) > 33000
+    clock_b_stopped_in_reset(case)
     case.write()
+
+
+def clock_b_stopped_in_reset(case):
+    """After the mode-B traffic, both resets are asserted and clk_b stops in the same instant, with rate_sel taken to
+    A. The core must come out of the reset on clk_a, and the MAC resends the registers and bursts in mode A."""
+    case.stop_clock_b_in_reset(9)
+    ts = ticks(16000, 4000, "A")
+    phase = case.phase("clock_b_stopped_in_reset", "A", ts)
+    for channel in range(4):
+        phase.config(channel, CARRIER["A"], carrier_word(9.0 + 11 * channel, "A"))
+        phase.config(channel, CHANNEL_GAIN, 1300)
+        phase.config(channel, TIMING_ADVANCE, 0)
+    phase.top_config(top_gain_word(190, 27))
+    for channel in range(4):
+        phase.burst(channel, channel & 1, 1 - (channel & 1), 2, 60, 16040 + 3 * channel)
+    phase.run()
+    assert len(phase.events("launch")) == 4 and not phase.events("drop")
+    phase.finish()
 
 
 def case_modulations():
@@ -816,7 +862,45 @@ def case_late_grants():
     phase.finish()
     skips_and_cuts(case)
     carry_tick(case)
+    segment_to_full_queue(case)
     case.write()
+
+
+def segment_to_full_queue(case):
+    """Every channel has one queue filled with the 256 words of a 64-QAM burst of 1,365 symbols whose descriptor
+    has not been sent. A segment of 1, 2, 63 or 64 words then goes to that queue without room, and all its words
+    must be dropped. The descriptors follow, and the bursts must send the stored words. A later burst on each queue,
+    sent as usual, must send its own words."""
+    start = 330000
+    ts = ticks(start, 41400, "A")
+    phase = case.phase("segment_to_full_queue", "A", ts)
+    symbols = 1365
+    extra = (1, 2, 63, 64)
+    queues = (1, 0, 1, 0)
+
+    # Room falls once a queue holds more than 176 words, so the last 64 of the 256 also go without room
+    for channel in range(4):
+        phase.config(channel, PROFILE_BASE + 4, profile_word(QAM64, channel & 1, 8, 500 * channel))
+        assert payload_words_needed(case.cfgram[channel][PROFILE_BASE + 4], symbols) == 256
+        words = random_words(500 + channel, 256)
+        phase.payload(channel, queues[channel], words[:192])
+        phase.payload(channel, queues[channel], words[192:], at=20, without_room=True)
+        phase.payload(channel, queues[channel], random_words(510 + channel, extra[channel]), at=500,
+                      without_room=True)
+    advances = [case.registers[channel][TIMING_ADVANCE] for channel in range(4)]
+    for channel in range(4):
+        grant = grant_launching_at(ts, 1300 + 5 * channel, advances[channel])
+        phase.descriptor(channel, queues[channel], channel & 1, 4, symbols, grant, at=900)
+    phase.run()
+    ends = [window_range(phase, channel)[0][1] for channel in range(4)]
+    for channel in range(4):
+        grant = grant_launching_at(ts, max(ends) + 200 + 5 * channel, advances[channel])
+        phase.burst(channel, queues[channel], 1 - (channel & 1), 4, 40, grant, at=1000)
+    phase.run()
+    full = [(e["channel"], e["dropped"]) for e in phase.events("queue_full")]
+    assert full == [(channel, extra[channel]) for channel in range(4)], full
+    assert len(phase.events("launch")) == 8 and not phase.events("drop") and not phase.events("underrun")
+    phase.finish()
 
 
 def queue_words(case, channel, queue):
@@ -1042,7 +1126,36 @@ def case_reset_core():
     assert [(e["edge"], e["reason"]) for e in phase.events("drop")] == [(evaluation, "warning")]
     assert len(phase.events("launch")) == 1
     phase.finish()
+    core_reset_in_traffic(case)
     case.write()
+
+
+def core_reset_in_traffic(case):
+    """rst_core_n falls while the MAC streams one-word packets of type 0, which the block ignores, with mac_valid
+    high in every cycle. No word may be taken from the first clk_mac edge after the fall until the reset has ended,
+    and mac_status must be 0 meanwhile. The rest of the stream, the registers and a burst follow the reset."""
+    ts = ticks(36000, 4400, "A")
+    phase = case.phase("core_reset_in_traffic", "A", ts)
+    reset_edge = 160
+    for _ in range(90):
+        phase.packet([0x00000000], 100)
+    phase.core_reset(reset_edge, 40)
+    sent = reset_edge + 10
+    settle = reset_edge + 900
+    phase.new_segment(settle)
+    phase.segments[0].hi = reset_edge
+    for channel in range(4):
+        phase.config(channel, CARRIER["A"], carrier_word(13.0 + 6 * channel, "A"), at=sent)
+        phase.config(channel, CHANNEL_GAIN, 1400, at=sent)
+        phase.config(channel, TIMING_ADVANCE, 20 * channel, at=sent)
+    phase.top_config(top_gain_word(210, 19), at=sent)
+    restart = ts[settle] + 10
+    phase.burst(1, 0, 1, 1, 80, restart, at=sent)
+    phase.burst(2, 1, 0, 0, 60, restart + 3, at=sent)
+    phase.run()
+    assert len(phase.events("launch", 1)) == 2
+    assert min(e["first_dac_cycle"] for e in phase.events("window_open", 1)) > settle
+    phase.finish()
 
 
 def case_reset_mac():
@@ -1132,7 +1245,48 @@ def case_reset_mac():
     # it are compared
     assert case.drop_level[0] == case.drop_level[2] == case.drop_level[3] == 0
     phase.finish(levels=(0x0D, None))
+    loaded_bursts_at_mac_reset(case)
     case.write()
+
+
+def loaded_bursts_at_mac_reset(case):
+    """A 64-QAM burst of 40 payload symbols per channel, preambles of 8 to 100 symbols, with every word in its queue
+    before the load. rst_mac_n falls 100 clocks after the loads and rises 14 clocks later, about 10 clk_mac cycles.
+    Each burst must still launch at its time, send its preamble and be cut at its first payload symbol, with an
+    underrun on every channel. A burst per channel on its other queue, sent after those launches, must then be
+    exact."""
+    start = 31000
+    ts = ticks(start, 6000, "A")
+    phase = case.phase("loaded_bursts_at_mac_reset", "A", ts)
+    preambles = (8, 16, 32, 100)
+    for channel in range(4):
+        profile = profile_word(QAM64, channel & 1, preambles[channel], 700 * channel)
+        phase.config(channel, PROFILE_BASE + 3, profile)
+        phase.config(channel, TIMING_ADVANCE, 0)
+        phase.descriptor(channel, 0, channel & 1, 3, 40, grant_launching_at(ts, 420 + 7 * channel))
+        phase.payload(channel, 0, random_words(440 + channel, payload_words_needed(profile, 40)))
+    phase.run()
+    loads = {e["edge"] for e in phase.events("load")}
+    assert len(loads) == 1 and len(phase.events("load")) == 4
+    reset_edge = loads.pop() + 100
+    phase.mac_reset(reset_edge, 14, model=True)
+    phase.run()
+    launches = phase.events("launch")
+    assert len(launches) == 4 and min(e["t_L"] for e in launches) > reset_edge + 200
+    cuts = {e["channel"]: e["symbol"] for e in phase.events("underrun")}
+    assert cuts == {channel: preambles[channel] for channel in range(4)}, cuts
+
+    settle = max(window_range(phase, channel)[0][1] for channel in range(4)) + 100
+    sent = max(e["t_L"] for e in launches) + 50
+    phase.new_segment(settle)
+    for channel in range(4):
+        phase.burst(channel, 1, 1 - (channel & 1), 0, 30, grant_launching_at(ts, settle + 150 + 9 * channel),
+                    at=sent)
+    phase.run()
+    assert len(phase.events("launch", 1)) == 4 and not phase.events("underrun", 1)
+
+    # What a MAC reset leaves in the toggle levels is not specified, so only the toggles are counted
+    phase.finish(underruns=[1] * 4, levels=(0x00, 0))
 
 
 def case_rate_change():
@@ -1503,7 +1657,51 @@ def case_config_during_burst():
     writes_at_loads(case)
     writes_after_mac_resets(case)
     gain_cut_at_loads(case)
+    held_gains = (case.top_gain, top_gain_word(180, 24), top_gain_word(240, 33), top_gain_word(200, 41))
+    held_descriptors(case, "held_descriptors_spaced", 220000, held_gains, 300, 4)
+    held_descriptors(case, "held_descriptors_back_to_back", 240000, held_gains, 0, 4)
+    held_descriptors(case, "held_descriptors_behind_load", 260000, held_gains, 0, 3)
+    codes = " ".join(str(word >> 16) for word in held_gains)
+    case.script.insert(0, f"gain_columns {len(held_gains)} {codes}")
     case.write(extra=["mac_gaps 7"])
+
+
+def held_descriptors(case, name, start, gains, spacing, followers):
+    """Descriptors for channel 0 that wait in the scheduler behind its burst, then a descriptor for channel 1 whose
+    launch is due 600 clocks later and a write of the transmit gain. The scheduler holds four per channel, counting a
+    loaded burst, so neither may wait behind channel 0's burst. With four followers the burst is a 300-symbol burst
+    on air, and with three it is a burst loaded 1,500 clocks before its launch. Channel 1 must go at its grant, the
+    gain must reach afe_gain within the crossing time, and the followers must go one by one after the burst."""
+    ts = ticks(start, 14000 if followers == 4 else 6400, "A")
+    phase = case.phase(name, "A", ts)
+    gain = gains[gains.index(case.top_gain) + 1]
+    assert case.registers[0][TIMING_ADVANCE] == case.registers[1][TIMING_ADVANCE] == 0
+    on_air = followers == 4
+    phase.burst(0, 0, 0, 2, 300 if on_air else 40, start + 40 if on_air else grant_launching_at(ts, 1500))
+    follower_words = [random_words(start + index, 1) for index in range(followers)]
+    for words in follower_words:
+        phase.payload(0, 1, words)
+    phase.payload(1, 0, random_words(start + 9, 3))
+    phase.run()
+    launch = phase.events("launch")[0]["t_L"]
+    first = launch + 300 if on_air else 200
+    sent = [first + spacing * index for index in range(followers)]
+    (_, end), = window_range(phase, 0)
+
+    # Followers one by one after the burst, 800 clocks apart
+    for index in range(followers):
+        grant = grant_launching_at(ts, idle_edge(end) + 300 + 800 * index)
+        phase.descriptor(0, 1, index & 1, 2, 8, grant, at=sent[index])
+    other = sent[-1] + (50 if spacing else 0)
+    phase.descriptor(1, 0, 1, 2, 40, grant_launching_at(ts, other + 600), at=other)
+    phase.top_config(gain, at=other)
+    phase.run()
+    launches = [(e["channel"], e["t_L"]) for e in phase.events("launch")]
+    assert len(launches) == followers + 2 and not phase.events("drop"), launches
+    assert [channel for channel, _ in launches].count(0) == followers + 1
+    other_launch = next(t_L for channel, t_L in launches if channel == 1)
+    assert other + 600 <= other_launch < other + 620 and other_launch < end
+    phase.finish(gain_columns=[word & 0x3FF for word in gains], gain_edges=range(other, other + MODEL_LAG + 8))
 
 
 def writes_at_loads(case):
@@ -1589,7 +1787,7 @@ def case_scan_clock_stopped():
     phase.burst(0, 1, 1, 0, 100, 123490)
     phase.burst(3, 0, 0, 0, 120, 123500)
     phase.finish()
-    case.write(extra=["scan_clock_stopped"])
+    case.write(extra=["scan_clock_stopped", "clock_b_stopped", "resets_released_apart"])
 
 
 ALL = {
