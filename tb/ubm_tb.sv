@@ -234,7 +234,7 @@ module ubm_tb;
     int  symbol_clocks_worst = 0;
     bit  symbol_clocks_seen = 1'b0;
 
-    // The first error of every phase is shown, beyond the first ERRORS_SHOWN of the run
+    // The first error of every phase and of every status check is shown, beyond the first ERRORS_SHOWN of the run
     bit phase_error_shown = 1'b0;
 
     task automatic fail(input string text);
@@ -968,6 +968,7 @@ module ubm_tb;
     task automatic check_status(input int expected [0:7], input logic [7:0] mask, input logic [7:0] levels,
                                 input string name);
         repeat (48) @(negedge clk_mac);
+        phase_error_shown = 1'b0;
         for (int i = 0; i < 8; i++) begin
             if (expected[i] >= 0 && toggle_count[i] != expected[i]) begin
                 fail($sformatf("%s: mac_status[%0d] toggled %0d times, expected %0d", name, 8 + i, toggle_count[i],

@@ -1701,7 +1701,10 @@ def held_descriptors(case, name, start, gains, spacing, followers):
     assert [channel for channel, _ in launches].count(0) == followers + 1
     other_launch = next(t_L for channel, t_L in launches if channel == 1)
     assert other + 600 <= other_launch < other + 620 and other_launch < end
-    phase.finish(gain_columns=[word & 0x3FF for word in gains], gain_edges=range(other, other + MODEL_LAG + 8))
+
+    # The MAC resets of the phases before leave the toggle levels unknown, so only the toggles are counted
+    phase.finish(levels=(0x00, 0), gain_columns=[word & 0x3FF for word in gains],
+                 gain_edges=range(other, other + MODEL_LAG + 8))
 
 
 def writes_at_loads(case):
