@@ -677,8 +677,8 @@ def drop_reason(distance, r, fault, warning=False):
 
 
 def skip_settled(edge, words):
-    """First edge by which a skip of words from edge has surely ended. The specification gives no pace for the
-    skip, so two clocks a word and a margin are allowed."""
+    """First edge by which a skip of words from edge has surely ended. The skip has no fixed pace, so two clocks a
+    word and a margin are allowed."""
     return edge + 2 * words + 32
 
 
