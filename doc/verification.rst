@@ -83,6 +83,74 @@ Runs of the testbench
      - Power-up and bursts with ``clk_scan`` never running and
        ``test_mode`` low.
 
+Every run checks ``mac_ready`` and ``mac_status`` at every ``clk_mac``
+sample while either reset is asserted: both must be 0 from the first edge
+after the assertion (the power-up resets keep three edges of grace, for
+gate-level starts). Every core reset in the bench lasts at least 8
+``clk_a`` cycles.
+
+Release 1.3 mends six faults that release 1.2 showed at its ports, and
+five runs gained a phase for each rule that the bench can reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, phase
+     - What it drives and checks
+   * - ``scan_clock_stopped``
+     - Power-up with ``clk_scan`` and ``clk_b`` never running, ``test_mode``
+       and ``rate_sel`` low, two reset cycles released apart (core first,
+       then MAC first), then bursts on channels 0 and 3.
+   * - ``mode_b``, ``clock_b_stopped_in_reset``
+     - After the mode-B traffic, both resets assert at a falling edge of
+       ``clk_b``, and ``clk_b`` stops low and ``rate_sel`` goes to 0 in the
+       same instant. The resets are released nine ``clk_a`` falling edges
+       later. ``mac_ready`` must rise and ``mac_status[17]`` show A, then
+       four bursts in mode A are exact.
+   * - ``config_during_burst``, ``held_descriptors_spaced``,
+       ``held_descriptors_back_to_back``, ``held_descriptors_behind_load``
+     - A 300-symbol burst on channel 0, and four channel-0 descriptors 300
+       clocks apart (back to back in the second phase). 50 clocks after the
+       fourth come a channel-1 descriptor due 600 clocks later and a
+       transmit-gain write. Channel 1 must go at its grant with no drop
+       toggle, and ``afe_gain`` is compared by gain column for 72 edges from
+       the release and exactly after that. The third phase loads a channel-0
+       burst 1,500 clocks before its launch and sends three followers
+       while it waits.
+   * - ``late_grants``, ``segment_to_full_queue``
+     - One queue per channel holds the 256 words of a 1,365-symbol 64-QAM
+       burst (192 words sent by the room rule, the last 64 without room). A
+       further 1, 2, 63 or 64 words go without room and must all be
+       dropped. The four bursts must send the stored words, and a 40-symbol
+       burst on each queue afterwards its own.
+   * - ``reset_mac``, ``loaded_bursts_at_mac_reset``
+     - 64-QAM bursts with preambles of 8, 16, 32 and 100 symbols and 40
+       payload symbols, every word queued before the load. ``rst_mac_n``
+       falls 100 clocks after the loads and rises 14 clocks later. Each
+       window must be the preamble alone, with one underrun toggle per
+       channel, and a burst on the other queue afterwards must be exact.
+   * - ``reset_core``, ``core_reset_in_traffic``
+     - 90 one-word packets of type 0, which the parser ignores, keep
+       ``mac_valid`` high in every cycle. ``rst_core_n`` falls between two
+       ``clk_mac`` edges with a word valid and is held for 40 clocks. No word
+       may be taken, ``mac_status`` must be 0 from the first sample after
+       the fall, and registers and two bursts follow.
+
+The model gained the rules these phases need: a segment sent without room
+keeps only the words that fit in 256, a MAC reset empties the queues,
+discards waiting descriptors and cuts a loaded burst at its first payload
+symbol with an underrun, and a channel is idle for evaluation from edge
+t\ :sub:`L` + (K + S + 7) N + 17. It refuses a case whose outcome depends
+on the pace of a read or a skip, and a MAC reset that meets the payload of
+a burst on air. The phases add 25% of simulated time (2,736 to 3,413 us).
+
+A power-up with ``clk_b`` never started fails on the unmended RTL only from
+a start with the ``clk_b`` enable at 1, which Verilator's RTL runs do not
+give (its flops start at 0). Sign-off's gate-level runs start from all ones
+and from random states, and ``clock_b_stopped_in_reset`` reaches the same
+stuck enable from the ports. A write to ``u_cfgram`` cut by a core reset
+cannot show in a zero-delay run, so ``sim-cfgram-reset`` (below) takes it.
+
 Where the model can't know the exact cycle, as for a reset in mid-traffic
 or the point of an underrun, the bench checks the stated properties
 instead. In mode A, R at a tick edge takes only some values, so
@@ -123,6 +191,21 @@ the pulse limit.
        after the test entry sequence, no clock-mux flop or mux reset
        synchronizer is on a chain, and no chain ends on a synchronizer's
        first stage.
+   * - ``sim-cfgram-reset`` (``sim-cfgram-reset-2`` on 2.0's RTL)
+     - One partition in Verilator, on the RTL. All 256 words of
+       ``u_cfgram`` are written through the configuration port. Then
+       ``rst_core_n`` is asserted 40 times, 0.025 to 1.000 ns before the
+       ``clk_core`` edge at which a write of coefficient set 1 tap 3 (0x1B)
+       reaches the macro. After each reset every other word must keep its
+       value, and 0x1B must hold its old or its new value.
+
+A zero-delay run cannot show a write cut by a reset, so ``sim-cfgram-reset``
+uses its own model of the macro. It takes A_MEN, A_WEN and A_REN 0.32 ns
+before the edge and A_ADDR and A_DIN at the edge, as the kit's slow-corner
+Liberty implies (positive setup on the enables, negative on address and
+data). ``+enable_setup_ns=`` changes the window, and the run fails if no
+reset falls inside it. Only writes are tested, so the read request and
+address of burst control, which also clear on an edge, have no test here.
 
 Rate switches
 ~~~~~~~~~~~~~
@@ -208,6 +291,41 @@ chan-7 (top-11 in the table).
      - top-11
      - ``chain 3: 103 of 210 bits wrong after 921 clocks``, and the pattern
        found intact after 920
+
+The port rules of release 1.3 were seen failing on the RTL of release 1.2
+(30d77c5), with the present cases, at both levels of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, phase
+     - Result on release 1.2's RTL
+   * - ``mode_b``, ``clock_b_stopped_in_reset``
+     - ``mac_ready did not rise after the reset that stopped clk_b``
+   * - ``config_during_burst``, ``held_descriptors_spaced``
+     - ``edge 1533: afe_dac 103 afe_gain 13 afe_en 1, expected 84 24 1``
+       and ``mac_status[9] toggled 1 times, expected 0``; the
+       back-to-back and behind-load phases fail the same way
+   * - ``late_grants``, ``segment_to_full_queue``
+     - ``edge 1734: afe_dac -223 afe_gain 17 afe_en 1, expected -222 17 1``
+       (38,206 errors)
+   * - ``reset_mac``, ``loaded_bursts_at_mac_reset``
+     - ``edge 884: afe_dac -334 afe_gain 31 afe_en 1, expected -344 31 1``
+       (2,766 errors)
+   * - ``reset_core``, ``core_reset_in_traffic``
+     - ``mac_ready is high while a domain is in reset`` and ``mac_status is
+       001ff while a domain is in reset`` at the first three samples; the
+       older phases ``core_reset`` and ``warning_at_core_release`` fail the
+       same way
+   * - ``sim-cfgram-reset``, 1.x and 2.0
+     - ``offset 0.300 ns: word 0x00 changed from 00ff055a to 00000000``, at
+       12 of 40 offsets from 0.025 to 0.300 ns; with the window at 0 no word
+       is corrupted and only the window check fails
+
+The power-up phase of ``scan_clock_stopped`` passes on that RTL, since
+Verilator starts the ``clk_b`` enable low. With the mended RTL, 12 of the
+40 writes in ``sim-cfgram-reset`` land at a window of 0.32 ns and 34 at
+0.85 ns, and no other word changes.
 
 The kit's flop models change Q in the same time step as their clock, so
 the netlist runs give Q a delay of 50 ps in a build copy of the cell
@@ -951,6 +1069,27 @@ twelve runs, each a list of cases that one simulation takes in turn. The
    * - ``rate_request``, ``ts_wrap``
      - A rate request while B is loaded behind A, and pairs whose grants
        lie either side of the timestamp's wrap.
+   * - ``reset_core``
+     - Runs with ``clk_b`` stopped from power-up. ``core_reset_in_stream``
+       asserts ``rst_core_n`` alone while the MAC presents a word in every
+       cycle (one-word packets of an ignored type, so the reset falls
+       between packets). ``mode_b_before_clock_b_stops`` and
+       ``mode_a_after_clock_b_stops`` run a burst in mode B, then assert
+       both resets and stop ``clk_b`` in the same instant with ``rate_sel``
+       at A, held for 40 ``clk_a`` cycles. ``mac_ready`` must rise, and the
+       registers and a burst sent after it must be exact.
+   * - ``config_during_burst``, ``scheduler_places``
+     - Four descriptors wait for a channel whose burst is on air, back to
+       back on channel 2 and 300 clocks apart on channel 0. A descriptor
+       for another channel and a transmit-gain write follow each four. That
+       descriptor must launch 600 clocks after it is sent, and the new gain
+       code must reach ``afe_gain`` within 250 edges.
+   * - ``late_grants``, ``segment_to_full_queue``
+     - A queue on every channel holds 256 words, and a segment of 1, 64, 2
+       or 37 words is sent to it anyway. The extra words must be dropped.
+       Bursts send the first and last six stored words, the 244 between are
+       skipped behind a dropped grant, and a later burst on the queue sends
+       its own words.
 
 ``workload`` also prints ``FIGURE min_gap_symbols``, the smallest gap at
 which both bursts of a pair were sent, measured from ``afe_en``. Each case
@@ -958,12 +1097,20 @@ was seen to fail on a flipped expected bit in every phase and a wrong
 status count. The generator refuses to write a case whose model outcome
 contradicts what the case states.
 
-The ``reset_mac_pair`` case is a test of the specification: on 1.x's RTL
-(``make sim-reset-mac-1x``, under ``make signoff``) it fails, since 1.x
-sends the words that the loaded burst had fetched, and on 2.0's it passes.
-It stays as 1.x's listed miss.
+The 2.0 phases for the port rules were seen failing on the RTL before the
+port mends (30d77c5): ``mac_ready is high while a domain is in reset,
+9.8 ns after the assertion`` with ``mac_status`` 001ff, ``mac_ready did not
+rise after a reset`` once ``clk_b`` had stopped, 9,918 mismatches in
+``scheduler_places`` (``afe_gain`` still at the old code) and 2,282 in
+``segment_to_full_queue``. ``scheduler_places`` passes on that RTL with
+three descriptors waiting instead of four, and ``segment_to_full_queue``
+without the extra segment. The power-up with ``clk_b`` stopped fails there
+from an all-ones start (``+verilator+rand+reset+1``) at the first power-up
+reset, and passes on the mended RTL. A loaded burst at a MAC reset alone is
+covered by ``reset_mac_pair`` (phases ``loaded_on_other_channel`` and
+``loaded_behind_a``).
 
-Two own checks came with 2.0 and were seen failing on bad inputs:
+One own check came with 2.0 and was seen failing on a bad input:
 
 .. list-table::
    :header-rows: 1
@@ -978,10 +1125,6 @@ Two own checks came with 2.0 and were seen failing on bad inputs:
        ``constraints/ubm_top/extra.sdc``
      - ``release 1.x: FAIL, 1 changed, 1 missing and 1 new of 85 files``,
        naming each, and exit 1; on the tree ``pass, 85 files as listed``
-   * - ``make sim-reset-mac-1x``
-     - 1.x's RTL, which this case is written to fail
-     - ``BENCH FAIL: reset_mac_pair, 1876 errors``; on 2.0's RTL
-       (``SPEC_DESIGN=design_2.json``) ``BENCH PASS``
 
 The RTL's own directed checks (outside the repository) covered what the
 cases do not place exactly: every clock phase of the timing advance with
@@ -1117,13 +1260,12 @@ What is not verified
 - A timestamp that steps by anything but one tick. The scheduler then
   needs a few clocks to recompute R, and a launch that falls in them leaves
   late.
-- A loaded burst when ``rst_mac_n`` alone is asserted. The specification
-  says that it is launched, sends its preamble and is cut at its first
-  payload symbol. In a variant of ``gain_cut_at_loads`` outside the
-  repository, four bursts whose set-up had fetched both of their payload
-  words before the reset ran their whole 30-symbol windows with payload,
-  and no underrun was reported. The burst is then cut only at the first
-  symbol whose word was not fetched. The bench compares neither case.
+- A MAC reset alone during the payload of a burst on air, whose cut
+  depends on how many words its read side had fetched. The model refuses
+  such a case.
+- A power-up with the ``clk_b`` enable at 1 in the RTL runs (only the
+  gate-level runs of sign-off start there).
+- The read request and address of ``u_cfgram`` at a core reset.
 - Writes to the channel gain or the preamble store during a burst, whose
   outcome the interface description leaves to the MAC.
 - ``test_mode`` in the top-level bench beyond the test entry and exit of
