@@ -186,6 +186,7 @@ module ubm_tb;
     logic [17:0] status_seen = 18'd0;
     logic [17:0] status_before = 18'd0;
     int          reset_samples = 0;
+    bit          release_wait = 1'b0;
     int          blind = STATUS_BLIND;
     int          fault_stable = 0;
     logic        fault_before = 1'b0;
@@ -405,13 +406,22 @@ module ubm_tb;
             held_cycles++;
         end
 
-        // Quiet while either domain is in reset: no word is taken at the first clk_mac edge after a reset asserts
+        // Quiet while either domain is in reset: no word is taken at the first clk_mac edge after a reset asserts.
+        // mac_status stays 0 after the release until the sample at which mac_ready rises, since both leave the clear
+        // at the same edge.
         if (reset_samples > (checking ? 0 : RESET_GRACE)) begin
             if (mac_ready !== 1'b0) begin
                 fail("mac_ready is high while a domain is in reset");
             end
             if (mac_status !== 18'd0) begin
                 fail($sformatf("mac_status is %h while a domain is in reset", mac_status));
+            end
+            release_wait = 1'b1;
+        end else if (release_wait && !in_reset) begin
+            if (mac_ready === 1'b1) begin
+                release_wait = 1'b0;
+            end else if (mac_status !== 18'd0) begin
+                fail($sformatf("mac_status is %h after the resets were released, before mac_ready rose", mac_status));
             end
         end
         if (in_reset) begin

@@ -185,6 +185,7 @@ module ubm_tb;
     logic [17:0] status_seen = 18'd0;
     logic [17:0] status_before = 18'd0;
     int          reset_samples = 0;
+    bit          release_wait = 1'b0;
     real         reset_asserted_ns = 0.0;
     int          blind = STATUS_BLIND;
     int          fault_stable = 0;
@@ -420,7 +421,9 @@ module ubm_tb;
             held_cycles++;
         end
 
-        // Quiet while either domain is in reset, so that no word is taken at an edge after the assertion
+        // Quiet while either domain is in reset, so that no word is taken at an edge after the assertion.
+        // mac_status stays 0 after the release until the sample at which mac_ready rises, since both leave the clear
+        // at the same edge.
         if (in_reset && (checking ? reset_asserted_ns < $realtime : reset_samples > RESET_GRACE)) begin
             if (mac_ready !== 1'b0) begin
                 fail($sformatf("mac_ready is high while a domain is in reset, %0.1f ns after the assertion",
@@ -429,6 +432,13 @@ module ubm_tb;
             if (mac_status !== 18'd0) begin
                 fail($sformatf("mac_status is %h while a domain is in reset, %0.1f ns after the assertion", mac_status,
                                $realtime - reset_asserted_ns));
+            end
+            release_wait = 1'b1;
+        end else if (release_wait && !in_reset) begin
+            if (mac_ready === 1'b1) begin
+                release_wait = 1'b0;
+            end else if (mac_status !== 18'd0) begin
+                fail($sformatf("mac_status is %h after the resets were released, before mac_ready rose", mac_status));
             end
         end
         if (in_reset) begin
@@ -1139,6 +1149,7 @@ module ubm_tb;
     // Everything that one case leaves behind, cleared before the next case's power-up
     task automatic clear_case();
         checking = 1'b0;
+        release_wait = 1'b0;
         stream_on = 1'b0;
         rate_sel = 1'b0;
         use_b = 1'b0;
