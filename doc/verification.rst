@@ -86,8 +86,13 @@ Runs of the testbench
 Every run checks ``mac_ready`` and ``mac_status`` at every ``clk_mac``
 sample while either reset is asserted: both must be 0 from the first edge
 after the assertion (the power-up resets keep three edges of grace, for
-gate-level starts). Every core reset in the bench lasts at least 8
-``clk_a`` cycles.
+gate-level starts). From the release until the first sample with
+``mac_ready`` high, ``mac_status`` must stay 0 as well, since both come
+from the same edge. Every core reset in the bench lasts at least 8
+``clk_a`` cycles. With the clear branch of the MAC-side status register
+loading 00002 in a copy of the RTL, every run of both benches fails with
+``mac_status is 00002 after the resets were released, before mac_ready
+rose``.
 
 Release 1.3 mends six faults that release 1.2 showed at its ports, and
 five runs gained a phase for each rule that the bench can reach:
