@@ -461,6 +461,39 @@ decap and spare cells. The records below the table give the cause and fix.
      - 0 router, pass deck
      - 20,803
      - 435,425
+   * - chan-13
+     - ubm_chan, release 1.3
+     - 88e9c46
+     - GDS; sign-off partial: setup and parasitics fail
+     - -0.160 (sign-off, ``func_a`` slow)
+     - -0.160
+     - +0.029
+     - 0
+     - 0 router
+     - 43,629 synthesized
+     - die 1,714,608
+   * - chan-14
+     - ubm_chan, release 1.3, post-route setup round
+     - bc09dc3 with ``post_route_chan.tcl``
+     - GDS; ``--only parasitics,slack`` fail
+     - -0.160 (sign-off)
+     - -0.160
+     - +0.029
+     - 0
+     - 0 router
+     - 48,170 placed
+     - die 1,714,608
+   * - top-22
+     - ubm_top, release 1.3, on chan-13's views
+     - 88e9c46
+     - global route, GRT-0232 (congestion)
+     -
+     -
+     -
+     - stopped
+     -
+     - 20,856
+     -
    * - chan2-1
      - ubm_chan, release 2.0
      - c7e94d4 (flow a4dbebf)

@@ -1,0 +1,85 @@
+Release 1.3: both levels laid out again (chan-13, chan-14, top-22)
+==================================================================
+
+Release 1.3 is release 1.2's RTL (1.0 with the driver warning) with six
+port faults mended in it (specification, interface and verification notes
+give the rules and the cases). Both levels were laid out again with the
+1.x flow at 88e9c46 and later, ``make final-chan final-top``. Nothing of
+this release is signed off yet.
+
+Partition outline
+-----------------
+
+The mended partition synthesizes to 43,629 cells (43,268 at release 1.0).
+The floorplan script derived the outline at 52% one row taller,
+1,200 x 1,432.62 um, above the locked die area of 1,714,700 um2. It now
+takes a fixed core height (``PARTITION_CORE_HEIGHT``) and stops when the
+cells would leave the 52 +- 3% band::
+
+   [INFO FLW-0902] Core height 1406.16 um fixed, 1409.94 um derived, 52.1% utilization
+   [INFO FLW-0900] ... die 0 0 1200.000 1428.840, core 10.080 11.340 1189.920 1417.500
+
+With a height of 1,300 um on the same netlist it stops with
+``[ERROR FLW-0903] Utilization 56.6% at the fixed core height is above the
+band.`` Release 2.0 still derives its own outline.
+
+chan-13: one read path and one tie net
+--------------------------------------
+
+chan-13 routed clean (router, ``routing`` and ``antenna`` pass). A partial
+``signoff run signoff/ubm_chan.toml --record`` passed lock, design, size,
+structure, crossings, bench, placement, equiv, electrical, antenna,
+corners, grid, coverage, clocks, constrained, exceptions, sdc and routing,
+and failed two checks (it was stopped before DRC, LVS, power and the
+rest)::
+
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 1 of 47904 loaded nets have no or partial parasitics (unrouted or open?): spare_0_low
+   FAIL  slack        59 of 60 items passed
+         fail setup/func_a/slow_1p08V_125C: -0.15978 ns (at least 0), u_queue0/u_macro/B_DOUT[14] to u_queue0/rd_data[14]$_DFFE_PN0P_/D
+
+The read register ``u_queue0/rd_data[14]`` stands 230 um below and
+140 um east of its macro pin, so the ``nand2_2`` ahead of it drives 175 fF
+at a slew of 0.89 ns (0.73 ns of delay, 0.50 ns of setup). The macro's
+clock also arrives 0.30 ns after that register's. Placement moved the
+register away from the place under its pin where ``read_registers.tcl``
+puts it. The extracted network of ``spare_0_low`` (the tie net of one
+spare cluster) falls in two pieces: the spare flop and buffer hang off a
+node that no resistor joins to the tie cell, although the router reports
+the net connected.
+
+chan-14: a post-route setup round that did not close it
+-------------------------------------------------------
+
+``flow/scripts/post_route_chan.tcl`` (the partition's
+``POST_DETAIL_ROUTE_TCL``) repairs setup against the route's own
+extraction with 0.2 ns in hand and routes again the nets it touched and
+those of the spare clusters. At the flow's extraction the path read
+-0.048 ns against the margin. ``repair_timing`` with
+``-match_cell_footprint`` removed one buffer elsewhere and could neither
+size nor buffer the path (RSZ-0062), and the round touched 8 nets. Sign-off
+reads both misses unchanged (``signoff run --only parasitics,slack``):
+setup -0.15978 ns on the same path, hold +0.029 ns, and ``spare_0_low``
+still partial. The next step is a direct fix: the read register placed
+under its pin again (or a buffer at the driver), and the tie net of the
+spare clusters routed without pin-to-pin patches, then sign-off again.
+
+top-22: global route overflow
+-----------------------------
+
+The top on chan-13's views (``ABSTRACT_SOURCE=6_final``) reached global
+route and stopped there::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+before its antenna and repair rounds, with 20,856 cells placed. The
+congestion map was not read, so the cause is not known. Release 1.0's top
+(top-17) routed with the same flow; the top's new cells are few (the rate
+mux's reset-age flops, one reset synchronizer, the dispatch's hold term).
+
+Not run
+-------
+
+``make signoff`` was not run on release 1.3: neither level is signed off,
+no view was written and no own simulation ran on a 1.3 netlist. The RTL
+checks that did run are listed in the README's section *Release 1.3*.

@@ -10,21 +10,19 @@ twelve in all.
 
 ![Routed top ubm_top, 4,980 x 1,679 um, run top-17: the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
 
-**Status.** Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2 changes
-no layout: it counts every clock figure from the clock port pins and
-delivers hand-off views whose clock arcs start at the pins. One `make
-signoff` from a clean clone of d4f08fe with an empty build folder, the locked
-limits beside it, rebuilt release 1.0, made the 1.1 ECO on it and wrote the
-1.2 views, and exited 0: `SIGNOFF PASS` for `ubm_chan`, `ubm_top` and
-`ubm_top_eco`, and every own check and simulation passing on both
-databases (runs chan-12, top-21 and eco-8, `runs/clean_signoff_1_2.txt`).
-`signoff/pending` holds no row. Counted from the pins, the top's mean core
-register arrival at slow with sign-off's maximum RC is 4.160 ns in `func_a`
-and 4.222 ns in `func_b`, inside the 4.0 to 4.3 ns band (4.239 and
-4.343 ns from the clocks' sources, which release 1.1 listed as a miss).
-
-RTL freeze: the RTL of commit e1b16e2 is frozen. Release 1.1 changes it
-only through the patch in `eco/`, applied to a copy.
+**Status.** Release 1.3 is in progress and not signed off. It mends six
+faults that release 1.2 showed at its ports (a dead start with `clk_b`
+stopped, three scheduler places instead of four, a segment that overwrote
+a full queue, a loaded burst that sent fetched words at a MAC reset,
+`mac_ready` and `mac_status` late at a core reset, and `u_cfgram` writes
+cut by a core reset), in the RTL of 1.x and in 2.0's units with the same
+logic, and lays both levels out again. The RTL, the benches and the
+documents have landed; the layout has not closed: the partition misses
+one setup path by 0.160 ns and one tie net's extraction (runs chan-13 and
+chan-14), and the top stopped at global route on congestion (top-22).
+`make signoff` now builds and signs off release 1.3 alone and was not
+run. Releases 1.0 to 1.2 stay signed off as built at commit 03921c9
+(section *Releases 1.0 to 1.2*).
 
 Release 2.0, a derivative that sends two bursts on one channel at a gap of
 8 symbols, is in progress: its specification, model, RTL, bench and flow
@@ -32,7 +30,52 @@ variant have landed and both levels are placed; its closure, sign-off and
 release follow (section *Release 2.0*). `make signoff` still signs off
 release 1.2.
 
-## Release 1.0
+## Release 1.3 (in progress)
+
+Release 1.3 is release 1.2's RTL with the driver warning of 1.1 in the
+tree (no ECO) and these mends, each with a case that fails on 1.2's RTL
+(verification notes, sections *Runs of the testbench* and *Seen
+failing*):
+
+| Fault of 1.2 | Mend | Case |
+|---|---|---|
+| `clk_b` stopped from power-up could hold the rate mux's `clk_b` enable at 1 and `clk_core` off | the rate mux also clears its `clk_b` chain once the core reset has lasted five `clk_a` falling edges; the core reset is held at least 8 `clk_a` cycles | `mode_b`, `clock_b_stopped_in_reset`; `scan_clock_stopped` for gate-level starts |
+| three descriptors per channel, a fourth stopped every channel | scheduler full at four, the dispatch waits a clock behind a push to the same channel | `config_during_burst`, `held_descriptors_*` |
+| a segment to a full queue overwrote unread words | words that find 256 stored are dropped | `late_grants`, `segment_to_full_queue` |
+| a loaded burst at a MAC reset sent its fetched words | cut at its first payload symbol, underrun reported | `reset_mac`, `loaded_bursts_at_mac_reset` |
+| `mac_ready` and `mac_status` up to three edges late at a core reset | parser and status reset by a synchronizer of both resets on the MAC tree | `reset_core`, `core_reset_in_traffic`, and the reset check of every run |
+| a core reset could move `u_cfgram`'s address under a write | its address, data and read-side controls clear on a clock edge | `make sim-cfgram-reset` (own simulation with a setup window in the macro model) |
+
+| Item | Result | Run, commit |
+|---|---|---|
+| Bench on the RTL, 12 runs | 18 of 18 at the top, 16 of 16 in the partition; the same with the release check | `signoff run --only lock,design,bench`, 7bdd507 and a2bd7be |
+| Mutants, default draw | top 27 of 30 and 18 of 20 (bench at a2bd7be); partition 27 of 30 and 20 of 20 (bench at ce006e7) | `signoff run --only mutants` |
+| Coverage, lines / branches | top 99.21% / 99.02%, partition 99.59% / 99.48% | `signoff run --only coverage`, ce006e7 |
+| Reference model tests | 19 pass | `python3 model/test_model.py`, ce006e7 |
+| `u_cfgram` at a core reset | pass on 1.x and 2.0 RTL; fails on 1.2's RTL | `make sim-cfgram-reset`, `make sim-cfgram-reset-2` |
+| sim-aba, sim-xcheck on the RTL | pass | ce006e7 |
+| Partition outline | 1,200 x 1,428.84 um (the locked one), 52.1% at placement | chan-13 |
+| Partition sign-off | not signed off: setup -0.160 ns on one queue read path, `spare_0_low` partial parasitics; 18 checks passed in a partial run | chan-13, chan-14 (`runs/release_1_3.rst`) |
+| Top | stopped at global route, GRT-0232 | top-22 |
+
+The two new survivors of the default draws (burst control's
+`u_mem_word_gate.enable` stuck at 1, top 98 and partition 22) load the
+word that the wrapper's read register holds between reads, so every extra
+load takes the same word; this reason rests on reading the RTL, with no
+test or proof.
+
+## Releases 1.0 to 1.2
+
+Releases 1.0 to 1.2 are built at commit 03921c9, whose `make signoff`
+rebuilds release 1.0 from its frozen RTL, makes the 1.1 ECO on the routed
+top and writes the 1.2 views. The commands named in this section are those
+of that commit. The ECO's scripts and patch (`eco/`), the 1.0 fingerprint
+(`checks/fingerprint.mk` and its scripts) and the ECO's sign-off
+configuration (`signoff/ubm_top_eco.toml`) stay in the tree, outside the
+build and CI, since release 1.3 carries the driver warning in its RTL and
+needs no ECO.
+
+### Release 1.0
 
 Release 1.0 is the design, constraints and flow of commit c3fb70a, which
 the clean-checkout run rebuilt at 890adcd (the flow's files differ from
@@ -57,11 +100,10 @@ of each mode with a note of the chip-level context. `make check-views`
 holds each model to the routed block within 25 ps. The integration notes
 list each view with its use.
 
-To rebuild every result from a clean checkout: `make signoff` (both levels
-to GDS, sign-off, the own checks and simulations, and the views of each
-release), then `make runs/ubm_top_routed.png`.
+At 03921c9, `make signoff` rebuilt every result of releases 1.0 to 1.2
+from a clean checkout.
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 acts on `afe_drv_status[1]`, the line driver's warning, which
 release 1.0 leaves unread. One core-clock register samples it, and while the
@@ -70,7 +112,7 @@ fault (dropped, reported and its payload skipped), while loaded bursts
 launch and open windows end as usual (the specification's section *End of
 a burst, fault and underrun*).
 
-The 1.0 RTL, constraints and flow stay as they are, so make still rebuilds
+The 1.0 RTL, constraints and flow stayed as they were, so make rebuilt
 release 1.0. `eco/release_1_1.patch` carries the RTL, reference model, case
 generator and testbench change, which `make eco-sources` applies to a copy
 in `build/eco/src`. `eco/warning_eco.tcl` is the ECO: on a copy of the
@@ -107,12 +149,11 @@ check-views` on eco-5 (worst difference -18.7 ps against 25 ps). The kit's
 antenna deck, which sign-off's DRC leaves out, finds no marker in the ECO's
 GDS (`make eco-antenna-deck`).
 
-To build each release: `make final-chan final-top` builds release 1.0, and
-`make eco-synth eco-final` then builds release 1.1 on its routed top;
-`make signoff` does both and signs off `ubm_chan`, `ubm_top` and
-`ubm_top_eco`.
+At 03921c9, `make final-chan final-top` builds release 1.0, `make
+eco-synth eco-final` then builds release 1.1 on its routed top, and `make
+signoff` does both and signs off `ubm_chan`, `ubm_top` and `ubm_top_eco`.
 
-## Release 1.2
+### Release 1.2
 
 Release 1.2 changes no cell, wire or RTL of release 1.1. It moves the
 reference of every clock figure to the clock port pins, as the
@@ -185,7 +226,6 @@ limits, and the flow variant builds into `build/flow2`.
 |---|---|---|
 | Bench on the 2.0 RTL (12 runs, 27 cases) | 18 of 18 items pass at the top and 16 of 16 in the partition; `min_gap_symbols` 8, 1,000 samples per kclk, 27 clocks per symbol; 33 s of simulation | `signoff run --only lock,design,bench` on both 2.0 configurations, 58c3eb7 |
 | Reference model tests | 23 pass, each seen failing on a wrong model | `python3 model/test_model_2.py`, 58c3eb7 |
-| The MAC reset case on 1.x's RTL | fails with 1,876 mismatches (1.x sends the words it had fetched, its erratum); passes on 2.0 | `make sim-reset-mac-1x`, a4dbebf; a listed miss of 1.2 in `signoff/pending` |
 | 1.x's bench on 1.x's RTL | 18 of 18 items pass at the top, 16 of 16 in the partition; 1.x's 85 files equal their hash list | `signoff run --only bench` on `ubm_top` and `ubm_chan`, `make check-release-1`, 58c3eb7 |
 | Mutants, default draw | top 24 of 30 (bar 26, missed) and 19 of 20; partition 26 of 30 and 20 of 20 | `signoff run --only mutants` on both 2.0 configurations, 3f3c88a |
 | Mutants, seeds 2 and 3 | top 29 and 29 of 30, 18 and 19 of 20; partition 29 and 28 of 30, 20 and 18 of 20 | `--only mutants --seed 2` and `--seed 3`, 3f3c88a |
@@ -219,15 +259,17 @@ Open in 2.0:
   in the channels). The released 1.x top fails it the same way (73 cells);
   CI does not place the top, so the check had not run on a placed top
   since top-3.
-- Weaknesses known: the scheduler holds three descriptors per channel when
-  they arrive spaced out, not the interface's four, in 1.x and 2.0 alike
-  (the bench keeps to three); no case places a tick edge exactly on the
+- Weaknesses known: no case places a tick edge exactly on the
   cycle at which a free context or an end becomes visible to the scheduler,
   which the RTL's own directed checks covered; the generator's MAC reset
   and crossing times are estimates that the cases leave a few clocks of
   room around.
 
 ## Targets and measured results
+
+The table holds the figures of releases 1.0 to 1.2, whose databases are
+signed off. Release 1.3 has not reached sign-off; its figures so far are
+in section *Release 1.3*.
 
 Figures name the run (see the runs table, *Runs*) and the commit of the flow that
 made them. Sign-off figures come from `signoff run` on the routed database;
@@ -275,16 +317,15 @@ from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` calls `make -j2 ci`): bench, mutants and coverage at both levels, the partition through placement with its floorplan and constraint checks, the early sign-off of each level, and the lock, design and bench checks of release 1.1 on a patched copy; for release 2.0 the lock, design, bench, mutants and coverage at both levels, the partition through placement and the early sign-off of the placed partition and of the top's netlist; and the hash check of 1.x's files |
+| `make ci` | the test command of CI (`.ci/run` calls `make -j2 ci`): bench, mutants and coverage at both levels, the partition through placement with its floorplan and constraint checks, and the early sign-off of each level; for release 2.0 the lock, design, bench, mutants and coverage at both levels, the partition through placement and the early sign-off of the placed partition and of the top's netlist; and the hash check of 1.x's files |
 | `make place-chan`, `make place-top` | each level through placement |
 | `make route-chan`, `make final-chan`, `make final-top` | later stages; the top takes its partition views from the routed partition |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, the own simulations on the final netlists, the own checks, the kit's antenna deck and release 1.0's views; then release 1.1: the fingerprint comparison, the ECO, its sign-off, and the same simulations, checks and antenna deck on the ECO database; then release 1.2's views from it. Each miss is noted as RELEASE/CHECK, and the target fails on any that `signoff/pending` does not list |
-| `make eco-sources eco-synth eco-final` | release 1.1: the patched copy, its synthesis, and the ECO on the routed 1.0 top |
-| `make check-fingerprint`, `make fingerprint` | compares the built 1.0 databases with `eco/fingerprint_1_0.txt.gz`, or writes it |
-| `make eco-sims eco-checks eco-paths eco-antenna-deck eco-views` | release 1.1's own simulations and checks, its reject and input paths before and after, the kit's antenna deck on its GDS, and its hand-off views |
+| `make signoff` | release 1.3: both levels from a clean checkout to GDS, then `signoff run` on each, the own simulations on the final netlists and `sim-cfgram-reset` on the RTL, the own checks, the hand-off views with their check, and the kit's antenna deck. Each miss is noted as RELEASE/CHECK, and the target fails on any that `signoff/pending` does not list |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC), and each Liberty model against the routed block's port timing |
 | `make check-flat-timing check-clocks check-sizes` | the own checks on the flat design |
 | `make sim-xcheck sim-aba sim-latency sim-scan NETLIST=...` | the own simulations |
+| `make sim-cfgram-reset`, `make sim-cfgram-reset-2` | core resets against a write to `u_cfgram`, with a macro model that has a setup window, on the 1.x and 2.0 RTL |
+| `make antenna-deck` | the kit's antenna deck on the top's GDS |
 | `make mutant-equiv` | the equivalence proof of a mutant survivor |
 | `make drc-extra` | the DRC deck with the kit's extra rules at both levels (about three hours) |
 | `make runs/ubm_top_routed.png` | the picture of the routed top |
@@ -292,7 +333,6 @@ from `$PDK_ROOT`.
 | `python3 tests/make_cases.py` | regenerates the bench's cases from the model |
 | `make place-chan-2`, `make abstract-chan-2`, `make place-top-2` | release 2.0 through placement in `build/flow2` (the top on the placed partition's views); `make files-2` prints 2.0's file lists |
 | `make designs-2`, `make check-release-1` | writes 2.0's design files from the 1.x ones and the bench's runs; compares 1.x's RTL, bench, cases, model and constraints with their hash list |
-| `make sim-reset-mac-1x` | 2.0's MAC reset case on 1.x's RTL, which fails there (1.x's erratum); `SPEC_DESIGN=design_2.json` runs it on 2.0 |
 | `python3 tests/make_cases_2.py`, `python3 model/test_model_2.py` | regenerates 2.0's cases from the 2.0 model, and runs the model's tests |
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
@@ -317,10 +357,23 @@ mutant draw reads OPEN there, as `signoff/pending` lists it.
 | `flow/` | ORFS settings and the Tcl hooks for floorplan, pins, grid, scan, clock trunks and repair |
 | `views/` | scripts of the hand-off views and their check |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | release 1.1's ECO scripts and patch and the 1.0 fingerprint, outside the build (they run at 03921c9) |
 | `runs/` | runs table, run records, recorded sign-off figures and the layout pictures |
 
 ## Open items
 
+- Release 1.3 is not signed off. The partition misses setup by 0.160 ns on
+  one queue read path (`u_queue0/rd_data[14]`, placed 230 um from its
+  macro pin) and `spare_0_low` extracts in two pieces; a post-route setup
+  round in the flow (chan-14) changed neither. The top stopped at global
+  route with GRT-0232 on chan-13's views, and its congestion map has not
+  been read. `make signoff` on release 1.3 has not run, so no own
+  simulation or check has run on a 1.3 netlist and no 1.3 view exists. CI
+  has not run on this tree.
+- A power-up with the `clk_b` enable at 1 shows only in sign-off's
+  gate-level runs, which have not run on 1.3; the RTL bench reaches the
+  same stuck state from the ports (`clock_b_stopped_in_reset`).
+- The read request and address of `u_cfgram` at a core reset have no test.
 - Release 2.0 is placed but not closed, routed or signed off; its own open
   items, among them the top's default mutant draw and the die-area goals,
   are listed in section *Release 2.0*.
@@ -363,14 +416,6 @@ mutant draw reads OPEN there, as `signoff/pending` lists it.
   larger than planned (partition 1,200 x 1,429 um, top 4,980 x 1,679 um).
   The locked partition limit of 37,000 cells and the requirement's estimate
   disagree, and sign-off's size check passes.
-- A burst that is loaded but not yet launched at a MAC reset alone sends
-  the payload of the words that its set-up had already fetched (up to two)
-  before it is cut, where the specification cuts it at its first payload
-  symbol. This is release 1.x's erratum, which 2.0 fixes. 2.0's
-  `reset_mac_pair` case runs on 1.x's RTL as `make sim-reset-mac-1x` under
-  `make signoff` and fails there with 1,876 mismatches; it is listed as
-  `1.2/sim-reset-mac-1x` in `signoff/pending`. 1.x's own bench stays as
-  released and does not compare this case.
 - Back-to-back bursts on one channel need a gap of about 16 symbols at
   S = 6 in 1.x; a closer grant is dropped and reported. Release 2.0 takes
   them at 8 symbols.
