@@ -36,6 +36,8 @@ export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins_chan.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
+# The read registers come under their SRAM pins with up to three cells ahead of them (flow/scripts/read_registers.tcl)
+export READ_REGISTER_DEPTH = 3
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 0
 export SCAN_IN = scan_in
