@@ -162,12 +162,14 @@ signoff-verdict:
 # $(1) RELEASE/CHECK key, $(2) command
 signoff_step = $(2) || echo $(1) >> $(SIGNOFF_FAILED)
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures, after a change that moves them
+SIGNOFF_RECORD ?=
 signoff-chan:
-	$(call signoff_step,1.3/signoff-ubm_chan,signoff run signoff/ubm_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_chan)
+	$(call signoff_step,1.3/signoff-ubm_chan,signoff run signoff/ubm_chan.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out build/signoff/ubm_chan)
 
 # The top's sign-off reads the partition's (its levels, LVS and power checks), so it waits for it
 signoff-top: signoff-chan
-	$(call signoff_step,1.3/signoff-ubm_top,signoff run signoff/ubm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ubm_top)
+	$(call signoff_step,1.3/signoff-ubm_top,signoff run signoff/ubm_top.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out build/signoff/ubm_top)
 
 sims-1.3:
 	for target in sim-xcheck sim-aba sim-latency sim-scan; do \

@@ -49,10 +49,5 @@ export MACRO_CLOCK_TCL = $(FLOW_DIR)/scripts/macro_clocks.tcl
 export MACRO_CLOCKS = clk_core clk_mac
 export MACRO_CLOCK_LEAD = 0.1
 
-# Route
-# One setup round against the route's own extraction, 0.2 ns in hand for sign-off's maximum RC
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_route_chan.tcl
-export POST_ROUTE_SETUP_MARGIN = 0.2
-
 # Abstract
 export ABSTRACT_SOURCE ?= 6_final
