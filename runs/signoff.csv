@@ -1,19 +1,19 @@
 name,figure,value
 ubm_chan,bench_clocks_per_symbol,27
 ubm_chan,bench_samples_per_kclk,1000
-ubm_chan,cell_area_um2,663738
+ubm_chan,cell_area_um2,667110
 ubm_chan,core_area_um2,1.65904e+06
 ubm_chan,die_area_um2,1.71461e+06
-ubm_chan,excepted_endpoints,7932
+ubm_chan,excepted_endpoints,7930
 ubm_chan,exceptions,24
-ubm_chan,hold_slack_ns,0.009269
+ubm_chan,hold_slack_ns,0.034098
 ubm_chan,max_delays_ns,55.3718
 ubm_chan,period_ns,7.2338
-ubm_chan,power_mw,29.6018
-ubm_chan,setup_slack_ns,0.147623
-ubm_chan,synth_cells,43268
-ubm_chan,timed_endpoints,33733
-ubm_chan,wire_length_um,1.72821e+06
+ubm_chan,power_mw,29.9774
+ubm_chan,setup_slack_ns,0.178289
+ubm_chan,synth_cells,43626
+ubm_chan,timed_endpoints,33589
+ubm_chan,wire_length_um,1.75211e+06
 ubm_top,bench_clocks_per_symbol,27
 ubm_top,bench_samples_per_kclk,1000
 ubm_top,cell_area_um2,435425
