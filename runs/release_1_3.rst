@@ -77,6 +77,53 @@ congestion map was not read, so the cause is not known. Release 1.0's top
 (top-17) routed with the same flow; the top's new cells are few (the rate
 mux's reset-age flops, one reset synchronizer, the dispatch's hold term).
 
+Both misses of chan-13 and chan-14 are closed in chan-15; the post-route
+round and its script are gone from the flow (commit f38ffd8), since it
+changed nothing and extracted inside the flow's own database.
+
+chan-15: the read register back under its pin
+---------------------------------------------
+
+The cause of the read path: timing-driven global placement left a buffer
+(``u_queue0/place9543``) between the two gates ahead of
+``rd_data[14]``, and ``read_registers.tcl`` pulled only two cells deep, so
+the register stayed where the placer had put it, at (416.6, 994.1) um.
+With ``READ_REGISTER_DEPTH = 3`` (commit 8b08b57) the pull reaches four
+cells, and every read register of the three SRAMs lands within 76 um of
+its pin at detailed placement (read on ``3_5_place_dp.odb``; 289 cells
+moved under the pins)::
+
+   u_queue0/_158_  nand2_1 at (268.8, 1232.3)
+   u_queue0/place9543  buf_2 at (267.8, 1228.5)
+   u_queue0/_159_  nand2_2 at (276.5, 1224.7)
+   u_queue0/rd_data[14]  sdfrbpq_1 at (278.4, 1220.9)   (pin B_DOUT[14] at x = 259.8)
+
+chan-15 is ``make final-chan`` at 8b08b57 with the route stage of f38ffd8
+(no post-route hook). The router ended with no violation and no antenna.
+``make signoff-chan SIGNOFF_RECORD=--record`` at f38ffd8 gave **SIGNOFF
+PASS**, 29 checks passed and 5 not applicable
+(``runs/release_1_3_chan_signoff.txt``): setup +0.178 ns, hold
++0.034 ns, 29.98 mW, 43,626 synthesized cells, cell area 667,110 um2,
+wire 1.752 m. ``spare_0_low`` and every other net extract whole. Why
+``spare_0_low`` extracted in two pieces in chan-13 and chan-14 was not
+found: the databases were gone when this was worked, and chan-15's
+different placement routed it differently. A scratch extraction of
+chan-15 (own session, nothing written back) also shows all eight spare tie
+nets whole, though ``dbNet::isDisconnected`` reads 1 for each of them.
+
+top-23: the top on chan-15's placed views
+-----------------------------------------
+
+To find the top's congestion without waiting for the routed partition,
+the top ran to global route on views written from chan-15's
+``3_place.odb`` (a scratch folder, the flow's own stages). Global route
+ended with no overflow on any layer (Metal2 26%, Metal3 36%, Metal5 28%
+of the derated capacity) and the repair after it at +0.206 ns against its
+0.3 ns margin. The views of a placed and of a routed partition block the
+same layers (Metal1 to TopMetal1), so the top's routing room is the same;
+GRT-0232 of top-22 did not come back in top-24 either, and its cause,
+with chan-13's views and a database that is gone, was not found.
+
 Not run
 -------
 
