@@ -55,11 +55,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the MAC tree and the core tree"
 
-[[allow]]
-what = "unread_input"
-names = ["afe_drv_status[1]"]
-reason = "the driver warning has no mac_status bit, so nothing inside reads it"
-
 # Crossings
 [[crossing]]
 scheme = "other"
@@ -78,6 +73,13 @@ scheme = "other"
 from = ["rst_core_n", "rst_mac_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so that the chains control every flop"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_rate.g_stopped_clear1.g_age[*].u_reset_age", "u_clk_rate.u_reset_sync0"]
+to = ["u_clk_rate.u_reset_meta1", "u_clk_rate.u_reset_sync1"]
+modes = ["func_a", "func_b"]
+reason = "the rate mux clears its clk_b reset synchronizer once clk_a's chain has been in reset for five falling edges; the clear asserts at once, and clk_b's chain leaves reset through its own two flops, whose second stage holds 0 at the clear's release"
 
 [[crossing]]
 scheme = "static"

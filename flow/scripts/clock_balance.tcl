@@ -11,6 +11,46 @@ set block [ord::get_db_block]
 set corner slow
 set delay_cells { sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_2 0.1 }
 
+# Clock ports within the fanout limit
+# The flow clones a clock inverter next to each register it clocks before the tree is built. With release 1.3's
+# reset-age flops in the rate mux, clk_a drove the AND gate and eight cloned inverters, nine pins against the
+# Liberty limit of 8 (run top-24, sign-off's electrical check). One buffer at their centre takes the inverters over.
+proc buffer_port_inverters { limit } {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if { [$port getIoType] != "INPUT" || $net == "NULL" || [llength [$net getITerms]] <= $limit } {
+      continue
+    }
+    set loads {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [string match *_inv_* [[$inst getMaster] getName]] } {
+        lappend loads [sta::find_pin [$iterm getName]]
+        set box [$inst getBBox]
+        incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+    }
+    set count [llength $loads]
+    set name [$net getName]_port_fanout
+    if { $count > 1 } {
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $name -net_name ${name}_clock \
+        -location [list [expr { double($x) / $count / $dbu }] [expr { double($y) / $count / $dbu }]]
+    }
+    set left [llength [$net getITerms]]
+    if { $left > $limit } {
+      utl::error FLW 985 "Port [$port getName] still drives $left pins after buffering $count inverters."
+    }
+    utl::info FLW 984 "Port [$port getName]: $count inverters moved behind $name, $left pins left on the port."
+  }
+}
+# The tree's cluster size is set to the Liberty fanout limit
+buffer_port_inverters $::env(CTS_CLUSTER_SIZE)
+
 proc view_insertion { pin } {
   # The registers' mean insertion, where the partition's views give it
   set means [file rootname [lindex $::env(BLOCK_SLOW_VIEWS) 0]].insertion
