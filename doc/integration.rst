@@ -3,11 +3,13 @@ Vashkari-UBM integration notes
 
 Vashkari-UBM is handed to chip integration as one hard block, ``ubm_top``,
 4,980 by 1,678.84 um, which contains four placements of the hardened
-channel partition ``ubm_chan``. Both are signed off: the partition in run
-chan-8 and the top in run top-17. Measured figures name their run (see the
-runs table). Pin maps and arrivals measured on the earlier runs top-11 and
-chan-7 say so; the floorplan, the pin plan and the trees are the same in the
-final runs, except where this document says otherwise. Figures without a
+channel partition ``ubm_chan``. Release 1.3 is the one to be handed off: its
+partition is signed off in run chan-15, and its top laid out in run
+top-25. Measured figures name
+their run (see the runs table). Most were measured on release 1.0's runs
+chan-8 and top-17, and pin maps and arrivals on the earlier runs top-11 and
+chan-7, and they say so; the floorplan, the pin plan and the trees are the
+same in release 1.3, except where this document says otherwise. Figures without a
 run are settings of the flow or rules of the specification.
 
 Floorplan
@@ -19,7 +21,9 @@ the north edge with 60 um between them, which gives a core 1,180 um wide.
 ``u_queue1`` hangs under ``u_queue0`` with a pin channel of 100 um, and
 stands 60 um in from the west edge so that the channel is open at both
 ends. All three are R0, so their pins face south towards the logic, and the
-flow places the read registers just outside the 40 um halo below the pins.
+flow places the read registers, with the up to three gates and buffers
+ahead of each, just outside the 40 um halo below the pins (all within
+76 um of their pin in run chan-15).
 The height then follows from the cell area:
 
   core height = (cell area x 1.06 + macro area) / 0.52 / core width
@@ -28,6 +32,9 @@ where 1.06 allows for the tree, repair and hold buffers that placement and
 the tree add, and 0.52 is the utilization target. With 584,210 um2 of cells
 after scan replacement and 242,022 um2 of macros, the core is 1,180 by
 1,406 um, and the partition 1,200 by 1,428.84 um (run chan-2, 52.0%).
+Release 1.3 keeps that outline: its flow fixes the core height at
+1,406.16 um and stops if the cells leave the 52 +- 3% band (587,249 um2
+of cells after scan, 52.1%, run chan-15).
 
 The plan's estimate was about 1,200 by 1,000 um for 18,500 instances. At the
 smallest RRC span the partition holds about 45,700 placed cells, because the
@@ -192,6 +199,13 @@ a switch to finish. ``clk_a`` and ``clk_b`` must therefore both run whenever
 the faster period (3.62 ns against the requirement's 3.25 ns), and the
 zero-delay simulation of the netlists of run top-11 saw 3.617 ns at the
 narrowest. Outside test ``clk_scan`` may stay stopped.
+
+The flow gives each falling-edge flop of the mux its own copy of the clock
+inverter. In release 1.3 the four reset-age flops of ``u_clk_rate`` made
+that eight copies on ``clk_a``, so the port drives the AND gate
+``u_clk_rate/u_gate0`` and one ``sg13g2_buf_8``
+(``clk_a_port_fanout``) ahead of the eight inverters, two pins within the
+fanout limit of 8 (run top-25).
 
 Clock relations
 ~~~~~~~~~~~~~~~

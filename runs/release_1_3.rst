@@ -124,6 +124,62 @@ same layers (Metal1 to TopMetal1), so the top's routing room is the same;
 GRT-0232 of top-22 did not come back in top-24 either, and its cause,
 with chan-13's views and a database that is gone, was not found.
 
+top-24: the top on the routed partition, three sign-off misses
+--------------------------------------------------------------
+
+top-24 is ``make final-top`` at f38ffd8 on chan-15's routed views. Global
+route ended with no overflow (Metal2 26%, Metal3 36%, Metal5 28%), the
+repair after it at +0.143 ns against its 0.3 ns margin, detailed routing
+and the post-route round with no violation. Its sign-off, in a ``make
+signoff SIGNOFF_RECORD=--record`` at f98cbed (which also passed chan-15
+again, ``sim-cfgram-reset``, and sim-xcheck, sim-aba, sim-latency and
+sim-scan on the two netlists), passed 27 checks, gatesim among them (24
+items, from all-ones and random power-up states), and failed three, all
+from release 1.3's own changes::
+
+   FAIL  structure    fail listed: 1 [[allow]] names that match no finding: unread_input afe_drv_status[1]
+   FAIL  crossings    fail unlisted/func_a: 10 crossings with no [[crossing]] entry:
+                      u_clk_rate.g_stopped_clear1.g_age[4].u_reset_age (clk_a) to u_clk_rate.u_reset_sync1 (clk_b), ...
+   FAIL  electrical   fail fanout/func_a/slow_1p08V_125C: 1 pins over; worst clk_a 9 (at most 8)   (all 9 mode-corner items)
+
+The driver warning in the RTL reads ``afe_drv_status[1]``, so its
+allowance goes. The rate mux's clear of its ``clk_b`` chain is a reset
+crossing: it asserts at once and is released through ``clk_b``'s own two
+flops, whose second stage holds 0 at the release; it is listed with that
+reason (``--only crossings,structure`` on top-24 then passes). The flow
+clones the mux's clock inverter next to each falling-edge register before
+the tree, so the four reset-age flops took ``clk_a`` to the AND gate and
+eight inverters. ``clock_balance.tcl`` now puts one ``sg13g2_buf_8``
+ahead of a port's cloned inverters and stops with FLW-0985 if the port is
+still over the limit (seen failing with a limit of 1 on top-24's tree
+database). The make was stopped during the own checks, and the top was
+laid out again from the tree (top-25).
+
+top-25: the top with its ``clk_a`` port buffer
+----------------------------------------------
+
+top-25 is ``make final-top`` at e68adf8, from the tree stage on: the port
+buffer took the eight inverters (``[INFO FLW-0984] Port clk_a: 8 inverters
+moved behind clk_a_port_fanout, 2 pins left on the port``), global route
+ended with no overflow and detailed routing with no violation. Steps of
+``make signoff`` then ran on it (the partition's sign-off left out, since
+it had passed): sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains,
+18,451 elements), ``sim-cfgram-reset``, the views with check-views, and
+the kit's antenna deck (0 markers in 31 rules) passed. The top's sign-off
+passed 27 checks (setup +0.190 ns, hold +0.026 ns; crossings, electrical,
+structure, gatesim, bench, mutants, power, ir among them) and failed three::
+
+   ERROR lvs     error inside/ubm_chan: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  drc     fail rule/metal1_pin_Offgrid: 2048 of '3.1 metal1_pin_Offgrid ...' at (4814.83, 1552.92) in ubm_top ...
+   FAIL  levels  fail ubm_chan: no run of its own has judged this GDS
+
+``make final-top`` runs the partition's finish step first, which merged
+the partition's GDS again at 17:58, after chan-15's sign-off had judged
+the earlier file. The bytes differ, so the top took the partition as
+unjudged; the same three misses and the low power figure (30.2 mW, the
+partitions left out) are those of the race recorded for chan-10 and top-19.
+The partition's and the top's sign-offs run again on the same databases.
+
 Not run
 -------
 

@@ -494,6 +494,50 @@ decap and spare cells. The records below the table give the cause and fix.
      -
      - 20,856
      -
+   * - chan-15
+     - ubm_chan, release 1.3, read registers pulled three cells deep
+     - 8b08b57, route stage f38ffd8
+     - GDS, SIGNOFF PASS (``make signoff-chan SIGNOFF_RECORD=--record``, f38ffd8; again in ``make signoff`` at f98cbed)
+     - +0.178 (sign-off)
+     - 0
+     - +0.034
+     - 0
+     - 0 router, pass deck
+     - 43,626 synthesized
+     - 667,110
+   * - top-23
+     - ubm_top, release 1.3, on chan-15's placed views (scratch folder)
+     - 8b08b57
+     - global route
+     - +0.206 (after repair at global route)
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - top-24
+     - ubm_top, release 1.3, on chan-15's routed views
+     - f38ffd8
+     - GDS; sign-off fails structure, crossings, electrical (fanout of ``clk_a``)
+     - +0.227 (sign-off)
+     - 0
+     - +0.005
+     - 0
+     - 0 router, pass deck
+     - 16,532 synthesized
+     - 436,144
+   * - top-25
+     - ubm_top, release 1.3, ``clk_a`` port buffered
+     - e68adf8
+     - GDS; sign-off 27 checks pass, ``drc``, ``lvs``, ``levels`` fail on the partition's GDS merged again after its sign-off
+     - +0.190 (sign-off)
+     - 0
+     - +0.026
+     - 0
+     - 0 router, pass deck
+     - 16,532 synthesized
+     - 435,723
    * - chan2-1
      - ubm_chan, release 2.0
      - c7e94d4 (flow a4dbebf)

@@ -8,29 +8,29 @@ bursts, and the top (`ubm_top`) sums them into a 14-bit DAC word per clock at
 138.24 MHz (mode A) or 122.88 MHz (mode B). Each partition holds three SRAMs,
 twelve in all.
 
-![Routed top ubm_top, 4,980 x 1,679 um, run top-17: the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
+![Routed top ubm_top, 4,980 x 1,679 um, run top-25 (release 1.3): the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
 
-**Status.** Release 1.3 is in progress and not signed off. It mends six
-faults that release 1.2 showed at its ports (a dead start with `clk_b`
-stopped, three scheduler places instead of four, a segment that overwrote
-a full queue, a loaded burst that sent fetched words at a MAC reset,
-`mac_ready` and `mac_status` late at a core reset, and `u_cfgram` writes
-cut by a core reset), in the RTL of 1.x and in 2.0's units with the same
-logic, and lays both levels out again. The RTL, the benches and the
-documents have landed; the layout has not closed: the partition misses
-one setup path by 0.160 ns and one tie net's extraction (runs chan-13 and
-chan-14), and the top stopped at global route on congestion (top-22).
-`make signoff` now builds and signs off release 1.3 alone and was not
-run. Releases 1.0 to 1.2 stay signed off as built at commit 03921c9
-(section *Releases 1.0 to 1.2*).
+**Status.** Release 1.3 is in progress. It mends six faults that release
+1.2 showed at its ports (a dead start with `clk_b` stopped, three scheduler
+places instead of four, a segment that overwrote a full queue, a loaded
+burst that sent fetched words at a MAC reset, `mac_ready` and `mac_status`
+late at a core reset, and `u_cfgram` writes cut by a core reset), in the RTL
+of 1.x and in 2.0's units with the same logic, and both levels were laid
+out again. The partition is signed off (run chan-15, SIGNOFF PASS, 29
+checks). The top (run top-25) passed 27 checks of its sign-off; `drc`,
+`lvs` and `levels` failed because the flow had merged the partition's GDS
+again after the partition's sign-off, so that no run of its own had judged
+the GDS that the top read (section *Release 1.3*). Releases 1.0 to 1.2
+stay signed off as built at commit 03921c9 (section *Releases 1.0 to
+1.2*).
 
 Release 2.0, a derivative that sends two bursts on one channel at a gap of
 8 symbols, is in progress: its specification, model, RTL, bench and flow
 variant have landed and both levels are placed; its closure, sign-off and
-release follow (section *Release 2.0*). `make signoff` still signs off
-release 1.2.
+release follow (section *Release 2.0*). `make signoff` signs off
+release 1.3 alone.
 
-## Release 1.3 (in progress)
+## Release 1.3
 
 Release 1.3 is release 1.2's RTL with the driver warning of 1.1 in the
 tree (no ECO) and these mends, each with a case that fails on 1.2's RTL
@@ -54,9 +54,13 @@ failing*):
 | Reference model tests | 19 pass | `python3 model/test_model.py`, ce006e7 |
 | `u_cfgram` at a core reset | pass on 1.x and 2.0 RTL; fails on 1.2's RTL | `make sim-cfgram-reset`, `make sim-cfgram-reset-2` |
 | sim-aba, sim-xcheck on the RTL | pass | ce006e7 |
-| Partition outline | 1,200 x 1,428.84 um (the locked one), 52.1% at placement | chan-13 |
-| Partition sign-off | not signed off: setup -0.160 ns on one queue read path, `spare_0_low` partial parasitics; 18 checks passed in a partial run | chan-13, chan-14 (`runs/release_1_3.rst`) |
-| Top | stopped at global route, GRT-0232 | top-22 |
+| Partition outline | 1,200 x 1,428.84 um (the locked one), 52.1% at placement | chan-15 |
+| Partition sign-off | SIGNOFF PASS, 29 checks: setup +0.178 ns, hold +0.034 ns, 29.98 mW | chan-15 (`make signoff-chan SIGNOFF_RECORD=--record` at f38ffd8, `runs/release_1_3_chan_signoff.txt`; again in a `make signoff` at f98cbed) |
+| Top, first layout | sign-off failed `structure`, `crossings` and `electrical` (`clk_a` drove 9 pins), 27 checks passed, gatesim among them | top-24 at f38ffd8 |
+| Top, with the `clk_a` port buffer | 27 checks passed: setup +0.190 ns, hold +0.026 ns, gatesim, bench, mutants, crossings, electrical; `drc`, `lvs` and `levels` failed on a partition GDS merged again after its sign-off | top-25 at e68adf8 |
+| Own simulations on the top-25 and chan-15 netlists | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass | e68adf8 |
+| Views and check-views | pass | chan-15, top-25, e68adf8 |
+| Kit's antenna deck on the top's GDS | 0 markers in 31 rules | top-25, e68adf8 |
 
 The two new survivors of the default draws (burst control's
 `u_mem_word_gate.enable` stuck at 1, top 98 and partition 22) load the
@@ -336,11 +340,12 @@ from `$PDK_ROOT`.
 | `python3 tests/make_cases_2.py`, `python3 model/test_model_2.py` | regenerates 2.0's cases from the 2.0 model, and runs the model's tests |
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
-the commands above from committed files. CI (`bash .ci/run` with an empty
-HOME) passed in a clean clone in 15.5 minutes at 9014305, with release
-1.1's lock, design and bench checks on a patched copy and release 2.0's
-function runs, placed partition and early sign-off; the 2.0 top's default
-mutant draw reads OPEN there, as `signoff/pending` lists it.
+the commands above from committed files. The project's CI ran `.ci/run`
+on the landing of 673d7e9 and passed in 27 minutes (1,632 s), with release
+2.0's function runs, placed partition and early sign-off; the 2.0 top's
+default mutant draw reads OPEN there, as `signoff/pending` lists it. CI has
+not run on the commits after 673d7e9, which change the flow's read-register
+pull, the top's clock-port buffer and the makefile's sign-off options.
 
 ## Layout of the repository
 
@@ -362,17 +367,26 @@ mutant draw reads OPEN there, as `signoff/pending` lists it.
 
 ## Open items
 
-- Release 1.3 is not signed off. The partition misses setup by 0.160 ns on
-  one queue read path (`u_queue0/rd_data[14]`, placed 230 um from its
-  macro pin) and `spare_0_low` extracts in two pieces; a post-route setup
-  round in the flow (chan-14) changed neither. The top stopped at global
-  route with GRT-0232 on chan-13's views, and its congestion map has not
-  been read. `make signoff` on release 1.3 has not run, so no own
-  simulation or check has run on a 1.3 netlist and no 1.3 view exists. CI
-  has not run on this tree.
-- A power-up with the `clk_b` enable at 1 shows only in sign-off's
-  gate-level runs, which have not run on 1.3; the RTL bench reaches the
-  same stuck state from the ports (`clock_b_stopped_in_reset`).
+- The top of release 1.3 (top-25) is not signed off yet: `drc`, `lvs` and
+  `levels` failed because `make final-top`, run after the partition's
+  sign-off, merged the partition's GDS again, and the top's sign-off found
+  no run of the partition's own that had judged those bytes. Both
+  sign-offs are being run again on the same databases. The own checks
+  check-flat-timing, check-clocks and check-sizes have not completed on
+  release 1.3. `make signoff` runs the levels' flows before any sign-off,
+  so it is not exposed to this; running a level's flow by hand after a
+  sign-off is.
+- Why the tie net `spare_0_low` of chan-13 and chan-14 extracted in two
+  pieces was not found: those databases were gone when it was worked, and
+  chan-15, placed differently, extracts every net whole. A repeat would
+  show in sign-off's `parasitics` check.
+- Why top-22 stopped at global route (GRT-0232) on chan-13's views was not
+  found; top-23 (placed views) and top-24 and top-25 (routed views of
+  chan-15) routed with no overflow.
+- A power-up with the `clk_b` enable at 1 is reached only by sign-off's
+  gate-level runs (`gatesim`, which passed on top-24 and top-25) and by
+  `clock_b_stopped_in_reset` from the ports; Verilator's RTL runs start
+  their flops at 0.
 - The read request and address of `u_cfgram` at a core reset have no test.
 - Release 2.0 is placed but not closed, routed or signed off; its own open
   items, among them the top's default mutant draw and the die-area goals,
