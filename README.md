@@ -10,19 +10,18 @@ twelve in all.
 
 ![Routed top ubm_top, 4,980 x 1,679 um, run top-25 (release 1.3): the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
 
-**Status.** Release 1.3 is in progress. It mends six faults that release
+**Status.** Release 1.3 is signed off. It mends six faults that release
 1.2 showed at its ports (a dead start with `clk_b` stopped, three scheduler
 places instead of four, a segment that overwrote a full queue, a loaded
 burst that sent fetched words at a MAC reset, `mac_ready` and `mac_status`
 late at a core reset, and `u_cfgram` writes cut by a core reset), in the RTL
 of 1.x and in 2.0's units with the same logic, and both levels were laid
-out again. The partition is signed off (run chan-15, SIGNOFF PASS, 29
-checks). The top (run top-25) passed 27 checks of its sign-off; `drc`,
-`lvs` and `levels` failed because the flow had merged the partition's GDS
-again after the partition's sign-off, so that no run of its own had judged
-the GDS that the top read (section *Release 1.3*). Releases 1.0 to 1.2
-stay signed off as built at commit 03921c9 (section *Releases 1.0 to
-1.2*).
+out again: the partition in run chan-15 (SIGNOFF PASS, 29 checks) and the
+top in run top-25 (SIGNOFF PASS, 30 checks), both signed off in one run of
+`make signoff-top` at d547f84 (section *Release 1.3*). The steps of `make
+signoff` ran one by one on these databases rather than as one clean `make
+signoff` (open items). Releases 1.0 to 1.2 stay signed off as built at
+commit 03921c9 (section *Releases 1.0 to 1.2*).
 
 Release 2.0, a derivative that sends two bursts on one channel at a gap of
 8 symbols, is in progress: its specification, model, RTL, bench and flow
@@ -57,7 +56,8 @@ failing*):
 | Partition outline | 1,200 x 1,428.84 um (the locked one), 52.1% at placement | chan-15 |
 | Partition sign-off | SIGNOFF PASS, 29 checks: setup +0.178 ns, hold +0.034 ns, 29.98 mW | chan-15 (`make signoff-chan SIGNOFF_RECORD=--record` at f38ffd8, `runs/release_1_3_chan_signoff.txt`; again in a `make signoff` at f98cbed) |
 | Top, first layout | sign-off failed `structure`, `crossings` and `electrical` (`clk_a` drove 9 pins), 27 checks passed, gatesim among them | top-24 at f38ffd8 |
-| Top, with the `clk_a` port buffer | 27 checks passed: setup +0.190 ns, hold +0.026 ns, gatesim, bench, mutants, crossings, electrical; `drc`, `lvs` and `levels` failed on a partition GDS merged again after its sign-off | top-25 at e68adf8 |
+| Top, with the `clk_a` port buffer | first sign-off: 27 checks passed, `drc`, `lvs` and `levels` failed on a partition GDS merged again after its sign-off | top-25 at e68adf8 |
+| Partition and top sign-off on the same databases | SIGNOFF PASS `ubm_chan`, 29 checks; SIGNOFF PASS `ubm_top`, 30 checks: setup +0.190 ns, hold +0.026 ns, 150.1 mW; figures recorded | chan-15, top-25, `make signoff-top SIGNOFF_RECORD=--record` at d547f84 (`runs/release_1_3_signoff.txt`) |
 | Own simulations on the top-25 and chan-15 netlists | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass | e68adf8 |
 | Views and check-views | pass | chan-15, top-25, e68adf8 |
 | Kit's antenna deck on the top's GDS | 0 markers in 31 rules | top-25, e68adf8 |
@@ -367,15 +367,15 @@ pull, the top's clock-port buffer and the makefile's sign-off options.
 
 ## Open items
 
-- The top of release 1.3 (top-25) is not signed off yet: `drc`, `lvs` and
-  `levels` failed because `make final-top`, run after the partition's
-  sign-off, merged the partition's GDS again, and the top's sign-off found
-  no run of the partition's own that had judged those bytes. Both
-  sign-offs are being run again on the same databases. The own checks
-  check-flat-timing, check-clocks and check-sizes have not completed on
-  release 1.3. `make signoff` runs the levels' flows before any sign-off,
-  so it is not exposed to this; running a level's flow by hand after a
-  sign-off is.
+- Release 1.3 was signed off step by step, not in one clean `make
+  signoff`: the partition's sign-off, `make final-top`, the simulations,
+  views and antenna deck, then both sign-offs again and the own checks.
+  The first top sign-off of top-25 failed `drc`, `lvs` and `levels`
+  because `make final-top`, run after the partition's sign-off, merged the
+  partition's GDS again, so no run of the partition's own had judged the
+  GDS that the top read. `make signoff` runs the levels' flows before any
+  sign-off and is not exposed to this; running a level's flow by hand after
+  a sign-off is. A clean `make signoff` of release 1.3 has not run.
 - Why the tie net `spare_0_low` of chan-13 and chan-14 extracted in two
   pieces was not found: those databases were gone when it was worked, and
   chan-15, placed differently, extracts every net whole. A repeat would
