@@ -3,9 +3,8 @@ Vashkari-UBM integration notes
 
 Vashkari-UBM is handed to chip integration as one hard block, ``ubm_top``,
 4,980 by 1,678.84 um, which contains four placements of the hardened
-channel partition ``ubm_chan``. Release 1.3 is the one to be handed off: its
-partition is signed off in run chan-15, and its top laid out in run
-top-25. Measured figures name
+channel partition ``ubm_chan``. Release 1.3 is the one handed off, signed off in
+runs chan-15 (partition) and top-25 (top). Measured figures name
 their run (see the runs table). Most were measured on release 1.0's runs
 chan-8 and top-17, and pin maps and arrivals on the earlier runs top-11 and
 chan-7, and they say so; the floorplan, the pin plan and the trees are the

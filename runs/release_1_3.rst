@@ -180,9 +180,24 @@ unjudged; the same three misses and the low power figure (30.2 mW, the
 partitions left out) are those of the race recorded for chan-10 and top-19.
 The partition's and the top's sign-offs run again on the same databases.
 
+Sign-off of both levels
+-----------------------
+
+``make signoff-top SIGNOFF_RECORD=--record SIGNOFF_CORES=12`` at d547f84
+ran the partition's sign-off and then the top's on chan-15 and top-25,
+nothing else running beside them (``runs/release_1_3_signoff.txt``)::
+
+   SIGNOFF PASS ubm_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ubm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top reads setup +0.190 ns, hold +0.026 ns and 150.1 mW, with its
+``drc``, ``lvs`` and ``levels`` passing on the partition's GDS as judged.
+``record`` is not applicable in a run that writes the figures; both
+levels' figures are in ``runs/signoff.csv``.
+
 Not run
 -------
 
-``make signoff`` was not run on release 1.3: neither level is signed off,
-no view was written and no own simulation ran on a 1.3 netlist. The RTL
-checks that did run are listed in the README's section *Release 1.3*.
+A clean ``make signoff`` of release 1.3 from an empty build folder has not
+run; its steps ran one by one as above. CI has not run on the commits
+after 673d7e9.

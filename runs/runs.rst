@@ -530,7 +530,7 @@ decap and spare cells. The records below the table give the cause and fix.
    * - top-25
      - ubm_top, release 1.3, ``clk_a`` port buffered
      - e68adf8
-     - GDS; sign-off 27 checks pass, ``drc``, ``lvs``, ``levels`` fail on the partition's GDS merged again after its sign-off
+     - GDS, SIGNOFF PASS (``make signoff-top SIGNOFF_RECORD=--record``, d547f84); a first sign-off at e68adf8 failed ``drc``, ``lvs``, ``levels`` on the partition's GDS merged again after its sign-off
      - +0.190 (sign-off)
      - 0
      - +0.026
