@@ -369,7 +369,9 @@ pull, the top's clock-port buffer and the makefile's sign-off options.
 
 - Release 1.3 was signed off step by step, not in one clean `make
   signoff`: the partition's sign-off, `make final-top`, the simulations,
-  views and antenna deck, then both sign-offs again and the own checks.
+  views and antenna deck, then both sign-offs again. The own checks
+  check-flat-timing, check-clocks and check-sizes had not finished on
+  release 1.3 at this commit.
   The first top sign-off of top-25 failed `drc`, `lvs` and `levels`
   because `make final-top`, run after the partition's sign-off, merged the
   partition's GDS again, so no run of the partition's own had judged the
