@@ -195,6 +195,21 @@ The top reads setup +0.190 ns, hold +0.026 ns and 150.1 mW, with its
 ``record`` is not applicable in a run that writes the figures; both
 levels' figures are in ``runs/signoff.csv``.
 
+Own checks
+----------
+
+``make checks-1.3`` at 9ab26bb on chan-15 and top-25, after both
+sign-offs (``runs/release_1_3_checks.txt``): check-clocks and check-sizes
+pass (partition 54.7% at ``6_final``, channels 40.00 um). check-flat-timing
+fails in ``shift`` at slow, setup -0.250 ns, from ``rst_core_n`` to the
+reset pin of ``u_ch3/u_queue0/rd_data[23]`` against the one-period maximum
+delay: 2.8 ns in the top, then the partition's reset bypass and a chain of
+six ``sg13g2_buf_1`` repeaters (1.2 ns in the last) to the read registers
+under the SRAM pins. Every other mode and corner passes (``func_a`` slow
+setup +0.190 ns, fast hold +0.056 ns; ``shift`` fast hold +0.011 ns). The
+miss is listed in ``signoff/pending``; the repeaters were not repaired in
+this round, and no comparison with release 1.0's path was made.
+
 Not run
 -------
 

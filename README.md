@@ -10,7 +10,8 @@ twelve in all.
 
 ![Routed top ubm_top, 4,980 x 1,679 um, run top-25 (release 1.3): the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
 
-**Status.** Release 1.3 is signed off. It mends six faults that release
+**Status.** Release 1.3 is signed off by the sign-off command at both
+levels, with one own check failing (below). It mends six faults that release
 1.2 showed at its ports (a dead start with `clk_b` stopped, three scheduler
 places instead of four, a segment that overwrote a full queue, a loaded
 burst that sent fetched words at a MAC reset, `mac_ready` and `mac_status`
@@ -20,7 +21,9 @@ out again: the partition in run chan-15 (SIGNOFF PASS, 29 checks) and the
 top in run top-25 (SIGNOFF PASS, 30 checks), both signed off in one run of
 `make signoff-top` at d547f84 (section *Release 1.3*). The steps of `make
 signoff` ran one by one on these databases rather than as one clean `make
-signoff` (open items). Releases 1.0 to 1.2 stay signed off as built at
+signoff` (open items). The project's flat timing check fails in `shift`
+by 0.250 ns on one reset path into a partition (listed in
+`signoff/pending`). Releases 1.0 to 1.2 stay signed off as built at
 commit 03921c9 (section *Releases 1.0 to 1.2*).
 
 Release 2.0, a derivative that sends two bursts on one channel at a gap of
@@ -61,6 +64,9 @@ failing*):
 | Own simulations on the top-25 and chan-15 netlists | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass | e68adf8 |
 | Views and check-views | pass | chan-15, top-25, e68adf8 |
 | Kit's antenna deck on the top's GDS | 0 markers in 31 rules | top-25, e68adf8 |
+| check-clocks | pass: top mean core arrival from the pins 4.345 ns in `shift` (for information), every `func_a` / `func_b` limit met | chan-15, top-25, 9ab26bb (`runs/release_1_3_checks.txt`) |
+| check-sizes | pass: partition 54.7% at 6_final, channels 40.00 um, north margin 30.00 um | chan-15, top-25, 9ab26bb |
+| check-flat-timing | **fails**: `shift` slow setup -0.250 ns on `rst_core_n` into `u_ch3`; `func_a` slow +0.190 / +0.199 ns, `func_b` slow +0.709 ns, fast hold +0.056 (`func`) and +0.011 (`shift`) ns | chan-15, top-25, 9ab26bb (listed in `signoff/pending`) |
 
 The two new survivors of the default draws (burst control's
 `u_mem_word_gate.enable` stuck at 1, top 98 and partition 22) load the
@@ -271,9 +277,12 @@ Open in 2.0:
 
 ## Targets and measured results
 
-The table holds the figures of releases 1.0 to 1.2, whose databases are
-signed off. Release 1.3 has not reached sign-off; its figures so far are
-in section *Release 1.3*.
+The table holds the figures of releases 1.0 to 1.2, measured on their
+databases. Release 1.3's sign-off figures, simulations and own checks
+(chan-15, top-25) are in section *Release 1.3*; they replace this table's
+for the layout, and its flat timing check fails in `shift` (open items).
+The figures of the RTL bench, coverage and mutants of 1.3 are in the same
+section.
 
 Figures name the run (see the runs table, *Runs*) and the commit of the flow that
 made them. Sign-off figures come from `signoff run` on the routed database;
@@ -369,9 +378,18 @@ pull, the top's clock-port buffer and the makefile's sign-off options.
 
 - Release 1.3 was signed off step by step, not in one clean `make
   signoff`: the partition's sign-off, `make final-top`, the simulations,
-  views and antenna deck, then both sign-offs again. The own checks
-  check-flat-timing, check-clocks and check-sizes had not finished on
-  release 1.3 at this commit.
+  views and antenna deck, then both sign-offs again, then the own checks.
+- check-flat-timing fails on release 1.3 (listed in `signoff/pending`):
+  setup -0.250 ns in `shift` at slow, from `rst_core_n` to the reset pin of
+  `u_ch3/u_queue0/rd_data[23]` against its one-period maximum delay. The
+  path runs 2.8 ns in the top and 3.9 ns in the partition, through a chain
+  of six `sg13g2_buf_1` repeaters to the read registers under the SRAM
+  pins (`runs/release_1_3_checks.txt`). Every other mode and corner passes
+  (`func_a` slow +0.190 ns setup, hold +0.011 ns at worst). Both sign-offs
+  pass, since they read the partition through its views. The partition's
+  reset repeaters need repair and both levels' sign-offs and checks again;
+  that did not fit in this round. Whether 1.3's pull of the read registers
+  lengthened this path against release 1.0 was not measured.
   The first top sign-off of top-25 failed `drc`, `lvs` and `levels`
   because `make final-top`, run after the partition's sign-off, merged the
   partition's GDS again, so no run of the partition's own had judged the
