@@ -203,11 +203,13 @@ module ubm_top_scheduler (
     end
 
     // Pipeline inputs that changed at this edge
+    // A flush keeps a loaded burst and its R at the head, so it restarts the pipeline only when nothing is loaded.
+    // Otherwise a MAC reset held across the launch edge would hold r_valid low and delay the launch.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             inputs_changed <= 1'b1;
         end else begin
-            inputs_changed <= flush | pop | (push & ~head_valid) | (ta_write & ~loaded);
+            inputs_changed <= (flush & ~loaded) | pop | (push & ~head_valid) | (ta_write & ~loaded);
         end
     end
 
