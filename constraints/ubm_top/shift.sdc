@@ -46,8 +46,11 @@ set_output_delay {*}$scan -max 16.0 $outputs
 set_output_delay {*}$scan -min -0.3 $outputs
 
 # Asynchronous inputs
-# With the synchronizers bypassed the resets reach every flop. They and rate_sel are bounded by one clk_a period, with no hold or removal check.
+# With the synchronizers bypassed the resets reach every flop. Into the clk_scan trees they get one scan period, the
+# budget of every port in shift and the partitions' own bound. rate_sel, and the resets where they reach the rate
+# mux's flops, get one clk_a period. No hold or removal check.
 set_max_delay 7.2338 -ignore_clock_latency -from [get_ports {rst_core_n rst_mac_n rate_sel}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_mac_n}] -to [get_clocks clk_scan]
 set_false_path -hold -from [get_ports {rst_core_n rst_mac_n rate_sel}]
 
 # Clock crossings
