@@ -24,7 +24,7 @@ module ubm_top_timestamp (
         end
     end
 
-    // Driver warning pin register. It is kept apart from the scan chains.
+    // Driver warning pin register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             warning <= 1'b0;
