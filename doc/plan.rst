@@ -752,7 +752,9 @@ on the crossings are not exceptions.
      - As in the partition.
    * - ``set_max_delay`` of one ``clk_a`` period with
        ``-ignore_clock_latency`` from ``rst_core_n``, ``rst_mac_n`` and
-       ``rate_sel``, and ``set_false_path -hold`` from them
+       ``rate_sel``, and ``set_false_path -hold`` from them. In ``shift``
+       the two resets get one scan period (40 ns) to the ``clk_scan``
+       registers
      - all three
      - 19 in ``func_a`` and ``func_b``: the partitions' reset inputs (8),
        the reset pins of the top's two reset synchronizers (4) and their
@@ -761,7 +763,9 @@ on the crossings are not exceptions.
        ``shift``: 3,213 flop reset pins, the partitions' reset inputs (8)
        and six synchronizer inputs.
      - As in the partition. ``rate_sel`` enters through its own
-       synchronizer.
+       synchronizer. In ``shift`` the scan clock's registers take the
+       resets within one scan period, as in the partition, and only the
+       clock muxes' flops keep the ``clk_a`` bound.
    * - ``set_max_delay 3.6`` with ``-ignore_clock_latency`` to
        ``u_clk_rate/u_meta0/D`` and ``u_clk_rate/u_meta1/D``
      - ``func_a``, ``func_b``
