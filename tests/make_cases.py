@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 from ubm_model import (DAC_AFTER_RAMP, IDLE_AFTER_RAMP, Block, fixed_latency, payload_words_needed,  # noqa: E402
-                       tick_schedule, typical_coefficients, unit_coefficients)
+                       profile_fields, tick_schedule, typical_coefficients, unit_coefficients)
 
 CASES = ROOT / "tests" / "cases"
 
@@ -1246,6 +1246,12 @@ def case_reset_mac():
     assert case.drop_level[0] == case.drop_level[2] == case.drop_level[3] == 0
     phase.finish(levels=(0x0D, None))
     loaded_bursts_at_mac_reset(case)
+
+    # MAC resets held across launch edges
+    launches_in_mac_reset(case, "launch_in_mac_reset", 40000, {3: (profile_word(QAM64, 0, 14, 900), 520)}, 36, 44)
+    bursts = {0: (profile_word(QAM64, 1, 8, 40), 502), 1: (profile_word(QAM16, 0, 20, 300), 514),
+              2: (profile_word(QPSK, 1, 11, 1200), 527), 3: (profile_word(QAM64, 0, 14, 900), 540)}
+    launches_in_mac_reset(case, "four_launches_in_mac_reset", 45000, bursts, 2, 110)
     case.write()
 
 
@@ -1287,6 +1293,58 @@ def loaded_bursts_at_mac_reset(case):
 
     # What a MAC reset leaves in the toggle levels is not specified, so only the toggles are counted
     phase.finish(underruns=[1] * 4, levels=(0x00, 0))
+
+
+def grant_and_advance(ts, edge):
+    """A grant and the smallest timing advance with which its burst launches exactly at edge in mode A."""
+    grant = grant_launching_at(ts, edge)
+    advance = 0
+    while first_launch(grant, ts, advance, "A")[0] > edge:
+        advance += 1
+    assert first_launch(grant, ts, advance, "A")[0] == edge
+    return grant, advance
+
+
+def launches_in_mac_reset(case, name, start, bursts, lead, length):
+    """A burst of 40 payload symbols loaded on each channel of bursts, which maps it to its profile and launch edge,
+    with every word queued before the load. rst_mac_n falls lead clocks before the first launch and stays low for
+    length clocks, across every launch edge. Each burst must launch at its edge with mu from R there, send its
+    preamble and be cut at its first payload symbol, with an underrun. A burst per channel on its other queue, sent
+    after the reset, must then be exact."""
+    ts = ticks(start, 3400, "A")
+    phase = case.phase(name, "A", ts)
+    timing = {}
+    for channel, (profile, edge) in bursts.items():
+        grant, advance = grant_and_advance(ts, edge)
+        timing[channel] = (grant, advance)
+        phase.config(channel, PROFILE_BASE + 4, profile)
+        phase.config(channel, TIMING_ADVANCE, advance)
+        phase.descriptor(channel, 0, channel & 1, 4, 40, grant)
+        phase.payload(channel, 0, random_words(start + channel, payload_words_needed(profile, 40)))
+    reset_edge = min(edge for _, edge in bursts.values()) - lead
+    phase.mac_reset(reset_edge, length, model=True)
+    phase.run()
+    assert all(e["edge"] < reset_edge - 300 for e in phase.events("load")) and len(phase.events("load")) == len(bursts)
+
+    # Every launch at the edge that R gives, with rst_mac_n low there, and every cut at the first payload symbol
+    launches = {e["channel"]: (e["t_L"], e["mu"]) for e in phase.events("launch")}
+    assert launches == {channel: first_launch(grant, ts, advance, "A") for channel, (grant, advance) in timing.items()}
+    for channel, (_, edge) in bursts.items():
+        assert launches[channel][0] == edge and not phase.bits[edge] >> BIT_RST_MAC & 1
+    cuts = {e["channel"]: e["symbol"] for e in phase.events("underrun")}
+    assert cuts == {channel: profile_fields(profile)[2] for channel, (profile, _) in bursts.items()}, cuts
+
+    settle = max(window_range(phase, channel)[0][1] for channel in bursts) + 100
+    sent = reset_edge + length + 20
+    phase.new_segment(settle)
+    for channel in range(4):
+        phase.burst(channel, 1, 1 - (channel & 1), 0, 30, grant_launching_at(ts, settle + 150 + 9 * channel),
+                    at=sent)
+    phase.run()
+    assert len(phase.events("launch", 1)) == 4 and not phase.events("underrun", 1) and not phase.events("drop")
+
+    # What a MAC reset leaves in the toggle levels is not specified, so only the toggles are counted
+    phase.finish(underruns=[int(channel in bursts) for channel in range(4)], levels=(0x00, 0))
 
 
 def case_rate_change():
