@@ -332,6 +332,23 @@ Verilator starts the ``clk_b`` enable low. With the mended RTL, 12 of the
 40 writes in ``sim-cfgram-reset`` land at a window of 0.32 ns and 34 at
 0.85 ns, and no other word changes.
 
+Two later phases of ``reset_mac`` hold ``rst_mac_n`` low across the launch
+edge of loaded bursts. ``launch_in_mac_reset`` loads a 64-QAM burst with a
+14-symbol preamble on channel 3 and asserts the reset 36 clocks before its
+launch for 44 clocks (about 32 ``clk_mac`` cycles).
+``four_launches_in_mac_reset`` launches one burst per channel 2, 14, 27 and
+40 clocks into a reset of 110 clocks (about 80 ``clk_mac`` cycles). Each
+burst must launch at the edge that R gives, send its preamble and be cut at
+its first payload symbol with an underrun, and a burst per channel after
+the reset must be exact. Both phases fail on the RTL before the flush mend
+(3296585), whose ``ubm_top_scheduler`` sets ``inputs_changed <= flush |
+pop | (push & ~head_valid) | (ta_write & ~loaded)`` and so holds the
+launch until the reset has ended (``launch_in_mac_reset edge 761: afe_dac
+0 afe_gain 31 afe_en 0, expected 0 31 1``, 532 errors, and 780 errors in
+the second phase from edge 758). They pass with the flush counted only
+while nothing is loaded, and take ``reset_mac`` from 264 to 317 us of
+simulated time.
+
 The kit's flop models change Q in the same time step as their clock, so
 the netlist runs give Q a delay of 50 ps in a build copy of the cell
 models. All runs are zero-delay, so the pulse check sees the logic, not
