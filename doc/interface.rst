@@ -366,12 +366,29 @@ Latencies that a testbench can rely on are bounded as follows.
      - To
      - Bound
    * - ``clk_mac`` edge that takes the data word of a transmit gain
-       write, with no descriptor waiting at the head of the command FIFO
+       write, with the command FIFO empty ahead of it
      - the new code on ``afe_gain``
      - 8 to 13 core clocks
+   * - ``clk_mac`` edge that takes the grant word of a descriptor, with
+       the command FIFO empty ahead of it and room in its scheduler
+     - the descriptor held in its scheduler, and, with no other
+       descriptor there, the first edge from which a tick edge can
+       evaluate it. A later timing-advance write for the channel can
+       postpone that edge
+     - 7 to 8 core clocks, and 12 to 13
    * - A drop or an underrun
      - its toggle on ``mac_status``
      - 3 to 6 ``clk_mac`` cycles
+   * - Core-clock edge at which the rate logic switches the clock (the
+       tick edge that releases a rate change)
+     - the new mode on ``mac_status[17]``
+     - 6 to 7 ``clk_mac`` cycles
+   * - Release of ``rst_core_n`` or ``rst_mac_n``, whichever is later
+     - ``mac_ready`` high
+     - 10 to 12 ``clk_mac`` cycles after the core reset's release and 5
+       to 6 after the MAC reset's, whichever comes later. The core's part
+       is 7 to 12 where the core clock stopped as the reset asserted (at
+       power-up, or with ``clk_b`` stopped in the reset)
 
 Where requests meet
 -------------------
