@@ -455,14 +455,15 @@ alone stops every burst at once (``afe_dac`` goes to 0 and ``afe_en`` low)
 and clears the scheduler and every register of both levels. A MAC reset
 alone clears the parser, the command FIFO and the queues and discards every
 descriptor that the scheduler holds. A burst on air still sends the symbols
-of the words that its read side had fetched before the reset, and is cut as
-an underrun at the first payload symbol that takes bits from a word not yet
-fetched. A burst that is loaded but not yet launched is launched at its
-time, sends its preamble and is cut at its first payload symbol, with an
-underrun reported. ``mac_ready`` is low from the first ``clk_mac`` edge
-after either reset asserts, so no word is taken during a reset, but the
-packet that a reset cuts is lost. The MAC therefore treats a core reset
-like its own and resends from a packet boundary.
+of the words that its read side had fetched before the reset, which are the
+word in use and at most one more, and is cut as an underrun at the first
+payload symbol that takes bits from a word not yet fetched. A burst that is
+loaded but not yet launched is launched at its time, sends its preamble and
+is cut at its first payload symbol, with an underrun reported. ``mac_ready``
+is low from the first ``clk_mac`` edge after either reset asserts, so no
+word is taken during a reset, but the packet that a reset cuts is lost. The
+MAC therefore treats a core reset like its own and resends from a packet
+boundary.
 
 Test entry. Assert both resets with ``test_mode`` high while ``clk_scan``
 runs, then release them. ``test_mode`` changes only while both resets are

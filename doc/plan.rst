@@ -566,13 +566,19 @@ crossing is clear.
 A core reset alone stops every burst at once (``tx_data`` and ``afe_dac`` go
 to 0 and ``afe_en`` low), and clears the scheduler, the top's registers and
 the partitions' registers. A MAC reset alone clears the parser, the command
-FIFO and the queues, and discards every descriptor that the scheduler
-holds, since their payload is gone. A burst on air still sends the symbols
-of the words that its read side had fetched before the reset. It is cut at
-the first payload symbol that takes bits from a word not yet fetched, as an
-underrun, and ramps down. A burst that is already loaded in its channel but
-not yet launched is launched at its time, sends its preamble and is cut at
-its first payload symbol, and the underrun is reported.
+FIFO and the queues, and discards every descriptor that the scheduler holds,
+since their payload is gone. A burst on air still sends the symbols of the
+words that its read side had fetched when the reset reached the channel.
+These are the word in use, which holds the next payload bit after the last
+symbol strobed before the reset (the first payload word while the preamble
+is sent), and at most one word after it, already read or with its read in
+flight. The burst is cut at the first payload symbol that takes bits from a
+word not yet fetched, as an underrun, and ramps down. The cut therefore
+falls between the next payload symbol and the first one that takes bits from
+the second word after the word in use, so at most 64/b payload symbols are
+sent after the reset (10 in 64-QAM). A burst that is already loaded in its
+channel but not yet launched is launched at its time, sends its preamble and
+is cut at its first payload symbol, and the underrun is reported.
 
 In ``test_mode`` every reset synchronizer is bypassed so that scan controls
 every flop in the chains.
