@@ -2637,7 +2637,8 @@ def case_reset_mac_pair():
     """MAC resets with one burst on air and one loaded. A loaded burst sends its preamble and is cut at its first
     payload symbol, so no payload word of it is on air. The first phase has them on two channels, and releases 1.0 to
     1.2 fail it (they send the words that the set-up fetched). The second has them on one channel, with a burst in
-    its payload and one in its preamble beside them."""
+    its payload and one in its preamble beside them. The last two hold the reset across the launch edges of loaded
+    bursts, which must still launch at their time."""
     case = Case("reset_mac_pair", 211)
     start = 400000
     ts = ticks(start, 5000, "A")
@@ -2697,7 +2698,55 @@ def case_reset_mac_pair():
     # (channel 1's underrun bit).
     case.underrun_level[2] ^= 1
     phase.finish(underruns=[1, 0, -1, 1], levels=(0xDF, None))
+
+    # Channel 3 alone, loaded at edge 540 and due at 1050, with a reset of 32 clk_mac cycles from 36 clocks before
+    launches_in_mac_reset(case, "launch_in_mac_reset", start + 2000, 3300, 540, (1014, 44),
+                          {3: (1050, profile_word(QAM64, 0, 14, 700))})
+
+    # All four, due 40 to 2 clocks after the reset asserts, in one reset of 80 clk_mac cycles
+    profiles = (profile_word(QAM16, 0, 10, 150), profile_word(QPSK, 1, 12, 420), profile_word(QAM8, 0, 9, 900),
+                profile_word(QAM64, 0, 14, 700))
+    launches = {channel: (700 + offset, profiles[channel]) for channel, offset in enumerate((40, 27, 14, 2))}
+    launches_in_mac_reset(case, "launches_in_long_mac_reset", start + 3000, 3000, 200, (700, 110), launches)
     case.write()
+
+
+def launches_in_mac_reset(case, name, start, count, load, reset, launches):
+    """Bursts loaded at edge load and due while rst_mac_n is low, launches holding {channel: (launch edge, profile
+    word)}. Each must launch at its edge with mu from R there, send its preamble and be cut at its first payload
+    symbol, however long the reset. A burst per channel then follows the reset."""
+    reset_edge, reset_length = reset
+    released = reset_edge + reset_length
+    ts = hold(ticks(start, count, "A"), 0, load)
+    fines = fine_counts(ts)
+    phase = case.phase(name, "A", ts)
+    due = {}
+    for channel, (launch, profile) in launches.items():
+        grant, advance = aim(ts, fines, launch, "A")
+        phase.config(channel, PROFILE_BASE + 3, profile)
+        phase.config(channel, TIMING_ADVANCE, advance)
+        phase.burst(channel, channel & 1, 1, 3, 60, grant)
+        due[channel] = (launch, remaining(grant, ts[launch], fines[launch], advance, "A"))
+
+    # The reset empties the queues, and the MAC sends the next bursts once it has ended
+    phase.mac_reset(reset_edge, reset_length, model=True)
+    for channel in range(4):
+        phase.burst(channel, 0, 0, channel & 1, 24, ts[released + 600] + 30 + 2 * channel, at=released)
+    phase.run()
+    assert [(e["channel"], e["edge"]) for e in phase.events("load")][:len(launches)] == [
+        (channel, load) for channel in sorted(launches)]
+    held = {e["channel"]: (e["t_L"], e["R"]) for e in phase.events("launch") if e["t_L"] < released}
+    assert held == due, held
+    spanned = [k for launch, _ in due.values() for k in range(launch - 1, launch + 2)]
+    assert all(not phase.bits[k] >> BIT_RST_MAC & 1 for k in spanned)
+    cuts = {e["channel"]: e["symbol"] for e in phase.events("underrun")}
+    assert cuts == {channel: (profile >> 4) & 0x3FF for channel, (_, profile) in launches.items()}, cuts
+    assert len(phase.events("launch")) == len(launches) + 4 and not drops_of(phase)
+
+    # The reset clears the toggles, and each cut toggles its underrun bit once after the reset
+    case.drop_level = [0] * 4
+    case.underrun_level = [0] * 4
+    phase.finish()
 
 
 def case_reset_core_pair():
