@@ -1111,9 +1111,21 @@ rise after a reset`` once ``clk_b`` had stopped, 9,918 mismatches in
 three descriptors waiting instead of four, and ``segment_to_full_queue``
 without the extra segment. The power-up with ``clk_b`` stopped fails there
 from an all-ones start (``+verilator+rand+reset+1``) at the first power-up
-reset, and passes on the mended RTL. A loaded burst at a MAC reset alone is
-covered by ``reset_mac_pair`` (phases ``loaded_on_other_channel`` and
-``loaded_behind_a``).
+reset, and passes on the mended RTL.
+
+A loaded burst at a MAC reset alone is covered by ``reset_mac_pair``. In
+its phases ``loaded_on_other_channel`` and ``loaded_behind_a`` the reset
+ends before the launch. The phases ``launch_in_mac_reset`` and
+``launches_in_long_mac_reset`` hold ``rst_mac_n`` low across the launch
+edge, for one burst on channel 3 with the reset asserted 36 clocks before
+its launch and held for 32 ``clk_mac`` cycles, and for bursts on all four
+channels due 40, 27, 14 and 2 clocks into a reset of 80 ``clk_mac``
+cycles. Each burst must launch at its time with mu from R there, send its
+preamble and be cut at its first payload symbol, and a burst per channel
+after the reset must be exact. The RTL before the scheduler mend (a97283d)
+failed both phases with 521 and 557 mismatches, the first phase's window
+opening 16 clocks late, because the flush held ``r_valid`` low until the
+reset had ended.
 
 One own check came with 2.0 and was seen failing on a bad input:
 
