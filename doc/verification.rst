@@ -1123,9 +1123,11 @@ channels due 40, 27, 14 and 2 clocks into a reset of 80 ``clk_mac``
 cycles. Each burst must launch at its time with mu from R there, send its
 preamble and be cut at its first payload symbol, and a burst per channel
 after the reset must be exact. The RTL before the scheduler mend (a97283d)
-failed both phases with 521 and 557 mismatches, the first phase's window
-opening 16 clocks late, because the flush held ``r_valid`` low until the
-reset had ended.
+failed both phases with 521 and 557 mismatches, because the flush held
+``r_valid`` low until the reset had ended. The first phase's window opened
+16 clocks late. In the second the bursts due 14 to 40 clocks into the
+reset were late, and the one due 2 clocks in launched at its time, ahead
+of the flush.
 
 One own check came with 2.0 and was seen failing on a bad input:
 
