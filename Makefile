@@ -78,6 +78,18 @@ route-top: sources abstract-chan
 
 final-top: sources abstract-chan
 	$(TOP) finish
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_1_hold_eco.done
+
+# Hold ECO on the routed top at the fast corner alone, then the final report and GDS again from its database.
+# It reads 5_route.odb and writes 6_1_fill.odb, which the fill step copies unchanged on this kit.
+HOLD_ECO_MARGIN ?= 0.05
+$(TOP_RESULTS)/6_1_hold_eco.done: $(TOP_RESULTS)/5_route.odb $(SOURCES)/flow/scripts/hold_eco.tcl
+	rm -f $@
+	$(TOP_SCRIPT) RUN_SCRIPT=$(SOURCES)/flow/scripts/hold_eco.tcl RUN_LOG_NAME_STEM=6_1_hold_eco CORNERS=fast \
+	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_ANTENNA_ROUNDS=3
+	grep -q "FLW-0992" $(BUILD)/ubm_top/logs/ihp-sg13g2/ubm_top/base/6_1_hold_eco.log
+	flock $(BUILD)/ubm_top.lock $(ORFS) $(TOP_SETUP) do-6_report do-gds
+	touch $@
 
 # CI: the partition through placement, failing on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply
