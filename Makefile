@@ -78,10 +78,14 @@ route-top: sources abstract-chan
 
 final-top: sources abstract-chan
 	$(TOP) finish
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_1_hold_eco.done
 
 # Hold ECO on the routed top at the fast corner alone, then the final report and GDS again from its database.
-# It reads 5_route.odb and writes 6_1_fill.odb, which the fill step copies unchanged on this kit.
+# It reads 5_route.odb and writes 6_1_fill.odb, which the fill step copies unchanged on this kit. It stays out of
+# final-top and make signoff: on top-26 its new routing failed sign-off's routing and drc checks (run top-27).
+.PHONY: hold-eco-top
+hold-eco-top:
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_1_hold_eco.done
+
 HOLD_ECO_MARGIN ?= 0.05
 $(TOP_RESULTS)/6_1_hold_eco.done: $(TOP_RESULTS)/5_route.odb $(SOURCES)/flow/scripts/hold_eco.tcl
 	rm -f $@
