@@ -3,8 +3,9 @@ Vashkari-UBM integration notes
 
 Vashkari-UBM is handed to chip integration as one hard block, ``ubm_top``,
 4,980 by 1,678.84 um, which contains four placements of the hardened
-channel partition ``ubm_chan``. Release 1.3 is the one handed off, signed off in
-runs chan-15 (partition) and top-25 (top). Measured figures name
+channel partition ``ubm_chan``. Release 1.3 is the one handed off, built in runs
+chan-16 (partition, signed off) and top-26 (top, signed off but for one hold
+endpoint, see *Open items*). Measured figures name
 their run (see the runs table). Most were measured on release 1.0's runs
 chan-8 and top-17, and pin maps and arrivals on the earlier runs top-11 and
 chan-7, and they say so; the floorplan, the pin plan and the trees are the
@@ -523,12 +524,12 @@ the queue. The scheduler also drops a grant whose launch is less than 32
 clocks away at its first evaluation, or which is past or 2\ :sup:`20` ticks
 or more ahead (the specification's section *Timing of a burst*).
 
-Driver warning (release 1.1)
-----------------------------
+Driver warning
+--------------
 
-Release 1.0 leaves ``afe_drv_status[1]``, the line driver's warning, unread.
-Release 1.1 samples it in one core-clock register, which resets to 0 with
-the synchronized core reset, and while the sample is 1 every grant that a
+``afe_drv_status[1]``, the line driver's warning, is sampled in one
+core-clock register (``u_timestamp/warning``), which resets to 0 with the
+synchronized core reset. While the sample is 1, every grant that a
 scheduler evaluates is rejected as during a fault: dropped, reported on the
 channel's drop bit of ``mac_status``, and passed to the channel as a
 discard, so its payload words are skipped. A burst that is already loaded
@@ -540,44 +541,31 @@ granted but should take no new ones.
 
 The warning input has the same budget as the rest of the AFE inputs:
 4.70 ns (``func_a``) or 5.29 ns (``func_b``) after the mean arrival of our
-core registers, and held until that edge. Release 1.1 is a metal-only ECO
-on the routed 1.0 top, made from spare cells, so its input path is longer
-than those of the AFE pin registers beside the pins: the pin drives a spare
-``sg13g2_buf_4`` about 650 um away, near the middle of the strip, and the
-register sits beside it. The path's slack is in the table below, from the
-ECO's sign-off extraction.
+core registers, and held until that edge. The register is in the RTL, so
+the flow places it beside its pin like the other AFE input registers (70 um
+from the pin in top-26), its hold repair puts a delay cell after the port,
+and the scan step puts it in a chain like any other core register. The
+path's slack in the top's sign-off of the handed-off run is:
 
-.. list-table:: ``afe_drv_status[1]`` to the warning register (run eco-5)
+.. list-table:: ``afe_drv_status[1]`` to the warning register (run top-26)
    :header-rows: 1
 
    * - Mode
      - Setup slack at slow
      - Hold slack at fast
    * - ``func_a``
-     - 0.703 ns
-     - 0.084 ns
+     - 0.680 ns
+     - 0.180 ns
    * - ``func_b``
-     - 0.979 ns
-     - 0.081 ns
+     - 0.955 ns
+     - 0.180 ns
    * - ``shift``
-     - 21.171 ns
-     - 0.090 ns
+     - 21.135 ns
+     - 0.162 ns
 
-Sign-off's slack check holds the path at all three corners in every mode.
-The register takes the ungated leaf ``clknet_leaf_72_clk_core_quarter2_clock``
-(four sinks before the ECO), 0.057 ns ahead of the top registers' mean
-arrival at slow, and a spare mux and two spare inverting gates between the
-port buffer and the register hold the path at the fast corner.
-
-The register is a plain ``sg13g2_dfrbpq_1``, not a scan flop, so it is in
-none of the 20 scan chains, and the chip's scan patterns can neither set nor
-observe it. In shift and capture its output still feeds the reject terms,
-which scan does observe. The release 1.1 views (``make eco-views``) model
-the warning input with its own setup and hold arcs, where the release 1.0
-views have none for it, and give it 0.090 pF of input capacitance at slow
-(the long wire to the port buffer and two inverters), against 0.017 pF on
-``afe_drv_status[0]``. ``make eco-views`` passed its check on the eco-5
-database, worst difference -18.7 ps against the 25 ps tolerance.
+The views model the warning input with its own setup and hold arcs, like
+``afe_drv_status[0]``, with 0.024 pF of input capacitance at slow against
+0.018 pF on ``afe_drv_status[0]`` (top-26).
 
 Timing across the hierarchy
 ---------------------------
@@ -619,9 +607,40 @@ Before the final stage (``STAGE=3_place`` to ``5_route``) no sign-off
 exists, so the checks estimate or extract one set of parasitics from the
 database for both corners and say so in a note.
 
-The tables give each figure twice, first with the flow's nominal SPEF and
-then with sign-off's, on the same databases (top-17 with chan-8). TNS is 0
-in every case.
+On release 1.3 (top-26 with chan-16, sign-off's SPEF) the check gives:
+
+.. list-table:: check-flat-timing on release 1.3, worst slack in ns
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``func_a``
+     - 0.379
+     - 0.073
+     - 1.418
+     - -0.019
+   * - ``func_b``
+     - 0.667
+     - 0.073
+     - 1.705
+     - -0.019
+   * - ``shift``
+     - 2.790
+     - 0.122
+     - 3.154
+     - -0.001
+
+The hold misses are the one endpoint that the top's sign-off also misses,
+``mac_data[25]`` to ``u_parser/word[25]`` (see *Open items*).
+
+The tables below give release 1.0's figures twice, first with the flow's
+nominal SPEF and then with sign-off's, on the same databases (top-17 with
+chan-8). TNS is 0 in every case. Release 1.0's constraints held the resets
+in ``shift`` to one ``clk_a`` period, and release 1.3's give them one scan
+period into the ``clk_scan`` registers.
 
 .. list-table:: check-flat-timing, worst slack in ns, nominal SPEF / sign-off SPEF
    :header-rows: 1
@@ -885,9 +904,7 @@ point of the clock arcs with the slew set at each clock pin, and the
 chip-level context that the constraints assume: the AFE clock pin 4.0 ns
 down the chip's tree from our clock port, our core registers' mean arrival
 kept between 4.0 and 4.3 ns, ``sg13g2_buf_4`` on every input and 20 fF on
-every output. The targets are in ``views/views.mk``. ``make eco-views``
-writes the views of the 1.1 database into ``build/eco/views`` in the same
-way.
+every output. The targets are in ``views/views.mk``.
 
 .. list-table:: Views
    :header-rows: 1
@@ -1112,10 +1129,9 @@ checked against the 5% derated routed levels.
 Open items
 ----------
 
-Both levels are signed off (runs chan-8 and top-17, rebuilt by one
-``make signoff`` from a clean checkout), and the project's own checks and
-simulations pass on their netlists, check-clocks counting from the clock
-port pins. What remains:
+Release 1.3's partition is signed off (chan-16). Its top (top-26) passes
+every sign-off check but ``slack``, which misses hold on one endpoint. The
+project's own simulations pass on both netlists. What remains:
 
 .. list-table::
    :header-rows: 1
@@ -1123,6 +1139,14 @@ port pins. What remains:
    * - Item
      - Figure (run)
      - Cause, and what follows
+   * - Hold at one MAC input
+     - -0.039 ns at fast in ``func_a`` and ``func_b``, -0.015 ns in
+       ``shift``, from ``mac_data[25]`` to ``u_parser/word[25]`` (top-26)
+     - The route stage repairs hold with both corners loaded and sees no
+       miss there. The MAC must hold ``mac_data[25]`` 0.04 ns longer after
+       its ``clk_mac`` edge than the interface's budget until a layout with
+       the repair at the fast corner alone signs off. A hold ECO that did
+       so (top-27) broke sign-off's routing checks and is not used.
    * - Mode gap of the core clock
      - ``func_b`` 0.062 ns behind ``func_a`` from the pins at slow (4.222
        against 4.160 ns, top-17 with chan-8)

@@ -1,11 +1,12 @@
-Release 1.3: both levels laid out again (chan-13, chan-14, top-22)
-==================================================================
+Release 1.3: both levels laid out again (chan-13 to chan-16, top-22 to top-27)
+==============================================================================
 
-Release 1.3 is release 1.2's RTL (1.0 with the driver warning) with six
+Release 1.3 is release 1.2's RTL (1.0 with the driver warning) with seven
 port faults mended in it (specification, interface and verification notes
 give the rules and the cases). Both levels were laid out again with the
-1.x flow at 88e9c46 and later, ``make final-chan final-top``. Nothing of
-this release is signed off yet.
+1.x flow at 88e9c46 and later, ``make final-chan final-top``. The partition
+is signed off (chan-16). The top (top-26) misses hold at one MAC input and
+is not signed off.
 
 Partition outline
 -----------------
@@ -210,9 +211,134 @@ setup +0.190 ns, fast hold +0.056 ns; ``shift`` fast hold +0.011 ns). The
 miss is listed in ``signoff/pending``; the repeaters were not repaired in
 this round, and no comparison with release 1.0's path was made.
 
+Launch through a MAC reset, and the reset bound in shift
+--------------------------------------------------------
+
+Two changes followed the sign-off above. The scheduler counted its flush,
+the MAC reset as the core domain sees it, as a change of its inputs at
+every clock, so ``r_valid`` stayed low and a loaded burst could not launch
+until the MAC reset had ended. It now counts the flush only while nothing
+is loaded (a97283d, in 1.x and 2.0). The new phases of ``reset_mac``
+(``launch_in_mac_reset``, ``four_launches_in_mac_reset``) and of 2.0's
+``reset_mac_pair`` fail without it::
+
+   FAIL  bench        17 of 18 items passed
+   launch_in_mac_reset: 3400 edges in mode A, 532 errors
+   ERROR ... launch_in_mac_reset edge 761: afe_dac 0 afe_gain 31 afe_en 0, expected 0 31 1
+
+The flat check's miss in ``shift`` was a bound of the top's constraints,
+not of the layout. With the synchronizers bypassed the resets reach the
+``clk_scan`` registers, and the top held them to one ``clk_a`` period
+(7.234 ns) while the partition's own constraints, which its flow and
+sign-off follow, give one scan period (40 ns), the budget of every port in
+``shift``. The top's ``shift`` file now gives the resets 40 ns into the
+``clk_scan`` trees and keeps the ``clk_a`` period for ``rate_sel`` and the
+rate mux's flops (aaf5102). On chan-15 and top-25 the check then passes::
+
+   shift   slow      2.804     0.000     0.199     0.000          4.866           0.37
+
+chan-16 and top-26: both levels from an empty build folder
+----------------------------------------------------------
+
+The build folder was emptied, and ``make final-chan`` (a97283d) rebuilt the
+partition as chan-16. Its ``6_final.odb`` is byte for byte chan-15's, and
+its sign-off figures are chan-15's. ``make final-top`` (238c187) laid out
+the top as top-26 with the mended scheduler: global route without
+overflow, detailed route without violation. ``make signoff
+SIGNOFF_RECORD=--record`` at aa6dcda then passed the partition (29 checks)
+and failed the top on hold at one endpoint::
+
+   FAIL  slack        76 of 81 items passed
+   fail hold/func_a/fast_1p32V_m40C: -0.039331 ns (at least 0), mac_data[25] to u_parser/word[25]$_DFF_P_/D; 1 of 7884 endpoints miss
+
+The route stage's repair had reported ``RSZ-0033 No hold violations
+found`` on the same wires. Timed with the fast Liberty alone, as sign-off
+times it, the flow's own constraints and extraction show the miss
+(-0.06 ns), so it comes from the route stage's session, which loads both
+corners and mixes them in the MAC inputs' reference register and the tree
+latencies. A hold ECO stage now follows the route stage on the top
+(``flow/scripts/hold_eco.tcl``, called by ``make final-top``): it reads
+``5_route.odb`` with the fast corner alone, repairs hold to a margin of
+0.05 ns against the flow's constraints on its own extraction, routes the
+block again from its guides and writes ``6_1_fill.odb``, from which the
+final report and the GDS are made again. Its first version routed again
+only the nets whose pins had changed and stopped at short diagonal jogs
+that the route stage had left at the partitions' pins::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(846.48, 220.08) end=(846.72, 217.98), layer Metal3 on net ctl_load\[0\]
+
+The second version routed every net again from the guides, as the route
+stage's own repair round does. It added three hold buffers on
+``mac_data[3]``, ``[24]`` and ``[26]`` (``sg13g2_buf_16``, whose input
+loads the port) and four antenna diodes, and the flow's own view of hold at
+fast went from -0.050 to -0.007 ns. As top-27, ``make signoff`` at 20c0e1f
+gave hold +0.002 ns and setup +0.349 ns, but failed two checks on the new
+wires::
+
+   FAIL  routing      5 of 9 items passed
+   fail rules/Min_Area/Metal2: 7910 in .../routing/violations.txt: _05_ at 2075.040 191.100 um, cfg_addr[13] at 1707.360 186.900 um, ...
+   fail rules/Min_Area/Metal3: 1357 ...
+   fail rules/Min_Area/Metal4: 678 ...
+   FAIL  drc          3 of 4 items passed
+   fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (3249.22, 40.13) in ubm_top
+
+The violations lie on the nets to the partitions' pins. The route stage's
+router, run on the same guides from ``5_1_grt.odb``, leaves none, and why
+the ECO session's router does was not found in this round. The stage stays
+in the tree as ``make hold-eco-top``, outside ``make final-top`` and
+``make signoff``, and top-26 is handed off with its hold miss listed in
+``signoff/pending`` (``ubm_top:slack:hold/*``). top-26 was restored from
+its ``5_route.odb`` (fill, final report and GDS again; ``6_1_fill.odb``
+equal to ``5_route.odb``) and signed off again with ``make signoff-top
+SIGNOFF_RECORD=--record`` at 20c0e1f's sources: 29 checks pass and
+``slack`` fails on the one endpoint, which reads OPEN with the pending row
+(``runs/release_1_3_signoff.txt``).
+
+.. list-table:: Release 1.3's top before and after the hold ECO (sign-off)
+   :header-rows: 1
+
+   * - Run
+     - Setup (ns)
+     - Hold (ns)
+     - Routing, DRC
+     - Cell area (um2)
+   * - top-26
+     - +0.347
+     - -0.039
+     - pass
+     - 438,691
+   * - top-27
+     - +0.349
+     - +0.002
+     - 9,947 router rule markers, one M2.b
+     - 438,850
+
+Own checks and simulations on chan-16 and top-26
+------------------------------------------------
+
+``make signoff`` at aa6dcda ran the own simulations on top-26 and chan-16
+(sim-xcheck with 0 unknown control outputs, sim-aba with the narrowest
+``clk_core`` pulse 3.617 ns, sim-latency with 10 clocks on every channel,
+sim-scan on 20 chains of 18,451 elements), ``sim-cfgram-reset`` and the
+views, and all passed. After top-26 was restored, ``make views
+check-views`` (12 models within 0.025 ns, worst -0.0214 ns), the checks and
+the kit's antenna deck ran again on it (``runs/release_1_3_checks.txt``):
+check-clocks and check-sizes pass, the antenna deck gives 0 markers in 31
+rules, and check-flat-timing fails on hold at fast on the endpoint that the
+top's sign-off misses (-0.019 ns in ``func_a`` and ``func_b``, -0.001 ns in
+``shift``). Its setup passes everywhere, with ``shift`` at slow +2.790 ns
+under the corrected reset bound.
+
 Not run
 -------
 
-A clean ``make signoff`` of release 1.3 from an empty build folder has not
-run; its steps ran one by one as above. CI has not run on the commits
-after 673d7e9.
+No single ``make signoff`` ran from an empty build folder to its end: the
+steps above ran as ``make final-chan``, ``make final-top`` and two ``make
+signoff`` runs in one build folder that was empty at the start, and the
+top's sign-off, views, checks and antenna deck ran once more after the ECO
+was taken out. The simulations on top-26's netlist ran in the first
+``make signoff``, before the ECO, and were not repeated after its restore,
+which gave the same ``6_1_fill.odb`` bytes. ``make drc-extra`` did not run
+on release 1.3. CI (``.ci/run`` in a clean clone with an empty ``HOME``)
+passed at aa6dcda in 1,744 s; the later commits change the top's hold ECO
+stage, which CI does not run, and documents.

@@ -538,6 +538,39 @@ decap and spare cells. The records below the table give the cause and fix.
      - 0 router, pass deck
      - 16,532 synthesized
      - 435,723
+   * - chan-16
+     - ubm_chan, release 1.3, rebuilt from an empty build folder
+     - a97283d
+     - GDS, SIGNOFF PASS (``make signoff``, aa6dcda and 20c0e1f); ``6_final.odb`` byte for byte chan-15's
+     - +0.178 (sign-off)
+     - 0
+     - +0.034
+     - 0
+     - 0 router, pass deck
+     - 43,626 synthesized
+     - 667,110
+   * - top-26
+     - ubm_top, release 1.3, scheduler launches through a MAC reset
+     - 238c187
+     - GDS; sign-off fails ``slack``: hold -0.039 ns at fast, ``mac_data[25]`` to ``u_parser/word[25]``
+     - +0.347 (sign-off)
+     - 0
+     - -0.039
+     - 0
+     - 0 router, pass deck
+     - 16,612 synthesized
+     - 438,690
+   * - top-27
+     - ubm_top, release 1.3, top-26 with the hold ECO at the fast corner
+     - 20c0e1f
+     - GDS; sign-off fails ``routing`` (Min_Area 7,910 on Metal2, 1,357 on Metal3, 678 on Metal4, two Metal2 spacing) and ``drc`` (one M2.b); hold and the rest pass. Not handed off
+     - +0.349 (sign-off)
+     - 0
+     - +0.002
+     - 0
+     - 0 router, pass deck
+     - 16,612 synthesized
+     - 438,850
    * - chan2-1
      - ubm_chan, release 2.0
      - c7e94d4 (flow a4dbebf)

@@ -8,28 +8,26 @@ bursts, and the top (`ubm_top`) sums them into a 14-bit DAC word per clock at
 138.24 MHz (mode A) or 122.88 MHz (mode B). Each partition holds three SRAMs,
 twelve in all.
 
-![Routed top ubm_top, 4,980 x 1,679 um, run top-25 (release 1.3): the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
+![Routed top ubm_top, 4,980 x 1,679 um, run top-26 (release 1.3): the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
 
-**Status.** Release 1.3 is signed off by the sign-off command at both
-levels, with one own check failing (below). It mends six faults that release
-1.2 showed at its ports (a dead start with `clk_b` stopped, three scheduler
-places instead of four, a segment that overwrote a full queue, a loaded
-burst that sent fetched words at a MAC reset, `mac_ready` and `mac_status`
-late at a core reset, and `u_cfgram` writes cut by a core reset), in the RTL
-of 1.x and in 2.0's units with the same logic, and both levels were laid
-out again: the partition in run chan-15 (SIGNOFF PASS, 29 checks) and the
-top in run top-25 (SIGNOFF PASS, 30 checks), both signed off in one run of
-`make signoff-top` at d547f84 (section *Release 1.3*). The steps of `make
-signoff` ran one by one on these databases rather than as one clean `make
-signoff` (open items). The project's flat timing check fails in `shift`
-by 0.250 ns on one reset path into a partition (listed in
-`signoff/pending`). Releases 1.0 to 1.2 stay signed off as built at
-commit 03921c9 (section *Releases 1.0 to 1.2*).
+**Status.** Release 1.3 is the release handed off, and it is not signed
+off. Its partition (run chan-16) gives SIGNOFF PASS. Its top (run top-26)
+passes 29 of the sign-off command's 30 checks and misses hold by 0.039 ns
+at fast on one MAC input, `mac_data[25]` to `u_parser/word[25]` (listed
+in `signoff/pending`, section *Open items*). The release
+mends seven faults that release 1.2 showed at its ports (a dead start with
+`clk_b` stopped, three scheduler places instead of four, a segment that
+overwrote a full queue, a loaded burst that sent fetched words at a MAC
+reset, a loaded burst whose launch waited for a MAC reset to end,
+`mac_ready` and `mac_status` late at a core reset, and `u_cfgram` writes
+cut by a core reset), in the RTL of 1.x and in 2.0's units with the same
+logic. Releases 1.0 to 1.2 stay signed off as built at commit 03921c9
+(section *Releases 1.0 to 1.2*).
 
 Release 2.0, a derivative that sends two bursts on one channel at a gap of
 8 symbols, is in progress: its specification, model, RTL, bench and flow
 variant have landed and both levels are placed; its closure, sign-off and
-release follow (section *Release 2.0*). `make signoff` signs off
+release follow (section *Release 2.0*). `make signoff` builds and judges
 release 1.3 alone.
 
 ## Release 1.3
@@ -45,28 +43,28 @@ failing*):
 | three descriptors per channel, a fourth stopped every channel | scheduler full at four, the dispatch waits a clock behind a push to the same channel | `config_during_burst`, `held_descriptors_*` |
 | a segment to a full queue overwrote unread words | words that find 256 stored are dropped | `late_grants`, `segment_to_full_queue` |
 | a loaded burst at a MAC reset sent its fetched words | cut at its first payload symbol, underrun reported | `reset_mac`, `loaded_bursts_at_mac_reset` |
+| a MAC reset held across a loaded burst's launch edge delayed the launch by the reset's length | a flush restarts the scheduler's R pipeline only while nothing is loaded | `reset_mac`, `launch_in_mac_reset`, `four_launches_in_mac_reset`; 2.0's `reset_mac_pair` |
 | `mac_ready` and `mac_status` up to three edges late at a core reset | parser and status reset by a synchronizer of both resets on the MAC tree | `reset_core`, `core_reset_in_traffic`, and the reset check of every run |
 | a core reset could move `u_cfgram`'s address under a write | its address, data and read-side controls clear on a clock edge | `make sim-cfgram-reset` (own simulation with a setup window in the macro model) |
 
 | Item | Result | Run, commit |
 |---|---|---|
-| Bench on the RTL, 12 runs | 18 of 18 at the top, 16 of 16 in the partition; the same with the release check | `signoff run --only lock,design,bench`, 7bdd507 and a2bd7be |
-| Mutants, default draw | top 27 of 30 and 18 of 20 (bench at a2bd7be); partition 27 of 30 and 20 of 20 (bench at ce006e7) | `signoff run --only mutants` |
-| Coverage, lines / branches | top 99.21% / 99.02%, partition 99.59% / 99.48% | `signoff run --only coverage`, ce006e7 |
-| Reference model tests | 19 pass | `python3 model/test_model.py`, ce006e7 |
-| `u_cfgram` at a core reset | pass on 1.x and 2.0 RTL; fails on 1.2's RTL | `make sim-cfgram-reset`, `make sim-cfgram-reset-2` |
-| sim-aba, sim-xcheck on the RTL | pass | ce006e7 |
-| Partition outline | 1,200 x 1,428.84 um (the locked one), 52.1% at placement | chan-15 |
-| Partition sign-off | SIGNOFF PASS, 29 checks: setup +0.178 ns, hold +0.034 ns, 29.98 mW | chan-15 (`make signoff-chan SIGNOFF_RECORD=--record` at f38ffd8, `runs/release_1_3_chan_signoff.txt`; again in a `make signoff` at f98cbed) |
-| Top, first layout | sign-off failed `structure`, `crossings` and `electrical` (`clk_a` drove 9 pins), 27 checks passed, gatesim among them | top-24 at f38ffd8 |
-| Top, with the `clk_a` port buffer | first sign-off: 27 checks passed, `drc`, `lvs` and `levels` failed on a partition GDS merged again after its sign-off | top-25 at e68adf8 |
-| Partition and top sign-off on the same databases | SIGNOFF PASS `ubm_chan`, 29 checks; SIGNOFF PASS `ubm_top`, 30 checks: setup +0.190 ns, hold +0.026 ns, 150.1 mW; figures recorded | chan-15, top-25, `make signoff-top SIGNOFF_RECORD=--record` at d547f84 (`runs/release_1_3_signoff.txt`) |
-| Own simulations on the top-25 and chan-15 netlists | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass | e68adf8 |
-| Views and check-views | pass | chan-15, top-25, e68adf8 |
-| Kit's antenna deck on the top's GDS | 0 markers in 31 rules | top-25, e68adf8 |
-| check-clocks | pass: top mean core arrival from the pins 4.345 ns in `shift` (for information), every `func_a` / `func_b` limit met | chan-15, top-25, 9ab26bb (`runs/release_1_3_checks.txt`) |
-| check-sizes | pass: partition 54.7% at 6_final, channels 40.00 um, north margin 30.00 um | chan-15, top-25, 9ab26bb |
-| check-flat-timing | **fails**: `shift` slow setup -0.250 ns on `rst_core_n` into `u_ch3`; `func_a` slow +0.190 / +0.199 ns, `func_b` slow +0.709 ns, fast hold +0.056 (`func`) and +0.011 (`shift`) ns | chan-15, top-25, 9ab26bb (listed in `signoff/pending`) |
+| Bench on the RTL, 12 runs | 18 of 18 items at the top, 16 of 16 in the partition; 2.0's bench 18 of 18 | sign-off `bench` in `make signoff` (partition at aa6dcda, top at 20c0e1f); `.ci/run` at aa6dcda |
+| Mutants, default draw | top 27 of 30 and 18 of 20 (the bar of the control draw is 14); partition 27 of 30 and 20 of 20 | sign-off `mutants`, same runs |
+| Coverage, lines / branches | top 99.21% / 99.02%, partition 99.59% / 99.48% | sign-off `coverage`, same runs |
+| `u_cfgram` at a core reset | pass | `make sim-cfgram-reset` in `make signoff` at aa6dcda |
+| Partition, chan-16 | SIGNOFF PASS, 29 checks: setup +0.178 ns, hold +0.034 ns, 29.98 mW; `6_final.odb` byte for byte chan-15's | `make signoff` at aa6dcda and again at 20c0e1f |
+| Top, top-26 | 29 checks pass, `slack` fails on hold at one endpoint (`mac_data[25]` to `u_parser/word[25]`, -0.039 ns at fast, listed in `signoff/pending`, where the check reads OPEN); setup +0.347 ns, 150.6 mW | `make signoff-top SIGNOFF_RECORD=--record` at 20c0e1f (`runs/release_1_3_signoff.txt`) |
+| Top with a hold ECO, top-27 | hold +0.002 ns, but `routing` (Min_Area on Metal2 to Metal4 at the partitions' pins) and `drc` (one M2.b) fail; not handed off | `make signoff` at 20c0e1f |
+| Own simulations on the top-26 and chan-16 netlists | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass | `make signoff` at aa6dcda |
+| Views and check-views | pass: 12 models within 0.025 ns of the routed block (worst -0.0214 ns, `func_b` fast) | top-26, chan-16, c194ead |
+| Kit's antenna deck on the top's GDS | 0 markers in 31 rules | top-26, c194ead |
+| check-clocks | pass: top mean core arrival from the pins 4.054 ns (`func_a`) and 4.059 ns (`func_b`) at slow, core insertion 4.412 ns, MAC insertion 4.449 ns, skew 0.551 ns in a partition and 0.594 ns across the block; `shift` 4.359 ns (for information) | top-26, chan-16, c194ead (`runs/release_1_3_checks.txt`) |
+| check-sizes | pass: partition 54.7% at `6_final`, channels 40.00 um, north margin 30.00 um | top-26, chan-16, c194ead |
+| check-flat-timing | **fails** on hold: -0.019 ns at fast in `func_a` and `func_b`, -0.001 ns in `shift`, on the `mac_data[25]` endpoint (listed); setup passes everywhere, `shift` slow +2.790 ns | top-26, chan-16, c194ead |
+
+Earlier rounds of 1.3 (chan-13 to chan-15, top-22 to top-25) are in the run
+record *Release 1.3*.
 
 The two new survivors of the default draws (burst control's
 `u_mem_word_gate.enable` stuck at 1, top 98 and partition 22) load the
@@ -277,48 +275,42 @@ Open in 2.0:
 
 ## Targets and measured results
 
-The table holds the figures of releases 1.0 to 1.2, measured on their
-databases. Release 1.3's sign-off figures, simulations and own checks
-(chan-15, top-25) are in section *Release 1.3*; they replace this table's
-for the layout, and its flat timing check fails in `shift` (open items).
-The figures of the RTL bench, coverage and mutants of 1.3 are in the same
-section.
+The table holds the figures of release 1.3, the release handed off: the
+partition chan-16 and the top top-26, laid out at a97283d and 238c187 from
+an empty build folder, and their sign-offs and checks. Each figure names
+its run (see the runs table, *Runs*) and the `make` run that measured it.
+Sign-off figures come from `signoff run` on the routed database. The top's
+sign-off reads the partition through its Liberty views, and
+check-flat-timing reads both netlists with their extraction. Releases 1.0
+to 1.2 keep their figures in their own sections.
 
-Figures name the run (see the runs table, *Runs*) and the commit of the flow that
-made them. Sign-off figures come from `signoff run` on the routed database;
-the top's sign-off reads the partition through its Liberty views, and
-check-flat-timing reads both netlists with their extraction.
-
-| Target | Required | Measured | Run, commit | State |
+| Target | Required | Measured | Run, where measured | State |
 |---|---|---|---|---|
-| Testbench, 12 runs on the RTL | all pass | 18 of 18 items pass at the top, 16 of 16 in the partition | sign-off bench, release runs at 4989e94 | closed |
-| Throughput | 1,000 samples per 1,000 clocks | 1000 | sign-off bench, top-17 | closed |
-| Symbol rate, mode A | one symbol per 27 clocks | 27 | sign-off bench, top-17 | closed |
-| Coverage, lines / branches | 90% / 90% | top 98.99% / 98.47%, partition 99.31% / 98.84% | sign-off coverage, release runs at 4989e94 | closed |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 and 19, partition 28 and 19; one survivor proved equivalent, six listed. Draws with seeds 2 and 3: top 29 and 29, 17 and 19; partition 29 and 28, 20 and 19; ten survivors listed | sign-off mutants, release runs at 4989e94; seed draws at 47f21ee; `make mutant-equiv` | bars met |
-| Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 10 on every channel, alone and all four at once | sim-latency, top-17 with chan-8 | closed |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock compared | chan-12 (`make signoff` from a clean clone, d4f08fe), equal to chan-8 by the fingerprint | closed |
-| Partition setup / hold, all modes and corners | 0 ns | +0.148 / +0.009 ns | chan-8 | closed |
-| Partition size (estimate) | about 18,500 instances | 43,268 synthesized, 47,755 placed at S = 6 | chan-8 | estimate not met, see Open items |
-| Partition utilization | 52 +- 3% | 54.6% | sign-off, chan-8 | closed |
-| Outline | partition 1,714,700 um2, top 8,360,700 um2 | 1,714,608 and 8,360,623 um2 | sign-off goals, chan-8 and top-17 | closed |
-| Channels between partitions | at most 40 um | 40.00 um | check-sizes, top-17 | closed |
-| Top's mean core register arrival, slow, from the clock port pin | 4.0 to 4.3 ns | 4.160 ns (`func_a`), 4.222 ns (`func_b`) with sign-off's maximum RC; from the clocks' sources 4.239 and 4.343 ns | check-clocks, top-21 with chan-12, d4f08fe | closed |
-| Core insertion, every sink, from the pin | at most 5.1 ns | 4.630 ns (`func_b`, maximum RC; 4.751 from the source) | check-clocks, top-21 with chan-12, d4f08fe | closed |
-| MAC insertion, from the pin | at most 4.6 ns | 4.556 ns (maximum RC; 4.591 from the source) | check-clocks, top-21 with chan-12, d4f08fe | closed |
-| Skew within a partition, registers and SRAM clock pins | at most 0.6 ns | 0.521 ns (maximum RC; the same from pin and source) | check-clocks, top-21 with chan-12, d4f08fe | closed |
-| Skew across the block | at most 0.8 ns | 0.627 ns (maximum RC) | check-clocks, top-21 with chan-12, d4f08fe | closed |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock compared | top-21 (`make signoff` from a clean clone, d4f08fe), equal to top-17 by the fingerprint | closed |
-| Top setup / hold, all modes and corners | 0 ns | +0.398 / +0.016 ns | top-17 | closed |
-| AFE ports, every mode and corner | 0 ns | outputs +0.398 setup, +0.074 hold; inputs +0.468 setup, +0.181 hold | top-17 (*AFE output window*) | closed |
-| Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.177 ns, hold +0.010 ns, each corner with sign-off's own extraction of both levels | check-flat-timing, top-17 with chan-8, b34c808 | closed |
-| Own simulations on routed netlists | pass | sim-xcheck, sim-aba (narrowest `clk_core` pulse 3.617 ns against 3.25), sim-latency, sim-scan (20 chains, 18,444 elements) pass | top-17 with chan-8 | closed |
-| Top IR drop | 1.0% | 0.097% | sign-off ir, top-17 | closed |
-| DRC with the kit's extra rules | no marker | pass at both levels | `make drc-extra` on chan-8 and top-17 | closed, outside sign-off |
-| Top power | | 149.1 mW, 118.4 mW of it in the partitions | sign-off power, top-17 | |
-| Release 1.1 sign-off (`ubm_top_eco`) | SIGNOFF PASS | SIGNOFF PASS, 32 checks with the lock compared; `--release` passes | eco-8 (`make signoff` from a clean clone, d4f08fe), on the 1.0 databases that match the fingerprint | closed |
-| Release 1.1 metal-only | no cell added, removed or moved | 0 / 0 / 0, 149 nets rerouted | sign-off frozen, eco-5 | closed |
-| Warning register's clock | leaf with at most 7 sinks, within 0.3 ns of the mean | 4 sinks before, 0.057 ns ahead at slow; sign-off clocks passes | eco-5 | closed |
+| Testbench, 12 runs on the RTL | all pass | 18 of 18 items at the top, 16 of 16 in the partition | sign-off `bench`, `make signoff` (aa6dcda, 20c0e1f) | closed |
+| Throughput | 1,000 samples per 1,000 clocks | 1000 | sign-off `bench`, top-26 | closed |
+| Symbol rate, mode A | one symbol per 27 clocks | 27 | sign-off `bench`, top-26 | closed |
+| Coverage, lines / branches | 90% / 90% | top 99.21% / 99.02%, partition 99.59% / 99.48% | sign-off `coverage`, same runs | closed |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 and 18, partition 27 and 20 | sign-off `mutants`, same runs | closed |
+| Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 10 on every channel, alone and all four at once | sim-latency, top-26 with chan-16 (`make signoff` at aa6dcda) | closed |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | chan-16, `make signoff` at aa6dcda and 20c0e1f | closed |
+| Partition setup / hold, all modes and corners | 0 ns | +0.178 / +0.034 ns | chan-16 | closed |
+| Partition size (estimate) | about 18,500 instances | 43,626 synthesized, 48,139 placed at S = 6 | chan-16 | estimate not met, see Open items |
+| Partition utilization | 52 +- 3% | 54.7% at `6_final` | check-sizes, chan-16 | closed |
+| Outline | partition 1,714,700 um2, top 8,360,700 um2 | 1,714,608 and 8,360,623 um2 | sign-off goals, chan-16 and top-26 | closed |
+| Channels between partitions | at most 40 um | 40.00 um | check-sizes, top-26 | closed |
+| Top's mean core register arrival, slow, from the clock port pin | 4.0 to 4.3 ns | 4.054 ns (`func_a`), 4.059 ns (`func_b`) | check-clocks, top-26 with chan-16 | closed |
+| Core insertion, every sink, from the pin | at most 5.1 ns | 4.412 ns (`func_b`) | check-clocks, top-26 with chan-16 | closed |
+| MAC insertion, from the pin | at most 4.6 ns | 4.449 ns | check-clocks, top-26 with chan-16 | closed |
+| Skew within a partition, registers and SRAM clock pins | at most 0.6 ns | 0.551 ns | check-clocks, top-26 with chan-16 | closed |
+| Skew across the block | at most 0.8 ns | 0.594 ns | check-clocks, top-26 with chan-16 | closed |
+| Top sign-off | SIGNOFF PASS | 29 checks pass, `slack` fails on hold at one endpoint (OPEN with the pending row) | top-26, `make signoff-top` at 20c0e1f | **open** |
+| Top setup / hold, all modes and corners | 0 ns | +0.347 / -0.039 ns (`mac_data[25]` to `u_parser/word[25]` at fast) | top-26 | **hold open** |
+| AFE ports, every mode and corner | 0 ns | outputs +0.347 setup, +0.082 hold; inputs +0.471 setup, +0.136 hold | top-26 sign-off | closed |
+| Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.379 ns, hold -0.019 ns (the `mac_data[25]` endpoint) | check-flat-timing, top-26 with chan-16 | **hold open** |
+| Own simulations on routed netlists | pass | sim-xcheck (0 unknown control outputs), sim-aba (narrowest `clk_core` pulse 3.617 ns against 3.25), sim-latency, sim-scan (20 chains, 18,451 elements) pass | top-26 with chan-16, `make signoff` at aa6dcda | closed |
+| Top IR drop | 1.0% | 0.085% (1.02 mV) | sign-off `ir`, top-26 | closed |
+| DRC with the kit's extra rules | no marker | not run on release 1.3 (passed on 1.0's chan-8 and top-17) | `make drc-extra` | open |
+| Top power | | 150.6 mW | sign-off `power`, top-26 | |
 
 ## Building and testing
 
@@ -332,7 +324,7 @@ from `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command of CI (`.ci/run` calls `make -j2 ci`): bench, mutants and coverage at both levels, the partition through placement with its floorplan and constraint checks, and the early sign-off of each level; for release 2.0 the lock, design, bench, mutants and coverage at both levels, the partition through placement and the early sign-off of the placed partition and of the top's netlist; and the hash check of 1.x's files |
 | `make place-chan`, `make place-top` | each level through placement |
-| `make route-chan`, `make final-chan`, `make final-top` | later stages; the top takes its partition views from the routed partition |
+| `make route-chan`, `make final-chan`, `make final-top` | later stages; the top takes its partition views from the routed partition, and `make final-top` ends with the hold ECO at the fast corner (`flow/scripts/hold_eco.tcl`) |
 | `make signoff` | release 1.3: both levels from a clean checkout to GDS, then `signoff run` on each, the own simulations on the final netlists and `sim-cfgram-reset` on the RTL, the own checks, the hand-off views with their check, and the kit's antenna deck. Each miss is noted as RELEASE/CHECK, and the target fails on any that `signoff/pending` does not list |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC), and each Liberty model against the routed block's port timing |
 | `make check-flat-timing check-clocks check-sizes` | the own checks on the flat design |
@@ -349,12 +341,12 @@ from `$PDK_ROOT`.
 | `python3 tests/make_cases_2.py`, `python3 model/test_model_2.py` | regenerates 2.0's cases from the 2.0 model, and runs the model's tests |
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
-the commands above from committed files. The project's CI ran `.ci/run`
-on the landing of 673d7e9 and passed in 27 minutes (1,632 s), with release
-2.0's function runs, placed partition and early sign-off; the 2.0 top's
-default mutant draw reads OPEN there, as `signoff/pending` lists it. CI has
-not run on the commits after 673d7e9, which change the flow's read-register
-pull, the top's clock-port buffer and the makefile's sign-off options.
+the commands above from committed files. `.ci/run` passed in a clean clone
+with an empty `HOME` at aa6dcda in 29 minutes (1,744 s, beside a top
+layout run), with release 2.0's function runs, placed partition and early
+sign-off; the 2.0 top's default mutant draw reads OPEN there, as
+`signoff/pending` lists it. The commits after aa6dcda change the top's hold
+ECO stage, which CI does not run, and documents.
 
 ## Layout of the repository
 
@@ -376,26 +368,23 @@ pull, the top's clock-port buffer and the makefile's sign-off options.
 
 ## Open items
 
-- Release 1.3 was signed off step by step, not in one clean `make
-  signoff`: the partition's sign-off, `make final-top`, the simulations,
-  views and antenna deck, then both sign-offs again, then the own checks.
-- check-flat-timing fails on release 1.3 (listed in `signoff/pending`):
-  setup -0.250 ns in `shift` at slow, from `rst_core_n` to the reset pin of
-  `u_ch3/u_queue0/rd_data[23]` against its one-period maximum delay. The
-  path runs 2.8 ns in the top and 3.9 ns in the partition, through a chain
-  of six `sg13g2_buf_1` repeaters to the read registers under the SRAM
-  pins (`runs/release_1_3_checks.txt`). Every other mode and corner passes
-  (`func_a` slow +0.190 ns setup, hold +0.011 ns at worst). Both sign-offs
-  pass, since they read the partition through its views. The partition's
-  reset repeaters need repair and both levels' sign-offs and checks again;
-  that did not fit in this round. Whether 1.3's pull of the read registers
-  lengthened this path against release 1.0 was not measured.
-  The first top sign-off of top-25 failed `drc`, `lvs` and `levels`
-  because `make final-top`, run after the partition's sign-off, merged the
-  partition's GDS again, so no run of the partition's own had judged the
-  GDS that the top read. `make signoff` runs the levels' flows before any
-  sign-off and is not exposed to this; running a level's flow by hand after
-  a sign-off is. A clean `make signoff` of release 1.3 has not run.
+- Release 1.3 is not signed off. The top's hold from `mac_data[25]` to
+  `u_parser/word[25]` misses by 0.039 ns at fast in `func_a` and `func_b`
+  and by 0.015 ns in `shift` (top-26, `ubm_top:slack:hold/*` in
+  `signoff/pending`). The route stage repairs hold with both corners loaded
+  and finds no miss there, while the flow's own constraints show it with
+  the fast corner alone. A hold ECO at the fast corner alone (`make
+  hold-eco-top`, run top-27) met hold, but its new routing failed sign-off's
+  `routing` (Min_Area markers on the nets to the partitions' pins) and
+  `drc` (one M2.b), and why its router leaves them was not found. Until a
+  layout with that repair signs off, the MAC must hold `mac_data[25]`
+  0.04 ns longer than the interface's budget.
+- No single `make signoff` ran from an empty build folder to its end. The
+  folder was emptied at the start of this round, `make final-chan`
+  (a97283d) and `make final-top` (238c187) built both levels, `make
+  signoff` ran at aa6dcda and at 20c0e1f (with the ECO), and the top's
+  sign-off and the own checks ran again on top-26 once the ECO was taken
+  out of the build. chan-16 rebuilt chan-15 byte for byte.
 - Why the tie net `spare_0_low` of chan-13 and chan-14 extracted in two
   pieces was not found: those databases were gone when it was worked, and
   chan-15, placed differently, extracts every net whole. A repeat would
@@ -404,18 +393,16 @@ pull, the top's clock-port buffer and the makefile's sign-off options.
   found; top-23 (placed views) and top-24 and top-25 (routed views of
   chan-15) routed with no overflow.
 - A power-up with the `clk_b` enable at 1 is reached only by sign-off's
-  gate-level runs (`gatesim`, which passed on top-24 and top-25) and by
+  gate-level runs (`gatesim`, which passed on top-24 to top-27) and by
   `clock_b_stopped_in_reset` from the ports; Verilator's RTL runs start
   their flops at 0.
 - The read request and address of `u_cfgram` at a core reset have no test.
 - Release 2.0 is placed but not closed, routed or signed off; its own open
   items, among them the top's default mutant draw and the die-area goals,
   are listed in section *Release 2.0*.
-- The fix that makes check-views wait for views (1637e54) came after the
-  release run and has not been through a clean `make signoff`. In
-  `make signoff` the steps also start in list order as job slots free, so
-  the antenna decks and simulations ran before the top-level sign-offs and
-  the run took about 45 minutes longer than its critical path.
+- `make signoff` starts its steps in list order as job slots free, so the
+  antenna deck and the simulations run beside the sign-offs, and the run
+  takes longer than its critical path.
 - `func_b` runs 0.062 ns behind `func_a` at every core sink from the pins
   at slow (0.104 ns from the sources), inside the band. The `clk_b` port
   net is longer and the flow's balance step reads `clk_a` alone. A future
@@ -429,9 +416,9 @@ pull, the top's clock-port buffer and the makefile's sign-off options.
   not measured. The partition's views hold their clock arcs at the
   driver's slew, larger than the top's tree gives them, and check-views
   times both sides without derates.
-- The warning register of release 1.1 is not a scan flop and stays outside
-  the chains, so scan does not test it. A register without its reset could
-  not be told apart at the ports.
+- Release 1.1's warning register (the metal-only ECO) is not a scan flop,
+  so scan does not test it there. In release 1.3 it is a scan flop in a
+  chain like the other core registers.
 - No mutant of the default draw falls in the warning logic; hand-made
   variants stand in (the verification notes, section *Driver warning
   (release 1.1)*).
@@ -465,5 +452,21 @@ pull, the top's clock-port buffer and the makefile's sign-off options.
 - The flow's stage settings files change when a variable that one level
   leaves unset joins a stage's list, so such an edit reruns the other level
   too on an incremental build. A clean build is not affected.
-- Hold is the narrow side at the fast corner: +0.016 ns at the top and
-  +0.009 ns in the partition (sign-off), +0.035 ns across the hierarchy.
+- Hold is the narrow side at the fast corner: +0.034 ns in the partition,
+  +0.082 ns at the AFE outputs, and the one miss above at a MAC input.
+- Weaknesses found by reading, with no case: a burst loaded at a MAC reset
+  whose cut falls while the reset is still held (a preamble shorter than
+  the reset's remainder) probably loses its underrun report, since the
+  status holds the core-side toggles at 0 while the MAC side is cleared; in
+  2.0 a payload symbol whose slot falls in the first three core clocks
+  after a MAC reset reaches the partition is still sent, one symbol later
+  than the specification's cut; the interface's bound of 3 to 6 `clk_mac`
+  cycles for a drop or underrun toggle does not hold during a reset's
+  clear, when `mac_status` is 0.
+- Latency bounds of the interface that the benches do not reach at their
+  ends: `mac_ready` 12 `clk_mac` cycles after a core reset's release was
+  seen only in scratch runs with a forced clock phase (the benches give 10
+  and 11), and a MAC reset released last was not simulated in mode B. The
+  gain write behind 8 to 24 configuration words (27 core clocks) has no
+  case. In the new `reset_mac` phases, the burst that launches 2 clocks
+  into the MAC reset passes without the mend too; the later ones catch it.
