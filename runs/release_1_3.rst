@@ -340,5 +340,4 @@ was taken out. The simulations on top-26's netlist ran in the first
 ``make signoff``, before the ECO, and were not repeated after its restore,
 which gave the same ``6_1_fill.odb`` bytes. ``make drc-extra`` did not run
 on release 1.3. CI (``.ci/run`` in a clean clone with an empty ``HOME``)
-passed at aa6dcda in 1,744 s; the later commits change the top's hold ECO
-stage, which CI does not run, and documents.
+passed at aa6dcda in 1,744 s and at cb1ba41 in 1,755 s.

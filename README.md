@@ -342,11 +342,10 @@ from `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. `.ci/run` passed in a clean clone
-with an empty `HOME` at aa6dcda in 29 minutes (1,744 s, beside a top
-layout run), with release 2.0's function runs, placed partition and early
-sign-off; the 2.0 top's default mutant draw reads OPEN there, as
-`signoff/pending` lists it. The commits after aa6dcda change the top's hold
-ECO stage, which CI does not run, and documents.
+with an empty `HOME` at cb1ba41 in 29 minutes (1,755 s) and at aa6dcda
+(1,744 s, beside a top layout run), with release 2.0's function runs,
+placed partition and early sign-off; the 2.0 top's default mutant draw
+reads OPEN there, as `signoff/pending` lists it.
 
 ## Layout of the repository
 
