@@ -8,31 +8,27 @@
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
-for { set repair_round 1 } { $repair_round <= $::env(POST_ROUTE_ROUNDS) } { incr repair_round } {
-  # Extracted parasitics at every corner. Sign-off raises the slow corner's capacitance by 12%, which the repair
-  # margins cover.
+# Extracted parasitics at every corner, for the repairs that follow
+proc ::post_route_extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
   write_spef $spef
   read_spef $spef
+}
 
-  # Where every cell stands, to find what the repair changed
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Where every cell stands, to find what a repair changed
+proc ::post_route_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  return $places
+}
 
-  # Sign-off's slow corner reads 12% more capacitance than this extraction, so the round keeps 15% in hand rather
-  # than the 30% that the estimates before routing need
-  global_route -start_incremental
-  repair_design -slew_margin $::env(POST_ROUTE_MARGIN) -cap_margin $::env(POST_ROUTE_MARGIN)
-  repair_timing_helper
-  detailed_placement
-  check_placement -verbose
-
-  # Wires of every net on a new, resized or moved cell are routed again
+# Nets on a new, resized or moved cell
+proc ::post_route_touched {before} {
   set touched [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if { ![dict exists $before $name] || [dict get $before $name] != $now } {
@@ -44,23 +40,73 @@ for { set repair_round 1 } { $repair_round <= $::env(POST_ROUTE_ROUNDS) } { incr
       }
     }
   }
-  utl::info FLW 980 "Post-route repair round $repair_round touched [dict size $touched] nets."
+  return $touched
+}
+
+# Every wire is routed again from the updated guides: an incremental detailed route of the touched nets stalled
+# in its guides-tiles iteration for over 50 minutes with 30 to 51 violations left (runs top-14 and top-15),
+# while a full detailed route of this block takes about ten. Antennas on the rerouted nets follow, in as many
+# rounds as the flow allows after routing.
+proc ::post_route_reroute {} {
   global_route -end_incremental
   global_connect
-
-  # Every wire is routed again from the updated guides: an incremental detailed route of the touched nets stalled
-  # in its guides-tiles iteration for over 50 minutes with 30 to 51 violations left (runs top-14 and top-15),
-  # while a full detailed route of this block takes about ten
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
   detailed_route {*}$::all_args
-
-  # Antennas on the rerouted nets, in as many rounds as the flow allows after routing
   for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] } { incr round } {
     repair_antennas
     detailed_route {*}$::all_args
   }
+}
+
+for { set repair_round 1 } { $repair_round <= $::env(POST_ROUTE_ROUNDS) } { incr repair_round } {
+  ::post_route_extract
+  set before [::post_route_places]
+
+  # Sign-off's slow corner reads 12% more capacitance than this extraction, so the round keeps 15% in hand rather
+  # than the 30% that the estimates before routing need
+  global_route -start_incremental
+  repair_design -slew_margin $::env(POST_ROUTE_MARGIN) -cap_margin $::env(POST_ROUTE_MARGIN)
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  utl::info FLW 980 "Post-route repair round $repair_round touched [dict size [::post_route_touched $before]] nets."
+  ::post_route_reroute
+}
+
+# Hold on the wires that the block keeps
+# Each round above routes every net again, and the new wires are not those that its repair timed. On run top-26
+# the port net of mac_data[25] came out of the round's routing with 0.06 ns of wire delay at the fast corner,
+# against 0.23 ns (mostly coupling) on the wires that the repair had timed, and hold at u_parser/word[25] went from
+# +0.18 ns to -0.04 ns. The flow clears HOLD_SLACK_MARGIN after global routing, so the round above also repaired
+# hold to zero only. These rounds extract the final wires and repair hold alone, POST_ROUTE_HOLD_MARGIN in hand,
+# with both corners loaded so that no hold buffer takes setup below zero at the slow corner; they end at a round
+# that finds nothing to repair, and warn if that round's extraction still shows a miss.
+set hold_clean 0
+for { set hold_round 1 } { $hold_round <= $::env(POST_ROUTE_HOLD_ROUNDS) } { incr hold_round } {
+  ::post_route_extract
+  report_worst_slack -min -digits 3
+  set before [::post_route_places]
+  global_route -start_incremental
+  repair_timing_helper -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
+  set touched [::post_route_touched $before]
+  if { [dict size $touched] == 0 } {
+    global_route -end_incremental
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    utl::info FLW 982 "Post-route hold round $hold_round: nothing repaired, worst hold slack [format %.3f $worst] ns."
+    set hold_clean [expr { $worst >= 0 }]
+    break
+  }
+  detailed_placement
+  check_placement -verbose
+  utl::info FLW 981 "Post-route hold round $hold_round touched [dict size $touched] nets."
+  ::post_route_reroute
+}
+if { !$hold_clean } {
+  ::post_route_extract
+  report_worst_slack -min -digits 3
+  utl::warn FLW 983 "Post-route hold rounds ended with a hold miss or on wires that no round extracted."
 }
