@@ -62,6 +62,39 @@ proc ::post_route_reroute {} {
   }
 }
 
+# A delay cell in front of each register data pin that the hold repair leaves short of the margin, where setup has
+# room for it. The repair puts its buffers at the driver, and on a port net that is the far end of up to 1.5 mm of
+# wire from the port's buffer, whose delay the next routing changes: on run top-28 u_parser/word[25] stayed at
+# +0.002 and then -0.012 ns after two rounds. A cell at the register's pin adds a delay that no routing moves.
+# The cell and the setup slack that it needs are set here, since this script is an input of the stage and a new
+# name in the stage's settings would rerun the partition's route stage too.
+set ::post_route_delay_cell sg13g2_dlygate4sd3_1
+set ::post_route_delay_setup 1.0
+proc ::post_route_delay_cells {margin min_setup cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if { $hold >= $margin } {
+      continue
+    }
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if { $setup < $min_setup } {
+      utl::warn FLW 984 "Hold [format %.3f $hold] ns at $name, left without a delay cell: setup slack [format %.3f $setup] ns."
+      continue
+    }
+    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]] \
+      -buffer_name hold_delay_ -net_name hold_delay_net_
+    utl::info FLW 985 "Delay cell at $name: hold [format %.3f $hold] ns, setup [format %.3f $setup] ns."
+    incr added
+  }
+  return $added
+}
+
 for { set repair_round 1 } { $repair_round <= $::env(POST_ROUTE_ROUNDS) } { incr repair_round } {
   ::post_route_extract
   set before [::post_route_places]
@@ -83,8 +116,9 @@ for { set repair_round 1 } { $repair_round <= $::env(POST_ROUTE_ROUNDS) } { incr
 # against 0.23 ns (mostly coupling) on the wires that the repair had timed, and hold at u_parser/word[25] went from
 # +0.18 ns to -0.04 ns. The flow clears HOLD_SLACK_MARGIN after global routing, so the round above also repaired
 # hold to zero only. These rounds extract the final wires and repair hold alone, POST_ROUTE_HOLD_MARGIN in hand,
-# with both corners loaded so that no hold buffer takes setup below zero at the slow corner; they end at a round
-# that finds nothing to repair, and warn if that round's extraction still shows a miss.
+# with both corners loaded so that no hold buffer takes setup below zero at the slow corner, then put a delay cell
+# at each register pin still short of the margin; they end at a round that finds nothing to repair, and warn if
+# that round's extraction still shows a miss.
 set hold_clean 0
 for { set hold_round 1 } { $hold_round <= $::env(POST_ROUTE_HOLD_ROUNDS) } { incr hold_round } {
   ::post_route_extract
@@ -92,6 +126,7 @@ for { set hold_round 1 } { $hold_round <= $::env(POST_ROUTE_HOLD_ROUNDS) } { inc
   set before [::post_route_places]
   global_route -start_incremental
   repair_timing_helper -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
+  ::post_route_delay_cells $::env(POST_ROUTE_HOLD_MARGIN) $::post_route_delay_setup $::post_route_delay_cell
   set touched [::post_route_touched $before]
   if { [dict size $touched] == 0 } {
     global_route -end_incremental
