@@ -82,7 +82,8 @@ proc ::post_route_delay_cells {margin min_setup cell} {
     set name [get_full_name $pin]
     set setup [get_property $pin slack_max]
     if { $setup < $min_setup } {
-      utl::warn FLW 984 "Hold [format %.3f $hold] ns at $name, left without a delay cell: setup slack [format %.3f $setup] ns."
+      utl::warn FLW 984 "Hold [format %.3f $hold] ns at $name, left without a delay cell:\
+        setup slack [format %.3f $setup] ns."
       continue
     }
     set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
@@ -115,11 +116,9 @@ for { set repair_round 1 } { $repair_round <= $::env(POST_ROUTE_ROUNDS) } { incr
 # the port net of mac_data[25] came out of the round's routing with 0.06 ns of wire delay at the fast corner,
 # against 0.23 ns (mostly coupling) on the wires that the repair had timed, and hold at u_parser/word[25] went from
 # +0.18 ns to -0.04 ns. The flow clears HOLD_SLACK_MARGIN after global routing, so the round above also repaired
-# hold to zero only. These rounds extract the final wires and repair hold alone, POST_ROUTE_HOLD_MARGIN in hand,
-# with both corners loaded so that no hold buffer takes setup below zero at the slow corner, then put a delay cell
-# at each register pin still short of the margin; they end at a round that finds nothing to repair, and warn if
-# that round's extraction still shows a miss.
-set hold_clean 0
+# hold to zero only. These rounds extract the wires, repair hold alone with POST_ROUTE_HOLD_MARGIN in hand and
+# both corners loaded, so that no hold buffer takes setup below zero at the slow corner, then put a delay cell at
+# each register pin still short of the margin, whose delay the next routing does not move.
 for { set hold_round 1 } { $hold_round <= $::env(POST_ROUTE_HOLD_ROUNDS) } { incr hold_round } {
   ::post_route_extract
   report_worst_slack -min -digits 3
@@ -127,21 +126,12 @@ for { set hold_round 1 } { $hold_round <= $::env(POST_ROUTE_HOLD_ROUNDS) } { inc
   global_route -start_incremental
   repair_timing_helper -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
   ::post_route_delay_cells $::env(POST_ROUTE_HOLD_MARGIN) $::post_route_delay_setup $::post_route_delay_cell
-  set touched [::post_route_touched $before]
-  if { [dict size $touched] == 0 } {
-    global_route -end_incremental
-    set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    utl::info FLW 982 "Post-route hold round $hold_round: nothing repaired, worst hold slack [format %.3f $worst] ns."
-    set hold_clean [expr { $worst >= 0 }]
-    break
-  }
   detailed_placement
   check_placement -verbose
-  utl::info FLW 981 "Post-route hold round $hold_round touched [dict size $touched] nets."
+  utl::info FLW 981 "Post-route hold round $hold_round touched [dict size [::post_route_touched $before]] nets."
+  # Routed again even where nothing changed: extract_parasitics takes the router's patch shapes off the wires,
+  # and a database written after it fails the Min_Area rules (runs top-27 and top-28: over 7,900 markers on
+  # Metal2). The wires that the block keeps are therefore those of a routing that no round has extracted; the
+  # flow's final report and sign-off time them.
   ::post_route_reroute
-}
-if { !$hold_clean } {
-  ::post_route_extract
-  report_worst_slack -min -digits 3
-  utl::warn FLW 983 "Post-route hold rounds ended with a hold miss or on wires that no round extracted."
 }

@@ -65,9 +65,9 @@ export CAP_MARGIN = 30
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_route.tcl
 export POST_ROUTE_ROUNDS = 1
 export POST_ROUTE_MARGIN = 15
-# Hold on the final wires, after the repair round's new routing: rounds of hold repair alone, each on a new
+# Hold on the wires of the repair round's new routing: one round of hold repair alone, on a new
 # extraction, with the same margin as the flow's repairs before routing
-export POST_ROUTE_HOLD_ROUNDS = 2
+export POST_ROUTE_HOLD_ROUNDS = 1
 export POST_ROUTE_HOLD_MARGIN = 0.1
 # Antennas are repaired at global route, ahead of detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
