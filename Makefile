@@ -81,7 +81,8 @@ final-top: sources abstract-chan
 
 # Hold ECO on the routed top at the fast corner alone, then the final report and GDS again from its database.
 # It reads 5_route.odb and writes 6_1_fill.odb, which the fill step copies unchanged on this kit. It stays out of
-# final-top and make signoff: on top-26 its new routing failed sign-off's routing and drc checks (run top-27).
+# final-top and make signoff: on top-26 its database failed sign-off's routing and drc checks (run top-27), since
+# its last extraction takes the router's patch shapes off the wires. The route stage repairs hold itself.
 .PHONY: hold-eco-top
 hold-eco-top:
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_1_hold_eco.done

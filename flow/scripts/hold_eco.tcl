@@ -1,7 +1,8 @@
 # Hold ECO on the routed top, at the fast corner alone
-# The route stage's repair loads both corners, and with both loaded the MAC inputs' reference register and the tree
-# latencies mix them, so it passed mac_data[25] to u_parser/word[25] that sign-off, one corner at a time, finds
-# 0.039 ns short at fast (run top-26). This stage reads the routed database with the fast Liberty only (CORNERS=fast),
+# Written for run top-26, whose sign-off found mac_data[25] to u_parser/word[25] 0.039 ns short of hold at fast;
+# the route stage now repairs hold on its own wires (flow/scripts/post_route.tcl), and this stage stays outside the
+# build. It ran once, as top-27, and its database failed sign-off's Min_Area rules because its last extraction,
+# after routing, takes the router's patch shapes off the wires. This stage reads the routed database with the fast Liberty only (CORNERS=fast),
 # times it against the flow's constraints on its own extraction, adds delay cells where hold is short of the margin,
 # and routes the block again from its guides. It writes 6_1_fill.odb, which the flow's fill step copies
 # unchanged from 5_route.odb on this kit, so the final report and the GDS follow from it.
