@@ -62,10 +62,11 @@ proc ::post_route_reroute {} {
   }
 }
 
-# A delay cell in front of each register data pin that the hold repair leaves short of the margin, where setup has
-# room for it. The repair puts its buffers at the driver, and on a port net that is the far end of up to 1.5 mm of
-# wire from the port's buffer, whose delay the next routing changes: on run top-28 u_parser/word[25] stayed at
-# +0.002 and then -0.012 ns after two rounds. A cell at the register's pin adds a delay that no routing moves.
+# A delay cell in front of each register data pin short of the hold margin, where setup has room for it, ahead
+# of the hold repair. The repair's own buffers did not last on the MAC inputs: on run top-28 the repair reported
+# u_parser/word[25] mended, yet its path, from 1.5 mm of port wire whose delay each new routing changes, read
+# +0.002 ns at the next extraction and -0.012 ns at the one after, with no buffer left on it (cause not found).
+# A cell at the register's pin adds a delay that no routing moves.
 # The cell and the setup slack that it needs are set here, since this script is an input of the stage and a new
 # name in the stage's settings would rerun the partition's route stage too.
 set ::post_route_delay_cell sg13g2_dlygate4sd3_1
@@ -117,15 +118,15 @@ for { set repair_round 1 } { $repair_round <= $::env(POST_ROUTE_ROUNDS) } { incr
 # against 0.23 ns (mostly coupling) on the wires that the repair had timed, and hold at u_parser/word[25] went from
 # +0.18 ns to -0.04 ns. The flow clears HOLD_SLACK_MARGIN after global routing, so the round above also repaired
 # hold to zero only. These rounds extract the wires, repair hold alone with POST_ROUTE_HOLD_MARGIN in hand and
-# both corners loaded, so that no hold buffer takes setup below zero at the slow corner, then put a delay cell at
-# each register pin still short of the margin, whose delay the next routing does not move.
+# both corners loaded, so that no hold buffer takes setup below zero at the slow corner, after a delay cell at
+# each register pin short of the margin, whose delay the next routing does not move.
 for { set hold_round 1 } { $hold_round <= $::env(POST_ROUTE_HOLD_ROUNDS) } { incr hold_round } {
   ::post_route_extract
   report_worst_slack -min -digits 3
   set before [::post_route_places]
   global_route -start_incremental
-  repair_timing_helper -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
   ::post_route_delay_cells $::env(POST_ROUTE_HOLD_MARGIN) $::post_route_delay_setup $::post_route_delay_cell
+  repair_timing_helper -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
   detailed_placement
   check_placement -verbose
   utl::info FLW 981 "Post-route hold round $hold_round touched [dict size [::post_route_touched $before]] nets."
