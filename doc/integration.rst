@@ -1142,11 +1142,11 @@ project's own simulations pass on both netlists. What remains:
    * - Hold at one MAC input
      - -0.039 ns at fast in ``func_a`` and ``func_b``, -0.015 ns in
        ``shift``, from ``mac_data[25]`` to ``u_parser/word[25]`` (top-26)
-     - The route stage repairs hold with both corners loaded and sees no
-       miss there. The MAC must hold ``mac_data[25]`` 0.04 ns longer after
-       its ``clk_mac`` edge than the interface's budget until a layout with
-       the repair at the fast corner alone signs off. A hold ECO that did
-       so (top-27) broke sign-off's routing checks and is not used.
+     - The route stage's repair timed wires that it then routed again,
+       and the 1.5 mm port net came out 0.17 ns faster at fast. The MAC
+       must hold ``mac_data[25]`` 0.04 ns longer after its ``clk_mac`` edge
+       than the interface's budget until a layout with the route stage's
+       new hold round (delay cells at the register pins) signs off.
    * - Mode gap of the core clock
      - ``func_b`` 0.062 ns behind ``func_a`` from the pins at slow (4.222
        against 4.160 ns, top-17 with chan-8)

@@ -1,4 +1,4 @@
-Release 1.3: both levels laid out again (chan-13 to chan-16, top-22 to top-27)
+Release 1.3: both levels laid out again (chan-13 to chan-17, top-22 to top-30)
 ==============================================================================
 
 Release 1.3 is release 1.2's RTL (1.0 with the driver warning) with seven
@@ -252,18 +252,17 @@ and failed the top on hold at one endpoint::
    fail hold/func_a/fast_1p32V_m40C: -0.039331 ns (at least 0), mac_data[25] to u_parser/word[25]$_DFF_P_/D; 1 of 7884 endpoints miss
 
 The route stage's repair had reported ``RSZ-0033 No hold violations
-found`` on the same wires. Timed with the fast Liberty alone, as sign-off
-times it, the flow's own constraints and extraction show the miss
-(-0.06 ns), so it comes from the route stage's session, which loads both
-corners and mixes them in the MAC inputs' reference register and the tree
-latencies. A hold ECO stage now follows the route stage on the top
-(``flow/scripts/hold_eco.tcl``, called by ``make final-top``): it reads
-``5_route.odb`` with the fast corner alone, repairs hold to a margin of
-0.05 ns against the flow's constraints on its own extraction, routes the
-block again from its guides and writes ``6_1_fill.odb``, from which the
-final report and the GDS are made again. Its first version routed again
-only the nets whose pins had changed and stopped at short diagonal jogs
-that the route stage had left at the partitions' pins::
+found``, on the wires of the stage's first detailed routing (the next
+section gives why that did not hold). With the fast Liberty alone, the
+flow's own constraints and extraction show the miss (-0.06 ns). A hold ECO
+stage was written to follow the route stage (``flow/scripts/hold_eco.tcl``,
+``make hold-eco-top``): it reads ``5_route.odb`` with the fast corner alone,
+repairs hold to a margin of 0.05 ns against the flow's constraints on its
+own extraction, routes the block again from its guides and writes
+``6_1_fill.odb``, from which the final report and the GDS are made again.
+Its first version routed again only the nets whose pins had changed and
+stopped at short diagonal jogs that the route stage had left at the
+partitions' pins::
 
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(846.48, 220.08) end=(846.72, 217.98), layer Metal3 on net ctl_load\[0\]
 
@@ -282,9 +281,12 @@ wires::
    FAIL  drc          3 of 4 items passed
    fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (3249.22, 40.13) in ubm_top
 
-The violations lie on the nets to the partitions' pins. The route stage's
-router, run on the same guides from ``5_1_grt.odb``, leaves none, and why
-the ECO session's router does was not found in this round. The stage stays
+The markers lie on nets across the top's strip and to the partitions'
+pins. Their cause was found in the next round: the stage extracted the
+block once more after routing, to report its slack, and
+``extract_parasitics`` takes the router's patch shapes off the wires, so
+the database that it wrote lacks them (sign-off's ``routing`` check notes
+that no wire has a patch). The stage stays
 in the tree as ``make hold-eco-top``, outside ``make final-top`` and
 ``make signoff``, and top-26 is handed off with its hold miss listed in
 ``signoff/pending`` (``ubm_top:slack:hold/*``). top-26 was restored from
@@ -341,3 +343,62 @@ was taken out. The simulations on top-26's netlist ran in the first
 which gave the same ``6_1_fill.odb`` bytes. ``make drc-extra`` did not run
 on release 1.3. CI (``.ci/run`` in a clean clone with an empty ``HOME``)
 passed at aa6dcda in 1,744 s and at cb1ba41 in 1,755 s.
+
+Hold at the MAC inputs in the route stage (top-28 to top-30)
+-------------------------------------------------------------
+
+The cause of top-26's miss, read from scratch sessions on its databases
+(both corners, the flow's constraints as the route stage wrote them, own
+extraction):
+
+- Both corners loaded or the fast one alone give the same reference
+  register for the MAC inputs, and on top-26's final wires the flow's view
+  shows the miss with both corners loaded (-0.048 ns at fast with the
+  reference chosen afresh, -0.039 ns with the stage's own). The earlier
+  reading, that the session mixed the corners, was wrong.
+- The route stage's repair round times the first detailed routing, then
+  destroys every wire and routes the block again. On the wires that it
+  timed, the port net of ``mac_data[25]`` had 0.23 ns of delay at fast,
+  mostly coupling (0.35 pF, 862 ohm); on the new wires it had 0.06 ns
+  (0.14 pF, 240 ohm). Hold at ``u_parser/word[25]`` went from +0.176 to
+  -0.039 ns. The port sits on the north edge and its buffer ``input574`` in
+  the strip, 1.5 mm away.
+- The flow clears ``HOLD_SLACK_MARGIN`` after global routing, so that round
+  repaired hold to zero only.
+
+top-28 (``make final-top`` at 3ab7839, the route stage from
+``5_1_grt.odb``) added hold rounds after the repair round: extract, repair
+hold alone with 0.1 ns in hand and both corners loaded, route again. Round 1
+found the miss (-0.039 ns) and inserted 27 hold buffers; round 2 read
++0.002 ns on the same endpoint and inserted 3; the last extraction read
+-0.012 ns. In the final database no buffer stands on that path, while a
+scratch repair on the same database puts a ``sg13g2_dlygate4sd3_1`` at the
+port's end of the wire, which survives ``detailed_placement``; where the
+route stage's one went was not found. Sign-off's ``routing`` check on
+top-28 (``--only routing,drc``) failed as top-27's did, with 7,919
+Min_Area markers on Metal2, 1,353 on Metal3 and 670 on Metal4, and noted
+that no wire has a patch. That gave the cause of both: an extraction after
+the last routing takes the router's patch shapes off the wires.
+
+The hold round therefore always routes again after its extraction
+(6127915), and a step puts a ``sg13g2_dlygate4sd3_1`` at each register data
+pin short of the 0.1 ns margin where setup has 1 ns to spare; at that pin
+its delay does not depend on the port wire. On top-28's wires that step
+gives 20 cells and takes ``u_parser/word[25]`` from -0.012 to +0.24 ns
+in the flow's view, with its setup at 3.97 ns (scratch session).
+
+- chan-17 and top-29 (``make signoff SIGNOFF_RECORD=--record`` in a clean
+  clone with an empty build folder, started at 3ab7839; the top's route
+  stage was stopped and started again at ed64fc1 and at 6127915): chan-17
+  is byte for byte chan-16 (``6_final.odb``). In its hold round the
+  delay-cell step ran after the repair, which again reported the endpoint
+  mended, so the step placed no cell.
+- top-30 (``make final-top`` at 96a7bc7 in the first build folder):
+  the delay cells go ahead of the repair.
+
+Adding two names to the route stage's settings list (``flow/stages.mk``)
+reran the partition's route stage too, since an unset name leaves a blank
+in the stage's settings file. The partition came out byte for byte the
+same; the delay cell's settings are therefore set in
+``flow/scripts/post_route.tcl``, which the top's route stage reads as an
+input.

@@ -571,6 +571,50 @@ decap and spare cells. The records below the table give the cause and fix.
      - 0 router, pass deck
      - 16,612 synthesized
      - 438,850
+   * - top-28
+     - ubm_top, release 1.3, route stage with hold rounds on extracted wires
+     - 3ab7839
+     - GDS; route stage's last extraction -0.012 ns hold (``u_parser/word[25]``); sign-off ``routing`` fails (Min_Area 7,919 on Metal2, 1,353 on Metal3, 670 on Metal4: the last extraction took the patches off); not signed off further
+     - not signed off
+     - 
+     - -0.012 (flow, both corners)
+     - 0
+     - 0 router
+     - 16,612 synthesized
+     - 
+   * - chan-17
+     - ubm_chan, release 1.3, from an empty build folder in a clean clone
+     - 3ab7839
+     - GDS; ``6_final.odb`` byte for byte chan-16's
+     - as chan-16
+     - 0
+     - as chan-16
+     - 0
+     - 0 router
+     - 43,626 synthesized
+     - 667,110
+   * - top-29
+     - ubm_top, release 1.3, hold round with the repair ahead of the delay cells, in the clean clone
+     - 6127915
+     - route stage; the delay-cell step placed no cell
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16,612 synthesized
+     - 
+   * - top-30
+     - ubm_top, release 1.3, hold round with the delay cells ahead of the repair
+     - 96a7bc7
+     - route stage running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16,612 synthesized
+     - 
    * - chan2-1
      - ubm_chan, release 2.0
      - c7e94d4 (flow a4dbebf)

@@ -56,6 +56,7 @@ failing*):
 | Partition, chan-16 | SIGNOFF PASS, 29 checks: setup +0.178 ns, hold +0.034 ns, 29.98 mW; `6_final.odb` byte for byte chan-15's | `make signoff` at aa6dcda and again at 20c0e1f |
 | Top, top-26 | 29 checks pass, `slack` fails on hold at one endpoint (`mac_data[25]` to `u_parser/word[25]`, -0.039 ns at fast, listed in `signoff/pending`, where the check reads OPEN); setup +0.347 ns, 150.6 mW | `make signoff-top SIGNOFF_RECORD=--record` at 20c0e1f (`runs/release_1_3_signoff.txt`) |
 | Top with a hold ECO, top-27 | hold +0.002 ns, but `routing` (Min_Area on Metal2 to Metal4 at the partitions' pins) and `drc` (one M2.b) fail; not handed off | `make signoff` at 20c0e1f |
+| Top with the route stage's hold rounds, top-28 | the last extraction read -0.012 ns at `u_parser/word[25]`; `routing` fails (7,919 Min_Area markers on Metal2: that extraction took the router's patches off); not handed off | `make final-top` at 3ab7839, `signoff run --only routing,drc` |
 | Own simulations on the top-26 and chan-16 netlists | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass | `make signoff` at aa6dcda |
 | Views and check-views | pass: 12 models within 0.025 ns of the routed block (worst -0.0214 ns, `func_b` fast) | top-26, chan-16, c194ead |
 | Kit's antenna deck on the top's GDS | 0 markers in 31 rules | top-26, c194ead |
@@ -324,7 +325,7 @@ from `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command of CI (`.ci/run` calls `make -j2 ci`): bench, mutants and coverage at both levels, the partition through placement with its floorplan and constraint checks, and the early sign-off of each level; for release 2.0 the lock, design, bench, mutants and coverage at both levels, the partition through placement and the early sign-off of the placed partition and of the top's netlist; and the hash check of 1.x's files |
 | `make place-chan`, `make place-top` | each level through placement |
-| `make route-chan`, `make final-chan`, `make final-top` | later stages; the top takes its partition views from the routed partition, and `make final-top` ends with the hold ECO at the fast corner (`flow/scripts/hold_eco.tcl`) |
+| `make route-chan`, `make final-chan`, `make final-top` | later stages; the top takes its partition views from the routed partition, and the top's route stage ends with a hold round on extracted wires (`flow/scripts/post_route.tcl`) |
 | `make signoff` | release 1.3: both levels from a clean checkout to GDS, then `signoff run` on each, the own simulations on the final netlists and `sim-cfgram-reset` on the RTL, the own checks, the hand-off views with their check, and the kit's antenna deck. Each miss is noted as RELEASE/CHECK, and the target fails on any that `signoff/pending` does not list |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC), and each Liberty model against the routed block's port timing |
 | `make check-flat-timing check-clocks check-sizes` | the own checks on the flat design |
@@ -370,14 +371,20 @@ reads OPEN there, as `signoff/pending` lists it.
 - Release 1.3 is not signed off. The top's hold from `mac_data[25]` to
   `u_parser/word[25]` misses by 0.039 ns at fast in `func_a` and `func_b`
   and by 0.015 ns in `shift` (top-26, `ubm_top:slack:hold/*` in
-  `signoff/pending`). The route stage repairs hold with both corners loaded
-  and finds no miss there, while the flow's own constraints show it with
-  the fast corner alone. A hold ECO at the fast corner alone (`make
-  hold-eco-top`, run top-27) met hold, but its new routing failed sign-off's
-  `routing` (Min_Area markers on the nets to the partitions' pins) and
-  `drc` (one M2.b), and why its router leaves them was not found. Until a
-  layout with that repair signs off, the MAC must hold `mac_data[25]`
-  0.04 ns longer than the interface's budget.
+  `signoff/pending`). The route stage's repair timed its first detailed
+  routing and then routed every net again; on the new wires the port net,
+  1.5 mm from the port on the north edge to its buffer in the strip, lost
+  0.17 ns of delay at fast, and the stage kept no hold margin (the flow
+  clears it after global routing). The route stage now ends with a hold
+  round: extraction, a delay cell at each register pin short of 0.1 ns,
+  hold repair, and routing again, since an extraction takes the router's
+  patch shapes off the wires. That extraction-after-routing was also why
+  the hold ECO of top-27 (`make hold-eco-top`, outside the build, which runs at
+  20c0e1f) and run
+  top-28 failed sign-off's Min_Area rules. No layout with the hold round
+  has signed off yet (runs top-28 to top-30, run record *Release 1.3*).
+  Until one does, the MAC must hold `mac_data[25]` 0.04 ns longer than the
+  interface's budget.
 - No single `make signoff` ran from an empty build folder to its end. The
   folder was emptied at the start of this round, `make final-chan`
   (a97283d) and `make final-top` (238c187) built both levels, `make
