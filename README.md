@@ -379,9 +379,8 @@ reads OPEN there, as `signoff/pending` lists it.
   round: extraction, a delay cell at each register pin short of 0.1 ns,
   hold repair, and routing again, since an extraction takes the router's
   patch shapes off the wires. That extraction-after-routing was also why
-  the hold ECO of top-27 (`make hold-eco-top`, outside the build, which runs at
-  20c0e1f) and run
-  top-28 failed sign-off's Min_Area rules. No layout with the hold round
+  the hold ECO of top-27 (`make hold-eco-top`, outside the build, which
+  runs at 20c0e1f) and run top-28 failed sign-off's Min_Area rules. No layout with the hold round
   has signed off yet (runs top-28 to top-30, run record *Release 1.3*).
   Until one does, the MAC must hold `mac_data[25]` 0.04 ns longer than the
   interface's budget.
