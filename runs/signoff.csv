@@ -16,19 +16,19 @@ ubm_chan,timed_endpoints,33589
 ubm_chan,wire_length_um,1.75211e+06
 ubm_top,bench_clocks_per_symbol,27
 ubm_top,bench_samples_per_kclk,1000
-ubm_top,cell_area_um2,438691
+ubm_top,cell_area_um2,440471
 ubm_top,core_area_um2,8.21171e+06
 ubm_top,die_area_um2,8.36062e+06
 ubm_top,excepted_endpoints,10268
 ubm_top,exceptions,43
-ubm_top,hold_slack_ns,-0.039331
+ubm_top,hold_slack_ns,0.095405
 ubm_top,max_delays_ns,58.9718
 ubm_top,period_ns,7.2338
-ubm_top,power_mw,150.62
-ubm_top,setup_slack_ns,0.346808
+ubm_top,power_mw,150.626
+ubm_top,setup_slack_ns,0.053876
 ubm_top,synth_cells,16612
 ubm_top,timed_endpoints,33620
-ubm_top,wire_length_um,1.97071e+06
+ubm_top,wire_length_um,1.97265e+06
 ubm_top_eco,bench_clocks_per_symbol,27
 ubm_top_eco,bench_samples_per_kclk,1000
 ubm_top_eco,cell_area_um2,435425

@@ -100,6 +100,13 @@ reason = "glitch-free rate mux, in which each input's enable chain takes the sel
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_clk_test.u_enable1"]
+to = ["u_clk_test.u_meta0"]
+gated_by = ["test_mode", "u_clk_test.u_enable1"]
+reason = "glitch-free test clock mux, in which the clk_a or clk_b chain takes test_mode, qualified by the clk_scan chain's enable, on its own falling edge; the constraints hold the clk_scan leg's gate at 0 in func_a and func_b, and once a hold delay cell stands between u_enable1 and that gate (run top-31), the enable's path into u_meta0 is seen as a crossing"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_reset_mac.synced", "mac_alive"]
 reason = "the MAC domain's reset level into the core domain, and the core side's copy back into the MAC domain"
 
