@@ -4,8 +4,7 @@ Vashkari-UBM integration notes
 Vashkari-UBM is handed to chip integration as one hard block, ``ubm_top``,
 4,980 by 1,678.84 um, which contains four placements of the hardened
 channel partition ``ubm_chan``. Release 1.3 is the one handed off, built in runs
-chan-16 (partition, signed off) and top-26 (top, signed off but for one hold
-endpoint, see *Open items*). Measured figures name
+chan-18 (partition) and top-31 (top), both signed off. Measured figures name
 their run (see the runs table). Most were measured on release 1.0's runs
 chan-8 and top-17, and pin maps and arrivals on the earlier runs top-11 and
 chan-7, and they say so; the floorplan, the pin plan and the trees are the
@@ -542,30 +541,30 @@ granted but should take no new ones.
 The warning input has the same budget as the rest of the AFE inputs:
 4.70 ns (``func_a``) or 5.29 ns (``func_b``) after the mean arrival of our
 core registers, and held until that edge. The register is in the RTL, so
-the flow places it beside its pin like the other AFE input registers (70 um
-from the pin in top-26), its hold repair puts a delay cell after the port,
+the flow places it beside its pin like the other AFE input registers (68 um
+from the pin in top-31), its hold repair puts a delay cell after the port,
 and the scan step puts it in a chain like any other core register. The
 path's slack in the top's sign-off of the handed-off run is:
 
-.. list-table:: ``afe_drv_status[1]`` to the warning register (run top-26)
+.. list-table:: ``afe_drv_status[1]`` to the warning register (run top-31)
    :header-rows: 1
 
    * - Mode
      - Setup slack at slow
      - Hold slack at fast
    * - ``func_a``
-     - 0.680 ns
-     - 0.180 ns
+     - 0.666 ns
+     - 0.187 ns
    * - ``func_b``
-     - 0.955 ns
-     - 0.180 ns
+     - 0.941 ns
+     - 0.187 ns
    * - ``shift``
-     - 21.135 ns
-     - 0.162 ns
+     - 21.117 ns
+     - 0.174 ns
 
 The views model the warning input with its own setup and hold arcs, like
 ``afe_drv_status[0]``, with 0.024 pF of input capacitance at slow against
-0.018 pF on ``afe_drv_status[0]`` (top-26).
+0.018 pF on ``afe_drv_status[0]`` (top-31).
 
 Timing across the hierarchy
 ---------------------------
@@ -607,7 +606,7 @@ Before the final stage (``STAGE=3_place`` to ``5_route``) no sign-off
 exists, so the checks estimate or extract one set of parasitics from the
 database for both corners and say so in a note.
 
-On release 1.3 (top-26 with chan-16, sign-off's SPEF) the check gives:
+On release 1.3 (top-31 with chan-18, sign-off's SPEF) the check gives:
 
 .. list-table:: check-flat-timing on release 1.3, worst slack in ns
    :header-rows: 1
@@ -618,23 +617,20 @@ On release 1.3 (top-26 with chan-16, sign-off's SPEF) the check gives:
      - Setup, fast
      - Hold, fast
    * - ``func_a``
-     - 0.379
-     - 0.073
-     - 1.418
-     - -0.019
+     - 0.086
+     - 0.199
+     - 1.262
+     - 0.077
    * - ``func_b``
-     - 0.667
-     - 0.073
-     - 1.705
-     - -0.019
+     - 0.374
+     - 0.199
+     - 1.549
+     - 0.077
    * - ``shift``
-     - 2.790
-     - 0.122
+     - 2.791
+     - 0.199
      - 3.154
-     - -0.001
-
-The hold misses are the one endpoint that the top's sign-off also misses,
-``mac_data[25]`` to ``u_parser/word[25]`` (see *Open items*).
+     - 0.077
 
 The tables below give release 1.0's figures twice, first with the flow's
 nominal SPEF and then with sign-off's, on the same databases (top-17 with
@@ -1129,8 +1125,7 @@ checked against the 5% derated routed levels.
 Open items
 ----------
 
-Release 1.3's partition is signed off (chan-16). Its top (top-26) passes
-every sign-off check but ``slack``, which misses hold on one endpoint. The
+Release 1.3 is signed off at both levels (chan-18 and top-31), and the
 project's own simulations pass on both netlists. What remains:
 
 .. list-table::
@@ -1139,14 +1134,12 @@ project's own simulations pass on both netlists. What remains:
    * - Item
      - Figure (run)
      - Cause, and what follows
-   * - Hold at one MAC input
-     - -0.039 ns at fast in ``func_a`` and ``func_b``, -0.015 ns in
-       ``shift``, from ``mac_data[25]`` to ``u_parser/word[25]`` (top-26)
-     - The route stage's repair timed wires that it then routed again,
-       and the 1.5 mm port net came out 0.17 ns faster at fast. The MAC
-       must hold ``mac_data[25]`` 0.04 ns longer after its ``clk_mac`` edge
-       than the interface's budget until a layout with the route stage's
-       new hold round (delay cells at the register pins) signs off.
+   * - Setup at the gain outputs
+     - +0.054 ns at slow in ``func_a``, ``u_summer/afe_gain[4]`` to its
+       port (top-31)
+     - Two hold delay cells stand on the path to meet the AFE outputs'
+       hold window. Met, with 0.054 ns left against the AFE's setup
+       budget on ``afe_gain``.
    * - Mode gap of the core clock
      - ``func_b`` 0.062 ns behind ``func_a`` from the pins at slow (4.222
        against 4.160 ns, top-17 with chan-8)

@@ -1,12 +1,14 @@
-Release 1.3: both levels laid out again (chan-13 to chan-17, top-22 to top-30)
+Release 1.3: both levels laid out again (chan-13 to chan-18, top-22 to top-31)
 ==============================================================================
 
 Release 1.3 is release 1.2's RTL (1.0 with the driver warning) with seven
 port faults mended in it (specification, interface and verification notes
 give the rules and the cases). Both levels were laid out again with the
 1.x flow at 88e9c46 and later, ``make final-chan final-top``. The partition
-is signed off (chan-16). The top (top-26) misses hold at one MAC input and
-is not signed off.
+is signed off (chan-16, rebuilt byte for byte as chan-17 and chan-18).
+The top missed hold at one MAC input on top-26; with the route stage's
+hold round, top-31 gives SIGNOFF PASS, and release 1.3 is signed off at
+both levels (section *chan-18 and top-31*).
 
 Partition outline
 -----------------
@@ -392,9 +394,17 @@ in the flow's view, with its setup at 3.97 ns (scratch session).
   stage was stopped and started again at ed64fc1 and at 6127915): chan-17
   is byte for byte chan-16 (``6_final.odb``). In its hold round the
   delay-cell step ran after the repair, which again reported the endpoint
-  mended, so the step placed no cell.
+  mended, so the step placed no cell. Its final database had no hold
+  buffer on ``mac_data[25]`` (buffers stood on ``mac_data[3]``, ``[23]``,
+  ``[24]`` and ``[26]``). Its sign-off was still running when the machine
+  was replaced, and the build folder went with it, so its result is not
+  known.
 - top-30 (``make final-top`` at 96a7bc7 in the first build folder):
-  the delay cells go ahead of the repair.
+  the delay cells go ahead of the repair. Its hold round put delay cells
+  at ``u_parser/word[25]`` (from -0.039 ns) and at other register pins
+  short of the margin, and touched 636 nets; the machine was replaced
+  during the round's routing, so top-30 did not finish. top-31 is the same
+  flow from an empty folder.
 
 Adding two names to the route stage's settings list (``flow/stages.mk``)
 reran the partition's route stage too, since an unset name leaves a blank
@@ -402,3 +412,76 @@ in the stage's settings file. The partition came out byte for byte the
 same; the delay cell's settings are therefore set in
 ``flow/scripts/post_route.tcl``, which the top's route stage reads as an
 input.
+
+chan-18 and top-31: both levels from an empty build folder
+----------------------------------------------------------
+
+On a new machine, with an empty build folder (``build`` linked to a new
+folder under ``/var/cache``), ``make signoff SIGNOFF_RECORD=--record`` ran
+at f885458 in one go, from synthesis of both levels to the verdict, in
+1 hour 38 minutes (11:52 to 13:30).
+
+- chan-18 is byte for byte chan-16 (``6_final.odb``, MD5
+  ``8fd0875346200453b57fc7bcd0260f73``), SIGNOFF PASS, 29 checks.
+- top-31's route stage: the repair round touched 3 nets; the hold round's
+  extraction read -0.039 ns (the same endpoint as top-26), the delay-cell
+  step put 104 ``sg13g2_dlygate4sd3_1`` at register data pins short of
+  0.1 ns (``u_parser/word[25]`` at -0.039 ns with 4.635 ns of setup, the
+  other MAC word bits, command FIFO entries, ``u_dispatch/held``,
+  synchronizer first stages and summer stages), the hold repair after it
+  found 10 endpoints and inserted 2 hold buffers, and the round touched
+  636 nets before the block was routed again. No cell was left out for
+  want of setup. The hold repair printed ``EST-0027 no estimated
+  parasitics. Using wire load models.``, so it timed the new cells' nets
+  with wire loads.
+- The verdict failed on the top's sign-off alone: ``slack`` failed since
+  nothing missed under the pending row ``ubm_top:slack:hold/*`` ("remove
+  the row"), and ``crossings`` found one unlisted crossing in ``func_a``
+  and ``func_b``, ``u_clk_test.u_enable1`` (``clk_scan``) into
+  ``u_clk_test.u_meta0``. The hold repair had put a delay cell
+  (``hold10035``) between ``u_enable1`` and the test clock mux's
+  ``u_gate1/B``, which the ``func_a`` and ``func_b`` constraints hold at 0;
+  with the cell there, the constant no longer reaches ``u_request0``, and
+  the enable's path into the other chain shows. It is the glitch-free mux's
+  own handshake, as in the rate mux, whose crossing the sign-off
+  configuration already listed. ca6ccf0 lists it as a synchroniser (a first
+  try that also named ``u_enable0`` and ``u_meta1`` failed, since that pair
+  is no crossing in these modes) and removes the two pending rows.
+- ``signoff run signoff/ubm_top.toml --record`` on top-31 at ca6ccf0:
+  SIGNOFF PASS, 30 checks; setup +0.054 ns, hold +0.095 ns, 150.63 mW,
+  cell area 440,471 um2 (``runs/release_1_3_signoff.txt``).
+
+The worst setup path is now ``u_summer/afe_gain[4]`` to the
+``afe_gain[4]`` port in ``func_a`` at slow: two delay cells of the hold
+repairs (``hold9517`` and ``hold10034``, 1.30 ns together) stand on it to
+meet the AFE outputs' hold window, and the hold round's margin of 0.1 ns
+added the second. The next, ``afe_dac[3]``, has +0.336 ns.
+
+Every own check and simulation of the run passed (flat timing, clocks,
+sizes, views and check-views, antenna deck, sim-xcheck, sim-aba,
+sim-latency, sim-scan, sim-cfgram-reset; ``runs/release_1_3_checks.txt``).
+check-flat-timing, worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``func_a``
+     - 0.086
+     - 0.199
+     - 1.262
+     - 0.077
+   * - ``func_b``
+     - 0.374
+     - 0.199
+     - 1.549
+     - 0.077
+   * - ``shift``
+     - 2.791
+     - 0.199
+     - 3.154
+     - 0.077

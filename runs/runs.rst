@@ -596,8 +596,8 @@ decap and spare cells. The records below the table give the cause and fix.
    * - top-29
      - ubm_top, release 1.3, hold round with the repair ahead of the delay cells, in the clean clone
      - 6127915
-     - route stage; the delay-cell step placed no cell
-     - 
+     - route stage; the delay-cell step placed no cell, and the final database had no hold buffer on ``mac_data[25]``. Its sign-off did not finish: the machine was replaced and the build folder lost
+     - not signed off
      - 
      - 
      - 
@@ -607,14 +607,36 @@ decap and spare cells. The records below the table give the cause and fix.
    * - top-30
      - ubm_top, release 1.3, hold round with the delay cells ahead of the repair
      - 96a7bc7
-     - route stage running
-     - 
+     - route stage; the hold round put delay cells at the register pins short of 0.1 ns (``u_parser/word[25]`` among them, from -0.039 ns) and touched 636 nets. Stopped in the round's routing when the machine was replaced; rebuilt as top-31
+     - not finished
      - 
      - 
      - 
      - 
      - 16,612 synthesized
      - 
+   * - chan-18
+     - ubm_chan, release 1.3, ``make signoff`` from an empty build folder
+     - f885458
+     - GDS, SIGNOFF PASS, 29 checks; ``6_final.odb`` byte for byte chan-16's
+     - +0.178 (sign-off)
+     - 0
+     - +0.034
+     - 0
+     - 0 router, pass deck
+     - 43,626 synthesized
+     - 667,110
+   * - top-31
+     - ubm_top, release 1.3, same ``make signoff`` (route stage of 96a7bc7)
+     - f885458; sign-off entries ca6ccf0
+     - GDS; 104 delay cells from the hold round. At f885458 sign-off failed ``slack`` (its pending hold row matched no miss) and ``crossings`` (the test clock mux, unlisted); at ca6ccf0, SIGNOFF PASS, 30 checks
+     - +0.054 (sign-off, ``afe_gain[4]``)
+     - 0
+     - +0.095
+     - 0
+     - 0 router, pass deck
+     - 16,612 synthesized
+     - 440,471
    * - chan2-1
      - ubm_chan, release 2.0
      - c7e94d4 (flow a4dbebf)
