@@ -1,4 +1,4 @@
-Release 1.3: both levels laid out again (chan-13 to chan-18, top-22 to top-31)
+Release 1.3: both levels laid out again (chan-13 to chan-19, top-22 to top-32)
 ==============================================================================
 
 Release 1.3 is release 1.2's RTL (1.0 with the driver warning) with seven
@@ -485,3 +485,26 @@ check-flat-timing, worst slack in ns:
      - 0.199
      - 3.154
      - 0.077
+
+chan-19 and top-32: one clean make signoff
+------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` at ca6ccf0, in a clean clone with
+an empty build folder and the locked limits beside it, exited 0 after 1
+hour 45 minutes (14:22 to 16:07), with ``signoff: every level signed off
+and every own check and simulation passed, or listed in signoff/pending``.
+chan-19 and top-32 equal chan-18 and top-31 byte for byte (``6_final.odb``,
+MD5 ``8fd0875346200453b57fc7bcd0260f73`` and
+``64f817bd5103ef1738d183a3cbeefb93``), and the recorded figures in
+``runs/signoff.csv`` came out unchanged. Both sign-offs compared the lock.
+The step results are in ``runs/clean_signoff_1_3.txt``, the sign-off
+output in ``runs/release_1_3_signoff.txt`` and the own checks in
+``runs/release_1_3_checks.txt``.
+
+DRC with the kit's extra rules
+------------------------------
+
+``make drc-extra DRC_EXTRA_LEVELS=ubm_chan`` on chan-18's GDS: ``drc``
+passes (3 of 3 items, 1,628 s), beside the clean run above. The top's run
+(``DRC_EXTRA_LEVELS=ubm_top`` on top-31's GDS) started at 15:55; top-17's
+took 2.8 hours, and its result is not in this record.

@@ -637,6 +637,28 @@ decap and spare cells. The records below the table give the cause and fix.
      - 0 router, pass deck
      - 16,612 synthesized
      - 440,471
+   * - chan-19
+     - ubm_chan, release 1.3, ``make signoff`` in a clean clone from an empty build folder
+     - ca6ccf0
+     - GDS, SIGNOFF PASS, 29 checks; ``6_final.odb`` byte for byte chan-18's
+     - +0.178 (sign-off)
+     - 0
+     - +0.034
+     - 0
+     - 0 router, pass deck
+     - 43,626 synthesized
+     - 667,110
+   * - top-32
+     - ubm_top, release 1.3, same run
+     - ca6ccf0
+     - GDS, SIGNOFF PASS, 30 checks; ``6_final.odb`` byte for byte top-31's; ``make signoff`` exit 0
+     - +0.054 (sign-off)
+     - 0
+     - +0.095
+     - 0
+     - 0 router, pass deck
+     - 16,612 synthesized
+     - 440,471
    * - chan2-1
      - ubm_chan, release 2.0
      - c7e94d4 (flow a4dbebf)
@@ -732,6 +754,15 @@ started after their views were written (the views' last files at 17:14:01
 and 17:39:38, the checks' first logs 8 and 6 seconds later), so it did not
 act. ``signoff run signoff/ubm_top_eco.toml --release`` in the same clone
 gave SIGNOFF PASS, 32 checks (``runs/release_eco_signoff.txt``).
+
+chan-18 and top-31 are ``make signoff SIGNOFF_RECORD=--record`` at f885458
+into an empty build folder on a new machine, which ran to its end in 1 hour
+38 minutes and failed on the top's sign-off alone (run record *Release
+1.3*). chan-19 and top-32 are ``make signoff SIGNOFF_RECORD=--record`` at
+ca6ccf0 in a clean clone with an empty build folder and the locked limits
+beside it: exit 0 in 1 hour 45 minutes, every level signed off, every own
+check and simulation passed, and both ``6_final.odb`` files equal to
+chan-18's and top-31's byte for byte (``runs/clean_signoff_1_3.txt``).
 
 The records are *Partition size and the RRC span* (chan-1 and chan-2),
 *Global-route overflow at the queue channel* (chan-3 and chan-4), *Paths

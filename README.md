@@ -12,8 +12,10 @@ twelve in all.
 
 **Status.** Release 1.3 is the release handed off, and it is signed off
 at both levels: the partition (run chan-18) and the top (run top-31) give
-SIGNOFF PASS, built by one `make signoff` from an empty build folder, and
-every own check and simulation passes. The release
+SIGNOFF PASS, and every own check and simulation passes. One `make
+signoff` at ca6ccf0 in a clean clone with an empty build folder built and
+judged it all and exited 0 (chan-19 and top-32, byte for byte chan-18 and
+top-31; `runs/clean_signoff_1_3.txt`). The release
 mends seven faults that release 1.2 showed at its ports (a dead start with
 `clk_b` stopped, three scheduler places instead of four, a segment that
 overwrote a full queue, a loaded burst that sent fetched words at a MAC
@@ -53,7 +55,7 @@ failing*):
 | Coverage, lines / branches | top 99.21% / 99.02%, partition 99.59% / 99.48% | sign-off `coverage`, same runs |
 | `u_cfgram` at a core reset | pass | `make sim-cfgram-reset` in `make signoff` at f885458 |
 | Partition, chan-18 | SIGNOFF PASS, 29 checks: setup +0.178 ns, hold +0.034 ns, 29.98 mW; `6_final.odb` byte for byte chan-16's | `make signoff SIGNOFF_RECORD=--record` from an empty build folder at f885458 |
-| Top, top-31 | SIGNOFF PASS, 30 checks: setup +0.054 ns (`afe_gain[4]`, `func_a` slow), hold +0.095 ns (`afe_dac[1]`, `func_b` fast), 150.63 mW | same run, which failed `crossings` and `slack` on two sign-off entries; `signoff run signoff/ubm_top.toml --record` at ca6ccf0 (`runs/release_1_3_signoff.txt`) |
+| Top, top-31 | SIGNOFF PASS, 30 checks: setup +0.054 ns (`afe_gain[4]`, `func_a` slow), hold +0.095 ns (`afe_dac[1]`, `func_b` fast), 150.63 mW | same run, which failed `crossings` and `slack` on two sign-off entries; `signoff run signoff/ubm_top.toml --record` at ca6ccf0; the clean run's output in `runs/release_1_3_signoff.txt` |
 | Own simulations on the top-31 and chan-18 netlists | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass | `make signoff` at f885458 |
 | Views and check-views | pass: 12 models within 0.025 ns of the routed block (worst -0.0201 ns, `scan_out[7]` at fast) | same run |
 | Kit's antenna deck on the top's GDS | 0 markers in 31 rules | same run |
@@ -277,7 +279,8 @@ Open in 2.0:
 The table holds the figures of release 1.3, the release handed off: the
 partition chan-18 and the top top-31, laid out by `make signoff` at
 f885458 from an empty build folder, with the top's sign-off run again at
-ca6ccf0, and their checks. Each figure names
+ca6ccf0, and their checks. `make signoff` at ca6ccf0 in a clean clone
+rebuilt both byte for byte (chan-19, top-32) with the same figures. Each figure names
 its run (see the runs table, *Runs*) and the `make` run that measured it.
 Sign-off figures come from `signoff run` on the routed database. The top's
 sign-off reads the partition through its Liberty views, and
@@ -309,7 +312,7 @@ to 1.2 keep their figures in their own sections.
 | Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.086 ns, hold +0.077 ns | check-flat-timing, top-31 with chan-18 | closed |
 | Own simulations on routed netlists | pass | sim-xcheck (0 unknown control outputs), sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass | top-31 with chan-18, `make signoff` at f885458 | closed |
 | Top IR drop | 1.0% | 0.085% (1.02 mV) | sign-off `ir`, top-31 | closed |
-| DRC with the kit's extra rules | no marker | not run on release 1.3 (passed on 1.0's chan-8 and top-17) | `make drc-extra` | open |
+| DRC with the kit's extra rules | no marker | partition passes (27 minutes); top: see Open items | `make drc-extra DRC_EXTRA_LEVELS=ubm_chan` on chan-18 | partition closed, top open |
 | Top power | | 150.6 mW | sign-off `power`, top-31 | |
 
 ## Building and testing
@@ -389,12 +392,6 @@ reads OPEN there, as `signoff/pending` lists it.
 - The hold ECO of top-27 (`make hold-eco-top`, outside the build, which runs
   at 20c0e1f) failed sign-off's Min_Area rules because it extracted after
   its last routing; it is not needed by the handed-off layout.
-- `make signoff` from an empty build folder ran to its end once, at
-  f885458, and failed on two entries of the top's sign-off configuration
-  (a pending row that no longer matched a miss, and the test clock mux's
-  crossing); after ca6ccf0 the top's sign-off ran again on the same
-  database and passed. A second run from an empty folder at ca6ccf0 is
-  recorded in the run record *Release 1.3*.
 - Why the tie net `spare_0_low` of chan-13 and chan-14 extracted in two
   pieces was not found: those databases were gone when it was worked, and
   chan-15, placed differently, extracts every net whole. A repeat would
@@ -433,10 +430,12 @@ reads OPEN there, as `signoff/pending` lists it.
   variants stand in (the verification notes, section *Driver warning
   (release 1.1)*).
 - Sign-off runs the DRC deck without the kit's extra rules at both levels,
-  as at a release of this size. `make drc-extra` runs it with them, and
-  both levels pass on the GDS of chan-8 and top-17, in 36 minutes and
-  2.8 hours (run record *DRC with the kit's extra rules*). It stays out of
-  `make signoff` for its time.
+  as at a release of this size. `make drc-extra` runs it with them. Both
+  levels passed on release 1.0's GDS (chan-8 and top-17, 36 minutes and
+  2.8 hours, run record *DRC with the kit's extra rules*). On release 1.3
+  the partition passes (chan-18, 27 minutes); the top's run on top-31 had
+  not ended when this was written, so the top is not checked with the
+  extra rules on 1.3. It stays out of `make signoff` for its time.
 - The partition is 2.6 times the requirement's size estimate even at the
   smallest RRC span (47,755 placed and 43,268 synthesized cells against
   18,500, run chan-8). Its datapath holds 91% of the cells: 24 real
