@@ -345,10 +345,10 @@ from `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. `.ci/run` passed in a clean clone
-with an empty `HOME` at cb1ba41 in 29 minutes (1,755 s) and at aa6dcda
-(1,744 s, beside a top layout run), with release 2.0's function runs,
-placed partition and early sign-off; the 2.0 top's default mutant draw
-reads OPEN there, as `signoff/pending` lists it.
+with an empty `HOME` at 1d11d03 in 18 minutes (1,052 s, beside the top's
+DRC with the extra rules), and earlier at cb1ba41 (1,755 s), with release
+2.0's function runs, placed partition and early sign-off; the 2.0 top's
+default mutant draw reads OPEN there, as `signoff/pending` lists it.
 
 ## Layout of the repository
 
