@@ -459,11 +459,16 @@ of the words that its read side had fetched before the reset, which are the
 word in use and at most one more, and is cut as an underrun at the first
 payload symbol that takes bits from a word not yet fetched. A burst that is
 loaded but not yet launched is launched at its time, sends its preamble and
-is cut at its first payload symbol, with an underrun reported. ``mac_ready``
-is low from the first ``clk_mac`` edge after either reset asserts, so no
-word is taken during a reset, but the packet that a reset cuts is lost. The
-MAC therefore treats a core reset like its own and resends from a packet
-boundary.
+is cut at its first payload symbol. A burst launched at edge t\ :sub:`L` is
+still loaded for a MAC reset that falls before core edge t\ :sub:`L` + 3,
+and in some cases before t\ :sub:`L` + 4, and then sends no payload symbol
+beyond one already strobed. The reset clears the underrun toggles, so a cut
+before ``rst_mac_n`` rises is not reported, and one after ``mac_ready`` has
+risen again is (the specification's section *Clocks, modes and resets*).
+``mac_ready`` is low from the first ``clk_mac`` edge after either reset
+asserts, so no word is taken during a reset, but the packet that a reset
+cuts is lost. The MAC therefore treats a core reset like its own and resends
+from a packet boundary.
 
 Test entry. Assert both resets with ``test_mode`` high while ``clk_scan``
 runs, then release them. ``test_mode`` changes only while both resets are
@@ -491,10 +496,10 @@ itself:
 
 - A change stops the evaluation of descriptors within two clocks of
   reaching the core domain.
-- The switch is released at the first tick edge at which every channel is
-  idle and nothing is loaded. Bursts already loaded run to their end, and a
-  steady stream of grants cannot hold the switch off, because a waiting
-  change stops new loads.
+- The switch is released at the first tick edge at which every channel has
+  been idle for one clock and nothing is loaded. Bursts already loaded run
+  to their end, and a steady stream of grants cannot hold the switch off,
+  because a waiting change stops new loads.
 - Descriptors wait in the scheduler until the mode flag shows the new rate,
   and then meet the drop rule as usual. A grant that fell due during the
   switch is therefore dropped and reported.

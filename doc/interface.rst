@@ -357,7 +357,8 @@ fixed schedule. In release 2.0 a load reads no coefficients, and
 the coefficient copy has read its last tap, and in the clock of a
 discard's profile read.
 
-Latencies that a testbench can rely on are bounded as follows.
+Latencies that a testbench can rely on are bounded as follows. A count
+of core clocks from a ``clk_mac`` edge is in whole core-clock periods.
 
 .. list-table:: Latencies
    :header-rows: 1
@@ -375,14 +376,14 @@ Latencies that a testbench can rely on are bounded as follows.
        descriptor there, the first edge from which a tick edge can
        evaluate it. A later timing-advance write for the channel can
        postpone that edge
-     - 7 to 8 core clocks, and 12 to 13
-   * - A drop or an underrun
+     - 6 to 7 core clocks, and 10 to 11
+   * - A drop or an underrun, while no reset holds ``mac_status`` at 0
      - its toggle on ``mac_status``
      - 3 to 6 ``clk_mac`` cycles
    * - Core-clock edge at which the rate logic switches the clock (the
        tick edge that releases a rate change)
      - the new mode on ``mac_status[17]``
-     - 6 to 7 ``clk_mac`` cycles
+     - 6 to 8 ``clk_mac`` cycles
    * - Release of ``rst_core_n`` or ``rst_mac_n``, whichever is later
      - ``mac_ready`` high
      - 10 to 12 ``clk_mac`` cycles after the core reset's release and 5

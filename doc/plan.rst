@@ -537,17 +537,18 @@ core reset on ``clk_a`` whatever ``rate_sel`` says.
 Rate change. ``rate_sel`` (1 = mode B) is synchronized into the core domain.
 A change stops the evaluation of descriptors within two clocks of reaching
 the core domain, and is released at the first tick edge at which every
-channel is idle and nothing is loaded. Bursts already loaded run to their
-end, and descriptors wait in the scheduler, where the drop rule applies to
-them as usual once evaluation resumes. The scheduler evaluates no descriptor
-until the mode flag shows the new rate. Because a waiting change stops new
-loads, a steady stream of grants cannot hold it off. If ``rate_sel`` returns
-to the running rate before the switch is made, no switch is made and
-evaluation resumes. The mode flag is the ``clk_b`` enable of ``u_clk_rate``,
-synchronized into the core domain, so it changes after the clock has and
-never ahead of it. All conversions into clocks (TA, the fixed latency, the
-channel's N and carrier word) are made at evaluation with that flag.
-``mac_status`` shows the flag.
+channel has been idle for one clock (from t\ :sub:`L` + (K + S + 7) N + 18
+after the last burst) and nothing is loaded. Bursts already loaded run to
+their end, and descriptors wait in the scheduler, where the drop rule
+applies to them as usual once evaluation resumes. The scheduler evaluates no
+descriptor until the mode flag shows the new rate. Because a waiting change
+stops new loads, a steady stream of grants cannot hold it off. If
+``rate_sel`` returns to the running rate before the switch is made, no
+switch is made and evaluation resumes. The mode flag is the ``clk_b`` enable
+of ``u_clk_rate``, synchronized into the core domain, so it changes after
+the clock has and never ahead of it. All conversions into clocks (TA, the
+fixed latency, the channel's N and carrier word) are made at evaluation with
+that flag. ``mac_status`` shows the flag.
 
 Resets. ``rst_core_n`` resets the core domain and ``rst_mac_n`` the MAC
 domain. Each asserts asynchronously and releases through a two-flop
@@ -578,7 +579,15 @@ falls between the next payload symbol and the first one that takes bits from
 the second word after the word in use, so at most 64/b payload symbols are
 sent after the reset (10 in 64-QAM). A burst that is already loaded in its
 channel but not yet launched is launched at its time, sends its preamble and
-is cut at its first payload symbol, and the underrun is reported.
+is cut at its first payload symbol. A burst launched at edge t\ :sub:`L` is
+still loaded for a MAC reset that falls before core edge t\ :sub:`L` + 3,
+may be for one that falls before t\ :sub:`L` + 4, and is on air for a later
+one. Found loaded, it sends no payload symbol beyond one already strobed
+(symbol 0 of a burst with no preamble, strobed at t\ :sub:`L` + 3). Since
+the reset clears the underrun toggles of ``mac_status``, an underrun whose
+cut comes before ``rst_mac_n`` rises is not reported, one whose cut comes
+after ``mac_ready`` has risen again is, and one between the two may be
+reported or not.
 
 In ``test_mode`` every reset synchronizer is bypassed so that scan controls
 every flop in the chains.
@@ -1277,7 +1286,7 @@ fetches no more. A burst that has not reached its payload is cut at its
 first payload symbol, as in 1.x, so a loaded burst still launches at its
 time and sends only its preamble. A burst in its payload is cut at its next
 payload symbol, without the symbols of the words that 1.x's read side has
-fetched. Either cut is reported as an underrun. A window whose burst has
+fetched. Either cut is an underrun, reported as in 1.x. A window whose burst has
 already ended runs to its end.
 
 A core reset stops both bursts at once, as in 1.x. The driver warning

@@ -43,7 +43,7 @@ failing*):
 | `clk_b` stopped from power-up could hold the rate mux's `clk_b` enable at 1 and `clk_core` off | the rate mux also clears its `clk_b` chain once the core reset has lasted five `clk_a` falling edges; the core reset is held at least 8 `clk_a` cycles | `mode_b`, `clock_b_stopped_in_reset`; `scan_clock_stopped` for gate-level starts |
 | three descriptors per channel, a fourth stopped every channel | scheduler full at four, the dispatch waits a clock behind a push to the same channel | `config_during_burst`, `held_descriptors_*` |
 | a segment to a full queue overwrote unread words | words that find 256 stored are dropped | `late_grants`, `segment_to_full_queue` |
-| a loaded burst at a MAC reset sent its fetched words | cut at its first payload symbol, underrun reported | `reset_mac`, `loaded_bursts_at_mac_reset` |
+| a loaded burst at a MAC reset sent its fetched words | cut at its first payload symbol, underrun reported if the cut comes after `mac_ready` rises again | `reset_mac`, `loaded_bursts_at_mac_reset` |
 | a MAC reset held across a loaded burst's launch edge delayed the launch by the reset's length | a flush restarts the scheduler's R pipeline only while nothing is loaded | `reset_mac`, `launch_in_mac_reset`, `four_launches_in_mac_reset`; 2.0's `reset_mac_pair` |
 | `mac_ready` and `mac_status` up to three edges late at a core reset | parser and status reset by a synchronizer of both resets on the MAC tree | `reset_core`, `core_reset_in_traffic`, and the reset check of every run |
 | a core reset could move `u_cfgram`'s address under a write | its address, data and read-side controls clear on a clock edge | `make sim-cfgram-reset` (own simulation with a setup window in the macro model) |
@@ -463,15 +463,12 @@ default mutant draw reads OPEN there, as `signoff/pending` lists it.
   too on an incremental build. A clean build is not affected.
 - Hold is narrow at the fast corner in the partition (+0.034 ns); at the
   top it is +0.095 ns (AFE outputs) after the hold round.
-- Weaknesses found by reading, with no case: a burst loaded at a MAC reset
-  whose cut falls while the reset is still held (a preamble shorter than
-  the reset's remainder) probably loses its underrun report, since the
-  status holds the core-side toggles at 0 while the MAC side is cleared; in
-  2.0 a payload symbol whose slot falls in the first three core clocks
-  after a MAC reset reaches the partition is still sent, one symbol later
-  than the specification's cut; the interface's bound of 3 to 6 `clk_mac`
-  cycles for a drop or underrun toggle does not hold during a reset's
-  clear, when `mac_status` is 0.
+- Weakness found by reading, with no case: in 2.0 a payload symbol whose
+  slot falls in the first three core clocks after a MAC reset reaches the
+  partition is still sent, one symbol later than the specification's cut.
+- An underrun whose cut comes before `rst_mac_n` rises is not reported,
+  since the reset clears the toggles (specification, section *Clocks,
+  modes and resets*); no bench case checks that the report is missing.
 - Latency bounds of the interface that the benches do not reach at their
   ends: `mac_ready` 12 `clk_mac` cycles after a core reset's release was
   seen only in scratch runs with a forced clock phase (the benches give 10
