@@ -209,7 +209,9 @@ antenna-1.3:
 	$(call signoff_step,1.3/antenna-deck,$(MAKE) --no-print-directory antenna-deck)
 
 # The DRC deck with the kit's extra rules, which sign-off leaves out at this size. Each level's configuration is
-# copied with extra_rules on and the time-outs six times longer, since the top takes about three hours.
+# copied with extra_rules on and the time-outs six times longer, since the top takes about three hours. The top's
+# run takes the partition as a black box only when the partition's sign-off report is in build/signoff/ubm_chan;
+# without it the partition's GDS is checked flat inside the top, so the top's run refuses to start.
 DRC_EXTRA_LEVELS = ubm_chan ubm_top
 DRC_EXTRA = $(CURDIR)/build/drc-extra
 .PHONY: drc-extra
@@ -217,6 +219,9 @@ drc-extra:
 	mkdir -p $(DRC_EXTRA)
 	status=0; \
 	for level in $(DRC_EXTRA_LEVELS); do \
+	  if [ $$level = ubm_top ] && [ ! -f build/signoff/ubm_chan/report.json ]; then \
+	    echo "ubm_top: no build/signoff/ubm_chan/report.json; run the partition's sign-off first"; status=1; continue; \
+	  fi; \
 	  sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 6' signoff/$$level.toml \
 	    > $(DRC_EXTRA)/$$level.toml; \
 	  grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$$level.toml || { echo "$$level: no extra_rules line"; status=1; continue; }; \

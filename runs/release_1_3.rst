@@ -506,5 +506,38 @@ DRC with the kit's extra rules
 
 ``make drc-extra DRC_EXTRA_LEVELS=ubm_chan`` on chan-18's GDS: ``drc``
 passes (3 of 3 items, 1,628 s), beside the clean run above. The top's run
-(``DRC_EXTRA_LEVELS=ubm_top`` on top-31's GDS) started at 15:55; top-17's
-took 2.8 hours, and its result is not in this record.
+(``DRC_EXTRA_LEVELS=ubm_top`` on top-31's GDS) started at 15:55 and was
+ended, unfinished, by the stop of that machine.
+
+On the next machine it ran on top-33 (top-31's bytes, below), started at
+20:25 right after ``make final-top``, before any sign-off. With no
+partition report in ``build/signoff/ubm_chan``, sign-off could not take the
+partition as a black box and checked its GDS flat inside the top: the
+checked GDS was 170 MB against the sign-off's 108 MB. The back-end part
+gave 2,048 ``metal1_pin_Offgrid`` markers in two rows (y = 1552.32 and
+1552.92 um, x 804.751 to 4938.449 um), which lie on ``u_cfgram``'s macro
+(``RM_IHPSG13_1P_256x32_c2_bm_bist``, at 773.28, 1298.72 um in each
+partition) and so on the kit's own layout, which the partition's sign-off
+takes as a black box; the top's sign-off back-end part on the same GDS,
+with the partition a black box, gave none. Extra parts 0 and 4 were still
+running after 3 hours 32 minutes (top-17's took 120 and 163 minutes) when
+the run was stopped at 00:00, since it was not the check that the target
+means and could not end within the session. ``make drc-extra`` now refuses
+the top's run without the partition's report, and was seen to fail so with
+the report moved away. The top is therefore not checked with the extra
+rules on release 1.3.
+
+chan-20 and top-33: the same layout at 31de66d
+----------------------------------------------
+
+On a new machine with an empty build folder, ``make final-top`` at 31de66d
+(documents changed since ca6ccf0, no input of the flow) built both levels
+in 68 minutes (19:15 to 20:23), and both ``6_final.odb`` files are byte for
+byte chan-18's and top-31's (MD5 ``8fd0875346200453b57fc7bcd0260f73`` and
+``64f817bd5103ef1738d183a3cbeefb93``). ``signoff run`` on each level, with
+the locked limits beside the checkout: ``ubm_chan`` SIGNOFF PASS, 30 checks
+(11.5 minutes), ``ubm_top`` SIGNOFF PASS, 31 checks (11.7 minutes), with
+setup +0.054 ns, hold +0.095 ns and 150.63 mW at the top and +0.178 ns,
++0.034 ns and 29.98 mW in the partition, as recorded. The own simulations,
+checks, views and antenna deck of ``make signoff`` were not rerun on this
+machine.

@@ -659,6 +659,28 @@ decap and spare cells. The records below the table give the cause and fix.
      - 0 router, pass deck
      - 16,612 synthesized
      - 440,471
+   * - chan-20
+     - ubm_chan, release 1.3, ``make final-top`` from an empty build folder on a new machine
+     - 31de66d
+     - GDS, SIGNOFF PASS, 30 checks; ``6_final.odb`` byte for byte chan-18's
+     - +0.178 (sign-off)
+     - 0
+     - +0.034
+     - 0
+     - 0 router, pass deck
+     - 43,626 synthesized
+     - 667,110
+   * - top-33
+     - ubm_top, release 1.3, same build
+     - 31de66d
+     - GDS, SIGNOFF PASS, 31 checks; ``6_final.odb`` byte for byte top-31's
+     - +0.054 (sign-off)
+     - 0
+     - +0.095
+     - 0
+     - 0 router, pass deck
+     - 16,612 synthesized
+     - 440,471
    * - chan2-1
      - ubm_chan, release 2.0
      - c7e94d4 (flow a4dbebf)
@@ -763,6 +785,9 @@ ca6ccf0 in a clean clone with an empty build folder and the locked limits
 beside it: exit 0 in 1 hour 45 minutes, every level signed off, every own
 check and simulation passed, and both ``6_final.odb`` files equal to
 chan-18's and top-31's byte for byte (``runs/clean_signoff_1_3.txt``).
+chan-20 and top-33 are ``make final-top`` at 31de66d into an empty build
+folder on the next machine, again equal to chan-18 and top-31 byte for
+byte, and ``signoff run`` on each level passed (run record *Release 1.3*).
 
 The records are *Partition size and the RRC span* (chan-1 and chan-2),
 *Global-route overflow at the queue channel* (chan-3 and chan-4), *Paths

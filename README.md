@@ -15,7 +15,9 @@ at both levels: the partition (run chan-18) and the top (run top-31) give
 SIGNOFF PASS, and every own check and simulation passes. One `make
 signoff` at ca6ccf0 in a clean clone with an empty build folder built and
 judged it all and exited 0 (chan-19 and top-32, byte for byte chan-18 and
-top-31; `runs/clean_signoff_1_3.txt`). The release
+top-31; `runs/clean_signoff_1_3.txt`), and `make final-top` at 31de66d
+on another machine built the same bytes again, which both sign-offs
+passed (chan-20, top-33). The release
 mends seven faults that release 1.2 showed at its ports (a dead start with
 `clk_b` stopped, three scheduler places instead of four, a segment that
 overwrote a full queue, a loaded burst that sent fetched words at a MAC
@@ -280,7 +282,8 @@ The table holds the figures of release 1.3, the release handed off: the
 partition chan-18 and the top top-31, laid out by `make signoff` at
 f885458 from an empty build folder, with the top's sign-off run again at
 ca6ccf0, and their checks. `make signoff` at ca6ccf0 in a clean clone
-rebuilt both byte for byte (chan-19, top-32) with the same figures. Each figure names
+rebuilt both byte for byte (chan-19, top-32) with the same figures, as
+did `make final-top` at 31de66d (chan-20, top-33). Each figure names
 its run (see the runs table, *Runs*) and the `make` run that measured it.
 Sign-off figures come from `signoff run` on the routed database. The top's
 sign-off reads the partition through its Liberty views, and
@@ -312,7 +315,7 @@ to 1.2 keep their figures in their own sections.
 | Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.086 ns, hold +0.077 ns | check-flat-timing, top-31 with chan-18 | closed |
 | Own simulations on routed netlists | pass | sim-xcheck (0 unknown control outputs), sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass | top-31 with chan-18, `make signoff` at f885458 | closed |
 | Top IR drop | 1.0% | 0.085% (1.02 mV) | sign-off `ir`, top-31 | closed |
-| DRC with the kit's extra rules | no marker | partition passes (27 minutes); top: see Open items | `make drc-extra DRC_EXTRA_LEVELS=ubm_chan` on chan-18 | partition closed, top open |
+| DRC with the kit's extra rules | no marker | partition passes (27 minutes); top not checked on 1.3 (see Open items) | `make drc-extra DRC_EXTRA_LEVELS=ubm_chan` on chan-18 | partition closed, top open |
 | Top power | | 150.6 mW | sign-off `power`, top-31 | |
 
 ## Building and testing
@@ -335,7 +338,7 @@ from `$PDK_ROOT`.
 | `make sim-cfgram-reset`, `make sim-cfgram-reset-2` | core resets against a write to `u_cfgram`, with a macro model that has a setup window, on the 1.x and 2.0 RTL |
 | `make antenna-deck` | the kit's antenna deck on the top's GDS |
 | `make mutant-equiv` | the equivalence proof of a mutant survivor |
-| `make drc-extra` | the DRC deck with the kit's extra rules at both levels (about three hours) |
+| `make drc-extra` | the DRC deck with the kit's extra rules at both levels (about three hours); the top's run needs the partition's sign-off report in `build/signoff/ubm_chan` and refuses to start without it |
 | `make runs/ubm_top_routed.png` | the picture of the routed top |
 | `python3 model/ubm_model.py --budget` | the quantization budget |
 | `python3 tests/make_cases.py` | regenerates the bench's cases from the model |
@@ -345,8 +348,8 @@ from `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. `.ci/run` passed in a clean clone
-with an empty `HOME` at 1d11d03 in 18 minutes (1,052 s, beside the top's
-DRC with the extra rules), and earlier at cb1ba41 (1,755 s), with release
+with an empty `HOME` at 31de66d in 19 minutes (1,150 s, beside the top's
+DRC with the extra rules), at 1d11d03 (1,052 s), and earlier at cb1ba41 (1,755 s), with release
 2.0's function runs, placed partition and early sign-off; the 2.0 top's
 default mutant draw reads OPEN there, as `signoff/pending` lists it.
 
@@ -433,9 +436,13 @@ default mutant draw reads OPEN there, as `signoff/pending` lists it.
   as at a release of this size. `make drc-extra` runs it with them. Both
   levels passed on release 1.0's GDS (chan-8 and top-17, 36 minutes and
   2.8 hours, run record *DRC with the kit's extra rules*). On release 1.3
-  the partition passes (chan-18, 27 minutes); the top's run on top-31 had
-  not ended when this was written, so the top is not checked with the
-  extra rules on 1.3. It stays out of `make signoff` for its time.
+  the partition passes (chan-18, 27 minutes), and the top is not checked
+  with the extra rules: one run was ended by a machine's stop, and one on
+  top-33 started before the partition's sign-off, so it checked the
+  partition flat, gave 2,048 `metal1_pin_Offgrid` markers on the kit's
+  SRAM layout inside `u_cfgram`'s macro and was stopped unfinished after
+  3.5 hours (run record *Release 1.3*). The target now refuses that case.
+  It stays out of `make signoff` for its time.
 - The partition is 2.6 times the requirement's size estimate even at the
   smallest RRC span (47,755 placed and 43,268 synthesized cells against
   18,500, run chan-8). Its datapath holds 91% of the cells: 24 real
