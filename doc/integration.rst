@@ -1153,9 +1153,11 @@ project's own simulations pass on both netlists. What remains:
        legs (see *Clock relations*).
    * - DRC deck
      - Sign-off runs without the kit's extra rules, as at a release of
-       this size. With them (``make drc-extra``) both levels pass, in
-       36 minutes and 2.8 hours (chan-8, top-17)
-     - Closed outside sign-off, whose runs keep them out for their time.
+       this size. With them (``make drc-extra``) both levels of release
+       1.0 pass, in 36 minutes and 2.8 hours (chan-8, top-17), and release
+       1.3's partition passes (chan-18); 1.3's top was not checked with them
+     - Checked outside sign-off, whose runs keep them out for their time.
+       Open for 1.3's top.
    * - Partition size
      - 47,755 placed and 43,268 synthesized cells against the requirement's
        estimate of 18,500 (chan-8)
