@@ -522,7 +522,7 @@ takes as a black box; the top's sign-off back-end part on the same GDS,
 with the partition a black box, gave none. Extra parts 0 and 4 were still
 running after 3 hours 32 minutes (top-17's took 120 and 163 minutes) when
 the run was stopped at 00:00, since it was not the check that the target
-means and could not end within the session. ``make drc-extra`` now refuses
+means and would not have ended for hours. ``make drc-extra`` now refuses
 the top's run without the partition's report, and was seen to fail so with
 the report moved away. The top is therefore not checked with the extra
 rules on release 1.3.
