@@ -3,11 +3,12 @@ Vashkari-UBM integration notes
 
 Vashkari-UBM is handed to chip integration as one hard block, ``ubm_top``,
 4,980 by 1,678.84 um, which contains four placements of the hardened
-channel partition ``ubm_chan``. Release 1.4 is the one to hand off, built in
-runs chan-23 (partition) and top-36 (top), each with SIGNOFF PASS: release
-1.3's RTL with antenna diodes at every edge (section *Antennas*). Release
-1.3's layout (chan-18, top-31) breaks the antenna rule across those edges
-and is not to be used. Measured figures name
+channel partition ``ubm_chan``. Release 1.4 is the one to hand off:
+release 1.3's RTL with antenna diodes at every edge (section *Antennas*),
+built and signed off by one ``make signoff`` from a clean checkout (runs
+chan-24 for the partition and top-37 for the top, each with SIGNOFF PASS).
+Release 1.3's layout (chan-18, top-31) breaks the antenna rule across
+those edges and is not to be used. Measured figures name
 their run (see the runs table). Most were measured on release 1.0's runs
 chan-8 and top-17, and pin maps and arrivals on the earlier runs top-11 and
 chan-7, and they say so; the floorplan, the pin plan and the trees are the
@@ -148,15 +149,15 @@ pins comes on top of the figures below.
      - Run
    * - ``ubm_chan``
      - 2.0%
-     - 0.044%
-     - chan-7
+     - 0.036% on ``VSS`` (0.437 mV), 0.034% on ``VDD`` (0.412 mV)
+     - chan-24
    * - ``ubm_top``
      - 1.0%
-     - 0.128% on ``VSS`` (1.53 mV), 0.093% on ``VDD`` (1.12 mV)
-     - top-11
+     - 0.087% on ``VDD`` (1.05 mV), 0.084% on ``VSS`` (1.01 mV)
+     - top-37
 
-At the testbench's workload activity the block draws 149.4 mW, 118.7 mW of
-it in the four partitions (sign-off, top-11).
+At the testbench's workload activity the block draws 150.7 mW, 120.0 mW of
+it in the four partitions (sign-off, top-37).
 
 Antennas
 --------
@@ -1167,10 +1168,10 @@ checked against the 5% derated routed levels.
 Open items
 ----------
 
-Release 1.4 gives SIGNOFF PASS at both levels (chan-23 and top-36), the
+Release 1.4 gives SIGNOFF PASS at both levels (chan-24 and top-37), the
 strict antenna deck finds no marker in either GDS, and the project's own
-checks and simulations pass on both netlists; one ``make signoff`` from a
-clean checkout has not yet run on it. What remains:
+checks and simulations pass on both netlists, all in one ``make signoff``
+from a clean checkout. What remains:
 
 .. list-table::
    :header-rows: 1
@@ -1180,7 +1181,7 @@ clean checkout has not yet run on it. What remains:
      - Cause, and what follows
    * - Hold at the DAC outputs
      - +0.047 ns at fast in ``func_b``, ``u_summer/afe_dac[9]`` to its
-       port (top-36); setup +0.157 ns at slow in ``func_a`` (top-36)
+       port (top-37); setup +0.157 ns at slow in ``func_a`` (top-37)
      - Met, with 0.047 ns left against the AFE's hold window.
    * - Mode gap of the core clock
      - ``func_b`` 0.062 ns behind ``func_a`` from the pins at slow (4.222

@@ -747,6 +747,28 @@ decap and spare cells. The records below the table give the cause and fix.
      - 0 router, pass deck
      - 16,612 synthesized
      - 444,953
+   * - chan-24
+     - ubm_chan, release 1.4, ``make signoff`` in a clean clone from an empty build folder
+     - 0a33ef9
+     - GDS; ``6_final.odb`` byte for byte chan-23's; strict antenna deck 0 markers; SIGNOFF PASS, 29 checks (``--record``)
+     - +0.154 (sign-off)
+     - 0
+     - +0.024
+     - 0
+     - 0 router
+     - 43,626 synthesized
+     - 669,760
+   * - top-37
+     - ubm_top, release 1.4, same run
+     - 0a33ef9
+     - GDS; ``6_final.odb`` byte for byte top-36's; strict antenna deck 0 markers, kit's deck 0; SIGNOFF PASS, 30 checks (``--record``); ``make signoff`` exit 0
+     - +0.157 (sign-off)
+     - 0
+     - +0.047
+     - 0
+     - 0 router, pass deck
+     - 16,612 synthesized
+     - 444,953
    * - chan2-1
      - ubm_chan, release 2.0
      - c7e94d4 (flow a4dbebf)
@@ -870,17 +892,8 @@ runs keep every cell of top-17, so their cell count and area are top-17's. chan-
 reached +0.015 ns after the tree and routed with no violation left after the
 sixth iteration of detailed routing.
 
-chan-21 and top-34 are ``make final-top`` at a5e058e into an empty build
-folder, byte for byte chan-18 and top-31 (``6_final.odb`` MD5
-``8fd0875346200453b57fc7bcd0260f73`` and
-``64f817bd5103ef1738d183a3cbeefb93``); ``make antenna-strict`` fails both
-(18 markers on four gates, and 292 markers on 60 gates with a worst ratio
-of 800.9 on Metal3). chan-22 and top-35 carry the edge diodes alone, and
-chan-22 left one cell at 200.0 in the strict deck. chan-23 (a copy of
-chan-22's build folder with its detailed-route stage run again at 81c1113,
-``6_final.odb`` MD5 ``2269c649b592394005c5de73979a5166``) and top-36
-(``make final-top`` at 81c1113, MD5 ``6acd305e3bb63119f9364fdaa4d19572``)
-are release 1.4: each passed ``signoff run --record``, the strict and the
-kit's antenna decks, the own simulations, views and checks, run one by one
-on that build (README, section *Release 1.4*).
-
+chan-21 to chan-24 and top-34 to top-37 are the runs of release 1.4's
+antenna repair (run record *Release 1.4*). chan-24 and top-37 are ``make
+signoff SIGNOFF_RECORD=--record`` at 0a33ef9 in a clean clone with an
+empty build folder and the locked limits beside it
+(``runs/clean_signoff_1_4.txt``).

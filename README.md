@@ -8,28 +8,24 @@ bursts, and the top (`ubm_top`) sums them into a 14-bit DAC word per clock at
 138.24 MHz (mode A) or 122.88 MHz (mode B). Each partition holds three SRAMs,
 twelve in all.
 
-![Routed top ubm_top, 4,980 x 1,679 um, run top-36 (release 1.4): the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
+![Routed top ubm_top, 4,980 x 1,679 um, run top-37 (release 1.4): the four partitions in a row on the north side with their SRAMs, the 40 um channels between them, the top's strip of cells along the south edge and three rows of port buffers along the north edge](runs/ubm_top_routed.png)
 
 **Status.** Release 1.4 is the release to hand off: release 1.3's RTL and
-constraints, laid out again with antenna diodes at every edge of a
-partition, an SRAM and the block (section *Release 1.4*). Release 1.3's
-GDS breaks the kit's antenna rule on nets across those edges, which
-neither sign-off nor the kit's antenna deck shows, so its layout (chan-18,
-top-31) is not to be used. On release 1.4's databases (partition chan-23,
-top top-36) both levels give SIGNOFF PASS, the strict antenna deck finds
-no marker in either GDS, and every own check and simulation passes. These
-ran step by step on one build folder, with the partition's last stage run
-again from a copy; one `make signoff` from a clean checkout has not yet
-run on release 1.4, so release 1.4 is not signed off by the project's
-definition (section *Open items*). Release 1.3 mends seven faults that
-release 1.2 showed at its ports (a dead start with `clk_b` stopped, three
-scheduler places instead of four, a segment that overwrote a full queue, a
-loaded burst that sent fetched words at a MAC reset, a loaded burst whose
-launch waited for a MAC reset to end, `mac_ready` and `mac_status` late at
-a core reset, and `u_cfgram` writes cut by a core reset), in the RTL of 1.x
-and in 2.0's units with the same logic. Releases 1.0 to 1.2 stay signed off
-as built at commit 03921c9 (section *Releases 1.0 to 1.2*); their GDS were
-not checked with the strict antenna deck.
+constraints, laid out with antenna diodes at every edge of a partition, an
+SRAM and the block (section *Release 1.4*). One `make signoff` from a
+clean checkout of 0a33ef9 (partition chan-24, top top-37) gives SIGNOFF
+PASS at both levels, no marker from the strict antenna deck in either GDS,
+and a pass from every own check and simulation, so release 1.4 is signed
+off. Release 1.3's layout (chan-18, top-31) breaks the kit's antenna rule
+on nets across those edges and is not to be used. Release 1.3 mends seven
+faults that release 1.2 showed at its ports (a dead start with `clk_b`
+stopped, three scheduler places instead of four, a segment that overwrote
+a full queue, a loaded burst that sent fetched words at a MAC reset, a
+loaded burst whose launch waited for a MAC reset to end, `mac_ready` and
+`mac_status` late at a core reset, and `u_cfgram` writes cut by a core
+reset), in the RTL of 1.x and in 2.0's units with the same logic. Releases
+1.0 to 1.2 stay signed off as built at commit 03921c9 (section *Releases
+1.0 to 1.2*); their GDS were not checked with the strict antenna deck.
 
 Release 2.0, a derivative that sends two bursts on one channel at a gap of
 8 symbols, is in progress: its specification, model, RTL, bench and flow
@@ -44,11 +40,10 @@ again with antenna diodes at every edge that check_antennas cannot see
 through. A partition's LEF abstract states no gate or diffusion area and
 an SRAM's LEF leaves out the wire inside it, so nets across those edges
 can break the kit's antenna rule in the GDS while the flow's check_antennas
-and sign-off's `antenna` check pass; the kit's antenna deck passes them
+and sign-off's `antenna` check pass. The kit's antenna deck passes them
 too, since it counts a driver that only a higher metal joins. The strict
 copy of the deck (`make antenna-strict`, verification notes, section
-*Strict antenna deck*) fails release 1.3's layout at both levels, and
-finds no marker in release 1.4's.
+*Strict antenna deck*) judges both GDS in `make signoff`.
 
 The flow places, before global routing (`flow/scripts/edge_diodes.tcl`),
 an `sg13g2_antennanp` beside each input pin of the level and each gate
@@ -59,28 +54,33 @@ drives: 118 + 120 + 152 + 96 diodes in a partition and 97 + 103 + 472 + 110
 in the top. After routing, `flow/scripts/antenna_margin.tcl` puts a diode
 beside each gate whose cumulative ratio is above 90% of its limit, since
 check_antennas leaves Metal1 out of that ratio and the deck counts it: 7
-in the partition (the highest at 199.29 against 200 in check_antennas,
-200.0 in the deck on chan-22) and 1 in the top. The integration notes,
-section *Antennas*, say what the chip must do at `ubm_top`'s outputs.
+in the partition (the highest at 199.29 against 200 in check_antennas) and
+1 in the top. The integration notes, section *Antennas*, say what the chip
+must do at `ubm_top`'s outputs. The run record *Release 1.4* gives the
+faults of release 1.3's layout and the runs that led to this flow.
 
-| Item | Result | Run, commit |
+The figures below come from one `make signoff SIGNOFF_RECORD=--record`
+at 0a33ef9 in a clean clone with an empty build folder (runs chan-24 and
+top-37, `runs/clean_signoff_1_4.txt`). It exited 0 after 4 hours 10 minutes. Its
+`6_final.odb` files are byte for byte those of chan-23 and top-36, which
+were built step by step at 81c1113, and `runs/signoff.csv` did not change.
+
+| Item | Result | Run |
 |---|---|---|
-| Strict antenna deck on release 1.3 | top: 292 markers on 60 gates, worst 800.9 against 200 on Metal3 (gates of partition input pins); partition alone: 18 markers on four gates, 217.2 (an input of `u_cfgram`'s SRAM, Metal4) and 200.8 (`hold12746`, Metal3) | top-34 and chan-21 (`make final-top` at a5e058e, byte for byte top-31 and chan-18); `make antenna-strict` at 81c1113 |
-| Strict antenna deck, edge diodes alone | partition: 10 markers on one cell, `u_queue0/place10649`, 200.0 on Metal3 | chan-22, flow at e1070be |
-| Strict antenna deck on release 1.4 | 0 markers in 31 rules, partition and top | chan-23 and top-36, `make antenna-strict` at 81c1113 |
-| Kit's antenna deck on the top's GDS | 0 markers in 31 rules | top-36, `make antenna-deck` |
-| Diodes | partition 522 (486 at the edges, 7 of the margin round, 29 of the flow's repair); top 812 (782, 1, 29) | chan-23, top-36 (flow's final report) |
-| Partition sign-off | SIGNOFF PASS, 29 checks: setup +0.154 ns (`tx_data[15]` output, `func_a` slow), hold +0.024 ns (`ctl_mu[4]`, fast), 29.99 mW | chan-23, `signoff run signoff/ubm_chan.toml --record` at 81c1113 |
-| Top sign-off | SIGNOFF PASS, 30 checks: setup +0.157 ns (`u_timestamp/u_tick/seen[5]` to a scheduler's `ctl_mu[3]`, `func_a` slow), hold +0.047 ns (`afe_dac[9]` output, `func_b` fast), 150.71 mW, IR drop 0.084% | top-36, `signoff run signoff/ubm_top.toml --record` at 81c1113 |
-| Own simulations on the top-36 and chan-23 netlists | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass; `sim-cfgram-reset` passes on the RTL | `make sims-1.4 cfgram-1.4` at 81c1113 |
-| Views and check-views | pass: every model within 0.025 ns of the routed block (worst -0.0204 ns, `scan_out[4]` at fast) | `make views check-views`, top-36 and chan-23 |
-| check-flat-timing | pass: setup +0.157 ns (`func_a` slow), hold +0.025 ns (fast, `func_a` and `func_b`); `shift` slow setup +2.757 ns | top-36 with chan-23, at the commit after 81c1113 that leaves diode pins out as endpoints (verification notes, *Strict antenna deck*) |
-| check-clocks | pass: top mean core arrival from the pins 4.095 ns (`func_a`) and 4.084 ns (`func_b`) at slow, core insertion 4.495 ns, MAC insertion 4.340 ns, skew 0.563 ns in a partition and 0.639 ns across the block | top-36 with chan-23 |
-| check-sizes | pass: partition 54.9% at `6_final`, channels 40.00 um, north margin 30.00 um | top-36 with chan-23 |
+| Strict antenna deck | 0 markers in 31 rules, partition and top | chan-24, top-37 |
+| Kit's antenna deck on the top's GDS | 0 markers in 31 rules | top-37 |
+| Diodes | partition 522 (486 at the edges, 7 of the margin round, 29 of the flow's repair); top 812 (782, 1, 29) | chan-24, top-37 (flow's final report) |
+| Partition sign-off | SIGNOFF PASS, 29 checks: setup +0.154 ns (`tx_data[15]` output, `func_a` slow), hold +0.024 ns (`ctl_mu[4]`, fast), 29.99 mW | chan-24 |
+| Top sign-off | SIGNOFF PASS, 30 checks: setup +0.157 ns (`u_timestamp/u_tick/seen[5]` to a scheduler's `ctl_mu[3]`, `func_a` slow), hold +0.047 ns (`afe_dac[9]` output, `func_b` fast), 150.71 mW, IR drop 0.087% (`VDD`) | top-37 |
+| Own simulations on the top-37 and chan-24 netlists | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass; `sim-cfgram-reset` passes on the RTL | top-37 with chan-24 |
+| Views and check-views | pass: every model within 0.025 ns of the routed block (worst -0.0204 ns, `scan_out[4]` at fast) | top-37, chan-24 |
+| check-flat-timing | pass: setup +0.157 ns (`func_a` slow), hold +0.025 ns (fast, `func_a` and `func_b`); `shift` slow setup +2.757 ns | top-37 with chan-24 |
+| check-clocks | pass: top mean core arrival from the pins 4.095 ns (`func_a`) and 4.084 ns (`func_b`) at slow, core insertion 4.495 ns, MAC insertion 4.340 ns, skew 0.563 ns in a partition and 0.639 ns across the block | top-37 with chan-24 |
+| check-sizes | pass: partition 54.9% at `6_final`, channels 40.00 um, north margin 30.00 um | top-37 with chan-24 |
 
-The route stage's hold round put 60 delay cells at register pins on top-36
-(104 on top-31). The sign-off entry for the test clock mux's crossing still
-matches: a delay cell (`u_clk_test/hold9792`) again stands ahead of
+The route stage's hold round puts 60 delay cells at register pins on
+top-37. The sign-off entry for the test clock mux's crossing still
+matches: a delay cell (`u_clk_test/hold9792`) stands ahead of
 `u_clk_test/u_gate1/B`.
 
 ## Release 1.3
@@ -333,45 +333,42 @@ Open in 2.0:
 
 ## Targets and measured results
 
-The table holds the figures of release 1.4: the partition chan-23 and the
-top top-36, built at 81c1113 (the partition's detailed-route stage run
-again on a copy of chan-22), judged by `signoff run --record` on each
-level and by the own checks and simulations run one by one on the same
-build. No single `make signoff` has run on release 1.4 (see Open items).
-Each figure names its run (see the runs table, *Runs*). Sign-off figures
-come from `signoff run` on the routed database. The top's sign-off reads
-the partition through its Liberty views, and check-flat-timing reads both
+The table holds the figures of release 1.4, from one `make signoff` at
+0a33ef9 in a clean clone (the partition chan-24 and the top top-37). Each
+figure names its run (see the runs table, *Runs*). Sign-off figures come
+from `signoff run` on the routed database. The top's sign-off reads the
+partition through its Liberty views, and check-flat-timing reads both
 netlists with their extraction. Releases 1.0 to 1.3 keep their figures in
 their own sections.
 
 | Target | Required | Measured | Run, where measured | State |
 |---|---|---|---|---|
-| Testbench, 12 runs on the RTL | all pass | 18 of 18 items at the top, 16 of 16 in the partition | sign-off `bench`, chan-23 and top-36 | closed |
-| Throughput | 1,000 samples per 1,000 clocks | 1000 | sign-off `bench`, top-36 | closed |
-| Symbol rate, mode A | one symbol per 27 clocks | 27 | sign-off `bench`, top-36 | closed |
+| Testbench, 12 runs on the RTL | all pass | 18 of 18 items at the top, 16 of 16 in the partition | sign-off `bench`, chan-24 and top-37 | closed |
+| Throughput | 1,000 samples per 1,000 clocks | 1000 | sign-off `bench`, top-37 | closed |
+| Symbol rate, mode A | one symbol per 27 clocks | 27 | sign-off `bench`, top-37 | closed |
 | Coverage, lines / branches | 90% / 90% | top 99.21% / 99.02%, partition 99.59% / 99.48% | sign-off `coverage`, same runs | closed |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 and 18, partition 27 and 20 | sign-off `mutants`, same runs | closed |
-| Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 10 clocks (channel 0 alone; all channels equal, sim-latency passes) | sim-latency, top-36 with chan-23 | closed |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | chan-23 | closed |
-| Partition setup / hold, all modes and corners | 0 ns | +0.154 / +0.024 ns | chan-23 | closed |
-| Partition size (estimate) | about 18,500 instances | 43,626 synthesized at S = 6 | chan-23 | estimate not met, see Open items |
-| Partition utilization | 52 +- 3% | 54.9% at `6_final` | check-sizes, chan-23 | closed |
-| Outline | partition 1,714,700 um2, top 8,360,700 um2 | 1,714,600 and 8,360,600 um2 | sign-off goals, chan-23 and top-36 | closed |
-| Channels between partitions | at most 40 um | 40.00 um | check-sizes, top-36 | closed |
-| Top's mean core register arrival, slow, from the clock port pin | 4.0 to 4.3 ns | 4.095 ns (`func_a`), 4.084 ns (`func_b`) | check-clocks, top-36 with chan-23 | closed |
-| Core insertion, every sink, from the pin | at most 5.1 ns | 4.495 ns (`func_a`) | check-clocks, top-36 with chan-23 | closed |
-| MAC insertion, from the pin | at most 4.6 ns | 4.340 ns | check-clocks, top-36 with chan-23 | closed |
-| Skew within a partition, registers and SRAM clock pins | at most 0.6 ns | 0.563 ns | check-clocks, top-36 with chan-23 | closed |
-| Skew across the block | at most 0.8 ns | 0.639 ns | check-clocks, top-36 with chan-23 | closed |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-36 | closed |
-| Top setup / hold, all modes and corners | 0 ns | +0.157 / +0.047 ns | top-36 | closed (hold narrow at the `afe_dac[9]` output) |
-| Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.157 ns, hold +0.025 ns | check-flat-timing, top-36 with chan-23 | closed |
-| Own simulations on routed netlists | pass | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass | top-36 with chan-23 | closed |
-| Antenna rule in the GDS, strict deck | no marker | 0 markers at both levels | `make antenna-strict`, chan-23 and top-36 | closed |
-| Top IR drop | 1.0% | 0.084% (1.01 mV) | sign-off `ir`, top-36 | closed |
+| Latency, ramp register to `afe_dac` | at most 11, equal on all channels | 10 clocks (channel 0 alone; all channels equal, sim-latency passes) | sim-latency, top-37 with chan-24 | closed |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | chan-24 | closed |
+| Partition setup / hold, all modes and corners | 0 ns | +0.154 / +0.024 ns | chan-24 | closed |
+| Partition size (estimate) | about 18,500 instances | 43,626 synthesized at S = 6 | chan-24 | estimate not met, see Open items |
+| Partition utilization | 52 +- 3% | 54.9% at `6_final` | check-sizes, chan-24 | closed |
+| Outline | partition 1,714,700 um2, top 8,360,700 um2 | 1,714,600 and 8,360,600 um2 | sign-off goals, chan-24 and top-37 | closed |
+| Channels between partitions | at most 40 um | 40.00 um | check-sizes, top-37 | closed |
+| Top's mean core register arrival, slow, from the clock port pin | 4.0 to 4.3 ns | 4.095 ns (`func_a`), 4.084 ns (`func_b`) | check-clocks, top-37 with chan-24 | closed |
+| Core insertion, every sink, from the pin | at most 5.1 ns | 4.495 ns (`func_a`) | check-clocks, top-37 with chan-24 | closed |
+| MAC insertion, from the pin | at most 4.6 ns | 4.340 ns | check-clocks, top-37 with chan-24 | closed |
+| Skew within a partition, registers and SRAM clock pins | at most 0.6 ns | 0.563 ns | check-clocks, top-37 with chan-24 | closed |
+| Skew across the block | at most 0.8 ns | 0.639 ns | check-clocks, top-37 with chan-24 | closed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-37 | closed |
+| Top setup / hold, all modes and corners | 0 ns | +0.157 / +0.047 ns | top-37 | closed (hold narrow at the `afe_dac[9]` output) |
+| Flat timing across the hierarchy, slow and fast | 0 ns | setup +0.157 ns, hold +0.025 ns | check-flat-timing, top-37 with chan-24 | closed |
+| Own simulations on routed netlists | pass | sim-xcheck, sim-aba, sim-latency, sim-scan (20 chains, 18,451 elements) pass | top-37 with chan-24 | closed |
+| Antenna rule in the GDS, strict deck | no marker | 0 markers at both levels | `make antenna-strict`, chan-24 and top-37 | closed |
+| Top IR drop | 1.0% | 0.087% on `VDD` (1.05 mV), 0.084% on `VSS` | sign-off `ir`, top-37 | closed |
 | DRC with the kit's extra rules | no marker | not run on release 1.4 (see Open items) | | open |
-| Top power | | 150.7 mW | sign-off `power`, top-36 | |
-| One `make signoff` from a clean checkout | exit 0 | not run on release 1.4 | | open |
+| Top power | | 150.7 mW | sign-off `power`, top-37 | |
+| One `make signoff` from a clean checkout | exit 0 | exit 0 after 4 h 10 min | chan-24 and top-37, 0a33ef9 | closed |
 
 ## Building and testing
 
@@ -404,9 +401,8 @@ from `$PDK_ROOT`.
 
 `build/` may be a link to a cache folder. Every result in it is rebuilt by
 the commands above from committed files. `.ci/run` passed in a clean clone
-with an empty `HOME` at 81c1113 (1,187 s), at 082c104 in 18 minutes (1,071 s), at 31de66d
-(1,150 s, beside the top's DRC with the extra rules), at 1d11d03 (1,052 s),
-and earlier at cb1ba41 (1,755 s), with release
+with an empty `HOME` at 0a33ef9 in 2,270 s, beside the sign-off steps of
+the clean `make signoff` run (1,187 s alone at 81c1113), with release
 2.0's function runs, placed partition and early sign-off; the 2.0 top's
 default mutant draw reads OPEN there, as `signoff/pending` lists it.
 
@@ -430,15 +426,9 @@ default mutant draw reads OPEN there, as `signoff/pending` lists it.
 
 ## Open items
 
-- Release 1.4 has not been judged by one `make signoff` from a clean
-  checkout. Its databases were built at 81c1113 in one build folder (the
-  partition's detailed-route stage run again on a copy of chan-22), and
-  each sign-off, own check and simulation was then run on them one by one;
-  all passed. The flow's stages have rebuilt byte for byte before (chan-19
-  to chan-21, top-32 to top-34), which was not shown for chan-23 and top-36.
-- Release 1.4's top hold margin is +0.047 ns at the `afe_dac[9]` output in
-  `func_b` at fast (top-31: +0.095 ns); its setup is +0.157 ns (top-31:
-  +0.054 ns at `afe_gain[4]`).
+- Hold is narrow at the fast corner: +0.047 ns at the top's `afe_dac[9]`
+  output in `func_b` and +0.024 ns at the partition's `ctl_mu[4]` (top-37,
+  chan-24).
 - The strict antenna deck is the kit's deck with four changes (its
   generator is `checks/antenna_strict.sh`); no other tool was run to
   confirm its figures. It runs on each level's GDS with the top's
@@ -449,12 +439,12 @@ default mutant draw reads OPEN there, as `signoff/pending` lists it.
   `test_mode` pin lies between two SRAMs, 192 um from the nearest row. The
   diodes at the gates behind those pins protect the gates.
 - check-flat-timing leaves pins of antenna diodes out as endpoints (a
-  clockless `set_max_delay` from the reset ports ended a path at a diode on
-  top-36, -0.071 ns in `shift`); the changed check was not run again on a
-  bad input.
+  clockless `set_max_delay` from the reset ports ended a path at a diode,
+  -0.071 ns in `shift` on top-36); the changed check was not run again on
+  a bad input.
 - The kit's DRC deck with its extra rules (`make drc-extra`) has not run on
   release 1.4 at either level.
-- The route stage's hold round places 60 delay cells on top-36, chosen on
+- The route stage's hold round places 60 delay cells on top-37, chosen on
   one extraction and timed after the last routing only by the flow's final
   report and sign-off; its hold repair times the new cells' nets with wire
   loads (`EST-0027`). On top-28 a hold buffer that the repair reported on
@@ -462,7 +452,7 @@ default mutant draw reads OPEN there, as `signoff/pending` lists it.
 - The sign-off entry for the test clock mux's crossing (`u_clk_test.u_enable1`
   into `u_clk_test.u_meta0`) exists because the hold repair puts a delay
   cell ahead of the gate that the `func_a` and `func_b` constraints hold at
-  0 (`hold10035` on top-31, `hold9792` on top-36). A layout without that cell shows no such crossing,
+  0 (`hold9792` on top-37). A layout without that cell shows no such crossing,
   and sign-off would then fail the entry as matching nothing; the entry and
   the constraint's point (`u_clk_test/u_gate1/B` rather than the flop's
   output) go together and were not changed further.
@@ -542,8 +532,6 @@ default mutant draw reads OPEN there, as `signoff/pending` lists it.
 - The flow's stage settings files change when a variable that one level
   leaves unset joins a stage's list, so such an edit reruns the other level
   too on an incremental build. A clean build is not affected.
-- Hold is narrow at the fast corner in the partition (+0.034 ns); at the
-  top it is +0.095 ns (AFE outputs) after the hold round.
 - Weakness found by reading, with no case: in 2.0 a payload symbol whose
   slot falls in the first three core clocks after a MAC reset reaches the
   partition is still sent, one symbol later than the specification's cut.
